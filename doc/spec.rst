@@ -1,0 +1,380 @@
+=====================================================
+Fellhorn-IMD Intermodulation Detector Bank: Datasheet
+=====================================================
+
+1 Design
+========
+
+Fellhorn-IMD measures passive intermodulation in four receive bands at
+once. An input sequencer buffers the bands' complex samples and issues one
+band sample per core clock cycle. Each sample is broadcast to three order
+lanes, which serve the third, fifth and seventh order products of the
+transmit tone pair (lane k serves order 2k+3). A lane mixes each band down
+with its own NCO, decimates by 32 through a CIC, a halfband and a
+compensation FIR, and accumulates log power and coherent I and Q sums into
+64 time bins per band. A register ring node on its own clock reads the bins
+and writes the configuration. A 256-bit transmit bus from the TX block
+crosses the block on its own clock in two register stages.
+
+The block is the sign-off level ``imd`` with top module ``imd_top``,
+implemented flat on ASAP7 for 1.1 GHz at the slow corner under the
+long-life grade. The number of lanes is the package parameter
+``NUM_LANES`` (3, and 4 is allowed, the fourth lane tracking IM9).
+
+1.1 Rates
+---------
+
+The rates below follow from the 122.88 MS/s band rate and the 1.1 GHz core
+clock.
+
+=====================================  ======================  ==========================
+Quantity                               Value                   Derivation
+=====================================  ======================  ==========================
+Core cycles per band sample            8.95                    1100 / 122.88
+Sequencer load                         44.7 %                  4 x 122.88 / 1100
+CIC output rate, per band              15.36 MS/s              122.88 / 8
+Halfband output rate, per band         7.68 MS/s               15.36 / 2
+Detector update rate, per band         3.84 MS/s               7.68 / 2
+Detector updates, per lane             one in 71.6 cycles      1100 / (4 x 15.36 / 4)
+MAC SRAM port load                     67 %                    12 x 61.44 / 1100
+=====================================  ======================  ==========================
+
+2 Clocks, Resets and Modes
+==========================
+
+The block has three clocks, each entering on a port of the same name, and
+they are asynchronous to one another in functional mode.
+
+==============  ==============  ==================  ========  =======================================
+Clock           Period          Setup uncertainty   Hold      Registers
+==============  ==============  ==================  ========  =======================================
+``core_clk``    909 ps          27 ps               8 ps      sequencer, lanes, register file
+``bus_clk``     1017.25 ps      30.5 ps             8 ps      the two transmit bus stages
+``ring_clk``    10 ns           300 ps              8 ps      ring node
+==============  ==============  ==================  ========  =======================================
+
+In scan shift mode (``shift``) the tester drives all three clock ports at
+100 MHz from one source, timed as one clock ``scan_clk`` with 300 ps setup
+and 8 ps hold uncertainty. ``scan_mode`` and ``scan_en`` are 1 in
+``shift`` and 0 in ``func``.
+
+2.1 Resets
+----------
+
+``core_rst_n`` and ``ring_rst_n`` are active low. Each is asserted
+asynchronously and released through a two-stage synchronizer of its own
+domain, whose output every other register of the domain uses
+synchronously. In ``scan_mode`` each synchronizer is bypassed by its port.
+The transmit bus stages have no reset.
+
+A reset of one domain leaves the other working, as the table shows.
+
+===============  ================================================  ==============================================
+Reset            Clears                                            Ring accesses while asserted
+===============  ================================================  ==============================================
+``core_rst_n``   sequencer, lanes, detectors, register file,       answered at once with ``ring_pslverr``
+                 valid bits, frame counter, sticky flags
+``ring_rst_n``   ring node only                                    none (the ring master is held in reset)
+===============  ================================================  ==============================================
+
+While the synchronized core reset is asserted every lane clock gate is held
+open, so a lane that was disabled is cleared as well. The ring node holds a
+core-in-reset flag that is set asynchronously by ``core_rst_n``, released
+on ``ring_clk`` and then passed through two further ``ring_clk``
+synchronizer stages before the node uses it. The flag has priority over the
+acknowledge from the core. A write that ends with ``ring_pslverr`` because
+of a core reset may or may not have taken effect.
+
+The minimum reset lengths below cover the synchronizers, the clock gates'
+latches, the request and acknowledge handshake and the lane pipelines.
+
+==============  =========================  ==============================================================
+Reset           Minimum asserted length    Reason
+==============  =========================  ==============================================================
+``core_rst_n``  16 ``core_clk`` cycles     two synchronizer stages, the gate latch, and every lane
+                                           pipeline stage cleared by a synchronous reset
+``ring_rst_n``  4 ``ring_clk`` cycles      two synchronizer stages and the ring node's state
+==============  =========================  ==============================================================
+
+3 Data Path
+===========
+
+The data path is specified bit-exactly by the reference model in
+``model/imd_model.py``. The notation below is used throughout:
+rnd(x, s) = (x + 2^(s-1)) >> s with an arithmetic shift, sat(x, w) clamps
+to the w-bit signed range, and additions of the CIC wrap to 22 bits.
+
+3.1 Input Sequencer
+-------------------
+
+Each band delivers complex 14-bit samples (``rx_i`` and ``rx_q``, band b in
+bits 14b+13 to 14b) with a valid bit. The ports are registered at the west
+edge. Each band has an 8-entry FIFO. In every cycle the sequencer issues
+the oldest sample of the first non-empty band in round-robin order after
+the band issued last. A sample registered at the port is pushed in the next
+cycle, if its FIFO held fewer than 8 samples at the start of that cycle.
+Otherwise it is dropped and the band's sticky overflow flag is set.
+
+The RX front end guarantees that a band delivers at most 8 samples in any
+64 consecutive core cycles. Under that contract no FIFO overflows, even
+with all four bands bursting in step, because each band is served at least
+once in four cycles. The issued sample reaches each lane through two
+register stages of its own, which are kept apart in synthesis.
+
+3.2 NCO
+-------
+
+Each lane has a 32-bit phase accumulator per band. A sample of band b uses
+the current phase and then advances it by the band's 32-bit frequency word
+(FREQ). The phase is split as follows: bits 31 to 30 give the quadrant,
+bits 29 to 22 the coarse index k, bits 21 to 10 the fine fraction f, and
+bits 9 to 0 are dropped. A 256-entry quarter-wave table holds the sine and
+cosine at k*pi/512 with amplitude 32760, and two slope tables hold
+64 x 32760 x pi/512 times the cosine and the sine. The fine correction adds
+(slope x f) >> 18 to the coarse value, and the quadrant maps the pair into
+the 16-bit outputs.
+
+The spurious-free range is 101 dB, measured by the model over 2^16 samples
+for three odd frequency words, against the required 84 dB.
+
+3.3 Mixer
+---------
+
+The mixer multiplies the sample by the conjugate of the NCO output:
+I' = rnd(I cos + Q sin, 14) and Q' = rnd(Q cos - I sin, 14), both 16-bit.
+
+3.4 CIC
+-------
+
+The CIC has two integrators and two combs, with R = 8 and M = 1, and keeps
+22-bit state per band and component in flops. Each integrator is a
+one-cycle loop that reads its band's state through a four-way select, adds
+and writes back, because one band may arrive on consecutive cycles. The
+second integrator adds the first integrator's registered value, so the two
+loops are independent. Every eighth sample of a band the combs produce an
+output, which is rounded by rnd(., 4) to 18 bits. The CIC gain is 64, so
+the 18-bit output carries four times the mixer value.
+
+3.5 MAC Engine
+--------------
+
+Each lane has one MAC engine that runs a 15-tap halfband and a 24-tap
+compensation FIR, each decimating by 2. The delay lines of all four bands
+are kept in one 256x64 SRAM, each word holding one complex sample with
+18-bit I and Q. The word map is given below.
+
+===========  ================================  ===========
+Words        Contents                          Depth
+===========  ================================  ===========
+0 to 63      halfband lines, 16 per band       16
+64 to 191    compensation lines, 32 per band   32
+192 to 255   unused                            none
+===========  ================================  ===========
+
+The halfband has nine non-zero taps (the centre is 0.5, and the other odd
+taps are zero), and the compensation FIR flattens the CIC droop to 0.071 dB
+peak to peak over 1.2 MHz at the 3.84 MS/s output. Both have 18-bit
+coefficients in Q17 with a DC gain of exactly 1, in a ROM. The halfband
+rejects its alias band by 96.6 dB and the compensation FIR by 92.9 dB.
+The halfband output is rnd(acc, 17) saturated to 18 bits, and the
+compensation output is rnd(acc, 19) saturated to 16 bits.
+
+One multiplier pair (I and Q) and one accumulator pair run one tap per
+cycle. A CIC output costs one write and, on every second output, nine
+halfband reads and the write of the halfband result. On every second
+halfband result 24 compensation taps follow. The engine reads taps 1 to 23
+from the SRAM and takes tap 0 from the halfband result register, so the
+compensation sum does not wait for that write. On average a CIC output
+costs 12 SRAM cycles (1 + 4.5 + 0.5 + 6), and at 61.44 M CIC outputs per
+second the port is busy 67 % of the time.
+
+A tap that has not been written since the reset or the lane's enable reads
+as zero. A fill count per band and line records how many taps hold data.
+
+A queue of 16 CIC outputs stands ahead of the engine. The depth is sized
+for the burst contract with all four bands in step at 8 samples per 64
+cycles, where up to four outputs that each need both filters arrive
+together. A push to a full queue drops the output and sets the lane's
+sticky queue-overflow flag.
+
+3.6 Detector
+------------
+
+The detector handles one update at a time, in a read, add and write
+sequence of fixed length, so no two updates of one entry overlap. An update
+latches its bank and its entry address (band x 64 + bin) when it reads the
+SRAM, and writes to that same entry. It computes P = I^2 + Q^2 from the
+16-bit FIR output and a log code of 8 bits: 5 integer bits from the
+position of the leading one and the 3 bits below it, truncated (P = 0 and
+P = 1 both give 0). It adds one to the entry's count, the log code to the
+log sum, and I and Q after a rounded arithmetic right shift (rnd(x, s),
+with s from 0 to 8 per lane) to the coherent sums.
+
+The 64-bit entry is laid out as follows.
+
+===========  ===========  =============================================
+Bits         Field        Range
+===========  ===========  =============================================
+63 to 54     count        0 to 1023 updates
+53 to 36     log sum      unsigned, 1023 x 255 fits
+35 to 18     I sum        signed, saturating
+17 to 0      Q sum        signed, saturating
+===========  ===========  =============================================
+
+A bin therefore holds up to 1023 updates, which is 266 us of one band at
+3.84 MS/s, so frames of 64 bins up to 17 ms are supported. With a shift of
+8 no field can overflow. An update to an entry whose count is 1023 is
+dropped, and a drop or a saturation of a sum sets the lane's sticky
+saturation flag.
+
+The rounded shift adds half an LSB before shifting, so zero-mean input
+gives no drift of the coherent sums beyond 2^-(s+1) per update from exact
+half values (1.2 LSB over 600 updates at a shift of 8).
+
+3.7 Bins, Frames and Banks
+--------------------------
+
+``frm_strobe`` is high for one core cycle at the start of each bin, and
+``frm_bin`` then gives the new bin. A strobe with ``frm_bin`` = 0 starts a
+frame. At each frame start every lane swaps its two detector banks: the
+active bank becomes readable and the readable bank becomes active. Each
+bank has 256 valid bits in flops, and the new active bank's bits are
+cleared at the swap. The first update of an entry in a frame writes the new
+values and later ones add. A ring read of an entry whose valid bit is clear
+returns zero. A 16-bit frame counter counts frame starts, so software can
+read it before and after reading a bank to detect a swap in between.
+
+Before the first frame start after a core reset, updates are discarded and
+counted per lane.
+
+The ring reads only the readable bank. Each SRAM has one port, and the
+detector and the ring never drive it in the same cycle. An update that
+read a bank before a swap keeps that bank until its write is done, and a
+ring read of that bank waits until then. A read that reaches the SRAM
+before a swap returns the old frame's entry.
+
+A full readout of one bank of all three lanes takes 1,536 ring reads (256
+entries of two words per lane). At about 8 ring cycles a read this is
+about 123 us, so a frame must last at least 125 us for a complete readout.
+
+3.8 Lane Enable
+---------------
+
+Each lane has an enable bit in LANE_EN. A change of the bit takes effect
+at the next frame start, except before the first frame start after a core
+reset, when it takes effect at once so that the filters settle before the
+first frame. When a lane is enabled, every control state of its NCO,
+mixer, CIC and MAC engine (pipeline valids, phases, CIC state, queue,
+sequencer, decimation phases and fill counts) is cleared for one cycle
+before samples are accepted. The NCO, mixer, CIC and MAC engine run on a
+clock gate of their own, whose enable is the lane's effective enable or
+the core reset and whose test enable is ``scan_en``. The detector, its
+valid bits, bank select and SRAM pair run on the ungated core clock, so
+the ring can always read a lane and every lane swaps at every frame start.
+A disabled lane's MAC output is masked, so its detector takes no update.
+
+3.9 Transmit Bus
+----------------
+
+``txb_in_data`` and ``txb_in_valid`` pass through exactly two ``bus_clk``
+register stages with no logic between, from the west edge to the east
+edge. The bus has no reset, so the TX block's own reset reaches
+``txb_out_*`` after two bus clock cycles.
+
+4 Memories
+==========
+
+The block holds nine ``fakeram_256x64`` SRAMs (16.72 x 42.0 um, one
+read-write port, pins on the west edge on M4), three to a lane: the MAC
+delay lines (``u_mac_ram``) and detector banks 0 and 1 (``u_det_ram0``,
+``u_det_ram1``). Each is instanced through the wrapper ``imd_sram_256x64``.
+The project's model of the macro (``sim/fakeram_256x64.v``) writes the word
+plainly, because the kit's model ORs each write into the old word. No logic
+depends on the contents of a word not written since reset. Every SRAM
+output is captured in a flop with no logic ahead of it, and every SRAM
+input is driven from a flop.
+
+The kit's view is typical only, so its instances carry a 10 % derate, and
+timing figures that rest on it are estimates. Clock to read data is 218 ps
+typical, or 254 ps with that derate and the end-of-life derate.
+
+5 Timing Budget
+===============
+
+Cell delays on data and launch clock paths at the slow corner carry
+1.05 x 1.06 = 1.113 (OCV and end of life), capture clocks keep the early
+derate of 0.95, and at the fast corner only the 5 % OCV applies. The
+budget of a core register-to-register path at the slow corner is derived
+below.
+
+=================================================  =========  ==================
+Item                                               ps         Remaining (ps)
+=================================================  =========  ==================
+Period                                             909        909
+Setup uncertainty                                  27         882
+Scan flop clock to output, derated                 95         787
+Scan flop setup                                    30         757
+Skew and derate on unshared clock, within a lane   97         660
+Skew and derate on unshared clock, across regions  127        630
+=================================================  =========  ==================
+
+The derate on the unshared part of two clock paths is 1.113 late against
+0.95 early, about 0.16 of the unshared delay, which with 15 ps of skew
+gives the two lower rows.
+
+A path between regions is given 600 ps of logic or an extra register. The
+critical units are the one-cycle loops (the 32-bit phase add and the 22-bit
+integrator adds behind a four-way select), the 18 by 18 and 16 by 16
+multipliers, which take two pipeline stages each, and the SRAM read paths
+(254 ps plus wire into a flop). The broadcast to the far lane spans about
+200 um and its two register stages are spread along the way. The transmit
+bus's middle stage spans about 230 um in 1017 ps less 30.5 ps of
+uncertainty, with repeaters.
+
+SLVT cells are held to 25 % of instances and are used only where LVT
+fails. Flops and clock buffers are LVT.
+
+6 Floorplan
+===========
+
+The outline is a 2:1 rectangle with the long side east-west. It is sized
+at the first synthesis so that the standard cells of the scan netlist
+(every flop counted as its scan flop) and the nine SRAMs fill 50 % of the
+core, and it is fixed at RTL freeze. The data flows from west to east.
+
+==================================  =============================================
+Region                              Contents
+==================================  =============================================
+West band                           RX and frame input registers, sequencer,
+                                    core reset synchronizer, first bus stage
+Lane columns, west to east          lane 0 (IM3), lane 1 (IM5), lane 2 (IM7)
+North edge of each column           detector SRAM pair
+South edge of each column           MAC SRAM
+Middle of each column               NCO, mixer and CIC
+North edge, middle lane             ring node and register file
+East band                           second bus stage
+==================================  =============================================
+
+Every SRAM stands in R0 or MX, so its pins face west into a channel of
+about 6 um. Pins on the west and east edges use M4 and M6, and pins on the
+north and south edges use M5 and M7.
+
+Signals use M1 to M7. The power grid has straps on M8 and M9 only, with
+via stacks down to the standard-cell rails and to the SRAMs' M4 supply
+pins. The clock trunks of all three clocks, from the root to the last
+buffer level above the leaves, are routed on M6 and M7 only. The core
+clock enters on the west edge and runs as a horizontal trunk on M6 along
+the middle of the die with vertical M7 branches into each lane. The bus
+takes a band of M6 tracks along the south side, clear of the core trunk.
+The static IR drop limit is 2 % per rail, with each SRAM counted at 3 mW.
+
+7 Test
+======
+
+Full scan has eight chains of equal length within one register, stitched
+by location, with a lockup latch where a chain passes from one clock tree
+to another. Every flop is on a chain except the reset synchronizers'
+flops, and no chain ends on a synchronizer's first stage. ASAP7's scan
+flop has only an inverted output, so each chain inverts from flop to flop.
+Each ``scan_out`` is the last flop of its chain gated with ``scan_mode``,
+so it is held low in functional mode.
