@@ -1,0 +1,95 @@
+{
+  "top": "imd_top",
+  "files": [
+    "rtl/imd_pkg.sv",
+    "rtl/imd_bcast.sv",
+    "rtl/imd_bus.sv",
+    "rtl/imd_cic.sv",
+    "rtl/imd_clock_gate.sv",
+    "rtl/imd_coef_rom.sv",
+    "rtl/imd_det_log2.sv",
+    "rtl/imd_detector.sv",
+    "rtl/imd_fifo.sv",
+    "rtl/imd_lane.sv",
+    "rtl/imd_mac.sv",
+    "rtl/imd_mac_datapath.sv",
+    "rtl/imd_mac_sequencer.sv",
+    "rtl/imd_mixer.sv",
+    "rtl/imd_mult.sv",
+    "rtl/imd_nco.sv",
+    "rtl/imd_nco_rom.sv",
+    "rtl/imd_regfile.sv",
+    "rtl/imd_reset_sync.sv",
+    "rtl/imd_ring_node.sv",
+    "rtl/imd_scan_out.sv",
+    "rtl/imd_seq.sv",
+    "rtl/imd_sram_256x64.sv",
+    "rtl/imd_sync.sv",
+    "rtl/imd_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "bus_clk",
+      "period_ns": 1.01725,
+      "target_ns": 1.01725
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "bench": {
+    "top": "imd_tb",
+    "files": [
+      "tb/imd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload"
+    ]
+  },
+  "spec": "doc/spec.rst",
+  "model": "model/imd_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/flow.mk",
+    "sdc": [
+      "constraints/imd_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_band_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}

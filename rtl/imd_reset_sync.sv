@@ -1,0 +1,28 @@
+// ============================================================================
+// imd_reset_sync.sv  Reset synchronizer, asynchronous assertion
+// ============================================================================
+module imd_reset_sync (
+  input  logic clk,
+  input  logic rst_n_in,
+  input  logic scan_mode,
+  output logic rst_n_out
+);
+
+  logic stage1;
+  logic stage2;
+
+  // Asserted at once, released on the second edge
+  always_ff @(posedge clk or negedge rst_n_in) begin
+    if (!rst_n_in) begin
+      stage1 <= 1'b0;
+      stage2 <= 1'b0;
+    end else begin
+      stage1 <= 1'b1;
+      stage2 <= stage1;
+    end
+  end
+
+  // The tester drives the reset directly in scan mode
+  assign rst_n_out = scan_mode ? rst_n_in : stage2;
+
+endmodule
