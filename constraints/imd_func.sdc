@@ -102,6 +102,20 @@ set_max_delay 909.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_c
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 
 # ----------------------------------------------------------------------------
+# Scan chains into the bus stages
+# ----------------------------------------------------------------------------
+# No functional path reaches the bus stages from another clock. Scan
+# chains do, through a lockup latch into a bus flop's scan-data pin, and
+# the scan flop's setup arc on that pin does not depend on scan_en. Those
+# paths carry no data while scan_en is 0, so they get the same one-period
+# bound as the other crossings, and no hold check.
+set_max_delay 909.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks bus_clk]
+set_false_path -hold -from [get_clocks core_clk] -to [get_clocks bus_clk]
+# Same for a chain that passes from the ring node into the bus stages.
+set_max_delay 909.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks bus_clk]
+set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks bus_clk]
+
+# ----------------------------------------------------------------------------
 # Grade
 # ----------------------------------------------------------------------------
 # The grade lies beside this file. Tools read constraints from the
