@@ -1,0 +1,142 @@
+# ============================================================================
+# floorplan.tcl  Outline, rows, SRAM columns and scan flops
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+source $stage_dir/floorplan/outline.tcl
+set block [ord::get_db_block]
+set dbu   [$block getDbUnitsPerMicron]
+
+# ----------------------------------------------------------------------------
+# Outline
+# ----------------------------------------------------------------------------
+set core_urx [expr {$core_llx + $core_width}]
+set core_ury [expr {$core_lly + $core_height}]
+initialize_floorplan -site $site_name \
+  -die_area  [list 0 0 $die_width $die_height] \
+  -core_area [list $core_llx $core_lly $core_urx $core_ury]
+source $platform_dir/openRoad/make_tracks.tcl
+set_routing_layers -signal $signal_layers -clock $clock_layers
+
+# ----------------------------------------------------------------------------
+# SRAM columns
+# ----------------------------------------------------------------------------
+# Each lane owns a third of the width. Its detector pair sits on the north
+# edge and its MAC SRAM on the south edge, at the east end of the column, so
+# the lane logic lies west of the pins. North SRAMs are mirrored (MX) to bring
+# clock and address pins toward the middle of the die.
+set lane_macros {}
+foreach inst [$block getInsts] {
+  if {![[$inst getMaster] isBlock]} {
+    continue
+  }
+  set name [$inst getName]
+  set role ""
+  foreach {candidate pattern} $macro_roles {
+    if {[regexp $pattern $name]} {
+      set role $candidate
+    }
+  }
+  if {$role eq "" || ![regexp $lane_pattern $name -> lane]} {
+    error "macro $name matches no lane and role"
+  }
+  dict set lane_macros $lane $role $inst
+}
+set lane_count [dict size $lane_macros]
+set lane_width [expr {$core_width / $lane_count}]
+
+proc snap {value step} {
+  return [expr {round($value / $step) * $step}]
+}
+
+set keepouts {}
+set macro_report [open $stage_dir/floorplan/macros.txt w]
+dict for {lane roles} $lane_macros {
+  set sample     [[dict get $roles mac_ram] getMaster]
+  set ram_width  [expr {double([$sample getWidth]) / $dbu}]
+  set ram_height [expr {double([$sample getHeight]) / $dbu}]
+  set group_east [expr {$core_llx + ($lane + 1) * $lane_width - $macro_east_margin}]
+  set x1 [snap [expr {$group_east - $ram_width - $core_llx}] $site_width]
+  set x1 [expr {$core_llx + $x1}]
+  set x0 [expr {$x1 - $macro_pin_channel - $ram_width}]
+  set north [expr {$core_ury - $ram_height}]
+  set places [list \
+    det_ram0 $x0 $north MX \
+    det_ram1 $x1 $north MX \
+    mac_ram  $x0 $core_lly R0]
+  foreach {role x y orient} $places {
+    set inst [dict get $roles $role]
+    place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact
+    $inst setPlacementStatus FIRM
+    set box [$inst getBBox]
+    set llx [expr {double([$box xMin]) / $dbu}]
+    set lly [expr {double([$box yMin]) / $dbu}]
+    set urx [expr {double([$box xMax]) / $dbu}]
+    set ury [expr {double([$box yMax]) / $dbu}]
+    puts $macro_report [format "%s %s %d %s %.3f %.3f %.3f %.3f" \
+      [$inst getName] [[$inst getMaster] getName] $lane $orient $llx $lly $urx $ury]
+
+    # Pin channel on the west, halo on the other sides
+    set keepout [list \
+      [expr {max($core_llx, $llx - $macro_pin_channel)}] \
+      [expr {max($core_lly, $lly - $macro_halo)}] \
+      [expr {min($core_urx, $urx + $macro_halo)}] \
+      [expr {min($core_ury, $ury + $macro_halo)}]]
+    lappend keepouts $keepout
+    create_blockage -region $keepout -inst [$inst getName]
+  }
+}
+close $macro_report
+
+# ----------------------------------------------------------------------------
+# Rows outside the keep-outs
+# ----------------------------------------------------------------------------
+# Pieces narrower than a strap pitch could miss both supply straps
+set min_row_sites [expr {int(ceil($min_row_width / $site_width))}]
+foreach row [$block getRows] {
+  set box  [$row getBBox]
+  set ylo  [$box yMin]
+  set yhi  [$box yMax]
+  set cuts {}
+  foreach keepout $keepouts {
+    lassign $keepout kx0 ky0 kx1 ky1
+    if {$ky0 * $dbu < $yhi && $ky1 * $dbu > $ylo} {
+      lappend cuts [list [expr {round($kx0 * $dbu)}] [expr {round($kx1 * $dbu)}]]
+    }
+  }
+  if {$cuts eq {}} {
+    continue
+  }
+  set site    [$row getSite]
+  set pitch   [$site getWidth]
+  set orient  [$row getOrient]
+  set name    [$row getName]
+  set start   [$box xMin]
+  set stop    [$box xMax]
+  odb::dbRow_destroy $row
+  set pieces {}
+  set from $start
+  foreach cut [lsort -integer -index 0 $cuts] {
+    lassign $cut cx0 cx1
+    lappend pieces [list $from [expr {min($stop, $cx0)}]]
+    set from [expr {max($from, $cx1)}]
+  }
+  lappend pieces [list $from $stop]
+  set index 0
+  foreach piece $pieces {
+    lassign $piece px0 px1
+    set first [expr {$start + int(ceil(double($px0 - $start) / $pitch)) * $pitch}]
+    set sites [expr {int(floor(double($px1 - $first) / $pitch))}]
+    if {$sites >= $min_row_sites} {
+      odb::dbRow_create $block ${name}_$index $site $first $ylo $orient HORIZONTAL $sites $pitch
+      incr index
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops
+# ----------------------------------------------------------------------------
+source $::env(FLOW_DIR)/scan_swap.tcl
+
+write_stage 2_1_floorplan

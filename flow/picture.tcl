@@ -1,0 +1,21 @@
+# ============================================================================
+# picture.tcl  Picture of the placed block
+# ============================================================================
+
+source $::env(FLOW_DIR)/settings.tcl
+set platform_dir $::env(PLATFORM_DIR)
+read_lef $platform_dir/lef/asap7_tech_1x_201209.lef
+foreach flavor $vt_flavors {
+  read_lef $platform_dir/lef/asap7sc7p5t_28_${flavor}_1x_220121a.lef
+}
+read_lef $platform_dir/lef/${macro_master}.lef
+read_def $::env(STAGE_INPUT)
+
+# Cells, macros and pins; supply wires are hidden. The viewer leaves out
+# cells under about a pixel, so the picture is drawn at three times its
+# width and shrunk afterwards.
+set options {}
+foreach control {Nets/Power Nets/Ground Layers/M9} {
+  lappend options -display_option [list $control false]
+}
+save_image -width 2400 {*}$options $::env(PICTURE)

@@ -1,0 +1,265 @@
+# ============================================================================
+# scan_stitch.tcl  Scan chains stitched by location
+# ============================================================================
+
+# The scan flops are cut into equal vertical strips, one chain a strip. A
+# chain visits its strip one clock domain at a time in a serpentine, and a
+# lockup latch on the launching clock is put wherever the clock changes. Each
+# synchronizer's first stage is followed by its own second stage, so no chain
+# ends on a first stage and no first stage feeds other logic. A chain starts
+# in the domain of its scan input's budget and leaves the bus registers to
+# the end, so that at most one shift path crosses into the bus clock.
+set db     [ord::get_db]
+set block  [ord::get_db_block]
+set dbu    [$block getDbUnitsPerMicron]
+set lockup [$db findMaster $lockup_master]
+set band   [expr {round(5.0 * $dbu)}]
+
+proc net_of {inst pin} {
+  set iterm [$inst findITerm $pin]
+  if {$iterm eq "NULL"} {
+    return "NULL"
+  }
+  return [$iterm getNet]
+}
+
+proc output_net {inst} {
+  set net [net_of $inst QN]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $::block "[$inst getName]_scan_qn"]
+    [$inst findITerm QN] connect $net
+  }
+  return $net
+}
+
+# ----------------------------------------------------------------------------
+# Scan flops and their domains
+# ----------------------------------------------------------------------------
+set flops {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
+    continue
+  }
+  set clock [net_of $inst CLK]
+  if {$clock eq "NULL"} {
+    error "scan flop [$inst getName] has no clock"
+  }
+  set box [$inst getBBox]
+  dict set flops $inst [list \
+    [expr {([$box xMin] + [$box xMax]) / 2}] \
+    [expr {([$box yMin] + [$box yMax]) / 2}] \
+    [$clock getName]]
+}
+set flop_count [dict size $flops]
+
+# Synchronizer pairs travel as one unit, first stage ahead
+set follower {}
+dict for {inst info} $flops {
+  if {![string match -nocase *sync* [$inst getName]]} {
+    continue
+  }
+  set data [net_of $inst D]
+  if {$data eq "NULL"} {
+    continue
+  }
+  foreach iterm [$data getITerms] {
+    set driver [$iterm getInst]
+    if {[$iterm isOutputSignal] && [dict exists $flops $driver] && $driver ne $inst
+        && [string match -nocase *sync* [$driver getName]]} {
+      dict set follower $driver $inst
+    }
+  }
+}
+set units {}
+set followers [dict values $follower]
+dict for {inst info} $flops {
+  if {$inst in $followers} {
+    continue
+  }
+  set members [list $inst]
+  if {[dict exists $follower $inst]} {
+    lappend members [dict get $follower $inst]
+  }
+  lappend units [list [lindex $info 0] [lindex $info 1] [lindex $info 2] $members]
+}
+
+# ----------------------------------------------------------------------------
+# Strips of equal length
+# ----------------------------------------------------------------------------
+set units [lsort -integer -index 0 $units]
+set sizes {}
+for {set k 0} {$k < $scan_chain_count} {incr k} {
+  lappend sizes [expr {($flop_count * ($k + 1)) / $scan_chain_count - ($flop_count * $k) / $scan_chain_count}]
+}
+set strips [lrepeat $scan_chain_count {}]
+set k 0
+set filled 0
+foreach unit $units {
+  set count [llength [lindex $unit 3]]
+  if {$filled >= [lindex $sizes $k] && $k < $scan_chain_count - 1} {
+    incr k
+    set filled 0
+  }
+  lset strips $k [concat [lindex $strips $k] [list $unit]]
+  incr filled $count
+}
+
+# A pair can overfill a strip by one flop: pass single flops along to even out
+proc strip_size {strip} {
+  set total 0
+  foreach unit $strip {
+    incr total [llength [lindex $unit 3]]
+  }
+  return $total
+}
+for {set k 0} {$k < $scan_chain_count - 1} {incr k} {
+  while {[strip_size [lindex $strips $k]] != [lindex $sizes $k]} {
+    set here [lindex $strips $k]
+    set next [lindex $strips [expr {$k + 1}]]
+    if {[strip_size $here] > [lindex $sizes $k]} {
+      set index [lindex [lsearch -all -index 3 -regexp $here {^\S+$}] end]
+      set unit  [lindex $here $index]
+      lset strips $k [lreplace $here $index $index]
+      lset strips [expr {$k + 1}] [linsert $next 0 $unit]
+    } else {
+      set index [lindex [lsearch -all -index 3 -regexp $next {^\S+$}] 0]
+      set unit  [lindex $next $index]
+      lset strips [expr {$k + 1}] [lreplace $next $index $index]
+      lset strips $k [concat $here [list $unit]]
+    }
+  }
+}
+
+# ----------------------------------------------------------------------------
+# Order inside a strip
+# ----------------------------------------------------------------------------
+proc serpentine {units upward} {
+  set rows {}
+  foreach unit $units {
+    dict lappend rows [expr {[lindex $unit 1] / $::band}] $unit
+  }
+  set keys [lsort -integer [dict keys $rows]]
+  if {!$upward} {
+    set keys [lreverse $keys]
+  }
+  set order {}
+  set eastward 1
+  foreach key $keys {
+    set row [lsort -integer -index 0 [dict get $rows $key]]
+    if {!$eastward} {
+      set row [lreverse $row]
+    }
+    set order [concat $order $row]
+    set eastward [expr {!$eastward}]
+  }
+  return $order
+}
+
+set chains {}
+foreach strip $strips {
+  set domains {}
+  foreach unit $strip {
+    dict lappend domains [lindex $unit 2] $unit
+  }
+  set weights {}
+  dict for {clock members} $domains {
+    set sum 0
+    foreach unit $members {
+      incr sum [lindex $unit 1]
+    }
+    lappend weights [list $clock [expr {$sum / [llength $members]}]]
+  }
+  set ranked {}
+  foreach entry [lsort -integer -index 1 $weights] {
+    set clock [lindex $entry 0]
+    set rank [expr {$clock eq $scan_first_clock ? 0 : ($clock eq $scan_last_clock ? 2 : 1)}]
+    lappend ranked [linsert $entry end $rank]
+  }
+  set order {}
+  set upward 1
+  foreach entry [lsort -integer -index 2 $ranked] {
+    set order [concat $order [serpentine [dict get $domains [lindex $entry 0]] $upward]]
+    set upward [expr {!$upward}]
+  }
+  set chain {}
+  foreach unit $order {
+    foreach inst [lindex $unit 3] {
+      lappend chain $inst
+    }
+  }
+  lappend chains $chain
+}
+
+# ----------------------------------------------------------------------------
+# Chain heads and tails
+# ----------------------------------------------------------------------------
+set tails {}
+foreach inst [$block getInsts] {
+  if {[regexp $scan_tail_pattern [$inst getName] -> k]} {
+    dict set tails $k $inst
+  }
+}
+if {[dict size $tails] != $scan_chain_count} {
+  error "found [dict size $tails] scan output gates, expected $scan_chain_count"
+}
+
+# ----------------------------------------------------------------------------
+# Stitch
+# ----------------------------------------------------------------------------
+set report [open $stage_dir/scan_chains.txt w]
+puts $report "# chain position instance master clock"
+set lockups 0
+for {set k 0} {$k < $scan_chain_count} {incr k} {
+  set chain [lindex $chains $k]
+  set head  [$block findBTerm "$scan_in_port\[$k\]"]
+  if {$head eq "NULL"} {
+    error "no port $scan_in_port\[$k\]"
+  }
+  set net [$head getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block "$scan_in_port\[$k\]"]
+    $head connect $net
+  }
+  set previous_clock ""
+  set previous ""
+  set position 0
+  foreach inst $chain {
+    set clock [net_of $inst CLK]
+    if {$previous ne "" && $clock ne $previous_clock} {
+      set box   [$previous getBBox]
+      set latch [odb::dbInst_create $block $lockup "scan_lockup_${k}_$lockups"]
+      [$latch findITerm D] connect $net
+      [$latch findITerm CLK] connect $previous_clock
+      set net [odb::dbNet_create $block "scan_lockup_${k}_${lockups}_q"]
+      [$latch findITerm Q] connect $net
+      $latch setLocation [$box xMin] [$box yMin]
+      $latch setPlacementStatus PLACED
+      puts $report "$k $position [$latch getName] $lockup_master [$previous_clock getName]"
+      incr position
+      incr lockups
+    }
+    [$inst findITerm SI] connect $net
+    puts $report "$k $position [$inst getName] [[$inst getMaster] getName] [$clock getName]"
+    incr position
+    set net [output_net $inst]
+    set previous $inst
+    set previous_clock $clock
+  }
+
+  # Tail gate: the tie-low is replaced by the last flop
+  set gate [dict get $tails $k]
+  set pin  [$gate findITerm $scan_tail_pin]
+  set tie  [$pin getNet]
+  $pin disconnect
+  $pin connect $net
+  puts $report "$k $position [$gate getName] [[$gate getMaster] getName] -"
+  if {$tie ne "NULL" && [llength [$tie getITerms]] == 1 && [llength [$tie getBTerms]] == 0} {
+    set driver [[lindex [$tie getITerms] 0] getInst]
+    if {[string match TIE* [[$driver getMaster] getName]]} {
+      odb::dbInst_destroy $driver
+      odb::dbNet_destroy $tie
+    }
+  }
+}
+close $report
+puts "scan stitch: $scan_chain_count chains of [join $sizes { }] flops, $lockups lockup latches"

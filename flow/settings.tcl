@@ -1,0 +1,104 @@
+# ============================================================================
+# settings.tcl  Layout settings by stage
+# ============================================================================
+
+# ----------------------------------------------------------------------------
+# Common
+# ----------------------------------------------------------------------------
+set thread_count        8
+set site_name           asap7sc7p5t
+set row_height          0.270
+set site_width          0.054
+set vt_flavors          {L R SL}
+set signal_layers       M2-M7
+set clock_layers        M4-M7
+set top_signal_layer    M7
+set supply_layers       {M8 M9}
+set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DLL* DHL* DFF* SDFL* SDF*_SL}
+
+# ----------------------------------------------------------------------------
+# Floorplan
+# ----------------------------------------------------------------------------
+set start_utilization   0.50
+set core_aspect         2.0
+set core_margin_y       1.350
+set core_margin_x       2.700
+
+# ----------------------------------------------------------------------------
+# Macros
+# ----------------------------------------------------------------------------
+set macro_master        fakeram_256x64
+set macro_pin_channel   6.048
+set macro_halo          1.080
+set macro_east_margin   4.320
+set min_row_width       5.400
+set lane_pattern        {g_lane[^0-9]*([0-9]+)}
+set macro_roles {
+  mac_ram   {u_mac_ram[./]u_macro$}
+  det_ram0  {u_det_ram0[./]u_macro$}
+  det_ram1  {u_det_ram1[./]u_macro$}
+}
+
+# ----------------------------------------------------------------------------
+# Pins
+# ----------------------------------------------------------------------------
+set pin_layers_west     {M4 M6}
+set pin_layers_east     {M4 M6}
+set pin_layers_north    {M5 M7}
+set pin_layers_south    {M5 M7}
+
+# ----------------------------------------------------------------------------
+# Taps
+# ----------------------------------------------------------------------------
+set tap_master          TAPCELL_ASAP7_75t_L
+set tap_distance        20
+set tap_limit           30
+
+# ----------------------------------------------------------------------------
+# Power grid
+# ----------------------------------------------------------------------------
+set rail_width          0.018
+set strap_width         1.600
+set strap_pitch         5.400
+set m9_offset           1.350
+set supply_cut_pitch    0.114
+set stack_columns       2
+set m8_resistance       8.4e-3
+set m9_resistance       8.9e-3
+
+# ----------------------------------------------------------------------------
+# Scan
+# ----------------------------------------------------------------------------
+set scan_chain_count    8
+set lockup_master       DLLx1_ASAP7_75t_L
+set scan_enable_port    scan_en
+set scan_in_port        scan_in
+set scan_tail_pattern   {g_scan[^0-9]*([0-9]+)\D*u_scan_out[./]u_and$}
+set scan_tail_pin       B
+set scan_first_clock    core_clk
+set scan_last_clock     bus_clk
+set scan_exclude        {{(^|[./])u_core_rst_sync[./]} {(^|[./])u_ring_rst_sync[./]} {(^|[./])u_core_flag[./]}}
+set scan_twins {
+  DFFHQNx1_ASAP7_75t_  SDFHx1_ASAP7_75t_
+  DFFHQNx2_ASAP7_75t_  SDFHx2_ASAP7_75t_
+  DFFHQNx3_ASAP7_75t_  SDFHx3_ASAP7_75t_
+}
+
+# ----------------------------------------------------------------------------
+# Global placement
+# ----------------------------------------------------------------------------
+set place_density       0.58
+set place_seed          1
+set bus_pin_share       0.40
+set west_band_width     2.700
+set bus_band_width      5.400
+set guide_west          {{^u_seq[./]port_} {^frm_[a-z]+_in} {^u_core_rst_sync[./]}}
+set guide_bus_entry     {{^u_bus[./]stage1_}}
+set guide_bus_exit      {{^u_bus[./]stage2_}}
+
+# ----------------------------------------------------------------------------
+# Detailed placement
+# ----------------------------------------------------------------------------
+set max_displacement    {20 5}
+set slew_margin         10
+set cap_margin          10
