@@ -1,0 +1,117 @@
+# ============================================================================
+# synth.tcl  gatesyn synthesis of imd_top at the slow corner
+# ============================================================================
+# Words (key value): top, netlist, out, sdc, sdc_dir, libs, lefs, rc, rtl,
+# resets, threads.
+
+set arguments [dict create {*}$argv]
+foreach key {top netlist out sdc sdc_dir libs lefs rc rtl resets threads} {
+    if {![dict exists $arguments $key]} {
+        error "synth.tcl: no value for '$key'"
+    }
+}
+set top_name   [dict get $arguments top]
+set out_dir    [dict get $arguments out]
+set netlist    [dict get $arguments netlist]
+file mkdir $out_dir
+
+set_thread_count [dict get $arguments threads]
+
+# ----------------------------------------------------------------------------
+# Libraries
+# ----------------------------------------------------------------------------
+# LVT comes first, so it sets the units and wins every name that two views
+# share. The SRAM view comes last, because its units are ns and pF.
+foreach liberty [dict get $arguments libs] {
+    read_liberty $liberty
+}
+foreach lef [dict get $arguments lefs] {
+    read_lef $lef
+}
+flow_source [dict get $arguments rc]
+
+# Cells the platform bars, and flops without a scan twin. The scan swap
+# maps DFFHQN to SDFH, so DFFHQx4 and the falling-edge flops must not
+# appear. Sequential cells stay LVT. DFFASRHQNx1 stays free: the reset
+# synchronizers need its asynchronous clear and are off the chains.
+set_dont_use [list \
+    *x1p*_ASAP7* \
+    *xp*_ASAP7* \
+    SDF* \
+    DFFHQx4* \
+    DFFLQ* \
+    DFF*_ASAP7_75t_SL \
+    DHL*_ASAP7_75t_SL \
+    DLL*_ASAP7_75t_SL \
+    ICG*_ASAP7_75t_SL]
+
+# ----------------------------------------------------------------------------
+# Design
+# ----------------------------------------------------------------------------
+read_rtl -top $top_name [dict get $arguments rtl]
+set_reset_inputs [dict get $arguments resets]
+
+# Registers keep their RTL names, values and polarity, and equal registers
+# (the per-lane copies of the broadcast) stay apart.
+set_register_policy keep
+set_keep_registers
+set_design_rules -same_polarity
+
+read_sdc -read_dir [dict get $arguments sdc_dir] [dict get $arguments sdc]
+
+# ----------------------------------------------------------------------------
+# Synthesis
+# ----------------------------------------------------------------------------
+synthesize -effort medium -stages [file join $out_dir stages]
+
+# ----------------------------------------------------------------------------
+# Netlist and reports
+# ----------------------------------------------------------------------------
+write_netlist $netlist
+report_results            > [file join $out_dir results.txt]
+report_cell_usage         > [file join $out_dir cells.txt]
+report_estimate           > [file join $out_dir estimate.txt]
+report_checks -path_count 20 -group_path_count 20 > [file join $out_dir paths.txt]
+report_check_types -max_slew -max_capacitance -max_fanout -violators \
+    > [file join $out_dir design_rules.txt]
+write_register_record [file join $out_dir registers.tsv]
+
+# Summary for the run table
+set cell_total 0
+set cell_area  0.0
+array set by_vt {L 0 SL 0 R 0 other 0}
+set flops 0
+foreach cell [get_cells *] {
+    set master [get_property $cell ref_name]
+    incr cell_total
+    set cell_area [expr {$cell_area + [get_property $cell area]}]
+    if {[regexp {_ASAP7_75t_(L|SL|R)$} $master -> vt]} {
+        incr by_vt($vt)
+    } else {
+        incr by_vt(other)
+    }
+    if {[string match DFF* $master]} {
+        incr flops
+    }
+}
+# Slack of the latest path by the layout estimate, as FLOW-040 counts it
+set estimate_file [open [file join $out_dir estimate.txt]]
+set estimate_text [read $estimate_file]
+close $estimate_file
+set estimate_slack none
+regexp {Path from [^\n]*, slack (-?[0-9.]+)} $estimate_text -> estimate_slack
+
+set summary [open [file join $out_dir summary.txt] w]
+puts $summary [format "%-20s %d" cells $cell_total]
+puts $summary [format "%-20s %.1f" area_um2 $cell_area]
+puts $summary [format "%-20s %d" flops $flops]
+puts $summary [format "%-20s %d" lvt_cells $by_vt(L)]
+puts $summary [format "%-20s %d" slvt_cells $by_vt(SL)]
+puts $summary [format "%-20s %d" rvt_cells $by_vt(R)]
+puts $summary [format "%-20s %d" other_cells $by_vt(other)]
+puts $summary [format "%-20s %.1f" slvt_pct \
+    [expr {$cell_total ? 100.0 * $by_vt(SL) / $cell_total : 0.0}]]
+puts $summary [format "%-20s %s" estimate_slack_ps $estimate_slack]
+puts $summary [format "%-20s %s" worst_slack_ps [worst_slack -max]]
+puts $summary [format "%-20s %s" total_negative_ps [total_negative_slack -max]]
+close $summary
