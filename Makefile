@@ -1,0 +1,118 @@
+# ============================================================================
+# Makefile  Build, checks and sign-off of the detector bank
+# ============================================================================
+
+TOP            := imd_top
+LEVEL          := imd
+BUILD_DIR      := build/$(LEVEL)
+CI_DIR         := build/ci
+FLOW_HOME      ?= /opt/orfs/flow
+PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
+SIGNOFF_CONFIG := signoff/imd.toml
+BENCH_CHECKS   := lock,design,bench
+BENCH_CORES    := 4
+SIGNOFF_CORES  := 8
+STAGE          := python3 scripts/stage.py
+
+# ----------------------------------------------------------------------------
+# Sources
+# ----------------------------------------------------------------------------
+# design.json holds the file list that sign-off reads too.
+ifneq ($(wildcard design.json),)
+RTL_FILES      := $(shell python3 scripts/design_files.py design.json)
+else
+RTL_FILES      := rtl/imd_pkg.sv $(filter-out rtl/imd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
+endif
+FUNC_SDC       := constraints/imd_func.sdc
+SHIFT_SDC      := constraints/imd_shift.sdc
+GRADE_TCL      := constraints/grade.tcl
+SDC_DIR        := /opt/signoff
+SDC_SOURCES    := $(GRADE_TCL) $(SDC_DIR)/sdc.tcl
+RESET_PORTS    := core_rst_n ring_rst_n
+
+# ----------------------------------------------------------------------------
+# Tools and layout stages
+# ----------------------------------------------------------------------------
+include tools/tools.mk
+
+IMD_BUILD      := $(BUILD_DIR)
+FLOW_NETLIST   := $(SYNTH_NETLIST)
+include flow/flow.mk
+
+# What the layout stages leave after global placement
+PLACED_DB        ?= $(BUILD_DIR)/3_2_dplace.odb
+PLACED_DEF       ?= $(BUILD_DIR)/3_2_dplace.def
+FLOW_CI_TARGET   ?= place
+FLOW_FINAL_TARGET ?= final
+OPENROAD         ?= openroad
+
+.DEFAULT_GOAL := check
+
+# ----------------------------------------------------------------------------
+# Synthesis and the flow through global placement
+# ----------------------------------------------------------------------------
+.PHONY: synth flow-ci
+synth: synth-netlist
+
+flow-ci: synth
+	$(MAKE) --no-print-directory $(FLOW_CI_TARGET)
+
+# ----------------------------------------------------------------------------
+# Equivalence of the placed netlist and the RTL
+# ----------------------------------------------------------------------------
+.PHONY: equiv
+equiv: flow-ci
+	$(MAKE) --no-print-directory equiv-proof
+
+# ----------------------------------------------------------------------------
+# Checks of every landing
+# ----------------------------------------------------------------------------
+TABLES_DIR := $(CI_DIR)/tables
+GENERATED  := rtl/imd_nco_rom.sv rtl/imd_coef_rom.sv model/imd_tables.py
+
+.PHONY: check check-model check-lint check-tables check-bench check-early check-floorplan
+CHECK_STEPS := check-model check-lint check-tables check-bench flow-ci equiv check-early check-floorplan
+
+check: $(CHECK_STEPS)
+	@echo "check: $(words $(CHECK_STEPS)) passed, 0 failed"
+
+check-model:
+	python3 -m unittest discover -s model -p 'test_*.py'
+
+check-lint: lint-rtl
+
+check-tables:
+	rm -rf $(TABLES_DIR)
+	python3 model/gen_tables.py --out $(TABLES_DIR)
+	@for file in $(GENERATED); do \
+	  diff -u $$file $(TABLES_DIR)/$$file || { echo "check-tables: $$file differs from its generator"; exit 1; }; \
+	done
+	@echo "check-tables: generated files match"
+
+check-bench:
+	signoff run $(SIGNOFF_CONFIG) --only $(BENCH_CHECKS) --out build/signoff_ci -j $(BENCH_CORES)
+
+check-early: flow-ci
+	signoff run $(SIGNOFF_CONFIG) --early $(PLACED_DEF) -j $(SIGNOFF_CORES)
+
+check-floorplan: flow-ci
+	$(MAKE) --no-print-directory check_floorplan
+
+# ----------------------------------------------------------------------------
+# Whole flow and sign-off
+# ----------------------------------------------------------------------------
+.PHONY: signoff
+signoff: synth
+	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+
+# ----------------------------------------------------------------------------
+# Clean
+# ----------------------------------------------------------------------------
+.PHONY: clean
+clean:
+	rm -rf $(BUILD_DIR) $(CI_DIR) build/signoff_ci build/signoff
+
+# Value of a make variable, as in make print-SYNTH_LIBS
+print-%:
+	@echo $($*)
