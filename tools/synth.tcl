@@ -62,6 +62,10 @@ read_sdc -read_dir [dict get $arguments sdc_dir] [dict get $arguments sdc]
 # ----------------------------------------------------------------------------
 # Synthesis
 # ----------------------------------------------------------------------------
+# Aim at 94% of the period. Built at the full period, the detector's squares
+# and the multipliers took ripple adders that missed by 22 ps once placed;
+# the margin costs 0.7% of area.
+set_layout_estimate -figures {aim 0.94}
 synthesize -effort medium -stages [file join $out_dir stages]
 
 # ----------------------------------------------------------------------------
