@@ -68,14 +68,13 @@ set_output_delay {*}$ring_outside -min 0.0    $ring_out_ports
 # ----------------------------------------------------------------------------
 # Scan ports in functional mode
 # ----------------------------------------------------------------------------
-# scan_out is held low by scan_mode. scan_in only reaches scan-data pins,
-# which scan_en deselects, and is given the core budget so that it is
-# constrained like any other input.
+# scan_out is held low by scan_mode and has no path. scan_in reaches only
+# scan-data pins, whose setup arcs do not depend on scan_en, and carries no
+# data while scan_en is 0, so it is bounded like an asynchronous input and
+# the tester's budget applies in shift mode alone.
 set scan_in_ports [get_ports {scan_in[*]}]
-set_input_delay {*}$core_outside -max 409.0 $scan_in_ports
-set_input_delay {*}$core_outside -min 0.0   $scan_in_ports
-set_output_delay {*}$core_outside -max 409.0 [get_ports {scan_out[*]}]
-set_output_delay {*}$core_outside -min 0.0   [get_ports {scan_out[*]}]
+set_max_delay 909.0 -ignore_clock_latency -from $scan_in_ports
+set_false_path -hold -from $scan_in_ports
 
 # ----------------------------------------------------------------------------
 # Asynchronous resets
