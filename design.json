@@ -69,7 +69,14 @@
     "seconds": 40,
     "timescale": "1ns/1ps",
     "plusargs": [
-      "+test=workload"
+      "+test=workload",
+      "+test=registers",
+      "+test=burst",
+      "+test=swap",
+      "+test=lane_enable",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=reset_sweep"
     ]
   },
   "spec": "doc/spec.rst",
