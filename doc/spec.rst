@@ -253,9 +253,16 @@ read a bank before a swap keeps that bank until its write is done, and a
 ring read of that bank waits until then. A read that reaches the SRAM
 before a swap returns the old frame's entry.
 
+Two bin strobes must be at least 4 core cycles apart, the length of one
+detector update (read, capture, add and write). Closer frame starts could
+clear the bank of an update still in flight, whose write would then be
+dropped.
+
 A full readout of one bank of all three lanes takes 1,536 ring reads (256
-entries of two words per lane). At about 8 ring cycles a read this is
-about 123 us, so a frame must last at least 125 us for a complete readout.
+entries of two words per lane). A read takes 6 ring cycles (60 ns) back
+to back, so a readout takes 92 us, or 108 us if every low-word read waits
+behind a detector update. A frame must last at least 125 us for a
+complete readout.
 
 3.8 Lane Enable
 ---------------

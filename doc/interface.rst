@@ -1,0 +1,462 @@
+=====================================================
+Fellhorn-IMD Intermodulation Detector Bank: Interface
+=====================================================
+
+1 Design at the Ports
+=====================
+
+The block ``imd_top`` is seen through six interfaces: the core clock and
+reset, the RX samples, the frame timer, the transmit bus, the register ring
+and scan. The RX samples and the frame timer are synchronous to
+``core_clk``, the transmit bus to ``bus_clk`` and the register ring to
+``ring_clk``, and the three clocks are asynchronous to one another in
+functional mode. Configuration and results pass only through the register
+ring. The transmit bus crosses the block and touches nothing else.
+
+Every port belongs to one interface, which fixes its clock, its budget and
+its edge. A budget is the external input or output delay, counted from the
+mean clock arrival at the block's registers. Every input is driven by
+``BUFx2_ASAP7_75t_L`` and every output drives 4 fF. The block has 745
+signal pins. The tables below are written for ``NUM_LANES`` = 3.
+
+2 Ports
+=======
+
+2.1 Core Clock and Reset
+------------------------
+
+The core clock and reset enter on the west edge.
+
+========================  =====  ===  ==========  =============  =====  ==============================================
+Port                      Width  Dir  Clock       Budget         Edge   Meaning
+========================  =====  ===  ==========  =============  =====  ==============================================
+``core_clk``              1      in   itself      none           west   core clock, 909 ps
+``core_rst_n``            1      in   none        asynchronous   west   core reset, active low, asserted asynchronously
+========================  =====  ===  ==========  =============  =====  ==============================================
+
+2.2 RX Samples
+--------------
+
+The RX front end delivers four bands of complex 14-bit samples in two's
+complement, each with a valid bit.
+
+========================  =====  ===  ==========  =============  =====  ==============================================
+Port                      Width  Dir  Clock       Budget         Edge   Meaning
+========================  =====  ===  ==========  =============  =====  ==============================================
+``rx_valid[3:0]``         4      in   core_clk    input 409 ps   west   bit b is the valid of band b
+``rx_i[55:0]``            56     in   core_clk    input 409 ps   west   in-phase samples of the four bands
+``rx_q[55:0]``            56     in   core_clk    input 409 ps   west   quadrature samples of the four bands
+========================  =====  ===  ==========  =============  =====  ==============================================
+
+Band b occupies bits 14b+13 to 14b of ``rx_i`` and ``rx_q``, with its most
+significant bit at 14b+13, as the table shows.
+
+======  ==============  ============================
+Band    ``rx_valid``    ``rx_i`` and ``rx_q`` bits
+======  ==============  ============================
+0       bit 0           13 to 0
+1       bit 1           27 to 14
+2       bit 2           41 to 28
+3       bit 3           55 to 42
+======  ==============  ============================
+
+A band sample is taken in every core cycle in which its valid bit is high,
+and the data bits of a band whose valid bit is low are ignored. A sample at
+the ports in core cycle t is registered at the west edge and pushed into
+its band's FIFO at the end of cycle t+1, and the sequencer can issue it
+from cycle t+2.
+
+2.3 Frame Timer
+---------------
+
+The frame timer marks the start of each bin.
+
+========================  =====  ===  ==========  =============  =====  ==============================================
+Port                      Width  Dir  Clock       Budget         Edge   Meaning
+========================  =====  ===  ==========  =============  =====  ==============================================
+``frm_strobe``            1      in   core_clk    input 364 ps   west   high for one cycle at the start of each bin
+``frm_bin[5:0]``          6      in   core_clk    input 364 ps   west   the new bin, read only while ``frm_strobe`` is high
+========================  =====  ===  ==========  =============  =====  ==============================================
+
+A strobe with ``frm_bin`` = 0 starts a frame. The detectors take
+``frm_bin`` as given, so bins need not follow in order, but only bin 0
+swaps the banks.
+
+2.4 Transmit Bus
+----------------
+
+The transmit bus enters on the west edge and leaves on the east edge on its
+own clock.
+
+========================  =====  ===  ==========  =============  =====  ==============================================
+Port                      Width  Dir  Clock       Budget         Edge   Meaning
+========================  =====  ===  ==========  =============  =====  ==============================================
+``bus_clk``               1      in   itself      none           west   bus clock, 983.04 MHz (1017.25 ps)
+``txb_in_data[255:0]``    256    in   bus_clk     input 509 ps   west   transmit samples from the TX block
+``txb_in_valid``          1      in   bus_clk     input 509 ps   west   valid of ``txb_in_data``
+``txb_out_data[255:0]``   256    out  bus_clk     output 509 ps  east   ``txb_in_data`` two ``bus_clk`` cycles later
+``txb_out_valid``         1      out  bus_clk     output 509 ps  east   ``txb_in_valid`` two ``bus_clk`` cycles later
+========================  =====  ===  ==========  =============  =====  ==============================================
+
+A value at ``txb_in_*`` in bus cycle t appears at ``txb_out_*`` in bus
+cycle t+2. The two stages have no reset and no logic between them.
+
+2.5 Register Ring
+-----------------
+
+The register ring node is an APB3 completer on ``ring_clk`` and sits on
+the north edge.
+
+========================  =====  ===  ==========  =============  =====  ==============================================
+Port                      Width  Dir  Clock       Budget         Edge   Meaning
+========================  =====  ===  ==========  =============  =====  ==============================================
+``ring_clk``              1      in   itself      none           north  ring clock, 100 MHz
+``ring_rst_n``            1      in   none        asynchronous   north  ring reset, active low, asserted asynchronously
+``ring_psel``             1      in   ring_clk    input 4.0 ns   north  select
+``ring_penable``          1      in   ring_clk    input 4.0 ns   north  access phase
+``ring_pwrite``           1      in   ring_clk    input 4.0 ns   north  1 for a write
+``ring_paddr[15:0]``      16     in   ring_clk    input 4.0 ns   north  byte address
+``ring_pwdata[31:0]``     32     in   ring_clk    input 4.0 ns   north  write data
+``ring_prdata[31:0]``     32     out  ring_clk    output 4.0 ns  north  read data, valid while ``ring_pready`` is high
+``ring_pready``           1      out  ring_clk    output 4.0 ns  north  ends the transfer, high for one cycle
+``ring_pslverr``          1      out  ring_clk    output 4.0 ns  north  error, valid while ``ring_pready`` is high
+========================  =====  ===  ==========  =============  =====  ==============================================
+
+2.6 Scan
+--------
+
+The scan ports sit on the south edge and are timed only in scan shift
+mode.
+
+========================  =====  ===  ==========  =============  =====  ==============================================
+Port                      Width  Dir  Clock       Budget         Edge   Meaning
+========================  =====  ===  ==========  =============  =====  ==============================================
+``scan_mode``             1      in   scan_clk    input 4.0 ns   south  test mode, bypasses both reset synchronizers
+``scan_en``               1      in   scan_clk    input 4.0 ns   south  shift enable, also opens every lane clock gate
+``scan_in[7:0]``          8      in   scan_clk    input 4.0 ns   south  bit k is the serial input of chain k
+``scan_out[7:0]``         8      out  scan_clk    output 4.0 ns  south  bit k is the serial output of chain k
+========================  =====  ===  ==========  =============  =====  ==============================================
+
+The two modes set the scan controls as follows.
+
+=========  =============  ===========  =====================================================
+Mode       ``scan_mode``  ``scan_en``  Clocks
+=========  =============  ===========  =====================================================
+``func``   0              0            ``core_clk``, ``bus_clk`` and ``ring_clk`` at their
+                                       own periods, asynchronous to one another
+``shift``  1              1            all three clock ports at 100 MHz from one source,
+                                       timed as one clock ``scan_clk``
+=========  =============  ===========  =====================================================
+
+Each ``scan_out`` is the last register of its chain gated with
+``scan_mode``, so it is low in ``func``. The scan flop of ASAP7 has only an
+inverted output, so each flop of a chain inverts the value that it passes
+on. In ``func`` the constraints give ``scan_in`` and ``scan_out`` the core
+budget of 409 ps, so that they are constrained like the other ports.
+
+3 Register Ring Protocol
+========================
+
+3.1 Transfers
+-------------
+
+Every transfer is a full 32-bit word at a byte address. A transfer has a
+setup phase of one ``ring_clk`` cycle (``ring_psel`` high,
+``ring_penable`` low) and then an access phase (both high) that lasts
+until ``ring_pready`` is sampled high. The master must hold
+``ring_psel``, ``ring_penable``, ``ring_pwrite``, ``ring_paddr`` and
+``ring_pwdata`` steady from the setup phase to that edge, as APB3 requires.
+The node captures the access at the first edge of the access phase, so a
+change after that edge is not seen.
+
+``ring_pready``, ``ring_pslverr`` and ``ring_prdata`` are registered
+outputs. ``ring_pready`` is high for exactly one cycle, which ends the
+transfer, and ``ring_pslverr`` and ``ring_prdata`` are valid in that cycle
+only. At all other times ``ring_pready`` and ``ring_pslverr`` are low and
+``ring_prdata`` is zero. A write completes with ``ring_prdata`` zero, and
+so does every error.
+
+3.2 Request and Acknowledge
+---------------------------
+
+The ring node hands each access to the register file in the core domain
+through a four-phase handshake of two levels, the request and the
+acknowledge. Each level passes a two-flop synchronizer on the receiving
+side. The steps are these:
+
+1. At the first edge of the access phase the ring node captures
+   ``ring_pwrite``, ``ring_paddr`` and ``ring_pwdata`` into registers
+   without reset and raises the request. It starts an access only while
+   its synchronized acknowledge is low.
+2. Two ``core_clk`` edges later the register file sees the request. It
+   takes the access if it has seen the request low since its last access
+   or its reset and no detector read is in flight. It copies the access in
+   the next cycle and decodes it.
+3. The register file performs the access, loads its read-data and error
+   hold registers and raises the acknowledge. A register access takes one
+   cycle for this, and an ``ENTRY_LO`` read waits for the lane's detector
+   (section 4.3).
+4. Two ``ring_clk`` edges after the acknowledge rises, the ring node loads
+   ``ring_prdata`` and ``ring_pslverr`` from the hold registers, raises
+   ``ring_pready`` for one cycle and drops the request.
+5. The register file drops the acknowledge when it sees the request low.
+
+The captured access is stable while the request is high, and the hold
+registers are stable while the acknowledge is high, so neither needs a
+synchronizer. The hold registers have no reset, so a core reset never
+changes data that the ring node is sampling.
+
+3.3 Access Time
+---------------
+
+The table gives the wait states of each kind of access, that is the edges
+of the access phase at which ``ring_pready`` is still low, and the length
+of the transfer from the start of the setup phase to the edge that samples
+``ring_pready`` high. The figures were measured in a simulation of the RTL
+at the functional clock periods, over every phase of the two clocks.
+
+====================================================  ============  ====================
+Access                                                Wait states   Transfer
+====================================================  ============  ====================
+register read or write, ``ENTRY_HI``, decoded error   4             6 cycles (60 ns)
+``ENTRY_LO``                                          4 or 5        6 or 7 cycles
+any access while the core is in reset                 1             3 cycles (30 ns)
+====================================================  ============  ====================
+
+In the core domain a register access is answered 2.7 to 3.6 ns after the
+request rises, and an ``ENTRY_LO`` read within 9.1 ns, or up to 3 core
+cycles later when a detector update holds the bank (section 6). An answer
+that reaches the ring node after its next ``ring_clk`` edge adds the fifth
+wait state. The measurement did not meet that case, and the figure follows
+from the length of the wait. A master may start the next setup phase in
+the cycle after ``ring_pready``, and that transfer has no added wait
+states, so back-to-back transfers take 60 ns each.
+
+3.4 Error Responses
+-------------------
+
+An access that fails completes with ``ring_pslverr`` high and
+``ring_prdata`` zero, for the causes below.
+
+==============================================  ===================================  ===========
+Cause                                           Effect of a write                    Wait states
+==============================================  ===================================  ===========
+address maps to no register                     none                                 4
+``ring_paddr[1:0]`` not zero                    none                                 4
+write to a read-only register                   none                                 4
+core in reset                                   may or may not have taken effect     1
+==============================================  ===================================  ===========
+
+The ring node learns of a core reset from a flag that ``core_rst_n`` sets
+asynchronously and that then passes two more ``ring_clk`` stages. The flag
+reaches the node's logic at the second ``ring_clk`` edge after
+``core_rst_n`` falls. From the third edge on, every pending or new access
+ends with ``ring_pslverr`` in the next cycle, because the flag has priority
+over the acknowledge. The flag is released at the fourth ``ring_clk`` edge
+after ``core_rst_n`` rises. An access whose access phase begins at one of
+those four edges ends with ``ring_pslverr``, and accesses from the fifth
+edge on are served (one edge later if the release meets a ``ring_clk``
+edge).
+
+4 Register Map
+==============
+
+4.1 Map
+-------
+
+The registers are listed below, with lane l from 0 to 2, band b from 0 to
+3 and entry e from 0 to 255. Every register is one 32-bit word. Bits not
+listed read as zero and are ignored on a write. The reset values are those
+after a core reset.
+
+=========================  ====================  ======  ==============  ===================================================
+Address                    Name                  Access  Reset           Fields
+=========================  ====================  ======  ==============  ===================================================
+0x0000                     ``ID``                RO      0x494D_4403     [31:0] identification, low byte ``NUM_LANES``
+0x0004                     ``LANE_EN``           RW      0               [2:0] enable of lane l in bit l
+0x0008                     ``FRAME_COUNT``       RO      0               [15:0] frame starts since the core reset, wraps
+0x000C                     ``STATUS``            W1C     0               [3:0] FIFO overflow of band b in bit b,
+                                                                         [10:8] saturation of lane l in bit 8+l,
+                                                                         [18:16] queue overflow of lane l in bit 16+l
+0x0010 + 4l                ``DISCARD_COUNT[l]``  RO      0               [15:0] updates discarded before the first frame
+                                                                         start, saturating at 65535
+0x0100 + 0x40l             ``SHIFT[l]``          RW      0               [3:0] right shift of the coherent sums
+0x0110 + 0x40l + 4b        ``FREQ[l][b]``        RW      0               [31:0] NCO frequency word of lane l, band b
+0x1000 (l+1) + 8e          ``ENTRY_LO[l][e]``    RO      0               [31:0] entry bits 31 to 0, captures bits 63 to 32
+0x1000 (l+1) + 8e + 4      ``ENTRY_HI[l][e]``    RO      0               [31:0] the captured high word
+=========================  ====================  ======  ==============  ===================================================
+
+Every other address is unmapped and answers with ``ring_pslverr``. That
+includes the unused words between the registers above, 0x1800 to 0x1FFF
+of each lane's entry window and every address from 0x4000 up. Entry e is
+band x 64 + bin.
+
+4.2 Fields
+----------
+
+``ID`` holds the ASCII code of "IMD" in its upper three bytes and
+``NUM_LANES`` in its low byte. ``LANE_EN`` and ``SHIFT`` read back as
+written. The detector uses a ``SHIFT`` value of 9 to 15 as 8.
+
+``FREQ[l][b]`` advances the phase of band b in lane l by FREQ / 2^32 of a
+turn per band sample, and the mixer multiplies by the conjugate NCO output.
+A tone at FREQ x 122.88 MHz / 2^32 is therefore moved to zero frequency.
+
+A ``STATUS`` bit is set by its event and cleared by writing 1 to it.
+Writing 0 leaves a bit as it is. A FIFO overflow is a band sample that met
+a full FIFO, a saturation is an update whose I or Q sum saturated or that
+was dropped at a count of 1023, and a queue overflow is a CIC output that
+met a full MAC queue. ``DISCARD_COUNT[l]`` counts the updates of lane l
+that arrived before the first frame start after the core reset, while the
+lane was enabled.
+
+4.3 Detector Entries
+--------------------
+
+Each entry is read as two words. A read of ``ENTRY_LO[l][e]`` returns bits
+31 to 0 of entry e from the readable bank of lane l and, in the same
+access, captures bits 63 to 32 into one register that all lanes share. A
+read at any ``ENTRY_HI`` address returns that register, whatever lane and
+entry the address names. A reader therefore reads ``ENTRY_LO`` and then
+``ENTRY_HI`` of the same entry, and the two words belong to one entry even
+if a frame start falls between them. ``ENTRY_HI`` reads zero after a core
+reset until the first ``ENTRY_LO`` read completes.
+
+The entry fields fall into the two words as follows.
+
+==============  ==========  ==========================================
+Word            Bits        Field (entry bits)
+==============  ==========  ==========================================
+``ENTRY_HI``    31 to 22    count (63 to 54)
+``ENTRY_HI``    21 to 4     log sum (53 to 36)
+``ENTRY_HI``    3 to 0      I sum, bits 17 to 14 (35 to 32)
+``ENTRY_LO``    31 to 18    I sum, bits 13 to 0 (31 to 18)
+``ENTRY_LO``    17 to 0     Q sum (17 to 0)
+==============  ==========  ==========================================
+
+An entry whose valid bit is clear reads as zero in both words. That holds
+for every entry not updated in the frame that ended at the last frame
+start, and for every entry until the second frame start after a core
+reset, because updates before the first frame start are discarded. The data
+and its valid bit are taken in the core cycle in which the detector issues
+its SRAM read.
+
+A readout of a bank is checked with the frame counter:
+
+1. Read ``FRAME_COUNT``.
+2. Read ``ENTRY_LO`` and then ``ENTRY_HI`` of every entry wanted.
+3. Read ``FRAME_COUNT`` again. If it is unchanged, every entry came from
+   the same frame. Otherwise at least one frame start fell within the
+   readout, and the readout is repeated.
+
+The frame counter counts each frame start one core cycle before the lanes
+swap their banks, and ring accesses follow one another at least 60 ns
+apart. A swap that comes before an entry read has therefore always been
+counted when the second ``FRAME_COUNT`` read takes place.
+
+5 Timing of Effects
+===================
+
+The table gives the core cycle in which an input takes effect, for a value
+at the ports in core cycle t and for a ring write that the register file
+performs in core cycle w.
+
+==========================================  ===========================================================
+Input                                       Effect
+==========================================  ===========================================================
+``frm_strobe`` with ``frm_bin`` = 0         ``FRAME_COUNT`` incremented from t+3, ``LANE_EN`` sampled
+                                            by the lanes in t+3, banks swapped for every update that
+                                            starts from t+4
+``frm_strobe`` with another bin             new bin for every update that starts from t+4
+write of ``LANE_EN``, ``SHIFT``, ``FREQ``   register value from w+1
+write of 1 to a ``STATUS`` bit              bit clear from w+1 unless its event comes in w
+==========================================  ===========================================================
+
+A detector update starts when it reads its entry from the SRAM, a variable
+time after its last input sample reached the ports (the MAC queue adds a
+wait that depends on the other bands). The bin of an update is set by that
+cycle. A testbench that compares bins with a model therefore gives strobes
+while no update is near its start, for example while the lanes are idle.
+
+6 Meeting Requests
+==================
+
+Requests that meet on one address or resource have the outcomes in the
+table. Where the order is free, either outcome of the table can occur.
+
+==================================  ==============================================================================
+Requests that meet                  Outcome
+==================================  ==============================================================================
+detector update and ring read       Never in one cycle. Updates use the active bank and the ring the readable
+of one SRAM                         bank. An update that read its bank before a swap keeps that bank until its
+                                    write is done, and a ring read of that bank waits until then (at most 3
+                                    core cycles) and returns the entry with that update included.
+bank swap and ring read             Order free. A read that the detector issues in the swap cycle or before
+                                    returns the entry of the previous readable frame, and one issued after it
+                                    returns the frame that the swap ends. The frame counter check of section
+                                    4.3 detects the case.
+bank swap and detector update       An update keeps the bank and entry latched at its read. An update that
+                                    starts in the swap cycle or before belongs to the ending frame, and a
+                                    later one to the new frame. Two frame starts within one update drop its
+                                    write without a flag, which the strobe spacing of section 7 rules out.
+bin strobe and update in flight     The update keeps the bin latched at its read. Updates that start from
+                                    t+4 (section 5) go to the new bin.
+``FREQ`` write and a stream         Applies from the next sample of that band that enters the NCO. The phase
+                                    carries on without a jump. The order against a given RX sample is free.
+``SHIFT`` write within a bin        Applies from the next update that enters the detector. The entries of that
+                                    frame then hold sums with both shifts.
+``LANE_EN`` change                  Takes effect at the lane's next frame start (the value of t+3, section 5).
+                                    Before the first frame start after a core reset it takes effect one
+                                    core cycle after the write. An enabled lane clears its NCO, mixer, CIC
+                                    and MAC engine state for one cycle before it accepts samples. A
+                                    disabled lane takes no updates, but its detector still swaps and can be
+                                    read.
+``STATUS`` write 1 and an event     The bit stays set.
+in the same cycle
+band sample at a full FIFO          The sample is dropped and its band's overflow bit is set, even in a cycle
+                                    in which the sequencer pops that FIFO.
+core reset and ring access          The access ends either with OKAY and correct data, or with
+                                    ``ring_pslverr`` and zero data. A write that ends with ``ring_pslverr``
+                                    may have taken effect before the reset, which then cleared it, or just
+                                    after the reset, which leaves it in place. It is therefore repeated.
+ring reset and ring access          The transfer is abandoned. An access that the core has taken completes
+                                    there (a write takes effect, an ``ENTRY_LO`` read updates the captured
+                                    high word) and its answer is discarded. While the node is in reset
+                                    ``ring_pready`` stays low, and the first access after the reset is served
+                                    normally.
+``ENTRY_HI`` without a preceding    Returns the word captured by the most recent completed ``ENTRY_LO`` read
+``ENTRY_LO``                        of any lane and entry, or zero if there was none since the core reset.
+                                    It ends with OKAY.
+reads of two lanes                  Serialized by the ring, which carries one access at a time. ``ENTRY_HI``
+                                    returns the word of the last ``ENTRY_LO``, whichever lane it read.
+==================================  ==============================================================================
+
+7 Rules for the Integrator
+==========================
+
+The block works as specified only while its neighbours keep the rules
+below.
+
+======================================  ===================================================================
+Rule                                    Value
+======================================  ===================================================================
+RX burst contract                       at most 8 samples of one band in any 64 consecutive core cycles
+strobe spacing                          at least 4 core cycles between two ``frm_strobe`` pulses, the length
+                                        of one detector update (read, capture, add, write)
+bin length                              at most 1023 updates of a band, 266 us at 3.84 MS/s
+frame length                            at most 17 ms (64 bins of 266 us), at least 125 us for a whole
+                                        readout (datasheet, section 3.7)
+readout of one bank of all lanes        1,536 reads of 60 ns, 92 us back to back, up to 108 us when every
+                                        ``ENTRY_LO`` has 5 wait states
+``core_rst_n`` low                      at least 16 ``core_clk`` cycles
+``ring_rst_n`` low                      at least 4 ``ring_clk`` cycles
+reset order                             free, each reset alone or both, at any time
+APB transfer                            inputs steady from the setup phase to the edge that samples
+                                        ``ring_pready`` high
+``func`` mode                           ``scan_mode`` = 0, ``scan_en`` = 0
+``shift`` mode                          ``scan_mode`` = 1, ``scan_en`` = 1, the three clocks at 100 MHz
+                                        from one source
+======================================  ===================================================================
+
+A readout at 125 us leaves 8 ring cycles a read, so a master may put up to
+two idle cycles between reads.
