@@ -9,8 +9,8 @@ CI_DIR         := build/ci
 FLOW_HOME      ?= /opt/orfs/flow
 PLATFORM_DIR   := $(FLOW_HOME)/platforms/asap7
 SIGNOFF_CONFIG := signoff/imd.toml
-BENCH_CHECKS   := lock,design,bench
-BENCH_CORES    := 4
+BENCH_CHECKS   := lock,design,bench,mutants
+BENCH_CORES    := 8
 SIGNOFF_CORES  := 8
 STAGE          := python3 scripts/stage.py
 
