@@ -49,6 +49,45 @@ proc snap {value step} {
   return [expr {round($value / $step) * $step}]
 }
 
+# The SRAM pins are short M4 stubs on the west edge, which the router can
+# only enter along an M4 track. A macro's height is moved off the core edge,
+# up or down as the core allows, until the centre of its first signal pin
+# lies on a track.
+proc on_pin_track {master y orient direction} {
+  set dbu    [[ord::get_db_block] getDbUnitsPerMicron]
+  set height [$master getHeight]
+  set pin_y  ""
+  foreach mterm [$master getMTerms] {
+    if {[$mterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    foreach mpin [$mterm getMPins] {
+      foreach box [$mpin getGeometry] {
+        set pin_y [expr {([$box yMin] + [$box yMax]) / 2}]
+        set layer [$box getTechLayer]
+        break
+      }
+      break
+    }
+    break
+  }
+  if {$pin_y eq ""} {
+    error "macro [$master getName] has no signal pin"
+  }
+  if {$orient eq "MX"} {
+    set pin_y [expr {$height - $pin_y}]
+  }
+  set grid    [[ord::get_db_block] findTrackGrid $layer]
+  set pattern [$grid getGridPatternY 0]
+  lassign $pattern origin count step
+  set place [expr {round($y * $dbu)}]
+  set off   [expr {(($place + $pin_y - $origin) % $step + $step) % $step}]
+  if {$off != 0} {
+    set place [expr {$direction eq "up" ? $place + $step - $off : $place - $off}]
+  }
+  return [expr {double($place) / $dbu}]
+}
+
 set keepouts {}
 set macro_report [open $stage_dir/floorplan/macros.txt w]
 dict for {lane roles} $lane_macros {
@@ -59,11 +98,12 @@ dict for {lane roles} $lane_macros {
   set x1 [snap [expr {$group_east - $ram_width - $core_llx}] $site_width]
   set x1 [expr {$core_llx + $x1}]
   set x0 [expr {$x1 - $macro_pin_channel - $ram_width}]
-  set north [expr {$core_ury - $ram_height}]
+  set north [on_pin_track $sample [expr {$core_ury - $ram_height}] MX down]
+  set south [on_pin_track $sample $core_lly R0 up]
   set places [list \
     det_ram0 $x0 $north MX \
     det_ram1 $x1 $north MX \
-    mac_ram  $x0 $core_lly R0]
+    mac_ram  $x0 $south R0]
   foreach {role x y orient} $places {
     set inst [dict get $roles $role]
     place_macro -macro_name [$inst getName] -location [list $x $y] -orientation $orient -exact

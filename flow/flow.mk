@@ -1,5 +1,5 @@
 # ============================================================================
-# flow.mk  Layout stages from netlist to detailed placement
+# flow.mk  Layout stages from netlist to GDS
 # ============================================================================
 
 IMD_BUILD     ?= build/imd
@@ -8,6 +8,9 @@ FLOW_SDC      ?= constraints/imd_func.sdc
 PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 PYTHON        ?= python3
 LAYOUT_PICTURE ?= doc/layout_placed.png
+ROUTED_PICTURE ?= doc/layout.png
+KLAYOUT       ?= klayout
+STAGE         ?= python3 scripts/stage.py
 
 FLOW_SCRIPTS  := flow/settings.tcl flow/load.tcl
 FLOW_LEFS     := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
@@ -19,49 +22,68 @@ FLOW_ENV       = FLOW_DIR=$(CURDIR)/flow STAGE_DIR=$(abspath $(IMD_BUILD)) \
                  PLATFORM_DIR=$(PLATFORM_DIR)
 FLOW_LOGS      = $(IMD_BUILD)/logs
 
-# Runs one stage script and records its time
-# $(1) script, $(2) input database, $(3) log name
-define run_stage
-	@mkdir -p $(FLOW_LOGS)
+# Every stage runs again when the content of one of its inputs changes, and
+# only then: the recipes always call the stamp runner, which compares the
+# inputs' checksums with those of the last good run. A stage's log and time
+# go to logs/, and its figures to reports/.
+# $(1) name, $(2) script, $(3) input database, $(4) more inputs,
+# $(5) outputs, $(6) environment
+STAGE_STAMPS   = $(IMD_BUILD)/stamps
+STAGE_REPORT   = $(PYTHON) flow/stage_report.py
+define content_stage
+	@mkdir -p $(FLOW_LOGS) $(IMD_BUILD)/reports
 	@test -n "$(PNR)" || { echo "PNR is not defined"; exit 1; }
-	@start=$$(date +%s); \
-	$(FLOW_ENV) STAGE_INPUT=$(2) $(PNR) $(1) > $(FLOW_LOGS)/$(3).log 2>&1; status=$$?; \
-	echo "$(3) $$(( $$(date +%s) - start )) s exit $$status" >> $(FLOW_LOGS)/runtimes.txt; \
-	tail -5 $(FLOW_LOGS)/$(3).log; exit $$status
+	@$(STAGE) --name $(1) --stamp $(STAGE_STAMPS)/$(1) \
+	  --inputs $(2) $(3) $(4) $(FLOW_SCRIPTS) $(FLOW_SDC) constraints/grade.tcl \
+	  --option "$(6)" --outputs $(5) -- \
+	  sh -c 'start=$$(date +%s); \
+	    $(FLOW_ENV) $(6) STAGE_INPUT=$(if $(3),$(abspath $(3))) $(PNR) $(2) > $(FLOW_LOGS)/$(1).log 2>&1; \
+	    status=$$?; echo "$(1) $$(( $$(date +%s) - start )) s exit $$status" >> $(FLOW_LOGS)/runtimes.txt; \
+	    tail -3 $(FLOW_LOGS)/$(1).log; exit $$status'
+	@$(STAGE_REPORT) --stage $(1) --log $(FLOW_LOGS)/$(1).log --runtimes $(FLOW_LOGS)/runtimes.txt \
+	  --out $(IMD_BUILD)/reports/$(1).txt
 endef
+
+.PHONY: stage_always
+stage_always:
 
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-$(IMD_BUILD)/floorplan/outline.tcl: $(FLOW_NETLIST) flow/floorplan.py flow/flow_settings.py flow/settings.tcl
+$(IMD_BUILD)/floorplan/outline.tcl: stage_always
 	@mkdir -p $(dir $@)
-	$(PYTHON) flow/floorplan.py --netlist $(FLOW_NETLIST) --settings flow/settings.tcl \
+	@$(STAGE) --name outline --stamp $(STAGE_STAMPS)/outline \
+	  --inputs $(FLOW_NETLIST) flow/floorplan.py flow/flow_settings.py flow/settings.tcl $(FLOW_LEFS) \
+	  --outputs $@ -- \
+	  $(PYTHON) flow/floorplan.py --netlist $(FLOW_NETLIST) --settings flow/settings.tcl \
 	  --lef $(FLOW_LEFS) --out $@
 
-$(IMD_BUILD)/2_1_floorplan.odb: $(IMD_BUILD)/floorplan/outline.tcl flow/floorplan.tcl flow/scan_swap.tcl \
-                                $(FLOW_SCRIPTS) $(FLOW_SDC)
-	$(call run_stage,flow/floorplan.tcl,,2_1_floorplan)
+$(IMD_BUILD)/2_1_floorplan.odb: $(IMD_BUILD)/floorplan/outline.tcl stage_always
+	$(call content_stage,2_1_floorplan,flow/floorplan.tcl,,$(FLOW_NETLIST) $< flow/scan_swap.tcl,$@ $(IMD_BUILD)/floorplan/macros.txt,)
 
-$(IMD_BUILD)/floorplan/pins.tcl: $(IMD_BUILD)/2_1_floorplan.odb flow/pins.py flow/flow_settings.py
-	$(PYTHON) flow/pins.py --netlist $(FLOW_NETLIST) --settings flow/settings.tcl \
+$(IMD_BUILD)/floorplan/pins.tcl: $(IMD_BUILD)/2_1_floorplan.odb stage_always
+	@$(STAGE) --name pins --stamp $(STAGE_STAMPS)/pins \
+	  --inputs $(FLOW_NETLIST) $< flow/pins.py flow/flow_settings.py flow/settings.tcl \
+	  $(IMD_BUILD)/floorplan/outline.tcl $(IMD_BUILD)/floorplan/macros.txt \
+	  --outputs $@ -- \
+	  $(PYTHON) flow/pins.py --netlist $(FLOW_NETLIST) --settings flow/settings.tcl \
 	  --outline $(IMD_BUILD)/floorplan/outline.tcl --macros $(IMD_BUILD)/floorplan/macros.txt \
 	  --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --out $@
 
-$(IMD_BUILD)/2_2_pins_taps.odb: $(IMD_BUILD)/2_1_floorplan.odb $(IMD_BUILD)/floorplan/pins.tcl \
-                                flow/pins_taps.tcl $(FLOW_SCRIPTS)
-	$(call run_stage,flow/pins_taps.tcl,$(abspath $<),2_2_pins_taps)
+$(IMD_BUILD)/2_2_pins_taps.odb: $(IMD_BUILD)/2_1_floorplan.odb $(IMD_BUILD)/floorplan/pins.tcl stage_always
+	$(call content_stage,2_2_pins_taps,flow/pins_taps.tcl,$<,$(IMD_BUILD)/floorplan/pins.tcl,$@,)
 
-$(IMD_BUILD)/2_3_pdn.odb: $(IMD_BUILD)/2_2_pins_taps.odb flow/pdn.tcl $(FLOW_SCRIPTS)
-	$(call run_stage,flow/pdn.tcl,$(abspath $<),2_3_pdn)
+$(IMD_BUILD)/2_3_pdn.odb: $(IMD_BUILD)/2_2_pins_taps.odb stage_always
+	$(call content_stage,2_3_pdn,flow/pdn.tcl,$<,,$@,)
 
 # ----------------------------------------------------------------------------
 # Placement
 # ----------------------------------------------------------------------------
-$(IMD_BUILD)/3_1_gplace.odb: $(IMD_BUILD)/2_3_pdn.odb flow/gplace.tcl flow/scan_stitch.tcl $(FLOW_SCRIPTS)
-	$(call run_stage,flow/gplace.tcl,$(abspath $<),3_1_gplace)
+$(IMD_BUILD)/3_1_gplace.odb: $(IMD_BUILD)/2_3_pdn.odb stage_always
+	$(call content_stage,3_1_gplace,flow/gplace.tcl,$<,flow/scan_stitch.tcl $(IMD_BUILD)/floorplan/outline.tcl,$@ $(IMD_BUILD)/scan_chains.txt,)
 
-$(IMD_BUILD)/3_2_dplace.odb: $(IMD_BUILD)/3_1_gplace.odb flow/dplace.tcl $(FLOW_SCRIPTS)
-	$(call run_stage,flow/dplace.tcl,$(abspath $<),3_2_dplace)
+$(IMD_BUILD)/3_2_dplace.odb: $(IMD_BUILD)/3_1_gplace.odb stage_always
+	$(call content_stage,3_2_dplace,flow/dplace.tcl,$<,,$@ $(IMD_BUILD)/3_2_dplace.def,)
 
 # ----------------------------------------------------------------------------
 # Picture and floorplan check
@@ -90,3 +112,47 @@ check_floorplan: $(IMD_BUILD)/3_2_dplace.odb
 	$(PYTHON) scripts/check_floorplan.py --def $(IMD_BUILD)/3_2_dplace.def \
 	  --floorplan-def $(IMD_BUILD)/2_1_floorplan.def --settings flow/settings.tcl --outline $(IMD_BUILD)/floorplan/outline.tcl \
 	  --chains $(IMD_BUILD)/scan_chains.txt --lef $(FLOW_LEFS)
+
+# ----------------------------------------------------------------------------
+# Stages behind placement
+# ----------------------------------------------------------------------------
+POST_TREE      := CLOCK_TREE_BUILT=1
+FINAL_DIR      := $(IMD_BUILD)/final
+
+.PHONY: cts hold groute route final gds layout_routed_picture clock_layers
+cts: place
+	$(call content_stage,4_1_cts,flow/cts.tcl,$(IMD_BUILD)/3_2_dplace.odb,$(IMD_BUILD)/floorplan/outline.tcl,$(IMD_BUILD)/4_1_cts.odb,STAGE_THREADS=4)
+
+hold: cts
+	$(call content_stage,4_2_hold,flow/hold.tcl,$(IMD_BUILD)/4_1_cts.odb,,$(IMD_BUILD)/4_2_hold.odb,$(POST_TREE) IMD_CORNER_ROLE=fast STAGE_THREADS=4)
+
+groute: hold
+	$(call content_stage,5_1_groute,flow/groute.tcl,$(IMD_BUILD)/4_2_hold.odb,,$(IMD_BUILD)/5_1_groute.odb $(IMD_BUILD)/5_1_groute.guide,$(POST_TREE) STAGE_THREADS=4)
+	@$(PYTHON) flow/stage_report.py --judge-groute $(IMD_BUILD)/reports/5_1_groute.txt
+
+route: groute
+	$(call content_stage,5_2_droute,flow/droute.tcl,$(IMD_BUILD)/5_1_groute.odb,$(IMD_BUILD)/5_1_groute.guide,$(IMD_BUILD)/5_2_droute.odb,$(POST_TREE) STAGE_THREADS=8)
+
+final: route
+	$(call content_stage,6_final,flow/final.tcl,$(IMD_BUILD)/5_2_droute.odb,,$(FINAL_DIR)/imd_final.odb $(FINAL_DIR)/imd_final.def,$(POST_TREE) STAGE_THREADS=4)
+	$(call content_stage,6_report_slow,flow/final_report.tcl,$(FINAL_DIR)/imd_final.odb,,$(FLOW_LOGS)/6_report_slow.log,$(POST_TREE) STAGE_THREADS=4)
+	$(call content_stage,6_report_fast,flow/final_report.tcl,$(FINAL_DIR)/imd_final.odb,,$(FLOW_LOGS)/6_report_fast.log,$(POST_TREE) IMD_CORNER_ROLE=fast STAGE_THREADS=4)
+	@$(STAGE) --name clock_wire --stamp $(STAGE_STAMPS)/clock_wire \
+	  --inputs flow/clock_layers.py $(FINAL_DIR)/imd_final.def --outputs $(IMD_BUILD)/reports/6_clock_wire.txt -- \
+	  $(PYTHON) flow/clock_layers.py --def $(FINAL_DIR)/imd_final.def --lef $(FLOW_LEFS) \
+	  --out $(IMD_BUILD)/reports/6_clock_wire.txt
+
+# The GDS holds the cells as instances of the kit's layouts
+gds: final
+	@$(STAGE) --name gds --stamp $(STAGE_STAMPS)/gds \
+	  --inputs flow/gds.py $(FINAL_DIR)/imd_final.def $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --outputs $(FINAL_DIR)/imd_final.gds -- \
+	  $(KLAYOUT) -zz -r flow/gds.py -rd def=$(FINAL_DIR)/imd_final.def -rd platform=$(PLATFORM_DIR) \
+	  -rd out=$(FINAL_DIR)/imd_final.gds
+
+layout_routed_picture: final flow/picture.tcl flow/picture_scale.py
+	@test -n "$(OPENROAD)" || { echo "OPENROAD is not defined"; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) STAGE_INPUT=$(abspath $(FINAL_DIR))/imd_final.def \
+	  PICTURE=$(abspath $(IMD_BUILD))/layout_routed_full.png PICTURE_ROUTED=1 $(OPENROAD) -exit flow/picture.tcl \
+	  > $(FLOW_LOGS)/picture_routed.log 2>&1
+	$(PYTHON) flow/picture_scale.py --factor 3 $(IMD_BUILD)/layout_routed_full.png $(ROUTED_PICTURE)

@@ -5,6 +5,9 @@
 source $::env(FLOW_DIR)/settings.tcl
 set platform_dir $::env(PLATFORM_DIR)
 set stage_dir    $::env(STAGE_DIR)
+if {[info exists ::env(STAGE_THREADS)]} {
+  set thread_count $::env(STAGE_THREADS)
+}
 set_thread_count $thread_count
 
 # Technology and cells
@@ -14,14 +17,20 @@ foreach flavor $vt_flavors {
 }
 read_lef $platform_dir/lef/${macro_master}.lef
 
-# Slow corner views
+# Corner views: slow unless the stage asks for the fast corner, whose role
+# the grade reads too
+set corner_role slow
+if {[info exists ::env(IMD_CORNER_ROLE)]} {
+  set corner_role $::env(IMD_CORNER_ROLE)
+}
+set corner_tag [dict get {slow SS fast FF} $corner_role]
 set vt_names {L LVT R RVT SL SLVT}
 foreach flavor $vt_flavors {
   set vt [dict get $vt_names $flavor]
   foreach family {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_*.lib.gz] 0]
+    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_${corner_tag}_nldm_2*.lib.gz]] 0]
   }
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
+  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_${corner_tag}_nldm_220123.lib
 }
 read_liberty $platform_dir/lib/NLDM/${macro_master}.lib
 
@@ -33,9 +42,16 @@ if {[info exists ::env(STAGE_INPUT)] && [file extension $::env(STAGE_INPUT)] eq 
   link_design imd_top
 }
 
-# Constraints, which source the grade
+# Constraints, which source the grade. Behind the tree the port budgets
+# count from the mean clock arrival, and the clocks are propagated.
+if {[info exists ::env(CLOCK_TREE_BUILT)]} {
+  set ::clock_tree_built 1
+}
 foreach sdc $::env(SDC_FILES) {
   read_sdc $sdc
+}
+if {[info exists ::clock_tree_built] && $::clock_tree_built} {
+  set_propagated_clock [all_clocks]
 }
 set_dont_use $dont_use_cells
 source $platform_dir/setRC.tcl

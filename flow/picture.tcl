@@ -1,5 +1,5 @@
 # ============================================================================
-# picture.tcl  Picture of the placed block
+# picture.tcl  Picture of the placed or routed block
 # ============================================================================
 
 source $::env(FLOW_DIR)/settings.tcl
@@ -11,11 +11,19 @@ foreach flavor $vt_flavors {
 read_lef $platform_dir/lef/${macro_master}.lef
 read_def $::env(STAGE_INPUT)
 
-# Cells, macros and pins; supply wires are hidden. The viewer leaves out
+# Cells, macros, pins and signal wires; supply wires are hidden. The viewer leaves out
 # cells under about a pixel, so the picture is drawn at three times its
 # width and shrunk afterwards.
 set options {}
 foreach control {Nets/Power Nets/Ground Layers/M9} {
   lappend options -display_option [list $control false]
+}
+
+# On the routed block the rails and the densest layers are left out, so
+# the wires of M4 to M7 show over the cells.
+if {[info exists ::env(PICTURE_ROUTED)]} {
+  foreach control {Layers/M1 Layers/M2 Layers/M3 Layers/M8} {
+    lappend options -display_option [list $control false]
+  }
 }
 save_image -width 2400 {*}$options $::env(PICTURE)

@@ -4,7 +4,12 @@
 
 # The scan flops are cut into equal vertical strips, one chain a strip. A
 # chain visits its strip one clock domain at a time in a serpentine, and a
-# lockup latch on the launching clock is put wherever the clock changes. Each
+# lockup latch on the launching clock is put wherever the clock changes. The
+# latch opens on the low phase of the launching clock and stands beside the
+# capturing flop, so the wire between the two clock trees is a latch output
+# of a few microns. In functional mode the clocks are unrelated and the
+# timer pairs the latch's falling edge with the nearest capturing edge, under
+# a picosecond later; the constraints bound those scan-data paths. Each
 # synchronizer's first stage is followed by its own second stage, so no chain
 # ends on a first stage and no first stage feeds other logic. A chain starts
 # in the domain of its scan input's budget and leaves the bus registers to
@@ -226,7 +231,7 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
   foreach inst $chain {
     set clock [net_of $inst CLK]
     if {$previous ne "" && $clock ne $previous_clock} {
-      set box   [$previous getBBox]
+      set box   [$inst getBBox]
       set latch [odb::dbInst_create $block $lockup "scan_lockup_${k}_$lockups"]
       [$latch findITerm D] connect $net
       [$latch findITerm CLK] connect $previous_clock

@@ -5,13 +5,14 @@
 # ----------------------------------------------------------------------------
 # Common
 # ----------------------------------------------------------------------------
-set thread_count        8
+set thread_count        4
+set route_thread_count  8
 set site_name           asap7sc7p5t
 set row_height          0.270
 set site_width          0.054
 set vt_flavors          {L R SL}
 set signal_layers       M2-M7
-set clock_layers        M4-M7
+set clock_layers        M6-M7
 set top_signal_layer    M7
 set supply_layers       {M8 M9}
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DLL* DHL* DFF* SDFL* SDF*_SL}
@@ -61,10 +62,15 @@ set rail_width          0.018
 set strap_width         1.600
 set strap_pitch         5.400
 set m9_offset           1.350
+set m8_width            0.320
+set m8_pitch            5.400
+set m8_ground_row       2
+set m8_power_rows       9
 set supply_cut_pitch    0.114
 set stack_columns       2
 set m8_resistance       8.4e-3
 set m9_resistance       8.9e-3
+set sram_power          3.0e-3
 
 # ----------------------------------------------------------------------------
 # Scan
@@ -102,3 +108,36 @@ set guide_bus_exit      {{^u_bus[./]stage2_}}
 set max_displacement    {20 5}
 set slew_margin         10
 set cap_margin          10
+
+# ----------------------------------------------------------------------------
+# Clock trees
+# ----------------------------------------------------------------------------
+set trunk_cell          BUFx16f_ASAP7_75t_L
+set branch_cell         BUFx12f_ASAP7_75t_L
+set sram_clock_cell     BUFx16f_ASAP7_75t_L
+set tree_cells          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
+set clock_gate_pattern  {g_lane[^0-9]*([0-9]+)\D*u_cg[./]u_icg$}
+set west_station_x      8.0
+set bus_trunk_y         48.0
+set tree_max_slew       28
+set tree_max_skew       25
+set tree_cluster_size   14
+set tree_cluster_span   20
+set clock_wire_layer    M6
+set pad_cell            BUFx4_ASAP7_75t_L
+set pad_step            28
+set pad_rounds          12
+
+# ----------------------------------------------------------------------------
+# Timing repair after the tree
+# ----------------------------------------------------------------------------
+set setup_margin        5
+set hold_margin         10
+set macro_hold_margin   50
+
+# ----------------------------------------------------------------------------
+# Routing
+# ----------------------------------------------------------------------------
+set route_layer_adjust  0.25
+set route_end_iteration 64
+set fill_cells          {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

@@ -32,6 +32,8 @@ class Report:
         return condition
 
 
+PIN_TRACK_PITCH = 0.048
+
 def section(text, name, required=True):
     match = re.search(rf"^{name}\s+\d+\s*;(.*?)^END {name}", text, re.M | re.S)
     if not match:
@@ -223,10 +225,12 @@ def main():
         column = (core[0] + lane * lane_width, core[0] + (lane + 1) * lane_width)
         report.check(column[0] <= box[0] - channel and box[2] <= column[1],
                      f"{name} with its channel is not inside lane column {lane}")
+        # The floorplan moves an SRAM off the edge by less than one M4 pitch
+        # to put its pins on tracks.
         if "det_ram" in name:
-            report.check(abs(box[3] - core[3]) < 0.01, f"{name} is not on the north edge")
+            report.check(0 <= core[3] - box[3] < PIN_TRACK_PITCH, f"{name} is not on the north edge")
         else:
-            report.check(abs(box[1] - core[1]) < 0.01, f"{name} is not on the south edge")
+            report.check(0 <= box[1] - core[1] < PIN_TRACK_PITCH, f"{name} is not on the south edge")
         keepout = [max(core[0], box[0] - channel), max(core[1], box[1] - halo),
                    min(core[2], box[2] + halo), min(core[3], box[3] + halo)]
         keepouts.append(keepout)

@@ -1,0 +1,74 @@
+# ============================================================================
+# final_report.tcl  Timing and clock figures of the routed block
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+set block [ord::get_db_block]
+
+extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+
+# ----------------------------------------------------------------------------
+# Timing at this corner
+# ----------------------------------------------------------------------------
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_tns -min
+report_clock_skew
+report_clock_skew -hold
+report_clock_latency
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay min -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+
+# ----------------------------------------------------------------------------
+# Slew at every pin of the clock trees
+# ----------------------------------------------------------------------------
+# Buffers, clock gates, and the clock pins of registers, latches and SRAMs.
+set worst_slew 0.0
+set worst_pin  ""
+set pin_count  0
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  foreach iterm [$net getITerms] {
+    set name "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+    with_output_to_variable text {report_slews -digits 2 [get_pins $name]}
+    foreach value [regexp -all -inline {[0-9]+\.[0-9]+} $text] {
+      if {$value > $worst_slew} {
+        set worst_slew $value
+        set worst_pin  $name
+      }
+    }
+    incr pin_count
+  }
+}
+puts "figure clock_pins $pin_count"
+puts "figure clock_slew_max_ps $worst_slew at $worst_pin"
+set cell_count 0
+foreach inst [$block getInsts] {
+  if {![string match FILLER* [[$inst getMaster] getName]] && ![string match TAPCELL* [[$inst getMaster] getName]]} {
+    incr cell_count
+  }
+}
+puts "figure cells_without_fill_and_taps $cell_count"
+
+# ----------------------------------------------------------------------------
+# Static IR drop estimate
+# ----------------------------------------------------------------------------
+# Cell power comes from the timer's default activity, and every SRAM is
+# counted at the specification's figure. The grid is fed along its M9
+# straps, which are the block's supply pins.
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $macro_master} {
+    set_pdnsim_inst_power -inst [$inst getName] -power $sram_power
+  }
+}
+report_power
+file mkdir $stage_dir/ir
+foreach net {VDD VSS} {
+  analyze_power_grid -net $net -source_type STRAPS -voltage_file $stage_dir/ir/${corner_role}_$net.csv
+}

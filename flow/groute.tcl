@@ -1,0 +1,43 @@
+# ============================================================================
+# groute.tcl  Global route and setup repair on its wires
+# ============================================================================
+
+source $::env(FLOW_DIR)/load.tcl
+
+set_global_routing_layer_adjustment $signal_layers $route_layer_adjust
+global_route -congestion_report_file $stage_dir/reports/congestion_groute.rpt -verbose
+
+# Setup at the slow corner on the routes; hold cells from the fast corner stay
+estimate_parasitics -global_routing
+report_worst_slack -max
+report_tns
+if {[sta::worst_slack_cmd max] < 0} {
+  repair_timing -setup -setup_margin 0 -skip_cell_moves
+  detailed_placement
+  global_route -start_incremental
+  global_route -end_incremental
+  estimate_parasitics -global_routing
+}
+
+# Hold at the slow corner too, where the derates on the long clock paths
+# into the port registers weigh most; delay added here only helps the fast
+# corner.
+repair_timing -hold -hold_margin 0 -skip_cell_moves
+detailed_placement
+global_route -start_incremental
+global_route -end_incremental
+estimate_parasitics -global_routing
+
+# ----------------------------------------------------------------------------
+# Reports
+# ----------------------------------------------------------------------------
+report_design_area
+report_worst_slack -max
+report_tns
+report_worst_slack -min
+report_check_types -max_slew -max_capacitance -violators
+report_checks -path_delay max -group_path_count 5 -format end
+report_checks -path_delay max -fields {slew cap fanout} -digits 1
+
+write_guides $stage_dir/5_1_groute.guide
+write_stage 5_1_groute
