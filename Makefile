@@ -43,7 +43,7 @@ include flow/flow.mk
 PLACED_DB        ?= $(BUILD_DIR)/3_2_dplace.odb
 PLACED_DEF       ?= $(BUILD_DIR)/3_2_dplace.def
 FLOW_CI_TARGET   ?= place
-FLOW_FINAL_TARGET ?= final
+FLOW_FINAL_TARGET ?= gds
 OPENROAD         ?= openroad
 
 .DEFAULT_GOAL := check
