@@ -13,6 +13,8 @@ TOOL_THREADS    := 4
 SYNTHESIZE      := gatesyn
 PNR             := laypnr -exit
 SIMULATE        := poppy sim
+# The simulator with its thread count, ending where the top module's name goes
+SIMULATE_TOP    := poppy sim --threads $(TOOL_THREADS) --top
 EQUIV           := eqcheck
 LINT            := gatesyn lint
 
