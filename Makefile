@@ -46,6 +46,9 @@ FLOW_CI_TARGET   ?= place
 FLOW_FINAL_TARGET ?= gds
 OPENROAD         ?= openroad
 
+# The project's own checks of what the sign-off command does not measure
+include scripts/checks.mk
+
 .DEFAULT_GOAL := check
 
 # ----------------------------------------------------------------------------
@@ -104,7 +107,10 @@ check-floorplan: flow-ci
 .PHONY: signoff
 signoff: synth
 	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES)
+	@status=0; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	$(MAKE) --no-print-directory -k check-own || status=1; \
+	exit $$status
 
 # ----------------------------------------------------------------------------
 # Clean
