@@ -37,3 +37,10 @@ hold   = { scan_en = 0, scan_mode = 0 }
 ports  = ["scan_in*", "scan_out*"]
 stage  = "layout"
 reason = "scan flops replace plain flops after the floorplan and the chains are stitched after placement"
+
+# Lockup latches stand where a chain passes from one clock tree to another,
+# so that the next flop takes the bit a half period later.
+[[allow]]
+what   = "latch"
+names  = ["scan_lockup_*"]
+reason = "scan lockup latches between clock trees"
