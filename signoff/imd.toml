@@ -44,3 +44,41 @@ reason = "scan flops replace plain flops after the floorplan and the chains are 
 what   = "latch"
 names  = ["scan_lockup_*"]
 reason = "scan lockup latches between clock trees"
+
+# ----------------------------------------------------------------------------
+# Crossings
+# ----------------------------------------------------------------------------
+[[crossing]]
+scheme = "reset"
+from   = ["core_rst_n"]
+to     = ["u_core_rst_sync.stage1", "u_core_rst_sync.stage2", "u_ring.u_core_flag.stage1", "u_ring.u_core_flag.stage2"]
+modes  = ["func"]
+reason = "core reset, asserted asynchronously and released by two core_clk stages; the ring node's core-in-reset flag pair is set by it and released by two ring_clk stages"
+
+[[crossing]]
+scheme = "reset"
+from   = ["ring_rst_n"]
+to     = ["u_ring_rst_sync.stage1", "u_ring_rst_sync.stage2"]
+modes  = ["func"]
+reason = "ring reset, asserted asynchronously and released by two ring_clk stages"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["core_rst_n"]
+to     = ["u_ring.u_core_flag_sync.stage1"]
+reason = "the core-in-reset flag rises asynchronously with core_rst_n, so two more ring_clk stages stand before any ring logic reads it"
+
+[[crossing]]
+scheme = "synchroniser"
+from   = ["u_regfile.ack", "u_ring.req"]
+reason = "request and acknowledge levels of the ring access handshake, two stages each"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_ring.acc_write", "u_ring.acc_addr", "u_ring.acc_wdata"]
+reason = "the captured access is held stable while the request is high and is copied only after the synchronized request rises"
+
+[[crossing]]
+scheme = "qualified"
+from   = ["u_regfile.rdata_hold", "u_regfile.err_hold"]
+reason = "the read data and error holds are stable while the acknowledge is high and are sampled only after the synchronized acknowledge rises"
