@@ -76,7 +76,9 @@
       "+test=lane_enable",
       "+test=resets +seed=1",
       "+test=resets +seed=2",
-      "+test=reset_sweep"
+      "+test=reset_sweep",
+      "+test=close_frames",
+      "+test=full_bin"
     ]
   },
   "spec": "doc/spec.rst",

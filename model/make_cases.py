@@ -36,6 +36,12 @@ HALF           = 128
 SEGMENT        = 128
 DISCARD_SAMPLES  = 96
 SATURATE_SAMPLES = 2560
+CLOSE_PROBES   = 9
+CLOSE_GROUPS   = 12
+CLOSE_BIN      = 5
+DISABLE_TRIALS = 20
+FULL_UPDATES   = 1030
+FULL_MASK      = 0b1001
 
 A_ID           = 0x0000
 A_LANE_EN      = 0x0004
@@ -54,6 +60,10 @@ CASES = os.path.join(ROOT, "tests", "cases")
 # ============================================================================
 
 SHIFTS = [8, 6, 7]
+
+# Runs with a few updates a bin keep every LSB of the sums
+SHORT_SHIFTS = [0, 0, 0]
+
 AMPLITUDES = [1500.0, 1000.0, 700.0]
 TONE_NOISE = 200.0
 NOISE_ONLY = 300.0
@@ -106,7 +116,9 @@ STIMULUS = make_stimulus()
 
 
 class Bench:
-    def __init__(self):
+    def __init__(self, shifts=SHIFTS):
+        self.shifts = shifts
+        self.saturations = 0
         self.records = []
         self.pointer = [0] * NUM_BANDS
         self.fifo_flags = 0
@@ -147,7 +159,7 @@ class Bench:
             for band in range(NUM_BANDS):
                 self.lanes[lane].set_freq(band, FREQS[lane][band])
                 self.freq[lane][band] = FREQS[lane][band]
-            self.write_shift(lane, SHIFTS[lane])
+            self.write_shift(lane, self.shifts[lane])
         self.write_lane_en(lane_en)
 
     def strobe(self, bin):
@@ -178,6 +190,7 @@ class Bench:
                     outputs[lane][out_band].append((fi, fq))
                 if self.detectors[lane].update(out_band, self.bin, fi, fq):
                     self.saturate_flags |= 1 << lane
+                    self.saturations += 1
 
     def feed(self, count, mask=0xF, outputs=None):
         for band in range(NUM_BANDS):
@@ -249,6 +262,7 @@ def write_hex(name, words, digits):
 
 
 def write_records(name, bench):
+    assert bench.shifts != SHORT_SHIFTS or bench.saturations == 0, name
     write_hex(name + "_expect.hex", bench.records, 24)
 
 
@@ -316,10 +330,46 @@ def burst_lines():
     return limit, violation
 
 
+# Band 0 at 8 samples in 64 cycles, its halfband entry followed by the CIC
+# outputs of bands 1 and 2, delta and delta + 1 cycles later. Each delta has
+# two trials, the second with one more CIC output of bands 1 and 2 ahead,
+# so that over two deltas every parity of band 0's compensation count meets
+# every parity of the other bands' halfband counts. A prefix first brings
+# every band to a CIC boundary and band 0 to an even halfband count. In-step
+# bursts of bands with unequal counts follow.
+PHASE_PREFIX = 200
+PHASE_TRIALS = 28
+
+
+def phase_lines(lane):
+    prefix = [0] * PHASE_PREFIX
+    for band in range(3):
+        count = (8 - lane.cic.phase[band]) % 8
+        outputs = 1 if count else 0
+        if band == 0 and (lane.mac.n_h[0] + outputs) % 2:
+            count += 8
+        for k in range(count):
+            prefix[8 * k + band] |= 1 << band
+    lines = prefix
+    for delta in range(PHASE_TRIALS):
+        for extra in (False, True):
+            trial = [0] * (230 + delta)
+            for k in range(16):
+                trial[8 * k] |= 0x1
+            for k in range(8):
+                trial[120 + delta - 8 * k] |= 0x2
+                trial[121 + delta - 8 * k] |= 0x4
+                if extra:
+                    trial[8 * k] |= 0x2
+                    trial[1 + 8 * k] |= 0x4
+            lines += trial
+    lines += ([0xF] * 8 + [0] * 56) * 16
+    return lines
+
+
 def case_burst():
     limit, violation = burst_lines()
-    write_hex("burst_pattern.hex", limit + violation, 1)
-    bench = Bench()
+    bench = Bench(SHORT_SHIFTS)
     bench.configure(0b111)
     bench.strobe(0)
     dropped = bench.pattern(limit)
@@ -337,12 +387,21 @@ def case_burst():
     bench.write_status(0xF)
     bench.status()
     bench.barrier()
+
+    phase = phase_lines(bench.lanes[0])
+    write_hex("burst_pattern.hex", limit + violation + phase, 1)
+    dropped = bench.pattern(phase)
+    assert dropped == 0
+    bench.strobe(0)
+    bench.entries([0])
+    bench.status()
+    bench.barrier()
     write_records("burst", bench)
-    return len(limit), len(violation)
+    return len(limit), len(violation), len(phase)
 
 
 def case_swap():
-    bench = Bench()
+    bench = Bench(SHORT_SHIFTS)
     bench.configure(0b111)
     bench.strobe(0)
     words = []
@@ -353,7 +412,7 @@ def case_swap():
             updates = outputs[lane][0]
             assert len(updates) == 2
             for chosen in ([0, 1], [0], [1]):
-                detector = Detector(SHIFTS[lane])
+                detector = Detector(bench.shifts[lane])
                 detector.frame_start()
                 for index in chosen:
                     detector.update(0, 1, *updates[index])
@@ -363,7 +422,7 @@ def case_swap():
 
 
 def case_lane_enable():
-    bench = Bench()
+    bench = Bench(SHORT_SHIFTS)
     bench.configure(0b111)
     bench.strobe(0)
 
@@ -470,7 +529,7 @@ def case_registers():
 
 
 def case_resets():
-    bench = Bench()
+    bench = Bench(SHORT_SHIFTS)
     bench.registers_reset()
     bench.barrier()
 
@@ -542,9 +601,138 @@ def case_resets():
     write_records("resets", bench)
 
 
+# Frame starts closer than the strobe spacing allows, each group's second
+# update against the two frame starts in the three possible orders
+def close_outcome(shift, first, second, order):
+    detector = Detector(shift)
+    detector.frame_start()
+    detector.update(0, CLOSE_BIN, *first)
+    if order == 0:
+        detector.update(0, CLOSE_BIN, *second)
+    detector.frame_start()
+    if order == 1:
+        detector.update(0, 0, *second)
+    detector.frame_start()
+    if order == 2:
+        detector.update(0, 0, *second)
+    words = [detector.read_readable(CLOSE_BIN), detector.read_readable(0)]
+    detector.frame_start()
+    words += [detector.read_readable(CLOSE_BIN), detector.read_readable(0)]
+    return words
+
+
+def case_close_frames():
+    bench = Bench(SHORT_SHIFTS)
+    bench.configure(0b111)
+    bench.strobe(0)
+    words = []
+
+    # Probe groups, classified as in the swap run
+    for group in range(CLOSE_PROBES):
+        outputs = [[[] for _ in range(NUM_BANDS)] for _ in range(NUM_LANES)]
+        bench.feed(GROUP_SIZE, 0x1, outputs)
+        bench.strobe(0)
+        for lane in range(NUM_LANES):
+            updates = outputs[lane][0]
+            assert len(updates) == 2
+            for chosen in ([0, 1], [0], [1]):
+                detector = Detector(bench.shifts[lane])
+                detector.frame_start()
+                for index in chosen:
+                    detector.update(0, 1, *updates[index])
+                detector.frame_start()
+                words.append(detector.read_readable(1))
+
+    # Close frame-start groups
+    for group in range(CLOSE_GROUPS):
+        outputs = [[[] for _ in range(NUM_BANDS)] for _ in range(NUM_LANES)]
+        bench.feed(GROUP_SIZE, 0x1, outputs)
+        for _ in range(3):
+            bench.strobe(0)
+        for lane in range(NUM_LANES):
+            first, second = outputs[lane][0]
+            for order in range(3):
+                result = close_outcome(bench.shifts[lane], first, second, order)
+                assert result[0] == 0 and result[2] == 0
+                words += result
+
+    # Lanes disabled by a frame start around the group's last output, then
+    # enabled again by the next, with no samples after
+    for trial in range(DISABLE_TRIALS):
+        bench.write_lane_en(0)
+        outputs = [[[] for _ in range(NUM_BANDS)] for _ in range(NUM_LANES)]
+        bench.feed(GROUP_SIZE, 0x1, outputs)
+        bench.strobe(0)
+        bench.write_lane_en(0b111)
+        bench.strobe(0)
+        bench.strobe(0)
+        for lane in range(NUM_LANES):
+            first, second = outputs[lane][0]
+            for chosen in ([first, second], [first], [second]):
+                detector = Detector(bench.shifts[lane])
+                detector.frame_start()
+                for update in chosen:
+                    detector.update(0, 1, *update)
+                detector.frame_start()
+                words.append(detector.read_readable(1))
+    write_hex("close_frames_groups.hex", words, 16)
+
+    bench.register(A_FRAME_COUNT, bench.frame_count, 0xFFFF)
+    bench.status()
+    bench.barrier()
+    write_records("close_frames", bench)
+
+
+# A bin filled past 1023 updates, after a sweep of one FIFO overflow event
+# across a write of one to its STATUS bit
+def overflow_once():
+    lines = [0x8, 0, 0, 0, 0] + [0x3] * 14 + [0x1] * 2
+    sequencer = Sequencer()
+    events = []
+    for cycle, valid in enumerate(lines + [0] * 40):
+        flags = [(valid >> band) & 1 for band in range(NUM_BANDS)]
+        _, drops = sequencer.step(flags, [0] * NUM_BANDS, [0] * NUM_BANDS)
+        events += [(cycle, band) for band in drops]
+    assert events == [(len(lines), 0)], events
+    return lines
+
+
+def case_full_bin():
+    write_hex("full_bin_pattern.hex", overflow_once(), 1)
+    bench = Bench()
+
+    # Core reset in scan mode, after a configuration
+    bench.configure(0b111)
+    bench.core_reset()
+    bench.registers_reset()
+    bench.barrier()
+
+    bench.configure(0b111)
+    bench.strobe(0)
+    bench.feed(FULL_UPDATES * 32, FULL_MASK)
+    bench.strobe(1)
+    bench.feed(GROUP_SIZE, FULL_MASK)
+    bench.strobe(0)
+    for lane in range(NUM_LANES):
+        detector = bench.detectors[lane]
+        for band in range(NUM_BANDS):
+            count = Detector.fields(detector.read_readable(band * 64))[0]
+            assert count == (1023 if (FULL_MASK >> band) & 1 else 0), count
+        assert detector.saturate_events >= FULL_UPDATES - 1023
+    assert bench.saturate_flags == 0b111
+    bench.entries([0, 1])
+    bench.register(A_FRAME_COUNT, bench.frame_count, 0xFFFF)
+    bench.status()
+    bench.barrier()
+    bench.write_status(0x700)
+    bench.status()
+    bench.barrier()
+    write_records("full_bin", bench)
+
+
 def write_config():
     words = [FREQS[lane][band] for lane in range(NUM_LANES) for band in range(NUM_BANDS)]
-    words += SHIFTS + [0]
+    words += SHIFTS + [0] + SHORT_SHIFTS
     write_hex("config.hex", words, 8)
 
 
@@ -562,12 +750,14 @@ def main():
     write_stimulus()
     write_config()
     case_workload()
-    limit, violation = case_burst()
-    print(f"burst: pattern lengths {limit} and {violation}")
+    limit, violation, phase = case_burst()
+    print(f"burst: pattern lengths {limit}, {violation} and {phase}")
     case_swap()
     case_lane_enable()
     print(f"registers: violation pattern length {case_registers()}")
     case_resets()
+    case_close_frames()
+    case_full_bin()
 
 
 if __name__ == "__main__":

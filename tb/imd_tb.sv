@@ -13,9 +13,10 @@ module imd_tb;
   localparam string CASES         = "tests/cases/";
   localparam int    TABLE_LEN     = 16384;
   localparam int    EXPECT_MAX    = 4096;
-  localparam int    PATTERN_MAX   = 4096;
+  localparam int    PATTERN_MAX   = 32768;
   localparam int    UPDATE_SLOTS  = 1024;
   localparam int    SWAP_GROUPS   = 98;
+  localparam int    GROUP_WORDS   = 1024;
   localparam int    DRAIN         = 800;
   localparam int    STROBE_GAP    = 8;
   localparam int    RING_BOUND    = 200;
@@ -113,15 +114,16 @@ module imd_tb;
   int          checks      = 0;
   logic [63:0] rng_state   = 64'h0;
   bit          ring_busy   = 1'b0;
+  int          shift_base  = 12;
   realtime     strobe_time [2];
   int          stream_ptr  [4];
 
   logic [27:0] stim_mem    [0:4*TABLE_LEN-1];
-  logic [31:0] config_mem  [0:15];
+  logic [31:0] config_mem  [0:18];
   logic [95:0] expect_mem  [0:EXPECT_MAX-1];
   logic [3:0]  pattern_mem [0:PATTERN_MAX-1];
   logic [39:0] update_mem  [0:NUM_LANES*NUM_BANDS*UPDATE_SLOTS-1];
-  logic [63:0] swap_mem    [0:SWAP_GROUPS*NUM_LANES*3-1];
+  logic [63:0] swap_mem    [0:GROUP_WORDS-1];
   int          expect_ptr  = 0;
   logic [63:0] seen        [NUM_LANES][256];
 
@@ -512,7 +514,7 @@ module imd_tb;
       for (int b = 0; b < NUM_BANDS; b++) begin
         reg_write(A_FREQ + 16'(64 * l + 4 * b), config_mem[4 * l + b], "configure FREQ");
       end
-      reg_write(A_SHIFT + 16'(64 * l), config_mem[12 + l], "configure SHIFT");
+      reg_write(A_SHIFT + 16'(64 * l), config_mem[shift_base + l], "configure SHIFT");
     end
     reg_write(A_LANE_EN, 32'(lane_en), "configure LANE_EN");
   endtask
@@ -714,6 +716,7 @@ module imd_tb;
 
   localparam int BURST_A = 5 + 16 * 64;
   localparam int BURST_B = 5 + 64 + 8 * 64;
+  localparam int PHASE_LINES = 200 + 2 * (28 * 230 + 28 * 27 / 2) + 16 * 64;
 
   task automatic run_burst();
     configure(3'b111);
@@ -728,6 +731,12 @@ module imd_tb;
     checkpoint("burst violation: entries and STATUS overflow flags equal the model");
     reg_write(A_STATUS, 32'h0000_000F, "burst W1C");
     checkpoint("burst: flags cleared by writing ones");
+
+    // Bands 1 and 2 swept across the late halfband write of band 0
+    play_pattern(BURST_A + BURST_B, PHASE_LINES);
+    drain();
+    strobe(6'd0);
+    checkpoint("burst phase sweep: bands of unequal counts and phases equal the model");
   endtask
 
   // ==========================================================================
@@ -1475,6 +1484,322 @@ module imd_tb;
   endtask
 
   // ==========================================================================
+  // Run: close_frames
+  // ==========================================================================
+
+  // Two frame starts closer than the strobe spacing allows, placed around
+  // the last update of a group. Each lane's update is classed against the
+  // two frame starts by its own probed edge, and both banks must equal the
+  // model for that order: an update between or after them lands at bin 0,
+  // and one that read its bank before both is lost with that bank.
+  localparam int CLOSE_PROBES = 9;
+  localparam int CLOSE_GROUPS = 12;
+  localparam int CLOSE_BIN    = 5;
+  localparam int CLOSE_OFFSET [CLOSE_GROUPS] = '{-2, -1, -1, 0, 0, 0, 1, 1, 2, 3, -3, 4};
+  localparam int CLOSE_GAP    [CLOSE_GROUPS] = '{ 1,  1,  2, 1, 2, 3, 1, 2, 1, 1,  2, 1};
+
+  // The frame start that disables the lanes swept across the group's last
+  // output. The output lands in the ending frame, in the frame that the
+  // swap starts, or is masked, and the lanes enabled at the next frame start
+  // take no update from the state that the gate froze.
+  localparam int DISABLE_TRIALS = 20;
+  localparam int DISABLE_BIN    = 7;
+
+  task automatic lane_disable_sweep(input int edge_at);
+    logic [63:0] ending [NUM_LANES];
+    logic [63:0] middle_zero [NUM_LANES];
+    logic [63:0] middle_bin [NUM_LANES];
+    logic [63:0] last_zero [NUM_LANES];
+    logic        ok;
+    int          delay;
+    int          index;
+    int          bad;
+    string       outcomes [NUM_LANES];
+
+    bad = errors;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      outcomes[l] = "";
+    end
+    for (int t = 0; t < DISABLE_TRIALS; t++) begin
+      delay = edge_at - DISABLE_TRIALS + 2 + t;
+      reg_write(A_LANE_EN, 32'h0, "disable sweep: LANE_EN off");
+      strobe(6'(DISABLE_BIN));
+      feed(GROUP_SIZE, 4'b0001, 1, -1, 6'd0, -1, 6'd0);
+      idle(delay);
+      strobe_now(6'd0);
+      idle(100);
+      for (int l = 0; l < NUM_LANES; l++) begin
+        entry_read(l, DISABLE_BIN, ending[l], ok, RING_BOUND);
+      end
+      reg_write(A_LANE_EN, 32'h7, "disable sweep: LANE_EN on");
+      strobe(6'd0);
+      idle(100);
+      for (int l = 0; l < NUM_LANES; l++) begin
+        entry_read(l, 0, middle_zero[l], ok, RING_BOUND);
+        entry_read(l, DISABLE_BIN, middle_bin[l], ok, RING_BOUND);
+      end
+      strobe(6'd0);
+      for (int l = 0; l < NUM_LANES; l++) begin
+        entry_read(l, 0, last_zero[l], ok, RING_BOUND);
+        index = (CLOSE_PROBES * NUM_LANES * 3) + (CLOSE_GROUPS * NUM_LANES * 12) + (t * NUM_LANES + l) * 3;
+        checks++;
+        if (middle_bin[l] === 64'h0 && last_zero[l] === 64'h0 && ending[l] === swap_mem[index] &&
+            middle_zero[l] === 64'h0) begin
+          outcomes[l] = {outcomes[l], "o"};
+        end else if (middle_bin[l] === 64'h0 && last_zero[l] === 64'h0 && ending[l] === swap_mem[index + 1] &&
+                     middle_zero[l] === swap_mem[index + 2]) begin
+          outcomes[l] = {outcomes[l], "n"};
+        end else if (middle_bin[l] === 64'h0 && last_zero[l] === 64'h0 && ending[l] === swap_mem[index + 1] &&
+                     middle_zero[l] === 64'h0) begin
+          outcomes[l] = {outcomes[l], "m"};
+        end else begin
+          outcomes[l] = {outcomes[l], "!"};
+          fail($sformatf("disable sweep trial %0d lane %0d, frame start %0d cycles after the last sample: ending frame [%s], next frame bin 0 [%s] bin %0d [%s], frame after enable bin 0 [%s]",
+                         t, l, delay, entry_text(ending[l]), entry_text(middle_zero[l]), DISABLE_BIN,
+                         entry_text(middle_bin[l]), entry_text(last_zero[l])));
+          $display("  model: both updates [%s], first [%s], second [%s]", entry_text(swap_mem[index]),
+                   entry_text(swap_mem[index + 1]), entry_text(swap_mem[index + 2]));
+        end
+      end
+    end
+    // A later frame start never leaves less of the output
+    for (int l = 0; l < NUM_LANES; l++) begin
+      $display("disable sweep lane %0d: last output in the ending frame (o), the next (n) or masked (m): %s", l,
+               outcomes[l]);
+      checks++;
+      for (int t = 1; t < DISABLE_TRIALS; t++) begin
+        if ((outcomes[l][t - 1] == "n" && outcomes[l][t] == "m") || (outcomes[l][t - 1] == "o" && outcomes[l][t] != "o")) begin
+          fail($sformatf("disable sweep lane %0d: outcomes %s go back as the frame start moves later", l, outcomes[l]));
+          break;
+        end
+      end
+    end
+    if (errors == bad) begin
+      pass("disable sweep: an output in flight at the disabling frame start lands in one frame or is masked, and the enabled lanes start clean");
+    end
+  endtask
+
+  task automatic run_close_frames();
+    logic [63:0] first_bin;
+    logic [63:0] second_bin;
+    logic [63:0] value [NUM_LANES][4];
+    logic [63:0] probe;
+    logic        ok;
+    int          low;
+    int          high;
+    int          middle;
+    int          result;
+    int          moved_max [NUM_LANES];
+    int          stayed_min [NUM_LANES];
+    int          edge_at [NUM_LANES];
+    int          first;
+    int          second;
+    int          order;
+    int          index;
+    int          found;
+    int          bad;
+    bit          same;
+    string       order_name [3];
+    string       verdict;
+
+    order_name[0] = "before both frame starts";
+    order_name[1] = "between the frame starts";
+    order_name[2] = "after both frame starts";
+
+    configure(3'b111);
+    strobe(6'd0);
+
+    // Probes on lane 0 pick the delays, every lane is classed at each
+    bad = errors;
+    for (int l = 0; l < NUM_LANES; l++) begin
+      moved_max[l] = -1;
+      stayed_min[l] = 512;
+    end
+    low = 0;
+    high = 512;
+    for (int p = 0; p < CLOSE_PROBES; p++) begin
+      middle = (low + high) / 2;
+      swap_group(6'd1, 6'd2, middle, 1'b0, 0, 0, 0, -1, probe, ok);
+      strobe(6'd0);
+      for (int l = 0; l < NUM_LANES; l++) begin
+        entry_read(l, 1, first_bin, ok, RING_BOUND);
+        entry_read(l, 2, second_bin, ok, RING_BOUND);
+        result = pair_class(p, l, first_bin, second_bin, "close frames probe");
+        if (result == 1 && middle < stayed_min[l]) begin
+          stayed_min[l] = middle;
+        end else if (result == 0 && middle > moved_max[l]) begin
+          moved_max[l] = middle;
+        end
+        if (l == 0 && result == 1) begin
+          high = middle;
+        end else if (l == 0) begin
+          low = middle;
+        end
+      end
+    end
+    for (int l = 0; l < NUM_LANES; l++) begin
+      edge_at[l] = stayed_min[l];
+      checks++;
+      if (stayed_min[l] != moved_max[l] + 1) begin
+        fail($sformatf("close frames: lane %0d probes leave its update edge between %0d and %0d", l,
+                       moved_max[l], stayed_min[l]));
+      end
+      $display("close frames: lane %0d update edge %0d cycles after the last sample", l, edge_at[l]);
+    end
+
+    // Frame start pairs around the update
+    for (int g = 0; g < CLOSE_GROUPS; g++) begin
+      first = edge_at[0] + CLOSE_OFFSET[g];
+      second = first + CLOSE_GAP[g];
+      strobe(6'(CLOSE_BIN));
+      feed(GROUP_SIZE, 4'b0001, 1, -1, 6'd0, -1, 6'd0);
+      idle(first);
+      strobe_now(6'd0);
+      idle(CLOSE_GAP[g] - 1);
+      strobe_now(6'd0);
+      drain();
+      for (int l = 0; l < NUM_LANES; l++) begin
+        entry_read(l, CLOSE_BIN, value[l][0], ok, RING_BOUND);
+        entry_read(l, 0, value[l][1], ok, RING_BOUND);
+      end
+      strobe(6'd0);
+      for (int l = 0; l < NUM_LANES; l++) begin
+        entry_read(l, CLOSE_BIN, value[l][2], ok, RING_BOUND);
+        entry_read(l, 0, value[l][3], ok, RING_BOUND);
+      end
+      for (int l = 0; l < NUM_LANES; l++) begin
+        order = (first >= edge_at[l]) ? 0 : (second >= edge_at[l]) ? 1 : 2;
+        found = -1;
+        for (int o = 2; o >= 0; o--) begin
+          index = CLOSE_PROBES * NUM_LANES * 3 + ((g * NUM_LANES + l) * 3 + o) * 4;
+          same = 1'b1;
+          for (int w = 0; w < 4; w++) begin
+            same &= (value[l][w] === swap_mem[index + w]);
+          end
+          if (same) begin
+            found = o;
+          end
+        end
+        index = CLOSE_PROBES * NUM_LANES * 3 + ((g * NUM_LANES + l) * 3 + order) * 4;
+        checks++;
+        if (found != order) begin
+          verdict = (found < 0) ? "they match no order of the model" : {"they match the update ", order_name[found]};
+          fail($sformatf("close frames group %0d lane %0d: frame starts at %0d and %0d, update edge %0d, expected the update %s, %s",
+                         g, l, first, second, edge_at[l], order_name[order], verdict));
+          $display("  readable after the pair: bin %0d [%s] bin 0 [%s], model [%s] [%s]", CLOSE_BIN,
+                   entry_text(value[l][0]), entry_text(value[l][1]), entry_text(swap_mem[index]),
+                   entry_text(swap_mem[index + 1]));
+          $display("  readable one frame later: bin %0d [%s] bin 0 [%s], model [%s] [%s]", CLOSE_BIN,
+                   entry_text(value[l][2]), entry_text(value[l][3]), entry_text(swap_mem[index + 2]),
+                   entry_text(swap_mem[index + 3]));
+        end
+      end
+      $display("close frames group %0d: frame starts %0d and %0d cycles after the last sample", g, first, second);
+    end
+    lane_disable_sweep(edge_at[0]);
+    checkpoint("close frames: frame counter counts every frame start, STATUS clear");
+    if (errors == bad) begin
+      pass("close frames: both banks equal the model's order of update and frame starts, and an update whose bank two frame starts cleared is lost");
+    end
+  endtask
+
+  // ==========================================================================
+  // Run: full_bin
+  // ==========================================================================
+
+  localparam int FULL_UPDATES   = 1030;
+  localparam int OVERFLOW_LINES = 21;
+  localparam int W1C_TRIALS     = 28;
+
+  // One FIFO overflow event of band 0, moved one core cycle a trial across
+  // a write of one to its STATUS bit. An event before the write is cleared,
+  // one in its cycle or later stays.
+  task automatic w1c_sweep();
+    logic [31:0] status;
+    logic        ok;
+    int          saved [4];
+    int          threshold;
+    int          bad;
+    bit          ordered;
+    string       outcomes;
+
+    bad = errors;
+    saved = stream_ptr;
+    play_pattern(0, OVERFLOW_LINES);
+    idle(40);
+    reg_expect(A_STATUS, STATUS_MASK, 32'h0000_0001, "W1C sweep: the pattern alone");
+    reg_write(A_STATUS, 32'h0000_000F, "W1C sweep: clear");
+
+    threshold = -1;
+    ordered = 1'b1;
+    outcomes = "";
+    for (int k = 0; k < W1C_TRIALS; k++) begin
+      fork
+        begin
+          ring_edge();
+          reg_write(A_STATUS, 32'h0000_0001, "W1C sweep: write one to bit 0");
+        end
+        begin
+          ring_edge();
+          idle(k);
+          play_pattern(0, OVERFLOW_LINES);
+        end
+      join
+      idle(40);
+      reg_read(A_STATUS, status, ok, "W1C sweep");
+      checks++;
+      if ((status & STATUS_MASK & ~32'h1) != 32'h0) begin
+        fail($sformatf("W1C sweep trial %0d: STATUS 0x%08h has a flag other than band 0", k, status));
+      end
+      if (status[0] && threshold < 0) begin
+        threshold = k;
+      end else if (!status[0] && threshold >= 0) begin
+        ordered = 1'b0;
+      end
+      outcomes = {outcomes, status[0] ? "s" : "c"};
+      reg_write(A_STATUS, 32'h0000_000F, "W1C sweep: clear");
+    end
+    $display("W1C sweep: band 0 flag by event offset %s", outcomes);
+    checks++;
+    if (threshold <= 0 || !ordered) begin
+      fail($sformatf("W1C sweep: flags %s are not cleared before the write and kept from it on", outcomes));
+    end
+    stream_ptr = saved;
+    if (errors == bad) begin
+      pass("W1C sweep: an overflow event before the write is cleared, one from the write's cycle on stays");
+    end
+  endtask
+
+  task automatic run_full_bin();
+    // Core reset with the reset synchronizers bypassed by scan_mode
+    configure(3'b111);
+    core_edge();
+    scan_mode <= 1'b1;
+    core_reset(16);
+    idle(40);
+    scan_mode <= 1'b0;
+    wait_ring_ready("core reset in scan mode");
+    checkpoint("full bin: registers after a core reset in scan mode");
+
+    w1c_sweep();
+
+    // Bands 0 and 3 at 8 samples in 64 cycles, past 1023 updates in bin 0
+    configure(3'b111);
+    strobe(6'd0);
+    rate_step = RATE_ONE / 8;
+    feed(FULL_UPDATES * 32, 4'b1001, 0, -1, 6'd0, -1, 6'd0);
+    rate_step = longint'($floor(period_ns * 1000.0 + 0.5)) * 64'd12288;
+    drain();
+    strobe(6'd1);
+    feed(GROUP_SIZE, 4'b1001, 0, -1, 6'd0, -1, 6'd0);
+    drain();
+    strobe(6'd0);
+    checkpoint("full bin: count stops at 1023, later updates dropped with the saturation flag, bin 1 normal");
+    reg_write(A_STATUS, 32'h0000_0700, "full bin: clear the saturation flags");
+    checkpoint("full bin: saturation flags cleared");
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1486,12 +1811,13 @@ module imd_tb;
     if (test_name == "workload") begin
       $readmemh({prefix, "_updates.hex"}, update_mem);
     end
-    if (test_name == "burst" || test_name == "registers") begin
+    if (test_name == "burst" || test_name == "registers" || test_name == "full_bin") begin
       $readmemh({prefix, "_pattern.hex"}, pattern_mem);
     end
-    if (test_name == "swap") begin
+    if (test_name == "swap" || test_name == "close_frames") begin
       $readmemh({prefix, "_groups.hex"}, swap_mem);
-    end else if (test_name != "reset_sweep") begin
+    end
+    if (test_name != "swap" && test_name != "reset_sweep") begin
       $readmemh({prefix, "_expect.hex"}, expect_mem);
     end
   endtask
@@ -1522,9 +1848,16 @@ module imd_tb;
     $display("imd_tb: test %s seed %0d core period %0.3f ns", test_name, seed, period_ns);
     load_cases();
 
+    // Runs of a few updates a bin keep every LSB of the sums
+    if (test_name == "burst" || test_name == "swap" || test_name == "lane_enable" || test_name == "resets" ||
+        test_name == "close_frames") begin
+      shift_base = 16;
+    end
+
     case (test_name)
       "workload":    watchdog_ns = 400_000.0;
       "reset_sweep": watchdog_ns = 400_000.0;
+      "full_bin":    watchdog_ns = 700_000.0;
       default:       watchdog_ns = 300_000.0;
     endcase
     fork
@@ -1567,6 +1900,8 @@ module imd_tb;
       "registers":   run_registers();
       "resets":      run_resets();
       "reset_sweep": run_reset_sweep();
+      "close_frames": run_close_frames();
+      "full_bin":    run_full_bin();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
