@@ -82,3 +82,21 @@ reason = "the captured access is held stable while the request is high and is co
 scheme = "qualified"
 from   = ["u_regfile.rdata_hold", "u_regfile.err_hold"]
 reason = "the read data and error holds are stable while the acknowledge is high and are sampled only after the synchronized acknowledge rises"
+
+# ----------------------------------------------------------------------------
+# Coverage
+# ----------------------------------------------------------------------------
+[[coverage.exclude]]
+module = "imd_coef_rom"
+text   = ["default: coef = '0;"]
+reason = "the sequencer addresses halfband taps 0 to 8 and compensation taps 0 to 23 only"
+
+[[coverage.exclude]]
+module = "imd_detector"
+text   = ["default: begin"]
+reason = "the ring read state uses six of eight codes and no transition leads to the other two"
+
+[[coverage.exclude]]
+module = "imd_mac_sequencer"
+text   = ["default: begin"]
+reason = "the halfband result write always ends its step, so the accept branch is taken whenever a step issues; the same text also names two case defaults that are covered"
