@@ -108,7 +108,7 @@ check-floorplan: flow-ci
 signoff: synth
 	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
 	@status=0; \
-	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) || status=1; \
+	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-own || status=1; \
 	exit $$status
 
