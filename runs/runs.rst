@@ -4,17 +4,21 @@ Fellhorn-IMD Run List
 
 Every run that reached a stage worth recording is listed below, with the
 stage it reached and its figures at the slow corner with the grade
-applied. A record of each run that decided something follows in its own
-file.
+applied. Area counts the cells, taps and SRAMs. A record of each run that
+decided something follows in its own file.
 
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (ps)   Overflow    DRC         Area (um2)
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 01     synthesis                 92ae5f4         +6 (est.)    n/a         n/a         n/a         n/a         17,212
 02     detailed placement        ce93c15         -22.1        -163.9      -7 (ideal)  0           n/a         20,091
+03     detailed route            494e5f1         +19.1        0           +8.4 (FF)   30 edges    0           20,820
+04     whole sign-off run        1d06ebc         +30.3        0           +6.5 (FF)   0           0           20,877
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 
-Records:
+Records, each under its own title:
 
-- Run 01, first synthesis and lane count: ``01_first_synthesis.rst``
-- Run 02, first placement: ``02_first_placement.rst``
+- Run 01: First Synthesis and Lane Count
+- Run 02: First Placement
+- Run 03: Clock Trees and the First Route
+- Run 04: First Whole Sign-Off Run
