@@ -57,22 +57,38 @@ foreach inst [$block getInsts] {
 }
 set flop_count [dict size $flops]
 
-# Synchronizer pairs travel as one unit, first stage ahead
+# Synchronizer pairs travel as one unit, first stage ahead. The scan flop
+# has only QN, so synthesis may put an inverter or a buffer between the two
+# stages: the search walks back through those to the first stage.
+proc stage_driver {net} {
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    set driver "NULL"
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        set driver [$iterm getInst]
+      }
+    }
+    if {$driver eq "NULL"} {
+      return "NULL"
+    }
+    set master [[$driver getMaster] getName]
+    if {![string match INV* $master] && ![string match BUF* $master]} {
+      return $driver
+    }
+    set net [net_of $driver A]
+  }
+  return "NULL"
+}
+
 set follower {}
 dict for {inst info} $flops {
   if {![string match -nocase *sync* [$inst getName]]} {
     continue
   }
-  set data [net_of $inst D]
-  if {$data eq "NULL"} {
-    continue
-  }
-  foreach iterm [$data getITerms] {
-    set driver [$iterm getInst]
-    if {[$iterm isOutputSignal] && [dict exists $flops $driver] && $driver ne $inst
-        && [string match -nocase *sync* [$driver getName]]} {
-      dict set follower $driver $inst
-    }
+  set driver [stage_driver [net_of $inst D]]
+  if {$driver ne "NULL" && [dict exists $flops $driver] && $driver ne $inst
+      && [string match -nocase *sync* [$driver getName]]} {
+    dict set follower $driver $inst
   }
 }
 set units {}
