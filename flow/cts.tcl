@@ -80,8 +80,8 @@ foreach inst [$block getInsts] {
 # Trunk stations
 # ----------------------------------------------------------------------------
 # The core clock enters at the middle of the west edge and runs on M6 along
-# the middle of the die, through a repeater, to a hub at the centre. The hub
-# drives an arm buffer at the centre of each lane column, and each arm one
+# the middle of the die, through a repeater, to a hub at the centre. The
+# hub drives an arm buffer at the centre of each lane column, and each arm one
 # station; lane 0's arm also drives the station of the west band. A station
 # drives the lane's clock gate and a vertical M7 branch to a north and a
 # south tap, at three quarters and a quarter of the height, so gated and
@@ -154,11 +154,19 @@ set core_net    [[$block findBTerm core_clk] getNet]
 set core_groups [group_sinks $core_net core_group]
 set root [trunk_buffer clk_core_root $trunk_cell [expr {$core_llx + 1.0}] $core_mid $core_net]
 set feed [trunk_buffer clk_core_feed $trunk_cell [expr {($core_llx + $core_hub_x) / 2.0}] $core_mid $root]
-set hub  [trunk_buffer clk_core_hub $trunk_cell $core_hub_x $core_mid $feed]
+# The hub is a pair of the strongest buffers, one for each half of the die.
+# Each drives about 90 um of trunk to an outer arm, and the trunk hops over
+# the grid's via stacks on M7, which adds resistance. One buffer for both
+# halves left the slew at the far arm at the clock limit.
+set hubs {}
+foreach side {west east} {
+  dict set hubs $side [trunk_buffer clk_core_hub_$side $hub_cell $core_hub_x $core_mid $feed]
+}
 set arms {}
 for {set lane 0} {$lane < $lane_count} {incr lane} {
-  dict set arms lane$lane [trunk_buffer clk_core_arm_lane$lane $trunk_cell \
-    [expr {$core_llx + ($lane + 0.5) * $lane_width}] $core_mid $hub]
+  set arm_x [expr {$core_llx + ($lane + 0.5) * $lane_width}]
+  set side [expr {$arm_x <= $core_hub_x ? "west" : "east"}]
+  dict set arms lane$lane [trunk_buffer clk_core_arm_lane$lane $trunk_cell $arm_x $core_mid [dict get $hubs $side]]
 }
 dict set arms west [dict get $arms lane0]
 set core_taps {}

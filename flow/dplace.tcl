@@ -3,8 +3,50 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
+set block [ord::get_db_block]
 
-# Slew, capacitance and fanout, then legal sites
+# ----------------------------------------------------------------------------
+# Port buffers
+# ----------------------------------------------------------------------------
+# Every port that switches meets a buffer or a register, never logic. Clock
+# ports feed their trees, and the scan controls are constant in both modes.
+set unbuffered_ports [list $scan_enable_port $scan_mode_port]
+foreach clock [all_clocks] {
+  foreach source [get_property $clock sources] {
+    lappend unbuffered_ports [get_full_name $source]
+  }
+}
+set port_buffers {}
+foreach bterm [$block getBTerms] {
+  set net [$bterm getNet]
+  if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL" || [$bterm getName] in $unbuffered_ports} {
+    continue
+  }
+  set logic 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {![string match BUF* [$master getName]] && ![$master isSequential]} {
+      set logic 1
+    }
+  }
+  if {!$logic} {
+    continue
+  }
+  lappend port_buffers [insert_buffer -net [$net getName] -buffer_cell $port_buffer_cell -buffer_name port_buffer]
+}
+foreach inst $port_buffers {
+  $inst setDoNotTouch 1
+}
+puts "port buffers: [llength $port_buffers] added"
+
+# ----------------------------------------------------------------------------
+# Electrical repair
+# ----------------------------------------------------------------------------
+# Slew, capacitance and fanout, then legal sites. Both modes hold the scan
+# enable constant, so the timer gives its net no slew and the repair would
+# leave its tree as placement built it. Its case analysis is lifted for the
+# repairs and set again for the reports.
+unset_case_analysis [get_ports $scan_enable_port]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement -max_displacement $max_displacement
@@ -15,6 +57,30 @@ estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
+report_check_types -max_slew -max_capacitance -max_fanout -violators
+set_case_analysis 0 [get_ports $scan_enable_port]
+
+# The scan enable tree is held as built. Timing repair sees its nets as
+# constant and would take its buffers out again.
+set scan_tree_cells 0
+set nets [list [$block findNet $scan_enable_port]]
+while {[llength $nets] > 0} {
+  set next_nets {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {![$iterm isInputSignal] || !([string match BUF* $master] || [string match INV* $master])} {
+        continue
+      }
+      $inst setDoNotTouch 1
+      incr scan_tree_cells
+      lappend next_nets [[$inst findITerm Y] getNet]
+    }
+  }
+  set nets $next_nets
+}
+puts "scan enable tree: $scan_tree_cells buffers and inverters held"
 
 # ----------------------------------------------------------------------------
 # Reports

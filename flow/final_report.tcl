@@ -6,6 +6,10 @@ source $::env(FLOW_DIR)/load.tcl
 set block [ord::get_db_block]
 
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules
+set report_mode func
+if {[info exists ::env(REPORT_MODE)]} {
+  set report_mode $::env(REPORT_MODE)
+}
 
 # ----------------------------------------------------------------------------
 # Timing at this corner
@@ -19,6 +23,14 @@ report_clock_skew
 report_clock_skew -hold
 report_clock_latency
 report_check_types -max_slew -max_capacitance -max_fanout -violators
+
+# Both modes hold the scan enable constant, which leaves its net without a
+# slew until the case analysis is lifted.
+unset_case_analysis [get_ports $scan_enable_port]
+puts "scan enable tree"
+report_check_types -max_slew -violators
+set_case_analysis [dict get {func 0 shift 1} $report_mode] [get_ports $scan_enable_port]
+
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end
 report_checks -path_delay max -fields {slew cap fanout} -digits 1
@@ -61,14 +73,17 @@ puts "figure cells_without_fill_and_taps $cell_count"
 # ----------------------------------------------------------------------------
 # Cell power comes from the timer's default activity, and every SRAM is
 # counted at the specification's figure. The grid is fed along its M9
-# straps, which are the block's supply pins.
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] getName] eq $macro_master} {
-    set_pdnsim_inst_power -inst [$inst getName] -power $sram_power
+# straps, which are the block's supply pins. The shift clock is ten times
+# slower, so the drop is estimated in the functional mode alone.
+if {$report_mode eq "func"} {
+  foreach inst [$block getInsts] {
+    if {[[$inst getMaster] getName] eq $macro_master} {
+      set_pdnsim_inst_power -inst [$inst getName] -power $sram_power
+    }
   }
-}
-report_power
-file mkdir $stage_dir/ir
-foreach net {VDD VSS} {
-  analyze_power_grid -net $net -source_type STRAPS -voltage_file $stage_dir/ir/${corner_role}_$net.csv
+  report_power
+  file mkdir $stage_dir/ir
+  foreach net {VDD VSS} {
+    analyze_power_grid -net $net -source_type STRAPS -voltage_file $stage_dir/ir/${corner_role}_$net.csv
+  }
 }

@@ -3,6 +3,30 @@
 # ============================================================================
 
 source $::env(FLOW_DIR)/load.tcl
+set block [ord::get_db_block]
+
+# Clock trunks
+# A trunk net drives buffers and gates only, never a register or SRAM clock
+# pin. Trunk buffers that stand side by side would otherwise be joined by a
+# short way on M4, so the trunks are held to their own layers.
+set trunk_nets {}
+foreach net [$block getNets] {
+  if {[$net getSigType] ne "CLOCK"} {
+    continue
+  }
+  set leaf 0
+  foreach iterm [$net getITerms] {
+    set master [[$iterm getInst] getMaster]
+    if {[$master isBlock] || ([[$iterm getMTerm] getName] eq "CLK" && ![string match ICG* [$master getName]])} {
+      set leaf 1
+    }
+  }
+  if {!$leaf} {
+    lappend trunk_nets [$net getName]
+  }
+}
+set_net_routing -layers $clock_layers [get_nets $trunk_nets]
+puts "clock trunks: [llength $trunk_nets] nets held to $clock_layers"
 
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjust
 global_route -congestion_report_file $stage_dir/reports/congestion_groute.rpt -verbose

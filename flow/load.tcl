@@ -17,13 +17,13 @@ foreach flavor $vt_flavors {
 }
 read_lef $platform_dir/lef/${macro_master}.lef
 
-# Corner views: slow unless the stage asks for the fast corner, whose role
+# Corner views: slow unless the stage asks for another corner, whose role
 # the grade reads too
 set corner_role slow
 if {[info exists ::env(IMD_CORNER_ROLE)]} {
   set corner_role $::env(IMD_CORNER_ROLE)
 }
-set corner_tag [dict get {slow SS fast FF} $corner_role]
+set corner_tag [dict get {slow SS typical TT fast FF} $corner_role]
 set vt_names {L LVT R RVT SL SLVT}
 foreach flavor $vt_flavors {
   set vt [dict get $vt_names $flavor]

@@ -78,6 +78,7 @@ set sram_power          3.0e-3
 set scan_chain_count    8
 set lockup_master       DLLx1_ASAP7_75t_L
 set scan_enable_port    scan_en
+set scan_mode_port      scan_mode
 set scan_in_port        scan_in
 set scan_tail_pattern   {g_scan[^0-9]*([0-9]+)\D*u_scan_out[./]u_and$}
 set scan_tail_pin       B
@@ -106,6 +107,7 @@ set guide_bus_exit      {{^u_bus[./]stage2_}}
 # Detailed placement
 # ----------------------------------------------------------------------------
 set max_displacement    {20 5}
+set port_buffer_cell    BUFx4_ASAP7_75t_L
 set slew_margin         10
 set cap_margin          10
 
@@ -113,6 +115,7 @@ set cap_margin          10
 # Clock trees
 # ----------------------------------------------------------------------------
 set trunk_cell          BUFx16f_ASAP7_75t_L
+set hub_cell            BUFx24_ASAP7_75t_L
 set branch_cell         BUFx12f_ASAP7_75t_L
 set sram_clock_cell     BUFx16f_ASAP7_75t_L
 set tree_cells          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}

@@ -72,7 +72,10 @@ def runtime(runtimes, stage):
 
 def write_report(args):
     found = read_figures(args.log)
-    corner = "FF" if "fast" in args.stage or "hold" in args.stage else "SS"
+    if "hold" in args.stage:
+        corner = "FF and SS in both modes"
+    else:
+        corner = "FF" if "fast" in args.stage else "SS"
     lines = [f"stage {args.stage}, timed at {corner}"]
     if "setup" in found:
         lines.append(f"setup WNS           {found['setup'][0]} ps")
