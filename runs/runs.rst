@@ -14,6 +14,8 @@ Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (
 02     detailed placement        ce93c15         -22.1        -163.9      -7 (ideal)  0           n/a         20,091
 03     detailed route            494e5f1         +19.1        0           +8.4 (FF)   30 edges    0           20,820
 04     whole sign-off run        1d06ebc         +30.3        0           +6.5 (FF)   0           0           20,877
+05     whole sign-off, clean     66b6ae2         +30.3        0           -183 shift  0           0           20,877
+06     checks on mended layout   c86eb4b         +19.0 flow   0           +10.0 (FF)  0           0           21,346
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 
 Records, each under its own title:
@@ -22,3 +24,5 @@ Records, each under its own title:
 - Run 02: First Placement
 - Run 03: Clock Trees and the First Route
 - Run 04: First Whole Sign-Off Run
+- Run 05: Whole Sign-Off From a Clean Checkout
+- Run 06: Hold in Both Modes, Port and Enable Trees
