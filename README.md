@@ -15,35 +15,42 @@ long-life grade, with nine 256x64 SRAMs.
 ## Status
 
 The design is **not signed off**. The RTL is frozen at full size with
-three lanes, and the layout is routed to GDS. The whole sign-off run
-(run 04, commit 1d06ebc) passed 22 checks, among them equivalence,
-functional timing at every corner, clocks, power, IR drop, routing, DRC
-and LVS. It failed on the scan-enable tree and port buffers, on hold in
-shift mode, and on items that the configuration now lists. What is open
-stands in [signoff/pending](signoff/pending) with its figure.
+three lanes, and the layout is routed to GDS. The last whole sign-off
+run, made from a clean checkout of commit 66b6ae2 (run 05), passed 24
+checks, among them equivalence, the RTL match, gatesim, coverage,
+mutants, functional timing at every corner, clocks, power, IR drop,
+routing, DRC and LVS, and failed three: a synchronizer pair split by a
+scan chain, the scan-enable tree and port buffers, and hold in shift
+mode. The flow was mended and the layout rebuilt at commit c86eb4b
+(run 06), where the sign-off command's structure, crossings, electrical,
+slack, routing and clock checks and all of the project's own checks
+pass. No whole run has been made on that layout yet, so DRC, LVS, power,
+IR drop, gatesim and equivalence rest on run 05. What is open stands in
+[signoff/pending](signoff/pending).
 
 The table gives the targets against the measured results, with the run
 and commit that gave each. Runs are listed in [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with the grade | 909 ps | +30.3 ps slack | 04, 1d06ebc |
-| Hold at FF / SS | 0 | +6.5 ps / +17.3 ps | 04, 1d06ebc |
-| Scan shift, hold at SS | 0 | -183 ps (open) | 04, 1d06ebc |
-| Data transition at SS | 90 ps | 253 ps on scan-enable pins (open) | 04, 1d06ebc |
-| Clock transition at every tree pin, SS | 50 ps | 42.0 ps | own check, 04, 1d06ebc |
-| Clock trunks on M6 and M7 only | every trunk net | 212 of 215 (open) | own check, 04, 1d06ebc |
-| Static IR drop, SRAMs at 3 mW | 2 % | 1.02 % | 04, 1d06ebc |
-| SLVT share | 25 % | 1.5 % of placed cells | own check, 04, 1d06ebc |
-| Starting utilization | 50 %, 2:1 | 50.08 %, core 271.1 x 135.5 um | own check, 04, 1d06ebc |
-| Cells | 53,000 planned, 106,000 ceiling | 74,486 synthesized, 102,721 placed | 04, 1d06ebc |
-| Band output rate | at least 3.83 MS/s | 3.840 MS/s | bench `workload`, 3570744 |
-| Dropped samples | 0 | 0 | bench `workload`, 3570744 |
+| Core clock, setup at SS with the grade | 909 ps | +19.0 ps slack | 06, c86eb4b (flow; sign-off slack check passes) |
+| Hold at FF, functional | 0 | +10.0 ps | 06, c86eb4b (flow; sign-off slack check passes) |
+| Scan shift, setup and hold at SS and FF | 0 | met | 06, c86eb4b |
+| Data transition at every corner | 90 ps | met | 06, c86eb4b |
+| Clock transition at every tree pin, SS | 50 ps | 42.2 ps | own check, 06, c86eb4b |
+| Clock trunks on M6 and M7 only | every trunk net | 237 of 237 | own check, 06, c86eb4b |
+| Static IR drop, SRAMs at 3 mW | 2 % | 1.02 % | 05, 66b6ae2 |
+| Power, workload at TT | none | 109.1 mW | 05, 66b6ae2 |
+| SLVT share | 25 % | 1.76 % of instances | own check, 06, c86eb4b |
+| Starting utilization | 50 %, 2:1 | 50.08 %, core 271.1 x 135.5 um | own check, 06, c86eb4b |
+| Cells | 53,000 planned, 106,000 ceiling | 74,486 synthesized, 107,247 placed | 06, c86eb4b |
+| Band output rate | at least 3.83 MS/s | 3.840 MS/s | 05, 66b6ae2 |
+| Dropped samples | 0 | 0 | 05, 66b6ae2 |
 | NCO spurious-free range | at least 84 dB | 101 dB | model tests, 276c9e7 |
-| Mutants | 26 of 30 and 14 of 20 | 27 of 30 and 19 of 20 | bench, 3570744 |
-| Coverage | 90 % lines and branches | 99.7 % and 99.8 % | bench, 3570744 |
-| Scan shift through eight chains | every chain | 8 of 8, 2,008 or 2,009 flops | own check, 04, 1d06ebc |
-| Four-state reset of control outputs | no unknown | none unknown | own check, 04, 1d06ebc |
+| Mutants | 26 of 30 and 14 of 20 | pass, 4 survivors listed | 05, 66b6ae2 |
+| Coverage | 90 % lines and branches | 99.7 % and 99.8 % | 05, 66b6ae2 |
+| Scan shift through eight chains | every chain | 8 of 8, 2,008 or 2,009 flops | own check, 06, c86eb4b |
+| Four-state reset of control outputs | no unknown | none unknown | own check, 06, c86eb4b |
 
 ## Building and testing
 
