@@ -96,7 +96,7 @@ covers it. Bench runs are named by their ``+test`` argument.
      - The core is sized from the scan netlist with every flop counted as
        its scan flop.
      - Run record "First synthesis and lane count" and "First
-       placement"; the floorplan check in CI (49.9 % at the start).
+       placement"; the floorplan check in CI (50.08 % at the start).
    * - 9
      - The slow-corner budget left no room for skew or clock-path derate,
        so a broadcast path built to 680 ps missed by about 57 ps.

@@ -13,8 +13,9 @@ feed-through of the 256-bit transmit bus. The SoC carries one such bank,
 and it serves all four receive bands.
 
 The outline is a 2:1 rectangle with the long side east-west, sized at the
-first synthesis for 50 % starting utilization and fixed at RTL freeze. The
-LEF view gives its size and every pin position. The ports, registers and
+first synthesis for 50 % starting utilization and fixed at RTL freeze:
+the die is 276.48 x 138.24 um around a core of 271.08 x 135.54 um. The
+LEF view gives every pin position. The ports, registers and
 the rules that the neighbouring blocks must keep are specified in
 Fellhorn-IMD Intermodulation Detector Bank: Interface, and the function in
 Fellhorn-IMD Intermodulation Detector Bank: Datasheet.

@@ -347,7 +347,10 @@ fails. Flops and clock buffers are LVT.
 The outline is a 2:1 rectangle with the long side east-west. It is sized
 at the first synthesis so that the standard cells of the scan netlist
 (every flop counted as its scan flop) and the nine SRAMs fill 50 % of the
-core, and it is fixed at RTL freeze. The data flows from west to east.
+core, and it is fixed at RTL freeze. The scan netlist of 74,486 cells
+(16,072 flops, 17,100 um2 before the scan swap) gives a core of
+271.08 x 135.54 um in a die of 276.48 x 138.24 um, at 50.08 % starting
+utilization. The data flows from west to east.
 
 ==================================  =============================================
 Region                              Contents
