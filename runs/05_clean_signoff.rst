@@ -28,10 +28,11 @@ slack          ``hold/shift/SS`` -0.183 ns on 58 endpoints;
                ``removal/shift/SS`` -0.113 ns at ``u_core_rst_sync.stage1``
 =============  ====================================================================
 
-The project's own checks then ran. Clock wire by layer failed on three
-trunk nets with 1.17 to 1.54 um of wire on M3 and M4 between buffer pins;
-the other checks are listed in the record of run 06, which repeats them
-on the mended layout.
+The project's own checks then ran: five passed (clock transition, Vt
+mix, utilization with skew and insertion delay, scan shift through all
+eight chains, four-state reset) and clock wire by layer failed on three
+trunk nets with 1.17 to 1.54 um of wire on M3 and M4 between buffer
+pins.
 
 The crossing failure came from the stitch: repair buffers and the
 inverter after the scan flop's QN hid each synchronizer's pair, so a
