@@ -6,7 +6,9 @@ The failures of run 05 were mended in the flow and the layout was rebuilt
 from the same netlist. The sign-off command was then run on the checks
 that had failed and those that the changes could move (structure,
 crossings, electrical, slack, routing, clocks, sdc, constrained and
-exceptions), and the project's own checks ran on the new layout. A
+exceptions), and the project's own checks ran on the new layout. Every
+item of those nine checks passed; the only failures reported were five
+pending rows with nothing left under them, which were then removed. A
 whole sign-off run on this layout was not made.
 
 Causes and fixes:
