@@ -92,3 +92,9 @@ min = 3.83
 [[goal]]
 figure = "bench_dropped_samples"
 max = 0
+
+# Outline, fixed at RTL freeze: 2:1 at 50 % starting utilization,
+# die 276.48 x 138.24 um
+[[goal]]
+figure = "die_area_um2"
+max = 38221
