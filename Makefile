@@ -38,6 +38,8 @@ include tools/tools.mk
 IMD_BUILD      := $(BUILD_DIR)
 FLOW_NETLIST   := $(SYNTH_NETLIST)
 include flow/flow.mk
+include flow/handoff.mk
+include flow/clock_report.mk
 
 # What the layout stages leave after global placement
 PLACED_DB        ?= $(BUILD_DIR)/3_2_dplace.odb

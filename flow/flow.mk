@@ -142,10 +142,7 @@ final: route
 	$(call content_stage,6_report_fast,flow/final_report.tcl,$(FINAL_DIR)/imd_final.odb,,$(FLOW_LOGS)/6_report_fast.log,$(POST_TREE) IMD_CORNER_ROLE=fast STAGE_THREADS=4)
 	$(call content_stage,6_report_shift_slow,flow/final_report.tcl,$(FINAL_DIR)/imd_final.odb,$(FLOW_SHIFT_SDC),$(FLOW_LOGS)/6_report_shift_slow.log,$(SHIFT_REPORT) STAGE_THREADS=4)
 	$(call content_stage,6_report_shift_fast,flow/final_report.tcl,$(FINAL_DIR)/imd_final.odb,$(FLOW_SHIFT_SDC),$(FLOW_LOGS)/6_report_shift_fast.log,$(SHIFT_REPORT) IMD_CORNER_ROLE=fast STAGE_THREADS=4)
-	@$(STAGE) --name clock_wire --stamp $(STAGE_STAMPS)/clock_wire \
-	  --inputs flow/clock_layers.py $(FINAL_DIR)/imd_final.def --outputs $(IMD_BUILD)/reports/6_clock_wire.txt -- \
-	  $(PYTHON) flow/clock_layers.py --def $(FINAL_DIR)/imd_final.def --lef $(FLOW_LEFS) \
-	  --out $(IMD_BUILD)/reports/6_clock_wire.txt
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) clock_report
 
 # The GDS holds the cells as instances of the kit's layouts
 gds: final
@@ -161,51 +158,3 @@ layout_routed_picture: final flow/picture.tcl flow/picture_scale.py
 	  PICTURE=$(abspath $(IMD_BUILD))/layout_routed_full.png PICTURE_ROUTED=1 $(OPENROAD) -exit flow/picture.tcl \
 	  > $(FLOW_LOGS)/picture_routed.log 2>&1
 	$(PYTHON) flow/picture_scale.py --factor 3 $(IMD_BUILD)/layout_routed_full.png $(ROUTED_PICTURE)
-
-# ----------------------------------------------------------------------------
-# Hand-off views
-# ----------------------------------------------------------------------------
-# Every view comes from the final database. The timing views and the
-# parasitics are written one corner a session, from a copy of the
-# functional constraints without driving cells.
-HANDOFF_DIR     := $(IMD_BUILD)/handoff
-HANDOFF_WORK    := $(IMD_BUILD)/handoff_work
-HANDOFF_CORNERS := slow typical fast
-VIEW_SDC        := $(HANDOFF_WORK)/imd_func_views.sdc
-HANDOFF_SDC     := constraints/imd_func.sdc constraints/imd_shift.sdc constraints/grade.tcl
-HANDOFF_ENV      = $(POST_TREE) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) STAGE_THREADS=4
-HANDOFF_VIEWS   := $(HANDOFF_DIR)/imd_top.gds $(HANDOFF_DIR)/imd_top.lef \
-                   $(HANDOFF_DIR)/imd_top.v $(HANDOFF_DIR)/imd_top_pg.v \
-                   $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF_DIR)/imd_top_$(corner).lib $(HANDOFF_DIR)/imd_top_$(corner).spef) \
-                   $(addprefix $(HANDOFF_DIR)/sdc/,$(notdir $(HANDOFF_SDC)))
-
-$(VIEW_SDC): $(FLOW_SDC) flow/view_sdc.py
-	$(PYTHON) flow/view_sdc.py --sdc $(FLOW_SDC) --out $@
-
-$(HANDOFF_DIR)/imd_top.gds: $(FINAL_DIR)/imd_final.gds
-	@mkdir -p $(dir $@)
-	cp $< $@.tmp
-	mv $@.tmp $@
-
-$(HANDOFF_DIR)/imd_top.lef: $(FINAL_DIR)/imd_final.odb stage_always
-	@mkdir -p $(dir $@)
-	$(call content_stage,handoff_block,flow/handoff_block.tcl,$<,,$@ $(HANDOFF_DIR)/imd_top.v $(HANDOFF_DIR)/imd_top_pg.v,$(HANDOFF_ENV))
-
-$(HANDOFF_DIR)/imd_top.v $(HANDOFF_DIR)/imd_top_pg.v: $(HANDOFF_DIR)/imd_top.lef
-
-$(HANDOFF_DIR)/imd_top_%.lib: $(FINAL_DIR)/imd_final.odb $(VIEW_SDC) stage_always
-	@mkdir -p $(dir $@)
-	$(call content_stage,handoff_$*,flow/handoff_corner.tcl,$<,$(VIEW_SDC),$@ $(HANDOFF_DIR)/imd_top_$*.spef,$(HANDOFF_ENV) IMD_CORNER_ROLE=$* SDC_FILES=$(abspath $(VIEW_SDC)))
-
-$(HANDOFF_DIR)/imd_top_%.spef: $(HANDOFF_DIR)/imd_top_%.lib ;
-
-$(HANDOFF_DIR)/sdc/%: constraints/%
-	@mkdir -p $(dir $@)
-	cp $< $@
-
-.PHONY: handoff handoff_views
-handoff: gds
-	$(MAKE) --no-print-directory handoff_views
-
-handoff_views: $(HANDOFF_VIEWS)
-	@ls -l $(HANDOFF_VIEWS)
