@@ -92,6 +92,8 @@ check-tables:
 	@for file in $(GENERATED); do \
 	  diff -u $$file $(TABLES_DIR)/$$file || { echo "check-tables: $$file differs from its generator"; exit 1; }; \
 	done
+	python3 scripts/sram_derate.py --lib-dir $(PLATFORM_DIR)/lib/NLDM \
+	  --compare doc/sram_derate.rst --grade $(GRADE_TCL)
 	@echo "check-tables: generated files match"
 
 check-bench:

@@ -301,9 +301,10 @@ depends on the contents of a word not written since reset. Every SRAM
 output is captured in a flop with no logic ahead of it, and every SRAM
 input is driven from a flop.
 
-The kit's view is typical only, so its instances carry a 10 % derate, and
-timing figures that rest on it are estimates. Clock to read data is 218 ps
-typical, or 254 ps with that derate and the end-of-life derate.
+The kit's view is typical only, so timing figures that rest on it are
+estimates. Its corner factors are derived in section 5.1. Clock to read
+data is 218 ps typical, 400 ps late at the slow corner and 133 ps early at
+the fast corner.
 
 5 Timing Budget
 ===============
@@ -333,13 +334,26 @@ A path between regions is given 600 ps of logic or an extra register. The
 critical units are the one-cycle loops (the 32-bit phase add and the 22-bit
 integrator adds behind a four-way select), the 18 by 18 and 16 by 16
 multipliers, which take two pipeline stages each, and the SRAM read paths
-(254 ps plus wire into a flop). The broadcast to the far lane spans about
+(400 ps plus wire into a flop). The broadcast to the far lane spans about
 200 um and its two register stages are spread along the way. The transmit
 bus's middle stage spans about 230 um in 1017 ps less 30.5 ps of
 uncertainty, with repeaters.
 
 SLVT cells are held to 25 % of instances and are used only where LVT
 fails. Flops and clock buffers are LVT.
+
+5.1 SRAM Corner Factors
+-----------------------
+
+The macro's delays at the slow and the fast corner follow the kit's own
+flops, whose clock to output is compared between corners in the table
+below. The widest ratio of any Vt flavour at any table point is taken, so
+the factors bound every flavour the macro could be built from.
+
+.. include:: sram_derate.rst
+
+The grade script applies these factors, and ``scripts/sram_derate.py``
+fails when the script or this table differs from what it derives.
 
 6 Floorplan
 ===========

@@ -1,0 +1,234 @@
+# ============================================================================
+# sram_derate.py  SRAM corner factors from the kit's flop views
+# ============================================================================
+"""The SRAM has a typical Liberty view only. Its delays at the slow and the
+fast corner are scaled by how the kit's own flops scale: clock to output
+of DFFHQNx1 and SDFHx1 in every Vt flavour, SS and FF against TT, at every
+point of their delay tables. The flavour and point that scale most bound
+the factors.
+
+Writes the datasheet table (--table) and compares the factors in the grade
+script with the derived ones (--grade); either mismatch fails."""
+import argparse
+import re
+import sys
+from pathlib import Path
+
+FLAVOURS = ["LVT", "RVT", "SLVT", "SRAM"]
+CELLS = ["DFFHQNx1", "SDFHx1"]
+CORNERS = ["SS", "TT", "FF"]
+ARCS = ["cell_rise", "cell_fall"]
+OCV_EARLY = 0.95
+OCV_LATE = 1.05
+END_OF_LIFE = 1.06
+TABLE_NAME = "sram_derate.rst"
+
+# Grade variables that must equal the derived factors, rounded as below
+GRADE_FACTORS = {
+    "grade_sram_slow_late": "slow_late",
+    "grade_sram_slow_early": "slow_early",
+    "grade_sram_fast_late": "fast_late",
+    "grade_sram_fast_early": "fast_early",
+}
+
+
+def fail(text):
+    print(f"sram derate: FAIL, {text}")
+    sys.exit(1)
+
+
+# ----------------------------------------------------------------------------
+# Liberty reading
+# ----------------------------------------------------------------------------
+def groups(text, keyword):
+    for match in re.finditer(r"\b" + keyword + r"\s*\(([^)]*)\)\s*\{", text):
+        depth = 1
+        position = match.end()
+        while depth:
+            if position >= len(text):
+                fail(f"unbalanced braces after {keyword} {match.group(1)}")
+            character = text[position]
+            if character == "{":
+                depth += 1
+            elif character == "}":
+                depth -= 1
+            position += 1
+        yield match.group(1).strip().strip('"'), text[match.end():position - 1]
+
+
+def values(body):
+    match = re.search(r"values\s*\((.*?)\)\s*;", body, re.S)
+    if match is None:
+        fail("a delay table has no values")
+    rows = re.findall(r'"([^"]*)"', match.group(1))
+    return [float(item) for row in rows for item in row.split(",")]
+
+
+def clock_to_output(path, cell):
+    text = path.read_text()
+    for name, body in groups(text, "cell"):
+        if name.split("_ASAP7")[0] != cell:
+            continue
+        tables = {}
+        for pin, pin_body in groups(body, "pin"):
+            for _, timing in groups(pin_body, "timing"):
+                if not re.search(r"timing_type\s*:\s*\"?rising_edge", timing):
+                    continue
+                for arc in ARCS:
+                    for _, table in groups(timing, arc):
+                        tables[(pin, arc)] = values(table)
+        if not tables:
+            fail(f"no clock to output arc of {cell} in {path.name}")
+        return tables
+    fail(f"no cell {cell} in {path.name}")
+
+
+def library(lib_dir, flavour, corner):
+    matches = sorted(lib_dir.glob(f"asap7sc7p5t_SEQ_{flavour}_{corner}_nldm_*.lib"))
+    if not matches:
+        fail(f"no SEQ library for {flavour} {corner} in {lib_dir}")
+    return matches[-1]
+
+
+# ----------------------------------------------------------------------------
+# Ratios
+# ----------------------------------------------------------------------------
+def ratios(lib_dir):
+    rows = []
+    for flavour in FLAVOURS:
+        for cell in CELLS:
+            views = {corner: clock_to_output(library(lib_dir, flavour, corner), cell) for corner in CORNERS}
+            for key, typical in views["TT"].items():
+                entry = {"flavour": flavour, "cell": cell, "arc": f"{key[0]} {key[1]}"}
+                middle = len(typical) // 2
+                for corner in ("SS", "FF"):
+                    other = views[corner].get(key)
+                    if other is None or len(other) != len(typical):
+                        fail(f"{flavour} {cell} {key} differs between TT and {corner}")
+                    scale = [value / base for value, base in zip(other, typical)]
+                    entry[corner] = (min(scale), scale[middle], max(scale))
+                entry["typical_ps"] = typical[middle]
+                rows.append(entry)
+    return rows
+
+
+def factors(rows):
+    return {
+        "slow_late": round_up(max(row["SS"][2] for row in rows)),
+        "slow_early": round_down(min(row["SS"][0] for row in rows)),
+        "fast_late": round_up(max(row["FF"][2] for row in rows)),
+        "fast_early": round_down(min(row["FF"][0] for row in rows)),
+    }
+
+
+def round_up(value):
+    return -int(-value * 100 // 1) / 100
+
+
+def round_down(value):
+    return int(value * 100 // 1) / 100
+
+
+# ----------------------------------------------------------------------------
+# Datasheet table
+# ----------------------------------------------------------------------------
+def table_text(rows, derived):
+    lines = [
+        ".. Generated by scripts/sram_derate.py from the kit's SEQ libraries. Do not edit.",
+        "",
+        "The ratios below are clock to output of the kit's flops at SS and FF",
+        "against TT, over every point of the delay tables (lowest, middle point",
+        "and highest).",
+        "",
+    ]
+    header = ["Flavour", "Cell", "Arc", "TT middle (ps)", "SS / TT", "FF / TT"]
+    body = []
+    for row in rows:
+        body.append([
+            row["flavour"], row["cell"], row["arc"], f"{row['typical_ps']:.1f}",
+            "{:.3f} {:.3f} {:.3f}".format(*row["SS"]),
+            "{:.3f} {:.3f} {:.3f}".format(*row["FF"]),
+        ])
+    lines += grid(header, body)
+    lines += [
+        "",
+        "The SRAM factors take the widest ratio of any flavour and point. The",
+        "delay derates add the OCV, and at the slow corner the end-of-life term on",
+        "late delays. Setup requirements at the macro pins scale with the late",
+        "ratio. Hold requirements stay at the typical figure, because the kit's",
+        "hold constraints change sign across their tables and give no ratio.",
+        "",
+    ]
+    slow_late = derived["slow_late"] * OCV_LATE * END_OF_LIFE
+    slow_early = derived["slow_early"] * OCV_EARLY
+    fast_late = derived["fast_late"] * OCV_LATE
+    fast_early = derived["fast_early"] * OCV_EARLY
+    header = ["Corner", "Ratio early", "Ratio late", "Delay early", "Delay late", "Setup", "Hold"]
+    body = [
+        ["slow", f"{derived['slow_early']:.2f}", f"{derived['slow_late']:.2f}",
+         f"{slow_early:.3f}", f"{slow_late:.3f}", f"{derived['slow_late']:.2f}", "1.00"],
+        ["typical", "1.00", "1.00", f"{OCV_EARLY:.3f}", f"{OCV_LATE:.3f}", "1.00", "1.00"],
+        ["fast", f"{derived['fast_early']:.2f}", f"{derived['fast_late']:.2f}",
+         f"{fast_early:.3f}", f"{fast_late:.3f}", f"{derived['fast_late']:.2f}", "1.00"],
+    ]
+    lines += grid(header, body)
+    lines += [
+        "",
+        f"Clock to read data (218 ps typical) is then {218 * slow_late:.0f} ps late at the slow",
+        f"corner and {218 * fast_early:.0f} ps early at the fast corner, both estimates.",
+    ]
+    return "\n".join(lines) + "\n"
+
+
+def grid(header, body):
+    widths = [max(len(str(row[column])) for row in [header] + body) for column in range(len(header))]
+    rule = "  ".join("=" * width for width in widths)
+    out = [rule, "  ".join(text.ljust(width) for text, width in zip(header, widths)).rstrip(), rule]
+    for row in body:
+        out.append("  ".join(str(text).ljust(width) for text, width in zip(row, widths)).rstrip())
+    out.append(rule)
+    return out
+
+
+# ----------------------------------------------------------------------------
+# Grade script
+# ----------------------------------------------------------------------------
+def grade_values(path):
+    found = {}
+    for line in Path(path).read_text().splitlines():
+        match = re.match(r"\s*set\s+(grade_sram_\w+)\s+([0-9.]+)\s*$", line)
+        if match:
+            found[match.group(1)] = float(match.group(2))
+    return found
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--lib-dir", required=True, type=Path)
+    parser.add_argument("--table", type=Path, help="write the datasheet table here")
+    parser.add_argument("--compare", type=Path, help="fail unless this table equals the derived one")
+    parser.add_argument("--grade", type=Path, help="fail unless this grade script holds the derived factors")
+    args = parser.parse_args()
+
+    rows = ratios(args.lib_dir)
+    derived = factors(rows)
+    text = table_text(rows, derived)
+    summary = ", ".join(f"{key} {value:.2f}" for key, value in derived.items())
+
+    if args.table:
+        args.table.write_text(text)
+    if args.compare:
+        if not args.compare.exists() or args.compare.read_text() != text:
+            fail(f"{args.compare} differs from the derived table")
+    if args.grade:
+        found = grade_values(args.grade)
+        for variable, key in GRADE_FACTORS.items():
+            if variable not in found:
+                fail(f"{args.grade} does not set {variable}")
+            if abs(found[variable] - derived[key]) > 1e-9:
+                fail(f"{args.grade} sets {variable} {found[variable]}, derived {derived[key]:.2f}")
+    print(f"sram derate: PASS, {summary}")
+
+
+if __name__ == "__main__":
+    main()
