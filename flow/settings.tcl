@@ -20,10 +20,15 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DLL* DHL* D
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-set start_utilization   0.50
-set core_aspect         2.0
+# The outline was fixed at RTL freeze, at 50 % starting utilization of the
+# scan netlist and 2:1. The floorplan only reports the utilization now.
+set core_width          271.080
+set core_height         135.540
+set die_width           276.480
+set die_height          138.240
 set core_margin_y       1.350
 set core_margin_x       2.700
+set start_utilization   0.50
 
 # ----------------------------------------------------------------------------
 # Macros

@@ -177,6 +177,9 @@ def main():
     core = [outline["core_llx"], outline["core_lly"],
             outline["core_llx"] + outline["core_width"], outline["core_lly"] + outline["core_height"]]
     core_area = outline["core_width"] * outline["core_height"]
+    frozen = (number(settings, "die_width"), number(settings, "die_height"))
+    report.check(abs(die_width - frozen[0]) < 1e-3 and abs(die_height - frozen[1]) < 1e-3,
+                 f"die is {die_width} x {die_height}, not the frozen {frozen[0]} x {frozen[1]}")
     report.check(abs(die_width / die_height - 2.0) < 0.002, f"die is {die_width} x {die_height}, not 2:1")
     report.check(abs(outline["core_width"] / outline["core_height"] - 2.0) < 0.002, "core is not 2:1")
     row_x = min(row[0] for row in design["rows"])
