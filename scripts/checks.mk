@@ -2,8 +2,9 @@
 # checks.mk  Own checks of the targets that sign-off does not measure
 # ============================================================================
 # Needs from the Makefile: BUILD_DIR, PLATFORM_DIR, RTL_FILES, FUNC_SDC,
-# SHIFT_SDC, OPENROAD and SIMULATE. Every check prints one verdict line and
-# fails on a fault, a missing input or an unread report.
+# SHIFT_SDC, OPENROAD and SIMULATE, and from clock_report.mk CLOCK_PORTS
+# and clock_wire. Every check prints one verdict line and fails on a
+# fault, a missing input or an unread report.
 
 # ----------------------------------------------------------------------------
 # Inputs
@@ -26,7 +27,6 @@ CHECK_SPEF       = $(CHECK_DIR)/parasitics/$(CHECK_NAME).spef
 CHECK_THREADS   := 2
 CHECK_JOBS      := 6
 
-CLOCK_PORTS     := core_clk bus_clk ring_clk
 CHECK_MODES     := func shift
 CHECK_CORNERS   := slow typical fast
 FIGURE_CORNERS  := slow fast
@@ -85,14 +85,12 @@ $(CHECK_SPEF): $(wildcard $(CHECK_DEF)) scripts/extract_spef.tcl scripts/check_s
 # ----------------------------------------------------------------------------
 # Clock wire by layer
 # ----------------------------------------------------------------------------
+# On the final layout the check reads the layout run's own report, made
+# again when it is stale. Another layout gets a report of its own.
+CLOCK_WIRE_CHECKED = $(if $(filter $(FINAL_DEF),$(CHECK_DEF)),$(CLOCK_WIRE_REPORT),$(REPORT_DIR)/clock_wire_$(CHECK_NAME).txt)
+
 check-clock-layers:
-	@mkdir -p $(CHECK_LOGS) $(REPORT_DIR)
-	@rm -f $(REPORT_DIR)/clock_layers.txt
-	@$(OPENROAD) -python -exit scripts/clock_layers.py --lef $(CHECK_LEFS) --def $(CHECK_DEF) \
-	  --clocks $(CLOCK_PORTS) --report $(REPORT_DIR)/clock_layers.txt > $(CHECK_LOGS)/clock_layers.log 2>&1; \
-	  status=$$?; grep -v "^\[INFO\|^OpenROAD\|^Features\|^This program\|^Components\|ORD-0039" $(CHECK_LOGS)/clock_layers.log; \
-	  grep -q "^clock layers: " $(CHECK_LOGS)/clock_layers.log || echo "clock layers: FAIL, session stopped, log in $(CHECK_LOGS)/clock_layers.log"; \
-	  exit $$status
+	$(call clock_wire,$(CHECK_DEF),$(CLOCK_WIRE_CHECKED))
 
 # ----------------------------------------------------------------------------
 # Clock transition, every corner and mode

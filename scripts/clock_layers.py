@@ -1,7 +1,21 @@
 # ============================================================================
-# clock_layers.py  Clock trunk wire by layer from the routed DEF
+# clock_layers.py  Clock wire by layer for every clock net
 # ============================================================================
 # Runs inside the layout tool's Python: openroad -python clock_layers.py ARGS
+#
+# Each clock is traced from its port through buffers, inverters and the
+# clock pins of clock gates. A trunk net is a net of that trace whose loads
+# are all buffer or inverter inputs or clock gate clock pins, so it runs
+# from the clock root down to the input of the last buffer level. The
+# port's own net is the first trunk net. A net with any other load (a
+# register, latch or SRAM clock pin, or any other cell) is a leaf net. Leaf
+# nets are measured and listed but not judged.
+#
+# Every trunk wire must lie on M6 or M7. Vias are not wire and are only
+# counted. Pin access is a wire segment on another layer whose two ends
+# both lie within 1.0 um of the bounding box of one and the same pin of
+# the net (a cell pin or the clock port). Any other segment of a trunk net
+# off M6 and M7 fails the net.
 import argparse
 import re
 import sys
@@ -14,6 +28,7 @@ REPEATER = re.compile(r"^(BUF|HB|INV|CKINV)[A-Za-z0-9]*_ASAP7")
 CLOCK_GATE = re.compile(r"^ICG[A-Za-z0-9]*_ASAP7")
 REGISTER = re.compile(r"^(SDF|DFF|DLL|DHL|ASYNC)[A-Za-z0-9]*_ASAP7")
 LAYERS = ["M1", "M2", "M3", "M4", "M5", "M6", "M7", "M8", "M9"]
+KINDS = ["repeater", "gate", "register", "macro", "logic"]
 
 
 def fail(text):
@@ -57,7 +72,7 @@ def trace_tree(block, port):
         if net.getId() in seen:
             continue
         seen.add(net.getId())
-        loads = {"repeater": 0, "gate": 0, "register": 0, "macro": 0, "logic": 0}
+        loads = dict.fromkeys(KINDS, 0)
         for iterm in net.getITerms():
             if not iterm.isInputSignal():
                 continue
@@ -67,7 +82,8 @@ def trace_tree(block, port):
                 following = output_net(iterm.getInst())
                 if following is not None:
                     queue.append((following, level + 1))
-        nets.append((net, level, loads))
+        trunk = loads["repeater"] + loads["gate"] > 0 and loads["register"] + loads["macro"] + loads["logic"] == 0
+        nets.append((net, level, loads, trunk))
     return nets
 
 
@@ -76,11 +92,8 @@ def trace_tree(block, port):
 # ----------------------------------------------------------------------------
 def pin_boxes(net, grow):
     boxes = []
-    for iterm in net.getITerms():
-        box = iterm.getBBox()
-        boxes.append((box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow))
-    for bterm in net.getBTerms():
-        box = bterm.getBBox()
+    for term in list(net.getITerms()) + list(net.getBTerms()):
+        box = term.getBBox()
         boxes.append((box.xMin() - grow, box.yMin() - grow, box.xMax() + grow, box.yMax() + grow))
     return boxes
 
@@ -93,14 +106,14 @@ def near_one_pin(first, second, boxes):
     return any(inside(first, box) and inside(second, box) for box in boxes)
 
 
-def wire_by_layer(net, grow):
-    """Segment length by layer, split into pin access and the rest, and vias."""
+def wire_by_layer(net, grow, trunk_layers):
+    """All wire by layer, the part off the trunk layers that is pin access, and vias."""
     wire = net.getWire()
-    lengths = {}
-    access = {}
-    vias = 0
     if wire is None:
         return None
+    lengths = {}
+    access = 0
+    vias = 0
     boxes = pin_boxes(net, grow)
     paths = odb.dbWirePathItr()
     paths.begin(wire)
@@ -115,10 +128,9 @@ def wire_by_layer(net, grow):
             elif shape.layer is not None:
                 layer = shape.layer.getName()
                 length = abs(point[0] - previous[0]) + abs(point[1] - previous[1])
-                if near_one_pin(previous, point, boxes):
-                    access[layer] = access.get(layer, 0) + length
-                else:
-                    lengths[layer] = lengths.get(layer, 0) + length
+                lengths[layer] = lengths.get(layer, 0) + length
+                if layer not in trunk_layers and near_one_pin(previous, point, boxes):
+                    access += length
             previous = point
     return lengths, access, vias
 
@@ -128,7 +140,7 @@ def wire_by_layer(net, grow):
 # ----------------------------------------------------------------------------
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--lef", nargs="+", required=True, help="technology LEF first")
     parser.add_argument("--def", dest="def_file", required=True)
     parser.add_argument("--clocks", nargs="+", required=True, help="clock ports")
     parser.add_argument("--trunk-layers", nargs="+", default=["M6", "M7"])
@@ -136,6 +148,9 @@ def main():
     parser.add_argument("--report", required=True)
     args = parser.parse_args()
 
+    # A report left from an earlier run must not stand for this one
+    report_path = Path(args.report)
+    report_path.unlink(missing_ok=True)
     for path in args.lef + [args.def_file]:
         if not Path(path).exists():
             fail(f"missing file {path}")
@@ -150,88 +165,107 @@ def main():
     dbu = block.getDbUnitsPerMicron()
     grow = int(round(args.access_um * dbu))
     trunk_layers = set(args.trunk_layers)
+    trunk_text = " and ".join(args.trunk_layers)
 
     header = [
-        "Clock wire by layer, trunk nets",
+        "Clock wire by layer",
         f"Layout: {args.def_file}",
         "",
-        "A trunk net is a clock net, from the clock port down, whose loads are",
-        "clock buffers, inverters or clock gates only. Nets that reach register",
-        "or macro clock pins are leaf nets and are counted, not judged.",
-        f"Every trunk wire must lie on {' and '.join(args.trunk_layers)}. Vias are left out.",
-        "Pin access: a wire segment on another layer whose two ends both lie within",
-        f"{args.access_um:.2f} um of one and the same pin of the net (instance pin or port,",
-        "by its bounding box) is pin access and is listed apart. Any other segment",
-        "off the trunk layers fails.",
-        "Lengths in um, segment centre lines.",
+        "Every net of each clock, traced from its port through buffers, inverters and",
+        "clock gates. A trunk net has only buffers, inverters and clock gate clock",
+        "pins as loads, from the port's net down to the input of the last buffer",
+        "level. A leaf net drives any other pin (register, latch or SRAM clock pin,",
+        "other logic) and is listed, not judged. Mixed counts the leaf nets that also",
+        "drive a buffer, inverter or clock gate.",
+        f"Every trunk wire must lie on {trunk_text}. Vias are counted, not measured.",
+        "Pin access: a segment on another layer whose two ends both lie within",
+        f"{args.access_um:.2f} um of the bounding box of one and the same pin of the net",
+        "(cell pin or port). Any other segment off the trunk layers fails its net.",
+        "Lengths in um along segment centre lines. Layer columns hold all of a net's",
+        "wire, access and outside split the trunk's wire off the trunk layers.",
     ]
-    body = []
     failures = []
     summary = []
+    body = []
+    traced = set()
     for port in args.clocks:
         nets = trace_tree(block, port)
-        trunks = [(net, level, loads) for net, level, loads in nets
-                  if loads["register"] + loads["macro"] + loads["logic"] == 0
-                  and loads["repeater"] + loads["gate"] > 0]
-        leaves = len(nets) - len(trunks)
-        body += ["", f"== clock {port}: {len(trunks)} trunk nets, {leaves} leaf nets =="]
-        body.append(f"{'net':<40} {'level':>5} {'loads':>5} " +
-                    " ".join(f"{layer:>8}" for layer in LAYERS) + f" {'access':>8} {'vias':>5}  result")
-        totals = {layer: 0 for layer in LAYERS}
+        traced.update(net.getId() for net, _, _, _ in nets)
+        trunks = sum(1 for *_, trunk in nets if trunk)
+        leaves = len(nets) - trunks
+        # Leaf nets that also feed the tree below them, so part of their wire is trunk-like
+        mixed = sum(1 for _, _, loads, trunk in nets if not trunk and loads["repeater"] + loads["gate"] > 0)
+        if trunks == 0:
+            failures.append(f"{port} has no clock tree (no trunk net)")
+        body += ["", f"== clock {port}: {trunks} trunk nets, {leaves} leaf nets =="]
+        body.append(f"{'net':<44} {'kind':<5} {'level':>5} {'loads':>5} " +
+                    " ".join(f"{layer:>8}" for layer in LAYERS) +
+                    f" {'access':>8} {'outside':>8} {'vias':>5}  result")
+        totals = {"trunk": dict.fromkeys(LAYERS, 0), "leaf": dict.fromkeys(LAYERS, 0)}
         access_total = 0
         outside_total = 0
         bad = 0
-        if not trunks:
-            failures.append(f"{port} has no clock tree (no trunk net)")
-        for net, level, loads in trunks:
-            measured = wire_by_layer(net, grow)
+        for net, level, loads, trunk in nets:
+            kind = "trunk" if trunk else "leaf"
             name = net.getName()
-            count = loads["repeater"] + loads["gate"]
-            if measured is None or not measured[0] and not measured[1]:
-                body.append(f"{name:<40} {level:>5} {count:>5} {'no wire':>8}  FAIL")
-                failures.append(f"{port}: trunk net {name} has no routed wire")
-                bad += 1
+            count = sum(loads.values())
+            measured = wire_by_layer(net, grow, trunk_layers)
+            if measured is None or not measured[0]:
+                if trunk:
+                    failures.append(f"{port}: trunk net {name} has no routed wire")
+                    bad += 1
+                    body.append(f"{name:<44} {kind:<5} {level:>5} {count:>5} {'no wire':>8}  FAIL")
+                else:
+                    body.append(f"{name:<44} {kind:<5} {level:>5} {count:>5} {'no wire':>8}  -")
                 continue
             lengths, access, vias = measured
-            unknown = set(lengths) | set(access)
-            unknown -= set(LAYERS)
+            unknown = set(lengths) - set(LAYERS)
             if unknown:
                 fail(f"net {name} has wire on unknown layers {sorted(unknown)}")
-            outside = sum(value for layer, value in lengths.items() if layer not in trunk_layers)
-            net_access = sum(value for layer, value in access.items() if layer not in trunk_layers)
             for layer in LAYERS:
-                totals[layer] += lengths.get(layer, 0) + (access.get(layer, 0) if layer in trunk_layers else 0)
-            access_total += net_access
+                totals[kind][layer] += lengths.get(layer, 0)
+            row = " ".join(f"{lengths.get(layer, 0) / dbu:>8.2f}" for layer in LAYERS)
+            if not trunk:
+                body.append(f"{name:<44} {kind:<5} {level:>5} {count:>5} {row} {'-':>8} {'-':>8} {vias:>5}  -")
+                continue
+            outside = sum(value for layer, value in lengths.items() if layer not in trunk_layers) - access
+            access_total += access
             outside_total += outside
-            result = "pass" if outside == 0 else "FAIL"
-            if outside:
+            result = "pass"
+            if outside > 0:
+                result = "FAIL"
                 bad += 1
-                failures.append(f"{port}: trunk net {name} has {outside / dbu:.2f} um off "
-                                f"{'/'.join(args.trunk_layers)}")
-            row = []
-            for layer in LAYERS:
-                value = lengths.get(layer, 0) + (access.get(layer, 0) if layer in trunk_layers else 0)
-                row.append(f"{value / dbu:>8.2f}")
-            body.append(f"{name:<40} {level:>5} {count:>5} " + " ".join(row) +
-                        f" {net_access / dbu:>8.2f} {vias:>5}  {result}")
-        body.append(f"{'total':<40} {'':>5} {'':>5} " +
-                    " ".join(f"{totals[layer] / dbu:>8.2f}" for layer in LAYERS) +
-                    f" {access_total / dbu:>8.2f}")
-        summary.append(f"{port:<10} {len(trunks):>6} {bad:>6} "
-                       f"{sum(totals[layer] for layer in trunk_layers) / dbu:>10.2f} "
-                       f"{access_total / dbu:>10.2f} {outside_total / dbu:>10.2f}")
+                failures.append(f"{port}: trunk net {name} has {outside / dbu:.2f} um off {'/'.join(args.trunk_layers)}")
+            body.append(f"{name:<44} {kind:<5} {level:>5} {count:>5} {row} "
+                        f"{access / dbu:>8.2f} {outside / dbu:>8.2f} {vias:>5}  {result}")
+        for kind in ("trunk", "leaf"):
+            body.append(f"{'total ' + kind:<44} {'':<5} {'':>5} {'':>5} " +
+                        " ".join(f"{totals[kind][layer] / dbu:>8.2f}" for layer in LAYERS) +
+                        (f" {access_total / dbu:>8.2f} {outside_total / dbu:>8.2f}" if kind == "trunk" else ""))
+        on_trunk = sum(totals["trunk"][layer] for layer in trunk_layers)
+        summary.append(f"{port:<10} {trunks:>6} {leaves:>6} {mixed:>6} {bad:>6} {on_trunk / dbu:>10.2f} "
+                       f"{access_total / dbu:>10.2f} {outside_total / dbu:>10.2f} "
+                       f"{sum(totals['leaf'].values()) / dbu:>10.2f}")
 
+    # Clock nets that no port reaches, such as a tree cut from its root
+    stray = sorted(net.getName() for net in block.getNets()
+                   if net.getSigType() == "CLOCK" and net.getId() not in traced)
     head = ["", "== summary ==",
-            f"{'clock':<10} {'trunks':>6} {'failed':>6} {'on_trunk':>10} {'access':>10} {'outside':>10}"]
+            f"{'clock':<10} {'trunks':>6} {'leaves':>6} {'mixed':>6} {'failed':>6} {'on_trunk':>10} "
+            f"{'access':>10} {'outside':>10} {'leaf_wire':>10}"]
+    notes = []
+    if stray:
+        notes = ["", f"{len(stray)} nets marked as clock are reached from no clock port: " + " ".join(stray[:10])]
+
     if failures:
         verdict = f"clock layers: FAIL, {len(failures)} faults: " + "; ".join(failures[:5])
     else:
         verdict = (f"clock layers: PASS, every trunk net of {len(args.clocks)} clocks on "
-                   f"{' and '.join(args.trunk_layers)} apart from pin access")
-    text = header + head + summary + body + ["", verdict]
-    Path(args.report).parent.mkdir(parents=True, exist_ok=True)
-    Path(args.report).write_text("\n".join(text) + "\n")
-    print("\n".join(head + summary))
+                   f"{trunk_text} apart from pin access")
+    text = header + head + summary + notes + body + ["", verdict]
+    report_path.parent.mkdir(parents=True, exist_ok=True)
+    report_path.write_text("\n".join(text) + "\n")
+    print("\n".join(head + summary + notes))
     print(verdict)
     sys.exit(1 if failures else 0)
 
