@@ -121,13 +121,13 @@ POST_TREE      := CLOCK_TREE_BUILT=1
 SHIFT_REPORT    = $(POST_TREE) REPORT_MODE=shift SDC_FILES=$(abspath $(FLOW_SHIFT_SDC))
 FINAL_DIR      := $(IMD_BUILD)/final
 
-.PHONY: cts hold groute route final gds layout_routed_picture clock_layers
+.PHONY: cts hold groute route eco final gds layout_routed_picture clock_layers
 cts: place
 	$(call content_stage,4_1_cts,flow/cts.tcl,$(IMD_BUILD)/3_2_dplace.odb,$(IMD_BUILD)/floorplan/outline.tcl,$(IMD_BUILD)/4_1_cts.odb,STAGE_THREADS=4)
 
 # Hold is repaired in the functional and the shift mode at once
 hold: cts
-	$(call content_stage,4_2_hold,flow/hold.tcl,$(IMD_BUILD)/4_1_cts.odb,$(FLOW_SHIFT_SDC),$(IMD_BUILD)/4_2_hold.odb,$(POST_TREE) IMD_CORNER_ROLE=fast SHIFT_SDC_FILES=$(abspath $(FLOW_SHIFT_SDC)) STAGE_THREADS=4)
+	$(call content_stage,4_2_hold,flow/hold.tcl,$(IMD_BUILD)/4_1_cts.odb,flow/scenes.tcl $(FLOW_SHIFT_SDC),$(IMD_BUILD)/4_2_hold.odb,$(POST_TREE) IMD_CORNER_ROLE=fast SHIFT_SDC_FILES=$(abspath $(FLOW_SHIFT_SDC)) STAGE_THREADS=4)
 
 groute: hold
 	$(call content_stage,5_1_groute,flow/groute.tcl,$(IMD_BUILD)/4_2_hold.odb,,$(IMD_BUILD)/5_1_groute.odb $(IMD_BUILD)/5_1_groute.guide,$(POST_TREE) STAGE_THREADS=4)
@@ -136,8 +136,13 @@ groute: hold
 route: groute
 	$(call content_stage,5_2_droute,flow/droute.tcl,$(IMD_BUILD)/5_1_groute.odb,$(IMD_BUILD)/5_1_groute.guide,$(IMD_BUILD)/5_2_droute.odb,$(POST_TREE) STAGE_THREADS=8)
 
-final: route
-	$(call content_stage,6_final,flow/final.tcl,$(IMD_BUILD)/5_2_droute.odb,,$(FINAL_DIR)/imd_final.odb $(FINAL_DIR)/imd_final.def,$(POST_TREE) STAGE_THREADS=4)
+# Repair on extracted wires in both modes at both corners, then an
+# incremental route of what it changed
+eco: route
+	$(call content_stage,5_3_eco,flow/eco.tcl,$(IMD_BUILD)/5_2_droute.odb,flow/scenes.tcl $(FLOW_SHIFT_SDC) $(IMD_BUILD)/5_1_groute.guide,$(IMD_BUILD)/5_3_eco.odb,$(POST_TREE) IMD_CORNER_ROLE=fast SHIFT_SDC_FILES=$(abspath $(FLOW_SHIFT_SDC)) STAGE_THREADS=8)
+
+final: eco
+	$(call content_stage,6_final,flow/final.tcl,$(IMD_BUILD)/5_3_eco.odb,,$(FINAL_DIR)/imd_final.odb $(FINAL_DIR)/imd_final.def,$(POST_TREE) STAGE_THREADS=4)
 	$(call content_stage,6_report_slow,flow/final_report.tcl,$(FINAL_DIR)/imd_final.odb,,$(FLOW_LOGS)/6_report_slow.log,$(POST_TREE) STAGE_THREADS=4)
 	$(call content_stage,6_report_fast,flow/final_report.tcl,$(FINAL_DIR)/imd_final.odb,,$(FLOW_LOGS)/6_report_fast.log,$(POST_TREE) IMD_CORNER_ROLE=fast STAGE_THREADS=4)
 	$(call content_stage,6_report_shift_slow,flow/final_report.tcl,$(FINAL_DIR)/imd_final.odb,$(FLOW_SHIFT_SDC),$(FLOW_LOGS)/6_report_shift_slow.log,$(SHIFT_REPORT) STAGE_THREADS=4)

@@ -6,36 +6,8 @@ source $::env(FLOW_DIR)/load.tcl
 set block [ord::get_db_block]
 
 # ----------------------------------------------------------------------------
-# Slow corner views
+# Modes and corners
 # ----------------------------------------------------------------------------
-# The stage loads the fast corner first and adds the slow views here, so
-# that every mode is repaired at both corners in one pass.
-foreach flavor $vt_flavors {
-  set vt [dict get $vt_names $flavor]
-  foreach family {AO INVBUF OA SIMPLE} {
-    read_liberty [lindex [lsort [glob $platform_dir/lib/NLDM/asap7sc7p5t_${family}_${vt}_SS_nldm_2*.lib.gz]] 0]
-  }
-  read_liberty $platform_dir/lib/NLDM/asap7sc7p5t_SEQ_${vt}_SS_nldm_220123.lib
-}
-set corner_libraries {fast {} slow {}}
-foreach library [get_libs *] {
-  set name [get_name $library]
-  if {[string match *_FF_* $name]} {
-    dict lappend corner_libraries fast $name
-  } elseif {[string match *_SS_* $name]} {
-    dict lappend corner_libraries slow $name
-  }
-}
-dict lappend corner_libraries fast $macro_master
-dict lappend corner_libraries slow $macro_master
-
-# ----------------------------------------------------------------------------
-# Modes
-# ----------------------------------------------------------------------------
-# The grade's late derate follows the corner role of the session. Both modes
-# take the slow role, so repair keeps functional setup at its end-of-life
-# value. The early derates, which hold sees, are the same at every corner.
-#
 # The SRAM view is typical only and its inputs are held to a wider margin
 # than the flops, so a fast macro does not eat the hold slack there.
 set macro_inputs {}
@@ -48,30 +20,10 @@ foreach inst [$block getInsts] {
     }
   }
 }
-
-set ::env(IMD_CORNER_ROLE) slow
-set mode_sdc [dict create func $::env(SDC_FILES) shift $::env(SHIFT_SDC_FILES)]
-dict for {mode files} $mode_sdc {
-  foreach sdc $files {
-    read_sdc -mode $mode $sdc
-  }
-  set_propagated_clock [all_clocks]
+set scene_mode_commands {
   set_path_margin -hold [expr {$macro_hold_margin - $hold_margin}] -to [get_pins $macro_inputs]
 }
-foreach mode {func shift} {
-  foreach corner {fast slow} {
-    define_scene ${mode}_$corner -mode $mode -liberty [dict get $corner_libraries $corner]
-  }
-}
-set scenes {func_fast func_slow shift_fast shift_slow}
-
-proc report_scenes {scenes} {
-  foreach scene $scenes {
-    puts "scene $scene"
-    report_checks -path_delay max -scenes $scene -format slack_only
-    report_checks -path_delay min -scenes $scene -format slack_only
-  }
-}
+source $::env(FLOW_DIR)/scenes.tcl
 
 # ----------------------------------------------------------------------------
 # Repair

@@ -18,6 +18,7 @@ PATTERNS = [
     ("overflow", re.compile(r"GRT-9038\] Overflow: (\d+) tracks")),
     ("adjusted", re.compile(r"GRT-9010\] (.*)")),
     ("violations", re.compile(r"Number of violations = (\d+)")),
+    ("eco", re.compile(r"^(eco[ :].*)$")),
 ]
 SETUP_FLOOR_PS = -20.0
 
@@ -55,6 +56,8 @@ def read_figures(log):
                 continue
             if name == "figure":
                 found.setdefault("figures", []).append(f"{match.group(1)} {match.group(2)}")
+            elif name == "eco":
+                found.setdefault("eco", []).append(match.group(1))
             else:
                 found[name] = match.groups()
     return found
@@ -72,7 +75,7 @@ def runtime(runtimes, stage):
 
 def write_report(args):
     found = read_figures(args.log)
-    if "hold" in args.stage:
+    if "hold" in args.stage or "eco" in args.stage:
         corner = "FF and SS in both modes"
     else:
         corner = "FF" if "fast" in args.stage else "SS"
@@ -97,6 +100,8 @@ def write_report(args):
         parts = [f"{key} {value} ps" for key, value in sorted(values.items())]
         if parts:
             lines.append(f"clock {clock:13s} " + ", ".join(parts))
+    for line in found.get("eco", []):
+        lines.append(line)
     for figure in found.get("figures", []):
         lines.append(f"{figure}")
     seconds = runtime(args.runtimes, args.stage)
