@@ -362,6 +362,110 @@ class Mac:
 
 
 # ============================================================================
+# Queue of CIC outputs and engine schedule
+# ============================================================================
+
+QUEUE_DEPTH   = 16
+HB_STEPS      = 9
+CF_STEPS      = 23
+YH_WRITE_WAIT = 8
+
+
+class MacQueue:
+    """Cycle model of the queue ahead of the MAC engine and of its tap schedule.
+
+    Call step() once per core cycle with the CIC output that reaches the
+    queue in that cycle, or None. An output that meets a full queue is
+    dropped, even in a cycle in which the engine takes the head. Mac.step()
+    does the arithmetic of an output when the engine takes it, so the counts
+    that choose an output's steps are the Mac's.
+    """
+
+    WRITE_X, HALFBAND, COMP, WRITE_Y = range(4)
+
+    def __init__(self, mac):
+        self.mac = mac
+        self.clear()
+
+    def clear(self):
+        self.queue = deque()
+        self.entry = None
+        self.step_valid = False
+        self.step_op = self.WRITE_X
+        self.step_count = 0
+        self.step_last = False
+        self.odd_c = False
+        self.write_due = [False] * YH_WRITE_WAIT
+        self.dropped = 0
+
+    def idle(self):
+        return not self.queue and self.entry is None and not self.step_valid and not any(self.write_due)
+
+    def step(self, arrival):
+        """arrival is None or (band, x_i, x_q). Returns (dropped, output).
+
+        dropped tells that the arrival met a full queue. output is None or
+        (band, out_i, out_q), a compensation result of an entry taken in this
+        cycle.
+        """
+        mac = self.mac
+        write_now = self.write_due[-1]
+        full = len(self.queue) == QUEUE_DEPTH
+        accept = not write_now and (not self.step_valid or self.step_last)
+        take = accept and self.entry is not None
+        pop = bool(self.queue) and (self.entry is None or take)
+        issue = self.step_valid and not write_now
+        due = issue and self.step_op == self.HALFBAND and self.step_last
+
+        # Steps
+        output = None
+        if accept:
+            self.step_valid = take
+            self.step_op = self.WRITE_X
+            self.step_count = 0
+            if take:
+                band, x_i, x_q = self.entry
+                self.step_last = mac.n_h[band] % 2 == 0
+                self.odd_c = mac.n_c[band] % 2 == 1
+                filtered = mac.step(band, x_i, x_q)
+                if filtered is not None:
+                    output = (band, filtered[0], filtered[1])
+            else:
+                self.step_last = False
+        elif issue:
+            if self.step_op == self.WRITE_X:
+                self.step_op = self.HALFBAND
+                self.step_last = False
+            elif self.step_op == self.HALFBAND:
+                if self.step_count == HB_STEPS - 1:
+                    self.step_op = self.COMP
+                    self.step_count = 0
+                else:
+                    self.step_count += 1
+                self.step_last = self.step_op == self.HALFBAND and self.step_count == HB_STEPS - 1 and not self.odd_c
+            elif self.step_op == self.COMP:
+                self.step_count += 1
+                if self.step_count == CF_STEPS:
+                    self.step_op = self.WRITE_Y
+                self.step_last = self.step_op == self.WRITE_Y
+            else:
+                self.step_op = self.WRITE_X
+                self.step_last = False
+
+        # Entry register and queue
+        if pop:
+            self.entry = self.queue.popleft()
+        elif take:
+            self.entry = None
+        dropped = arrival is not None and full
+        if arrival is not None and not full:
+            self.queue.append(arrival)
+        self.dropped += 1 if dropped else 0
+        self.write_due = [due] + self.write_due[:-1]
+        return dropped, output
+
+
+# ============================================================================
 # Detector
 # ============================================================================
 
@@ -468,14 +572,18 @@ class Detector:
 class Lane:
     """NCO, mixer, CIC and MAC engine of one lane, with its detector.
 
-    The lane is modelled per sample and the detector per update, in the
-    order of the calls, because no result depends on when a sample passes.
+    process() models the lane per sample and the detector per update, in the
+    order of the calls. That holds while the lane keeps the input contract,
+    because no result then depends on when a sample passes. cycle() models
+    the lane per core cycle with its MAC queue, for inputs that may overflow
+    the queue.
     """
 
     def __init__(self, freq, shift=0):
         self.nco = Nco(freq)
         self.cic = Cic()
         self.mac = Mac()
+        self.queue = MacQueue(self.mac)
         self.detector = Detector(shift)
 
     @property
@@ -486,13 +594,14 @@ class Lane:
         self.nco.freq[band] = word & 0xFFFFFFFF
 
     def clear(self):
-        """Lane clear: phases, CIC state and MAC counts, not the detector."""
+        """Lane clear: phases, CIC state, MAC counts and queue, not the detector."""
         self.nco.clear()
         self.cic.clear()
         self.mac.clear()
+        self.queue.clear()
 
-    def process(self, band, i, q):
-        """Takes one issued sample, returns the detector inputs it produces."""
+    def front(self, band, i, q):
+        """NCO, mixer and CIC of one issued sample, returns the CIC output or None."""
         nco = self.nco
         phase = nco.phase[band]
         nco.phase[band] = (phase + nco.freq[band]) & 0xFFFFFFFF
@@ -501,14 +610,32 @@ class Lane:
         # Mixer, as mix()
         mixed_i = (i * cos + q * sin + 8192) >> 14
         mixed_q = (q * cos - i * sin + 8192) >> 14
+        return self.cic.step(band, mixed_i, mixed_q)
 
-        decimated = self.cic.step(band, mixed_i, mixed_q)
+    def process(self, band, i, q):
+        """Takes one issued sample, returns the detector inputs it produces."""
+        assert self.queue.idle()
+        decimated = self.front(band, i, q)
         if decimated is None:
             return []
         filtered = self.mac.step(band, decimated[0], decimated[1])
         if filtered is None:
             return []
         return [(band, filtered[0], filtered[1])]
+
+    def cycle(self, issued):
+        """One core cycle with issued None or (band, i, q).
+
+        Returns (dropped, outputs): whether a CIC output met a full queue in
+        this cycle, and the detector inputs that the engine produced.
+        """
+        arrival = None
+        if issued is not None:
+            decimated = self.front(*issued)
+            if decimated is not None:
+                arrival = (issued[0], decimated[0], decimated[1])
+        dropped, output = self.queue.step(arrival)
+        return dropped, [] if output is None else [output]
 
 
 def run_lane(samples_by_band, freq, shift=0, updates_per_bin=None, frame_start=True):

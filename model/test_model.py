@@ -15,7 +15,7 @@ import numpy
 
 import gen_tables
 import imd_model
-from imd_model import (Cic, Detector, Lane, Mac, Nco, Sequencer, log2_code, mix,
+from imd_model import (Cic, Detector, Lane, Mac, MacQueue, Nco, Sequencer, log2_code, mix,
                        nco_output, rnd, run_lane, sat, shift_round, wrap)
 
 
@@ -522,6 +522,106 @@ class SequencerTest(unittest.TestCase):
         issued, drops, peak, sequencer = run_sequencer(lambda cycle: [1] * 4 if cycle < 10 else [0] * 4, 80)
         self.assertEqual(drops, [])
         self.assertEqual(peak, 8)
+
+
+# ============================================================================
+# MAC queue and engine schedule
+# ============================================================================
+
+def busy_cycles(queue, band):
+    """Cycles from one arrival at an idle engine until it is idle again."""
+    cycles = 0
+    queue.step((band, 1000, -1000))
+    while not queue.idle():
+        queue.step(None)
+        cycles += 1
+    return cycles
+
+
+class MacQueueTest(unittest.TestCase):
+
+    def test_entry_lengths(self):
+        # Two cycles from the arrival to the first step, then 1 step, 10 steps
+        # and a result write 8 cycles after the last, 1 step, 34 steps
+        queue = MacQueue(Mac())
+        lengths = [busy_cycles(queue, 2) for _ in range(8)]
+        self.assertEqual(lengths, [3, 20, 3, 36] * 2)
+        self.assertEqual(queue.mac.n_h[2], 8)
+        self.assertEqual(queue.mac.n_c[2], 4)
+        self.assertEqual(queue.dropped, 0)
+
+    def test_contract_bursts_never_fill(self):
+        # Four bands in step at 8 samples in 64 cycles give four CIC outputs
+        # in four cycles every 64, and the queue holds at most 7 of them
+        generator = random.Random(11)
+        queue = MacQueue(Mac())
+        peak = 0
+        for cycle in range(64 * 400):
+            arrival = None
+            if cycle % 64 < 4:
+                arrival = (cycle % 4, generator.randint(-9000, 9000), generator.randint(-9000, 9000))
+            dropped, _ = queue.step(arrival)
+            self.assertFalse(dropped)
+            peak = max(peak, len(queue.queue))
+        self.assertEqual(peak, 7)
+
+    def test_same_results_as_per_sample(self):
+        generator = random.Random(12)
+        freq = [generator.getrandbits(32) for _ in range(4)]
+        by_cycle = Lane(freq)
+        by_sample = Lane(freq)
+        got = []
+        expected = []
+        for cycle in range(40000):
+            issued = None
+            if cycle % 9 == 0:
+                issued = (generator.randrange(4), generator.randint(-8192, 8191), generator.randint(-8192, 8191))
+                expected.extend(by_sample.process(*issued))
+            dropped, outputs = by_cycle.cycle(issued)
+            self.assertFalse(dropped)
+            got.extend(outputs)
+        self.assertEqual(got, expected)
+        self.assertGreater(len(got), 100)
+
+    def test_overload_drops_at_full_queue(self):
+        # One CIC output every 8 cycles, round robin, against about 12
+        # engine cycles an output
+        generator = random.Random(13)
+        queue = MacQueue(Mac())
+        reference = Mac()
+        got = []
+        expected = []
+        drops = 0
+        drops_while_taken = 0
+        for cycle in range(8 * 4000):
+            arrival = None
+            if cycle % 8 == 0:
+                arrival = ((cycle // 8) % 4, generator.randint(-9000, 9000), generator.randint(-9000, 9000))
+            full = len(queue.queue) == imd_model.QUEUE_DEPTH
+            dropped, outputs = queue.step(arrival)
+            self.assertEqual(dropped, arrival is not None and full)
+            if outputs is not None:
+                got.append(outputs)
+            if dropped:
+                drops += 1
+                drops_while_taken += 1 if len(queue.queue) < imd_model.QUEUE_DEPTH else 0
+            elif arrival is not None:
+                filtered = reference.step(*arrival)
+                if filtered is not None:
+                    expected.append((arrival[0],) + filtered)
+        while not queue.idle():
+            _, outputs = queue.step(None)
+            if outputs is not None:
+                got.append(outputs)
+        self.assertEqual(got, expected)
+        self.assertGreater(drops_while_taken, 0)
+
+        # Four outputs of a band take 47 engine cycles (1, 10 and the result
+        # write, 1, 34), whichever outputs were dropped, and the queue and the
+        # entry register hold 17 more at the end
+        accepted = 4000 - drops
+        self.assertAlmostEqual(accepted, 8 * 4000 * 4 / 47 + 17, delta=4)
+        self.assertEqual(queue.dropped, drops)
 
 
 # ============================================================================
