@@ -78,7 +78,8 @@
       "+test=resets +seed=2",
       "+test=reset_sweep",
       "+test=close_frames",
-      "+test=full_bin"
+      "+test=full_bin",
+      "+test=overload"
     ]
   },
   "spec": "doc/spec.rst",

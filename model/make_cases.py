@@ -42,6 +42,8 @@ CLOSE_BIN      = 5
 DISABLE_TRIALS = 20
 FULL_UPDATES   = 1030
 FULL_MASK      = 0b1001
+DRAIN          = 800
+OVERLOAD_CYCLES = 2048
 
 A_ID           = 0x0000
 A_LANE_EN      = 0x0004
@@ -135,6 +137,7 @@ class Bench:
         self.bin = 0
         self.fifo_flags = 0
         self.saturate_flags = 0
+        self.queue_flags = 0
         self.shift = [0] * NUM_LANES
         self.freq = [[0] * NUM_BANDS for _ in range(NUM_LANES)]
 
@@ -174,6 +177,7 @@ class Bench:
     def write_status(self, value):
         self.fifo_flags &= ~value & 0xF
         self.saturate_flags &= ~(value >> 8) & ((1 << NUM_LANES) - 1)
+        self.queue_flags &= ~(value >> 16) & ((1 << NUM_LANES) - 1)
 
     # Samples
     def next_sample(self, band):
@@ -181,16 +185,33 @@ class Bench:
         self.pointer[band] += 1
         return sample
 
+    def update(self, lane, produced, outputs=None):
+        for out_band, fi, fq in produced:
+            if outputs is not None:
+                outputs[lane][out_band].append((fi, fq))
+            if self.detectors[lane].update(out_band, self.bin, fi, fq):
+                self.saturate_flags |= 1 << lane
+                self.saturations += 1
+
     def process(self, band, i, q, outputs=None):
         for lane in range(NUM_LANES):
-            if not self.lane_on[lane]:
-                continue
-            for out_band, fi, fq in self.lanes[lane].process(band, i, q):
-                if outputs is not None:
-                    outputs[lane][out_band].append((fi, fq))
-                if self.detectors[lane].update(out_band, self.bin, fi, fq):
-                    self.saturate_flags |= 1 << lane
-                    self.saturations += 1
+            if self.lane_on[lane]:
+                self.update(lane, self.lanes[lane].process(band, i, q), outputs)
+
+    # One core cycle of every enabled lane, with its MAC queue
+    def cycle(self, issued):
+        drops = [0] * NUM_LANES
+        for lane in range(NUM_LANES):
+            if self.lane_on[lane]:
+                dropped, produced = self.lanes[lane].cycle(issued)
+                if dropped:
+                    drops[lane] = 1
+                    self.queue_flags |= 1 << lane
+                self.update(lane, produced)
+        return drops
+
+    def lanes_idle(self):
+        return all(lane.queue.idle() for lane in self.lanes)
 
     def feed(self, count, mask=0xF, outputs=None):
         for band in range(NUM_BANDS):
@@ -204,9 +225,12 @@ class Bench:
             if (mask >> band) & 1:
                 self.pointer[band] += count
 
-    def pattern(self, lines):
+    # Valid patterns, one line per core cycle, then the drain of the bench.
+    # The lanes run cycle by cycle, so that queue overflows are modelled.
+    def pattern(self, lines, queue_drops=None):
         sequencer = Sequencer()
-        for valid in list(lines) + [0] * 40:
+        cycles = 0
+        for valid in list(lines) + [0] * DRAIN:
             flags = [(valid >> band) & 1 for band in range(NUM_BANDS)]
             samples_i = [0] * NUM_BANDS
             samples_q = [0] * NUM_BANDS
@@ -216,9 +240,16 @@ class Bench:
             issued, drops = sequencer.step(flags, samples_i, samples_q)
             for band in drops:
                 self.fifo_flags |= 1 << band
-            if issued is not None:
-                self.process(*issued)
-        assert all(count == 0 for count in sequencer.counts())
+            dropped = self.cycle(issued)
+            if queue_drops is None:
+                assert not any(dropped), "CIC output dropped at the MAC queue"
+            else:
+                for lane in range(NUM_LANES):
+                    queue_drops[lane] += dropped[lane]
+            cycles += 1
+            if cycles > len(lines) and self.lanes_idle() and not any(sequencer.counts()):
+                break
+        assert self.lanes_idle() and not any(sequencer.counts()), "lanes still busy at the end of the drain"
         return sum(sequencer.dropped)
 
     # Check point records
@@ -236,7 +267,7 @@ class Bench:
         self.records.append((3 << 92) | (address << 64) | (mask << 32) | (value & mask))
 
     def status(self):
-        value = self.fifo_flags | (self.saturate_flags << 8)
+        value = self.fifo_flags | (self.saturate_flags << 8) | (self.queue_flags << 16)
         self.register(A_STATUS, value, STATUS_MASK)
 
     def registers_reset(self):
@@ -730,6 +761,46 @@ def case_full_bin():
     write_records("full_bin", bench)
 
 
+# Every band valid in every cycle for a whole frame: the band FIFOs and the
+# MAC queues overflow. The queue flags are cleared lane by lane, and the next
+# frame, within the contract, must equal the model again.
+def overload_lines():
+    return [0x8, 0, 0, 0, 0] + [0xF] * OVERLOAD_CYCLES
+
+
+def case_overload():
+    bench = Bench(SHORT_SHIFTS)
+    bench.configure(0b111)
+    bench.strobe(0)
+
+    lines = overload_lines()
+    write_hex("overload_pattern.hex", lines, 1)
+    queue_drops = [0] * NUM_LANES
+    fifo_drops = bench.pattern(lines, queue_drops)
+    assert bench.fifo_flags == 0xF and bench.queue_flags == 0b111
+    assert len(set(queue_drops)) == 1 and queue_drops[0] > 0, queue_drops
+    print(f"overload: {fifo_drops} samples dropped at the band FIFOs, {queue_drops[0]} CIC outputs at each MAC queue")
+    bench.strobe(0)
+    bench.entries([0])
+    bench.register(A_FRAME_COUNT, bench.frame_count, 0xFFFF)
+    bench.status()
+    bench.barrier()
+
+    for value in (0x10000, 0x60000, 0xF):
+        bench.write_status(value)
+        bench.status()
+        bench.barrier()
+
+    bench.feed(HALF)
+    bench.strobe(0)
+    bench.entries([0])
+    bench.register(A_FRAME_COUNT, bench.frame_count, 0xFFFF)
+    bench.status()
+    bench.barrier()
+    write_records("overload", bench)
+    return len(lines)
+
+
 def write_config():
     words = [FREQS[lane][band] for lane in range(NUM_LANES) for band in range(NUM_BANDS)]
     words += SHIFTS + [0] + SHORT_SHIFTS
@@ -758,6 +829,7 @@ def main():
     case_resets()
     case_close_frames()
     case_full_bin()
+    print(f"overload: pattern length {case_overload()}")
 
 
 if __name__ == "__main__":

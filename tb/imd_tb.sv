@@ -1800,6 +1800,42 @@ module imd_tb;
   endtask
 
   // ==========================================================================
+  // Run: overload
+  // ==========================================================================
+
+  localparam int OVERLOAD_LINES = 5 + 2048;
+
+  task automatic run_overload();
+    configure(3'b111);
+    strobe(6'd0);
+
+    // Every band valid in every cycle for a whole frame. The MAC queue's
+    // assertion stops the simulation with an error on an overflow, so it is
+    // off until the queues have drained. Verilator takes $assertoff for
+    // every assertion, whatever the scope.
+    $assertoff(0, dut);
+    play_pattern(0, OVERLOAD_LINES);
+    drain();
+    $asserton(0, dut);
+    strobe(6'd0);
+    checkpoint("overload frame: entries without the dropped outputs, FIFO and queue flags set");
+
+    // Queue flags cleared one lane, then two
+    reg_write(A_STATUS, 32'h0001_0000, "overload: clear the lane 0 queue flag");
+    checkpoint("overload: lane 0 queue flag cleared");
+    reg_write(A_STATUS, 32'h0006_0000, "overload: clear the lane 1 and 2 queue flags");
+    checkpoint("overload: lane 1 and 2 queue flags cleared");
+    reg_write(A_STATUS, 32'h0000_000F, "overload: clear the FIFO flags");
+    checkpoint("overload: FIFO flags cleared");
+
+    // Next frame within the contract
+    feed(HALF, 4'hF, 0, -1, 6'd0, -1, 6'd0);
+    drain();
+    strobe(6'd0);
+    checkpoint("overload recovery: the next frame equals the model, no flag");
+  endtask
+
+  // ==========================================================================
   // Main sequence
   // ==========================================================================
 
@@ -1811,7 +1847,7 @@ module imd_tb;
     if (test_name == "workload") begin
       $readmemh({prefix, "_updates.hex"}, update_mem);
     end
-    if (test_name == "burst" || test_name == "registers" || test_name == "full_bin") begin
+    if (test_name == "burst" || test_name == "registers" || test_name == "full_bin" || test_name == "overload") begin
       $readmemh({prefix, "_pattern.hex"}, pattern_mem);
     end
     if (test_name == "swap" || test_name == "close_frames") begin
@@ -1850,7 +1886,7 @@ module imd_tb;
 
     // Runs of a few updates a bin keep every LSB of the sums
     if (test_name == "burst" || test_name == "swap" || test_name == "lane_enable" || test_name == "resets" ||
-        test_name == "close_frames") begin
+        test_name == "close_frames" || test_name == "overload") begin
       shift_base = 16;
     end
 
@@ -1902,6 +1938,7 @@ module imd_tb;
       "reset_sweep": run_reset_sweep();
       "close_frames": run_close_frames();
       "full_bin":    run_full_bin();
+      "overload":    run_overload();
       default:       fail($sformatf("unknown test %s", test_name));
     endcase
 
