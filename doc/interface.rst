@@ -415,6 +415,8 @@ bin strobe and update in flight     The update keeps the bin latched at its read
 in the same cycle
 band sample at a full FIFO          The sample is dropped and its band's overflow bit is set, even in a cycle
                                     in which the sequencer pops that FIFO.
+CIC output at a full MAC queue      The output is dropped and the lane's queue overflow bit is set, even in a
+                                    cycle in which the engine takes the head of the queue (section 8).
 core reset and ring access          The access ends either with OKAY and correct data, or with
                                     ``ring_pslverr`` and zero data. A write that ends with ``ring_pslverr``
                                     may have taken effect before the reset, which then cleared it, or just
@@ -460,3 +462,81 @@ APB transfer                            inputs steady from the setup phase to th
 
 A readout at 125 us leaves 8 ring cycles a read, so a master may put up to
 two idle cycles between reads.
+
+8 Inputs beyond the Burst Contract
+==================================
+
+The block keeps working when the RX front end breaks the burst contract,
+but it drops data at two places and flags each drop in ``STATUS``. Nothing
+stalls, no state is cleared, and the frame timer, the detectors and the
+register ring go on as in normal operation.
+
+8.1 Band FIFOs
+--------------
+
+A band sample that meets a full FIFO is dropped and sets the band's bit of
+``STATUS[3:0]`` (section 6). The sequencer still issues one sample in every
+cycle in which a FIFO holds one, so with every band valid in every cycle
+each band is issued in every fourth cycle and three of its samples in four
+are dropped. The NCO of a band advances only with the samples that are
+issued, so the dropped ones leave no trace in the lanes.
+
+8.2 MAC Queue
+-------------
+
+A lane's CIC yields one output per band for every 8 samples issued of that
+band, and a queue of 16 outputs stands ahead of the MAC engine. A CIC
+output that reaches the queue in a cycle in which the queue holds 16
+outputs is dropped, even if the engine takes the head of the queue in that
+cycle. The drop sets the lane's bit of ``STATUS[18:16]``. The engine never
+sees a dropped output, so the band's halfband and compensation counts do
+not advance for it. The band's delay lines then hold only the outputs that
+were taken, and the decimation phase of both filters moves by one for each
+dropped output.
+
+Which outputs are dropped follows from the engine's schedule. The engine
+starts on the oldest output of the queue in the cycle after it ends the
+previous one, or three cycles after the output reached an empty queue of an
+idle engine, and spends the cycles below on it, by the band's counts before
+that output. The reference model (class ``MacQueue``) repeats the schedule
+cycle by cycle. Lanes with the same history since their last clear drop the
+same outputs.
+
+==================  =====================  ============================  ===================================================
+Halfband count      Compensation count     Engine cycles                 Work
+==================  =====================  ============================  ===================================================
+even                any                    1                             sample write
+odd                 even                   10, and 1 more 8 cycles       sample write and 9 halfband taps, then the
+                                           after the last tap            halfband result write, which stalls the engine
+odd                 odd                    34                            sample write, 9 halfband taps, 23 compensation
+                                                                         taps and the halfband result write
+==================  =====================  ============================  ===================================================
+
+Four outputs of a band therefore take 47 engine cycles, or 11.75 cycles an
+output. With every band valid in every cycle a lane receives an output
+every 8 cycles, so its queue fills and drops about a third of the outputs
+from then on. In the testbench run ``overload`` (2,048 cycles of every band
+valid, all lanes with the same history) each lane dropped 69 outputs.
+
+8.3 Flags and the Next Frame
+----------------------------
+
+The FIFO and queue overflow bits are sticky. A frame start clears neither
+them nor any lane state. Each bit is cleared by writing 1 to it, one bit
+at a time or several at once (section 4.2).
+
+The frame in which the drops fell holds the updates that were made. Once
+the RX ports keep the contract again and the queues have drained, no output
+is dropped, and the entries of later frames are those that the reference
+model gives for the samples and outputs that were taken. A queue holds at
+most 16 outputs and four outputs of a band take 47 cycles, so the queues
+drain a few hundred core cycles after the last sample at the ports. In the
+run ``overload`` the model's lanes were idle 223 cycles after it, and the
+testbench waits 800. A band's filter outputs depend on the dropped stretch
+for its next 15 halfband and 24 compensation inputs. The moved decimation
+phase stays until the lane is cleared by a lane enable or a core reset.
+
+In simulation, the RTL's assertion on the MAC queue stops the run with an
+error at the first dropped output. A test that breaks the contract on
+purpose turns assertions off (``$assertoff``) until the queues have
+drained, and on again before its next checks.
