@@ -378,6 +378,13 @@ wait that depends on the other bands). The bin of an update is set by that
 cycle. A testbench that compares bins with a model therefore gives strobes
 while no update is near its start, for example while the lanes are idle.
 
+While a lane's MAC queue is empty and its engine idle, the wait is fixed
+and the same for every band and lane. A band sample at the ports in cycle t
+that completes a compensation output (every 32nd sample of the band that
+the lane takes) gives an update that starts in cycle t+68. A bin strobe in
+cycle t+64 or earlier therefore moves that update to the new bin, and one
+in t+65 or later leaves it in the ending bin.
+
 6 Meeting Requests
 ==================
 

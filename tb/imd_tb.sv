@@ -21,6 +21,13 @@ module imd_tb;
   localparam int    STROBE_GAP    = 8;
   localparam int    RING_BOUND    = 200;
   localparam int    GROUP_SIZE    = 64;
+
+  // Delay of a strobe after a group's last sample from which the group's
+  // last update stays in the old bin. The strobe reaches the ports one cycle
+  // after the delay, and the update starts 68 cycles after the last sample,
+  // which holds only while every lane's gated units run on the rising edge
+  // of the core clock.
+  localparam int    UPDATE_EDGE   = 64;
   localparam longint RATE_ONE     = 64'd100_000_000;
   localparam real   DRIVE_SKEW    = 0.02;
 
@@ -961,8 +968,9 @@ module imd_tb;
     end
     edge_at = high;
     checks++;
-    if (edge_at >= 512) begin
-      fail("swap: the last update of a group came later than 512 cycles after its last sample");
+    if (edge_at != UPDATE_EDGE) begin
+      fail($sformatf("swap: the last update of a group stays in the old bin from a strobe delay of %0d, expected %0d",
+                     edge_at, UPDATE_EDGE));
     end
     $display("swap: strobes from %0d cycles after the last sample find the update already done", edge_at);
 
@@ -1643,6 +1651,9 @@ module imd_tb;
       if (stayed_min[l] != moved_max[l] + 1) begin
         fail($sformatf("close frames: lane %0d probes leave its update edge between %0d and %0d", l,
                        moved_max[l], stayed_min[l]));
+      end else if (edge_at[l] != UPDATE_EDGE) begin
+        fail($sformatf("close frames: lane %0d update edge is %0d cycles after the last sample, expected %0d", l,
+                       edge_at[l], UPDATE_EDGE));
       end
       $display("close frames: lane %0d update edge %0d cycles after the last sample", l, edge_at[l]);
     end
