@@ -1,45 +1,145 @@
 #!/usr/bin/env python3
 # ============================================================================
-# view_sdc.py  Constraints for the block's timing views
+# view_sdc.py  Constraints for the block's views and its integrator
 # ============================================================================
 import argparse
 import re
 import sys
 from pathlib import Path
 
-# The timing model counts the clock port's driving cell into every arc, so
-# the views are written without the drivers of the slow library. A command
-# continued over several lines is dropped whole.
 DRIVER = re.compile(r"^\s*set_driving_cell\b")
+ALL_INPUTS = "[all_inputs]"
+SIGNOFF_SOURCE = re.compile(r"^\s*source\s+/opt/signoff/sdc\.tcl\s*$")
+MEAN_ARRIVAL = re.compile(r"^\s*set\s+(\w+)\s+\[at_mean_arrival\s+(\w+)\]\s*$")
+PORT_DELAY = re.compile(r"^\s*set_(input|output)_delay\b")
+DELAY_VALUE = re.compile(r"(-max|-min)\s+(-?[0-9.]+)")
+OUTSIDE_USE = re.compile(r"\{\*\}\$(\w+)")
+INNER_NAMES = ("/opt/signoff", "at_mean_arrival", "mean_clock_arrival",
+               "clock_arrival", "-reference_pin", "get_pins")
+
+
+def fail(text):
+    sys.exit(f"view_sdc: {text}")
+
+
+def joined_commands(text):
+    """Each command as one line, with its continuations joined."""
+    commands = []
+    pending = ""
+    for line in text.splitlines():
+        if line.rstrip().endswith("\\"):
+            pending += line.rstrip()[:-1] + " "
+            continue
+        commands.append(pending + line)
+        pending = ""
+    if pending:
+        fail("the last command ends in a line continuation")
+    return commands
+
+
+def drop_clock_drivers(command):
+    """A driving cell on the clock ports counts into every arc of the model."""
+    if not DRIVER.match(command):
+        return command
+    if ALL_INPUTS not in command:
+        fail(f"cannot tell whether this driving cell reaches a clock port: {command.strip()}")
+    return command.replace(ALL_INPUTS, "[all_inputs -no_clocks]")
+
+
+def read_arrivals(path):
+    arrivals = {}
+    for line in Path(path).read_text().splitlines():
+        words = line.split()
+        if not words or words[0].startswith("#"):
+            continue
+        if len(words) != 2:
+            fail(f"{path}: unread line '{line}'")
+        arrivals[words[0]] = float(words[1])
+    if not arrivals:
+        fail(f"{path} holds no clock arrival")
+    return arrivals
+
+
+def port_form(commands, arrivals):
+    """Ports and clocks only: the budgets move from the mean clock arrival
+    at the registers to the clock edge at the block's clock port."""
+    outside = {}
+    kept = []
+    for command in commands:
+        if SIGNOFF_SOURCE.match(command):
+            continue
+        found = MEAN_ARRIVAL.match(command)
+        if found:
+            variable, clock = found.groups()
+            if clock not in arrivals:
+                fail(f"no arrival measured for {clock}")
+            outside[variable] = clock
+            kept.append(f"# Mean arrival of {clock} at the registers, ps")
+            kept.append(f"set {clock}_arrival {arrivals[clock]:.1f}")
+            kept.append(f"set {variable} {{-clock {clock}}}")
+            continue
+        if PORT_DELAY.match(command) and OUTSIDE_USE.search(command):
+            variable = OUTSIDE_USE.search(command).group(1)
+            if variable not in outside:
+                fail(f"${variable} does not come from at_mean_arrival: {command.strip()}")
+            clock = outside[variable]
+            sign = "+" if command.lstrip().startswith("set_input_delay") else "-"
+            if not DELAY_VALUE.search(command):
+                fail(f"no -max or -min value in: {command.strip()}")
+            command = DELAY_VALUE.sub(
+                lambda match: f"{match.group(1)} [expr {{{match.group(2)} {sign} ${clock}_arrival}}]",
+                command)
+        kept.append(drop_clock_drivers(command))
+    for command in kept:
+        if command.lstrip().startswith("#"):
+            continue
+        for name in INNER_NAMES:
+            if name in command:
+                fail(f"an inner name is left ({name}): {command.strip()}")
+    return kept
 
 
 def main():
-    parser = argparse.ArgumentParser(description="SDC copy without driving cells")
-    parser.add_argument("--sdc", required=True)
+    parser = argparse.ArgumentParser(description="SDC of the views and of the integrator")
+    parser.add_argument("--sdc", required=True, help="the block's SDC of one mode")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--arrivals", help="mean clock arrivals of one corner; gives the port form")
+    parser.add_argument("--corner", help="corner of the arrivals, for the title")
     args = parser.parse_args()
 
-    lines = Path(args.sdc).read_text().splitlines(keepends=True)
-    kept = []
-    dropped = []
-    continued = False
-    for line in lines:
-        if continued or DRIVER.match(line):
-            dropped.append(line.rstrip())
-            continued = line.rstrip().endswith("\\")
-            continue
-        kept.append(line)
-    if not dropped:
-        sys.exit(f"view_sdc: {args.sdc} has no set_driving_cell line to drop")
+    source = Path(args.sdc)
+    commands = joined_commands(source.read_text())
+    if not any(DRIVER.match(command) for command in commands):
+        fail(f"{source} has no set_driving_cell")
+
+    if args.arrivals:
+        arrivals = read_arrivals(args.arrivals)
+        body = port_form(commands, arrivals)
+        listed = ", ".join(f"{clock} {time:.1f} ps" for clock, time in sorted(arrivals.items()))
+        title = [
+            f"# {Path(args.out).name}  generated by flow/view_sdc.py from {source.name}",
+            f"# Corner {args.corner or 'unnamed'}. Ports and clocks only. The budgets count from",
+            "# the mean clock arrival at the block's registers, which is added to each",
+            "# input delay and taken from each output delay, so that they count from",
+            f"# the clock edge at the block's port: {listed}.",
+            "# No driving cell stands on the clock ports, which the chip's tree drives.",
+            "",
+        ]
+    else:
+        body = [drop_clock_drivers(command) for command in commands]
+        title = [
+            f"# {Path(args.out).name}  generated by flow/view_sdc.py from {source.name}",
+            "# No driving cell stands on the clock ports, so that the timing model",
+            "# does not count one into every arc.",
+            "",
+        ]
 
     out = Path(args.out)
     out.parent.mkdir(parents=True, exist_ok=True)
     temporary = out.with_suffix(out.suffix + ".tmp")
-    temporary.write_text("".join(kept))
+    temporary.write_text("\n".join(title + body) + "\n")
     temporary.replace(out)
-    for line in dropped:
-        print(f"view_sdc: dropped {line.strip()}")
-    print(f"view_sdc: wrote {out}, {len(kept)} of {len(lines)} lines")
+    print(f"view_sdc: wrote {out}")
     return 0
 
 
