@@ -12,6 +12,7 @@ from pathlib import Path
 
 CHAIN_LINE = re.compile(r"^(\d+)\s+(\d+)\s+(\S+)\s+(\S+)\s+(\S+)$")
 RESULT_LINE = re.compile(r"^SCAN chain (\d+) length (\d+) checked (\d+) mismatches (\d+) unknown (\d+)$")
+GATE_LINE = re.compile(r"^SCAN gate (\d+) shift (\S) func (\S) back (\S)$")
 SCAN_FLOP = re.compile(r"^SDF")
 LOCKUP = re.compile(r"^DLL")
 
@@ -73,6 +74,8 @@ module scan_tb;
   localparam int CYCLES = {cycles};
 
   logic         clock = 1'b0;
+  logic         running = 1'b1;
+  logic         scan_mode = 1'b1;
   logic [CHAINS-1:0] scan_in = '0;
   wire  [CHAINS-1:0] scan_out;
   logic [CHAINS-1:0] sent [CYCLES];
@@ -81,6 +84,9 @@ module scan_tb;
   int           mismatches [CHAINS];
   int           unknown [CHAINS];
   logic         expected;
+  logic [CHAINS-1:0] shift_out;
+  logic [CHAINS-1:0] func_out;
+  logic [CHAINS-1:0] back_out;
 
   function automatic int chain_length(input int chain);
     case (chain)
@@ -95,7 +101,7 @@ module scan_tb;
     .ring_clk     (clock),
     .core_rst_n   (1'b1),
     .ring_rst_n   (1'b1),
-    .scan_mode    (1'b1),
+    .scan_mode    (scan_mode),
     .scan_en      (1'b1),
     .scan_in      (scan_in),
     .scan_out     (scan_out),
@@ -118,8 +124,8 @@ module scan_tb;
     .ring_pslverr ()
   );
 
-  // One source for all three clocks
-  always #({half}) clock = ~clock;
+  // One source for all three clocks, stopped low for the output gate step
+  always #({half}) if (running) clock = ~clock;
 
   // Inputs change at the falling edge, outputs are read just before it
   initial begin
@@ -149,6 +155,30 @@ module scan_tb;
     for (int k = 0; k < CHAINS; k++) begin
       $display("SCAN chain %0d length %0d checked %0d mismatches %0d unknown %0d",
                k, chain_length(k), checked[k], mismatches[k], unknown[k]);
+    end
+
+    // Output gates
+    // Each chain is filled so that its last flop drives a one into the
+    // output gate. With the clock stopped, scan_mode low must then hold
+    // every scan_out low, and raising it again must show the one.
+    for (int cycle = 0; cycle < CYCLES; cycle++) begin
+      @(negedge clock);
+      for (int k = 0; k < CHAINS; k++) begin
+        scan_in[k] = chain_length(k) % 2 == 0;
+      end
+    end
+    @(negedge clock);
+    running = 1'b0;
+    #({half});
+    shift_out = scan_out;
+    scan_mode = 1'b0;
+    #({half});
+    func_out = scan_out;
+    scan_mode = 1'b1;
+    #({half});
+    back_out = scan_out;
+    for (int k = 0; k < CHAINS; k++) begin
+      $display("SCAN gate %0d shift %b func %b back %b", k, shift_out[k], func_out[k], back_out[k]);
     end
     $display("SCAN done");
     $finish;
@@ -199,8 +229,9 @@ def main():
         print((run.stdout + run.stderr)[-3000:])
         fail(f"simulator exit {run.returncode}, log in {work / 'simulation.log'}")
 
-    # Results, one line a chain
+    # Results, two lines a chain
     results = {}
+    gates = {}
     done = False
     for line in run.stdout.splitlines():
         if not line.startswith("SCAN"):
@@ -209,32 +240,46 @@ def main():
             done = True
             continue
         match = RESULT_LINE.match(line.strip())
+        if match:
+            chain, length, checked, mismatches, unknown = map(int, match.groups())
+            results[chain] = (length, checked, mismatches, unknown)
+            continue
+        match = GATE_LINE.match(line.strip())
         if not match:
             fail(f"unparsed simulator line: {line}")
-        chain, length, checked, mismatches, unknown = map(int, match.groups())
-        results[chain] = (length, checked, mismatches, unknown)
-    if not done or sorted(results) != list(range(args.chain_count)):
+        gates[int(match.group(1))] = match.group(2) + match.group(3) + match.group(4)
+    expected = list(range(args.chain_count))
+    if not done or sorted(results) != expected or sorted(gates) != expected:
         fail(f"simulation ended without a result for every chain, log in {work / 'simulation.log'}")
 
+    # A gate passes when scan_out shows the one in shift, 0 in functional mode, and the one again
     lines = [f"{'chain':>5}  {'flops':>6}  {'lockups':>7}  {'inverted':>8}  {'checked':>7}  "
-             f"{'mismatch':>8}  {'unknown':>7}  result"]
+             f"{'mismatch':>8}  {'unknown':>7}  {'gate':>4}  result"]
     failures = 0
+    gate_failures = 0
     for chain in range(args.chain_count):
         flops, lockups = summary[chain]
         length, checked, mismatches, unknown = results[chain]
-        good = length == flops and checked >= args.margin and mismatches == 0 and unknown == 0
-        failures += not good
+        shifted = length == flops and checked >= args.margin and mismatches == 0 and unknown == 0
+        gated = gates[chain] == "101"
+        failures += not shifted
+        gate_failures += not gated
         lines.append(f"{chain:>5}  {flops:>6}  {lockups:>7}  {'yes' if flops % 2 else 'no':>8}  {checked:>7}  "
-                     f"{mismatches:>8}  {unknown:>7}  {'pass' if good else 'FAIL'}")
-    verdict = (f"scan shift: {'PASS' if not failures else 'FAIL'}, {args.chain_count - failures} of "
-               f"{args.chain_count} chains shift {args.margin} or more known bits, {seconds:.0f} s")
-    report = [f"Scan shift of {args.netlist}", f"Chains from {args.chains}, margin {args.margin} cycles", ""]
+                     f"{mismatches:>8}  {unknown:>7}  {gates[chain]:>4}  {'pass' if shifted and gated else 'FAIL'}")
+    passed = not failures and not gate_failures
+    verdict = (f"scan shift: {'PASS' if passed else 'FAIL'}, {args.chain_count - failures} of "
+               f"{args.chain_count} chains shift {args.margin} or more known bits, "
+               f"{args.chain_count - gate_failures} of {args.chain_count} outputs held low by scan_mode, "
+               f"{seconds:.0f} s")
+    report = [f"Scan shift of {args.netlist}", f"Chains from {args.chains}, margin {args.margin} cycles",
+              "Gate: scan_out with every chain driving a one, in shift, with scan_mode low and the clock",
+              "stopped, and in shift again; 101 passes.", ""]
     report += lines + ["", verdict]
     Path(args.report).parent.mkdir(parents=True, exist_ok=True)
     Path(args.report).write_text("\n".join(report) + "\n")
     print("\n".join(lines))
     print(verdict)
-    sys.exit(1 if failures else 0)
+    sys.exit(0 if passed else 1)
 
 
 if __name__ == "__main__":
