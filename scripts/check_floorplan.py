@@ -156,6 +156,9 @@ def main():
     parser.add_argument("--lef", nargs="+", required=True)
     args = parser.parse_args()
 
+    for path in [args.def_file, args.floorplan_def, args.settings, args.outline, args.chains] + args.lef:
+        if not Path(path).exists():
+            sys.exit(f"check_floorplan.py: missing file {path}")
     report = Report()
     settings = read_settings(args.settings)
     outline = read_outline(args.outline)

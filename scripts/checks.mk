@@ -175,6 +175,19 @@ check-xprop:
 	  $(SIMULATE_TOP) reset_xcheck_tb $(XPROP_BENCH) $(XPROP_RTL) $(SRAM_MODEL) $(XPROP_CELLS)
 
 # ----------------------------------------------------------------------------
+# Floorplan and scan targets of the built placement
+# ----------------------------------------------------------------------------
+# The same script as check-floorplan, on the placed layout as it stands
+# rather than after the flow has brought it up to date.
+PLACED_CHECK_DEF ?= $(BUILD_DIR)/3_2_dplace.def
+
+.PHONY: check-floorplan-built
+check-floorplan-built:
+	@python3 scripts/check_floorplan.py --def $(PLACED_CHECK_DEF) --floorplan-def $(FLOORPLAN_DEF) \
+	  --settings flow/settings.tcl --outline $(BUILD_DIR)/floorplan/outline.tcl \
+	  --chains $(SCAN_CHAINS) --lef $(FLOW_LEFS)
+
+# ----------------------------------------------------------------------------
 # All own checks
 # ----------------------------------------------------------------------------
 OWN_CHECKS := check-clock-layers check-clock-slew check-vt check-layout-figures check-scan-shift check-xprop
