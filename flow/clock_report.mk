@@ -7,7 +7,7 @@
 CLOCK_PORTS       ?= core_clk bus_clk ring_clk
 CLOCK_WIRE_SCRIPT := scripts/clock_layers.py
 CLOCK_WIRE_LEFS    = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(FLOW_LEFS)
-CLOCK_WIRE_REPORT  = $(IMD_BUILD)/reports/6_clock_wire.txt
+CLOCK_WIRE_REPORT ?= $(IMD_BUILD)/reports/6_clock_wire.txt
 
 # Report $(2) of layout $(1). The report is written again only when the
 # layout or the script changed since the last passing report, and its
