@@ -8,19 +8,59 @@ Fellhorn-IMD Intermodulation Detector Bank: Integration Notes
 Fellhorn-IMD is delivered as one hardened block, the sign-off level
 ``imd`` with top module ``imd_top``, implemented flat on ASAP7 for 1.1 GHz
 at the slow corner under the long-life grade. It holds three order lanes
-with nine ``fakeram_256x64`` SRAMs, about 53,000 cells, and the
-feed-through of the 256-bit transmit bus. The SoC carries one such bank,
-and it serves all four receive bands.
+with nine ``fakeram_256x64`` SRAMs and the feed-through of the 256-bit
+transmit bus. The netlist has 74,486 synthesized cells (run 05), and the
+routed block has 107,247 placed cells without fill and taps (run 06). The
+SoC carries one such bank, and it serves all four receive bands.
 
 The outline is a 2:1 rectangle with the long side east-west, sized at the
-first synthesis for 50 % starting utilization and fixed at RTL freeze:
-the die is 276.48 x 138.24 um around a core of 271.08 x 135.54 um. The
-LEF view gives every pin position. The ports, registers and
-the rules that the neighbouring blocks must keep are specified in
-Fellhorn-IMD Intermodulation Detector Bank: Interface, and the function in
-Fellhorn-IMD Intermodulation Detector Bank: Datasheet.
+first synthesis for 50 % starting utilization and fixed at RTL freeze.
+The die is 276.48 x 138.24 um around a core of 271.08 x 135.54 um, so the
+rows stand 2.70 um inside the west and east edges and 1.35 um inside the
+north and south edges. The ports, registers and the rules that the
+neighbouring blocks must keep are specified in Fellhorn-IMD
+Intermodulation Detector Bank: Interface, and the function in Fellhorn-IMD
+Intermodulation Detector Bank: Datasheet.
 
-2 Clocks
+The figures in these notes come from the run 06 layout. Those of the
+views and of the chip's budgets were measured on its hand-off views
+(run 07) with the grade script as it stands at that run. They will be
+taken again from the released layout.
+
+2 Edges and Pins
+================
+
+Each interface has its own edge, and pins alternate between the edge's
+two layers. The table gives the pins of the LEF view by edge, with their
+span along the edge, counted from the south end of the west and east
+edges and from the west end of the north and south edges.
+
+=====  ======================================  =====  ======  ===============
+Edge   Pins                                    Count  Layers  Span (um)
+=====  ======================================  =====  ======  ===============
+west   ``txb_in_data``, ``txb_in_valid``       257    M4, M6  2.36 to 55.36
+west   ``bus_clk``                             1      M6      55.57
+west   ``core_clk``                            1      M4      67.79
+west   ``core_rst_n``                          1      M6      71.82
+west   ``rx_valid``, ``rx_i``, ``rx_q``        116    M4, M6  77.24 to 132.50
+west   ``frm_bin``, ``frm_strobe``             7      M4, M6  133.02 to 135.90
+east   ``txb_out_data``, ``txb_out_valid``     257    M4, M6  2.36 to 55.36
+north  ``ring_clk``, ``ring_rst_n``            2      M5, M7  93.56 to 94.03
+north  ``ring_psel`` to ``ring_pwdata``        51     M5, M7  94.48 to 117.47
+north  ``ring_prdata``, ``ring_pready``,       34     M5, M7  117.90 to 133.07
+       ``ring_pslverr``
+south  ``scan_in``                             8      M5      17.24 to 258.20
+south  ``scan_out``                            8      M7      18.26 to 259.22
+south  ``scan_en``, ``scan_mode``              2      M5, M7  132.06 to 133.07
+=====  ======================================  =====  ======  ===============
+
+Each bus exit pin lies at the height of its entry pin, so the bus runs
+straight across. Chain k has its ``scan_in`` and ``scan_out`` pins
+together, about 1 um apart, near the middle of its eighth of the width.
+The LEF view gives every pin's shape. The clock pins carry ``USE CLOCK``,
+and the supply pins ``USE POWER`` and ``USE GROUND``.
+
+3 Clocks
 ========
 
 The block has three clocks, which are asynchronous to one another. No
@@ -28,56 +68,83 @@ phase relation between them is assumed, and the only crossings are the
 ring node's request and acknowledge and its core-in-reset flag, each
 through a two-flop synchronizer. The table gives each clock's source.
 
-==============  =======================  =========================================  ======  ================================
-Clock           Frequency                Source                                     Pin     Registers
-==============  =======================  =========================================  ======  ================================
-``core_clk``    1.1 GHz (909 ps)         the core clock of the RX front end and     west    sequencer, lanes, detectors,
-                                         the frame timer, which are synchronous              register file
+==============  =======================  =========================================  ======
+Clock           Frequency                Source                                     Pin
+==============  =======================  =========================================  ======
+``core_clk``    1.1 GHz (909 ps)         the core clock of the RX front end and     west
+                                         the frame timer, which are synchronous
                                          to it
-``bus_clk``     983.04 MHz (1017.25 ps)  the clock of the transmit bus between      west    the two bus stages
+``bus_clk``     983.04 MHz (1017.25 ps)  the clock of the transmit bus between      west
                                          the TX block and the JESD transmitter
-``ring_clk``    100 MHz (10 ns)          the clock of the register ring             north   ring node
-==============  =======================  =========================================  ======  ================================
+``ring_clk``    100 MHz (10 ns)          the clock of the register ring             north
+==============  =======================  =========================================  ======
+
+The port budgets count from the mean clock arrival at the block's
+registers, so the chip's tree is balanced to that arrival at each clock
+pin. The insertion delay at the register clock pins is given below for
+each corner, as measured on the run 06 layout with a ``BUFx2_ASAP7_75t_L``
+driving each clock pin. The last column is the mean arrival with the pin
+driven by an ideal source, as the timing views and the integrator's
+constraints count it (run 07). Spread is the largest arrival less the
+smallest. Times are in ps.
+
+=======  ============  ======  ======  ======  ======  ============
+Corner   Clock         Min     Max     Mean    Spread  Mean, views
+=======  ============  ======  ======  ======  ======  ============
+slow     ``core_clk``  329.9   367.3   344.7   37.3    345.3
+slow     ``bus_clk``   185.5   209.8   197.5   24.3    188.4
+slow     ``ring_clk``  131.8   134.0   133.5   2.2     125.2
+typical  ``core_clk``  237.6   269.5   250.4   31.9    255.4
+typical  ``bus_clk``   130.6   155.7   143.2   25.1    140.2
+typical  ``ring_clk``  94.7    97.4    96.8    2.8     92.5
+fast     ``core_clk``  190.6   219.3   202.3   28.8    209.7
+fast     ``bus_clk``   102.0   127.8   115.2   25.8    115.6
+fast     ``ring_clk``  75.5    78.7    78.0    3.2     76.0
+=======  ============  ======  ======  ======  ======  ============
 
 In scan shift mode the tester drives all three clock ports at 100 MHz from
-one source. The port budgets count from the mean clock arrival at the
-block's registers, so the chip's clock tree is balanced to the insertion
-delay of each clock pin, which the Liberty views give.
+one source, timed as one clock ``scan_clk`` whose mean arrival over every
+register is 339.0, 250.8 and 206.0 ps at the slow, typical and fast
+corners (run 07).
 
-The clock trunks of all three clocks, from the root to the last buffer
-level above the leaves, are routed on M6 and M7 only. The core clock enters
-on the west edge and runs as a horizontal M6 trunk along the middle of the
-block with vertical M7 branches into each lane. Each lane's NCO, mixer, CIC
-and MAC engine run behind a clock gate of their own. The detectors and the
-register file run on the ungated core clock. The layout run reports the
-clock wire by layer for every trunk net.
+The clock trunks of all three clocks are routed on M6 and M7 only. The
+core clock enters on the west edge and runs as a horizontal M6 trunk along
+the middle of the block with vertical M7 branches into each lane. Each
+lane's NCO, mixer, CIC and MAC engine run behind a clock gate of their
+own. The detectors and the register file run on the ungated core clock.
 
-3 Reset Sequencing
-==================
+4 Resets
+========
 
 The block has two resets, ``core_rst_n`` and ``ring_rst_n``, both active
 low. Each is asserted asynchronously and released through a two-stage
 synchronizer in its own domain, and every other register of the domain is
 cleared synchronously. The clock of a domain must therefore run while its
-reset is asserted. The minimum lengths are given below.
+reset is asserted. The table gives each reset's minimum length and what it
+does when it is asserted alone.
 
-==============  =========================  ==============================================
-Reset           Minimum asserted length    Clears
-==============  =========================  ==============================================
-``core_rst_n``  16 ``core_clk`` cycles     sequencer, lanes, detectors, register file,
-                                           configuration, frame counter and flags
-``ring_rst_n``  4 ``ring_clk`` cycles      ring node only
-==============  =========================  ==============================================
+==============  =======================  ==========================================  ==========================================
+Reset           Minimum length           Clears                                      Effect when asserted alone
+==============  =======================  ==========================================  ==========================================
+``core_rst_n``  16 ``core_clk`` cycles   sequencer, lanes, detectors, register       The ring keeps working. Every access ends
+                                         file, configuration, valid bits, frame      with ``ring_pslverr`` from the third
+                                         counter and sticky flags                    ``ring_clk`` edge after the fall until the
+                                                                                     fourth edge after the rise, and the
+                                                                                     configuration must be written again.
+``ring_rst_n``  4 ``ring_clk`` cycles    ring node only                              The core keeps its state and
+                                                                                     configuration. An access in flight is
+                                                                                     abandoned, and one that the core has
+                                                                                     taken completes there unanswered.
+==============  =======================  ==========================================  ==========================================
 
 The resets may be asserted in any order and at any time, alone or
-together. A reset of one domain leaves the other domain working. While the
-core is in reset the ring node answers every access with ``ring_pslverr``.
-The transmit bus has no reset and carries whatever the TX block drives, so
-the TX block's own reset reaches ``txb_out_*`` after two ``bus_clk``
-cycles. In ``scan_mode`` both synchronizers are bypassed by their reset
-ports.
+together. While the synchronized core reset is asserted every lane clock
+gate is held open, so a disabled lane is cleared too. The transmit bus has
+no reset and carries whatever the TX block drives, so the TX block's own
+reset reaches ``txb_out_*`` after two ``bus_clk`` cycles. In
+``scan_mode`` both synchronizers are bypassed by their reset ports.
 
-A start-up that meets these rules runs as follows:
+A start-up that keeps these rules runs as follows:
 
 1. Assert both resets with the clocks running, for at least the minimum
    lengths.
@@ -90,40 +157,6 @@ A start-up that meets these rules runs as follows:
 5. Start the frame timer. The first strobe with ``frm_bin`` = 0 starts the
    first frame, and its results are readable after the second frame start.
 
-A core reset alone clears the configuration, so software writes it again
-afterwards and repeats every write that ended with ``ring_pslverr``. A
-ring reset alone keeps the core's state and configuration, and an access
-that was in flight is lost.
-
-4 Edges and Pins
-================
-
-Each interface has its own edge, and each edge uses two pin layers, as
-the table shows.
-
-=========  ===============================================================  ==========
-Edge       Interfaces                                                       Pin layers
-=========  ===============================================================  ==========
-west       RX samples, frame timer, bus entry with ``bus_clk``,             M4, M6
-           ``core_clk`` and ``core_rst_n``
-east       bus exit                                                         M4, M6
-north      register ring with ``ring_clk`` and ``ring_rst_n``               M5, M7
-south      scan                                                             M5, M7
-=========  ===============================================================  ==========
-
-Along the west edge the bus entry takes the southern part, the core clock
-and reset sit near the middle, and the RX samples and frame timer fill the
-northern part, band by band. Each bus exit pin on the east edge lies at
-the height of its entry pin, so the bus runs straight across. The ring pins
-sit in the middle lane's column, between the detector SRAMs, where the
-ring node and register file stand. The scan pins are spread along the
-south edge, with each chain's input and output together near its eighth
-of the width and ``scan_en`` and ``scan_mode`` in the middle. Pins
-alternate between the edge's two layers.
-
-Signals use M1 to M7 inside the outline, so no chip-level signal crosses
-the block.
-
 5 Transmit Bus Feed-Through
 ===========================
 
@@ -131,27 +164,66 @@ The 256-bit transmit bus from the TX block to the JESD transmitter crosses
 the whole block from west to east. ``txb_in_data`` and ``txb_in_valid``
 pass through exactly two ``bus_clk`` register stages, flop to flop with no
 logic between, so a value leaves on ``txb_out_*`` two bus cycles after it
-entered. The first stage stands at the west edge and the second at the
-east edge, so the full-length wire of about 230 um lies in the path
-between them, which has one bus period less 30.5 ps of uncertainty. It
-runs with repeaters in reserved slots on a band of M6 tracks along the
-south side, clear of the core clock trunk. Neither stage has a reset.
+entered. Neither stage has a reset. The stages are placed as the table
+shows (run 06), and the wire of about 260 um between them runs with
+repeaters on a band of M6 tracks along the south side, clear of the core
+clock trunk.
 
-The TX block must deliver the bus to the west pins within its input budget
-of 509 ps, and the JESD transmitter must take it from the east pins within
-the output budget of 509 ps. Both budgets count from the mean arrival of
-``bus_clk`` at the stages.
+=======  =====  ===================  ===================
+Stage    Flops  x (um)               y (um)
+=======  =====  ===================  ===================
+first    257    2.81 to 6.75         1.35 to 55.08
+second   257    268.38 to 272.16     1.35 to 56.16
+=======  =====  ===================  ===================
+
+The TX block must deliver the bus within its input budget of 509 ps and
+the JESD transmitter must take it within the output budget of 509 ps, both
+counted from the mean arrival of ``bus_clk`` at the stages. The table
+gives what the routed block leaves to each neighbour at the slow corner
+for setup and at the fast corner for hold, counted from that mean arrival
+with the clock uncertainty taken off (run 07, flat timing of the run 06
+layout).
+
+================================  ========  =====================================================
+Side and check                    Budget    Left to the neighbour
+================================  ========  =====================================================
+west, setup (slow)                509 ps    809.6 ps: the entry pins must be reached by 998.0 ps
+                                            after the clock edge at ``bus_clk``
+west, hold (fast)                 0 ps      the entry pins may change from 75.2 ps after that
+                                            edge, 40.4 ps before the mean arrival
+east, setup (slow)                509 ps    562.5 ps: the exit pins settle 612.7 ps after that
+                                            edge (view figure) and the JESD flops capture one
+                                            period later
+east, hold (fast)                 0 ps      the exit pins hold their value until 266.6 ps after
+                                            that edge, 151.0 ps after the mean arrival
+================================  ========  =====================================================
 
 6 Scan
 ======
 
-The block has full scan with eight chains of equal length within one
-register. Chain k runs from ``scan_in[k]`` to ``scan_out[k]``. The chains
-are stitched by location, one vertical strip of the block to a chain, and
-a lockup latch stands wherever a chain passes from one clock tree to
-another. The bus registers come last in their chains. Every flop is on a
-chain except the flops of the reset synchronizers and of the core-in-reset
-flag, and no chain ends on a synchronizer's first stage.
+The block has full scan with eight chains, stitched by location, one
+vertical strip of the block to a chain. Chain k runs from ``scan_in[k]``
+to ``scan_out[k]``. A lockup latch (``DLLx1_ASAP7_75t_L``) stands wherever
+a chain passes from one clock tree to another, and the bus registers come
+last in their chains. Every flop is on a chain except the flops of the
+reset synchronizers and of the core-in-reset flag, and no chain ends on a
+synchronizer's first stage. The chains of the run 06 layout are listed
+below. The scan flop of ASAP7 has only an inverted output, so each flop
+inverts the value that it passes on, and the last column tells whether a
+value leaves the chain inverted.
+
+=====  =====  ========  ========
+Chain  Flops  Lockups   Inverted
+=====  =====  ========  ========
+0      2008   3         no
+1      2008   1         no
+2      2008   3         no
+3      2009   4         yes
+4      2008   2         no
+5      2008   2         no
+6      2008   1         no
+7      2009   2         yes
+=====  =====  ========  ========
 
 The two modes set the scan controls as follows.
 
@@ -159,31 +231,55 @@ The two modes set the scan controls as follows.
 Mode       ``scan_mode``  ``scan_en``  Effect
 =========  =============  ===========  ====================================================
 ``func``   0              0            chains idle, every ``scan_out`` held low
-``shift``  1              1            every chain shifts at 100 MHz, the reset ports drive
-                                       the domains directly, every lane clock gate is open
+``shift``  1              1            every chain shifts, the reset ports drive the
+                                       domains directly, every lane clock gate is open
 =========  =============  ===========  ====================================================
 
-The scan flop of ASAP7 has only an inverted output, so each flop of a
-chain inverts the value that it passes on, and a value leaves a chain of n
-flops inverted n times. The scan chain report of the layout run lists each
-chain's flops in order with their clocks, and the test patterns are built
-from it. In ``shift`` every input and output has a budget of 4.0 ns.
+Shift runs at 100 MHz with the three clock ports driven from one source.
+Every input and output has a budget of 4.0 ns in ``shift``. The scan
+chain report of the layout run lists each chain's flops in order with
+their clocks, and the test patterns are built from it.
 
-7 Supply
-========
+7 Supply and Static IR Drop
+===========================
 
-The block has one supply pair, ``VDD`` and ``VSS``. Power uses M8 and M9
-only, and no signal runs there. The block's supply pins are its M9 straps,
-and via stacks take them down to the standard-cell rails and to the SRAMs'
-M4 supply pins. The LEF view gives the strap positions.
+The block has one supply pair, ``VDD`` and ``VSS``, whose pins are its M9
+straps. Each net has 50 vertical straps, 1.6 um wide at a pitch of
+5.4 um, and the two nets alternate every 2.7 um. The first ``VSS`` strap
+starts at x = 3.25 um and the first ``VDD`` strap at x = 5.95 um, and the
+straps run from about y = 1.3 um to 136.9 um. Below them, horizontal M8 straps
+of 0.32 um lie over the standard-cell rails of their net, joined to the M9
+straps at every crossing, and via stacks reach the rails and the SRAMs'
+M4 supply pins. The M8 straps are not pins.
 
-The static IR drop limit is 2 % per rail, with each SRAM counted at 3 mW.
-The block is signed off against that limit from its own M9 pins. The drops
-of the levels in the hierarchy add, so the limit is divided between the
-block and the levels above it, and the chip's grid and package must fit
-their own share on top of the block's.
+The chip's grid lands on the M9 straps from above. Its own M9 straps lie
+on the block's, with the same positions, width and nets, and may continue
+them across the north and south edges, or its pad-layer straps drop V9
+cuts onto them. No chip M8 wire enters the outline.
 
-8 Neighbouring Blocks
+The static IR drop limit is 2 % per rail, with each SRAM counted at 3 mW,
+and it is shared between the block and the levels above it, because their
+drops add. Fed over the whole length of every M9 strap, the block's own
+worst drop is 1.02 % (7.1 mV of 0.7 V at the typical corner with 109.1 mW
+of workload power, run 05), so it takes 51 % of the chip's drop budget.
+The chip's grid and package must therefore hold the drop at every point
+of the block's M9 straps to 0.98 % (6.9 mV). The figure was not measured
+again on the run 06 layout, whose changes added and moved buffers only.
+
+8 Keep-Outs and Layers
+======================
+
+The block uses M1 to M7 for signals and clock trunks and M8 and M9 for
+supply. The LEF view closes every one of these layers over the whole
+outline, except for a clearance of 0.064 um round each signal pin and the
+M9 strap columns, so the chip routes into a pin from outside the edge and
+never across the block on M1 to M8. On M9 the chip may only lay supply
+straps on the block's straps of the same net. The pad layer above M9 is
+free. The block's rows stand inside the die by the margins of section 1,
+and the views set no placement halo. Chip cells placed against the outline
+have not been checked by DRC.
+
+9 Neighbouring Blocks
 =====================
 
 The RX front end delivers the four bands on ``core_clk``, each band a
@@ -203,20 +299,153 @@ The register ring master holds its inputs steady until ``ring_pready``,
 repeats a write that ended with ``ring_pslverr`` and checks each bank
 readout with the frame counter.
 
-9 Hand-off Views
-================
+10 Hand-Off Views
+=================
 
-The block is handed to chip integration as the views below, taken from the
-routed database. They are built by ``make handoff``.
+The block is handed to chip integration as the files below, built by
+``make handoff`` from the final routed database. Each timing view and its
+parasitics are written in a session with that corner alone, and ``make
+handoff_readback`` reads the LEF and each Liberty view back as an instance
+in a one-instance top and compares the figures at its ports with flat
+timing of the routed block.
 
-===========  ====================================================================
-View         Contents
-===========  ====================================================================
-GDS          the routed layout, merged with the layouts of the cells and SRAMs
-LEF          the abstract: outline, pins, supply straps and obstructions
-Liberty      one timing model per corner, slow (SS, 0.63 V, 100 C) and fast
-             (FF, 0.77 V, 0 C)
-netlist      the final Verilog netlist, with scan chains and clock trees
-SPEF         the extracted parasitics, one file per corner
-SDC          the constraints by mode, ``func`` and ``shift``
-===========  ====================================================================
+======================================  ====================================================
+File                                    Contents
+======================================  ====================================================
+``imd_top.gds``                         the routed layout merged with the kit's cell and
+                                        SRAM layouts, as DRC and LVS read it
+``imd_top.lef``                         abstract: outline, pins with their layers, supply
+                                        straps and the obstructions of section 8
+``imd_top_slow.lib``                    timing view at SS, 0.63 V, 100 C, with the grade
+``imd_top_typical.lib``                 timing view at TT, 0.70 V, 25 C, with the grade of
+                                        that role
+``imd_top_fast.lib``                    timing view at FF, 0.77 V, 0 C, with the grade of
+                                        that role
+``imd_top.v``                           netlist without fill and taps, for timing and
+                                        simulation
+``imd_top_pg.v``                        netlist with every cell and the supply connections,
+                                        for LVS
+``imd_top_slow.spef`` and the others    extracted parasitics, one file per corner
+``imd_func_CORNER.sdc``                 functional constraints at each corner
+``imd_shift_CORNER.sdc``                scan shift constraints at each corner
+``grade.tcl``                           the long-life grade script
+``imd_top_clock_wire.txt``              clock wire by layer of the final layout
+======================================  ====================================================
+
+The constraints name ports and clocks only and need no helper script.
+The block's own constraints count each port budget from the mean clock
+arrival at its registers. In the integrator's files that arrival is set at
+the head of each clock's interface for the corner, added to every input
+delay and taken from every output delay, so that each delay counts from
+the clock edge at the block's pin. No driving cell stands on the clock
+ports, which the chip's tree drives. Each file sources ``grade.tcl`` from
+its own folder.
+
+11 Timing at the Chip
+=====================
+
+11.1 Grade
+----------
+
+The chip applies the grade script on top of the installed libraries in
+each corner's session, after its own constraints, with the role of that
+corner set in the environment variable ``SIGNOFF_ROLE`` or
+``IMD_CORNER_ROLE`` (``slow``, ``typical`` or ``fast``). Without either
+the slow role is assumed at every corner. The script needs the Liberty
+view of ``fakeram_256x64`` loaded and stops without it. It only adds
+derates and tightens limits, so the kit's Liberty views and its DRC and
+LVS decks apply unchanged. The table lists what it adds.
+
+=========================================  =================  =================  =================
+Term                                       slow               typical            fast
+=========================================  =================  =================  =================
+OCV on cell and net delays                 0.95 / 1.05        0.95 / 1.05        0.95 / 1.05
+End of life on late cell delays (data      x 1.06             none               none
+and launch clock)
+SRAM delay derate, early / late            1.273 / 1.836      0.950 / 1.050      0.608 / 0.840
+SRAM setup requirement                     x 1.65             x 1.00             x 0.80
+Maximum transition, data / clock           90 / 50 ps         90 / 50 ps         90 / 50 ps
+=========================================  =================  =================  =================
+
+Capture clocks keep the early derate of 0.95 without the end-of-life
+term. The SRAM factors are derived from the kit's flops in Fellhorn-IMD
+Intermodulation Detector Bank: Datasheet, section 5.1, because the
+macro's own view is typical only.
+
+The timing views were written with the grade of their role in force. Their
+setup and hold arcs already hold it, while their clock-to-output arcs take
+the chip's cell derates like any cell. The block's instance is therefore
+left under the chip's grade with no derate of its own. At the slow corner
+the late derate of 1.113 then falls on the whole clock-to-output arc,
+wires included, where the routed block derates its wires by 1.05 only, so
+the view's clock to output is up to 3.7 ps later than the flat figure
+(run 07).
+
+The chip is timed with propagated clocks. With an ideal clock the views
+leave out the block's own insertion delay, as a flat block with an ideal
+clock would.
+
+11.2 Bounds That the Views Cannot Hold
+--------------------------------------
+
+The block's functional constraints bound three groups of inputs with
+``set_max_delay 909 -ignore_clock_latency`` and no hold check: the two
+reset ports and ``scan_in``. The timing views turn each into a setup arc
+against a clock pin, which counts the clock tree inside the block, so the
+views allow those inputs to arrive later than the block's constraint by
+about one insertion delay. The other exceptions of the functional
+constraints lie between the block's own clocks, bind no path that reaches
+a port, and were met in the flat sign-off. They need nothing at the chip.
+
+The chip must add its own bound on each of these pins, so that the input
+reaches the pin no later than the arrival in the table after the launch,
+and drop the hold check on it. The figures are the latest arrival at the
+pin that still meets the block's bound, from flat timing (run 07), in ps.
+
+=================  ======  ========  ======  ============================
+Pin                slow    typical   fast    Bound inside the block
+=================  ======  ========  ======  ============================
+``core_rst_n``     549.6   674.3     733.6   reset synchronizer and the
+                                             ring node's core-in-reset flag
+``ring_rst_n``     872.1   884.7     890.6   reset synchronizer
+``scan_in[k]``     647.9   735.6     777.4   first flop of chain k, worst
+                                             of the eight chains
+=================  ======  ========  ======  ============================
+
+At the chip this reads, for the slow corner and an instance ``u_imd``:
+
+::
+
+    set_max_delay 549.6 -ignore_clock_latency -to [get_pins u_imd/core_rst_n]
+    set_false_path -hold -to [get_pins u_imd/core_rst_n]
+
+with the start points of the chip's own reset or scan source as ``-from``.
+
+12 Limits of the Views
+======================
+
+- The SRAM's Liberty view is typical only, and its slow and fast figures
+  come from the grade's corner factors. Every timing figure of the views
+  that passes through an SRAM, and so the slow and fast views as a whole,
+  are estimates.
+- The Liberty views cover the functional mode only. Scan shift is timed
+  flat, from ``imd_top.v``, the parasitics and ``imd_shift_CORNER.sdc``,
+  and ``scan_out``, ``scan_en`` and ``scan_mode`` have no arc in the
+  views.
+- The bounds of section 11.2 are not held by the views.
+- The kit has one set of extraction rules, so the three parasitics files
+  hold the same values.
+- The insertion delays and port figures of these notes belong to the run
+  06 layout and the grade of run 07, and DRC, LVS and static IR drop were
+  last run on the run 05 layout.
+- No DRC run has placed the block beside chip cells or under chip straps.
+
+13 Clock Wire by Layer Report
+=============================
+
+``imd_top_clock_wire.txt`` gives, for every clock net of the routed block,
+its wire length on each layer, split into trunk and pin access.
+
+**Open:** the definitions of a trunk net and of pin access that the
+report applies, and how an integrator reads the report, are still to be
+written into this section.
