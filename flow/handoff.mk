@@ -82,6 +82,7 @@ HANDOFF_ARRIVALS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_C
 .PHONY: handoff handoff_views
 handoff: gds
 	$(MAKE) --no-print-directory handoff_views
+	$(MAKE) --no-print-directory handoff_readback
 
 handoff_views: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)
