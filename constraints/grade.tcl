@@ -34,36 +34,30 @@ set_timing_derate -early -net_delay  $grade_ocv_early
 set_timing_derate -late  -net_delay  $grade_ocv_late
 
 # Typical-only SRAM view
-# The macro has a typical Liberty view only. Its delays at the slow and the
-# fast corner are scaled by the widest ratio of the kit's own flops between
-# corners, as derived in the datasheet's timing budget, and then carry the
-# same OCV and end-of-life terms as the cells. Setup requirements at its
-# pins scale with the late ratio; hold requirements keep the typical figure.
+# The macro has a typical Liberty view only, so it carries a 10% derate in
+# place of the 5% OCV. Its late delays at the slow corner and its early
+# delays at the fast corner are scaled further by the widest ratio of the
+# kit's own flops between corners, as derived in the datasheet's timing
+# budget, and its setup requirements by the slow corner's ratio. The other
+# side of each corner keeps the typical delay, which is pessimistic there.
 set grade_sram_slow_late  1.65
-set grade_sram_slow_early 1.34
-set grade_sram_fast_late  0.80
 set grade_sram_fast_early 0.64
-switch $grade_role {
-    slow {
-        set grade_macro_ratio_early $grade_sram_slow_early
-        set grade_macro_ratio_late  $grade_sram_slow_late
-    }
-    fast {
-        set grade_macro_ratio_early $grade_sram_fast_early
-        set grade_macro_ratio_late  $grade_sram_fast_late
-    }
-    default {
-        set grade_macro_ratio_early 1.0
-        set grade_macro_ratio_late  1.0
-    }
+set grade_macro_early 0.90
+set grade_macro_late  1.10
+set grade_macro_check 1.0
+if {$grade_role eq "slow"} {
+    set grade_macro_late  [expr {$grade_macro_late * $grade_sram_slow_late * $grade_eol}]
+    set grade_macro_check $grade_sram_slow_late
+} elseif {$grade_role eq "fast"} {
+    set grade_macro_early [expr {$grade_macro_early * $grade_sram_fast_early}]
 }
 set grade_macros [get_lib_cells -quiet */fakeram_256x64]
 if {[llength $grade_macros] == 0} {
     error "grade.tcl: no Liberty view of fakeram_256x64 is loaded"
 }
-set_timing_derate -early -cell_delay [expr {$grade_macro_ratio_early * $grade_ocv_early}] $grade_macros
-set_timing_derate -late  -cell_delay [expr {$grade_macro_ratio_late * $grade_cell_late}] $grade_macros
-set_timing_derate -late  -cell_check $grade_macro_ratio_late $grade_macros
+set_timing_derate -early -cell_delay $grade_macro_early $grade_macros
+set_timing_derate -late  -cell_delay $grade_macro_late  $grade_macros
+set_timing_derate -late  -cell_check $grade_macro_check $grade_macros
 
 # Transition limits, in ps
 set_max_transition 90 [current_design]

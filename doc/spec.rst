@@ -21,6 +21,16 @@ implemented flat on ASAP7 for 1.1 GHz at the slow corner under the
 long-life grade. The number of lanes is the package parameter
 ``NUM_LANES`` (3, and 4 is allowed, the fourth lane tracking IM9).
 
+The plan sized the block at about 53,000 cells with 7,250 flops. That
+figure was corrected at the first synthesis (run 01), with ``NUM_LANES``
+at its lowest allowed value of 3: 74,981 cells with 16,636 flops, about
+4,500 flops a lane (the 16-entry CIC output queue 608, CIC state and combs
+about 900, MAC engine about 1,350, detector valid bits and pipeline about
+1,260, NCO and mixer pipelines the rest). The frozen netlist has 74,486
+cells and 16,072 flops, and the placed block 105,000 to 107,000 cells
+without fill and taps, within the specification's ceiling of 106,000 synthesized
+cells.
+
 1.1 Rates
 ---------
 
@@ -36,7 +46,7 @@ CIC output rate, per band              15.36 MS/s              122.88 / 8
 Halfband output rate, per band         7.68 MS/s               15.36 / 2
 Detector update rate, per band         3.84 MS/s               7.68 / 2
 Detector updates, per lane             one in 71.6 cycles      1100 / (4 x 15.36 / 4)
-MAC SRAM port load                     67 %                    12 x 61.44 / 1100
+MAC SRAM port load                     66 %                    11.75 x 61.44 / 1100
 =====================================  ======================  ==========================
 
 2 Clocks, Resets and Modes
@@ -185,8 +195,8 @@ halfband reads and the write of the halfband result. On every second
 halfband result 24 compensation taps follow. The engine reads taps 1 to 23
 from the SRAM and takes tap 0 from the halfband result register, so the
 compensation sum does not wait for that write. On average a CIC output
-costs 12 SRAM cycles (1 + 4.5 + 0.5 + 6), and at 61.44 M CIC outputs per
-second the port is busy 67 % of the time.
+costs 11.75 SRAM cycles (1 + 4.5 + 0.5 + 5.75), and at 61.44 M CIC outputs
+per second the port is busy 66 % of the time.
 
 A tap that has not been written since the reset or the lane's enable reads
 as zero. A fill count per band and line records how many taps hold data.
@@ -195,7 +205,11 @@ A queue of 16 CIC outputs stands ahead of the engine. The depth is sized
 for the burst contract with all four bands in step at 8 samples per 64
 cycles, where up to four outputs that each need both filters arrive
 together. A push to a full queue drops the output and sets the lane's
-sticky queue-overflow flag.
+sticky queue-overflow flag. The output is dropped even in a cycle in which
+the engine takes the head. The engine never sees it, so the band's filter
+counts and decimation phase move on without it. A frame start clears
+neither the flag nor any lane state, as Fellhorn-IMD Intermodulation
+Detector Bank: Interface, section 8 gives in full.
 
 3.6 Detector
 ------------
@@ -303,7 +317,7 @@ input is driven from a flop.
 
 The kit's view is typical only, so timing figures that rest on it are
 estimates. Its corner factors are derived in section 5.1. Clock to read
-data is 218 ps typical, 400 ps late at the slow corner and 133 ps early at
+data is 218 ps typical, 419 ps late at the slow corner and 126 ps early at
 the fast corner.
 
 5 Timing Budget
@@ -334,7 +348,7 @@ A path between regions is given 600 ps of logic or an extra register. The
 critical units are the one-cycle loops (the 32-bit phase add and the 22-bit
 integrator adds behind a four-way select), the 18 by 18 and 16 by 16
 multipliers, which take two pipeline stages each, and the SRAM read paths
-(400 ps plus wire into a flop). The broadcast to the far lane spans about
+(419 ps plus wire into a flop). The broadcast to the far lane spans about
 200 um and its two register stages are spread along the way. The transmit
 bus's middle stage spans about 230 um in 1017 ps less 30.5 ps of
 uncertainty, with repeaters.

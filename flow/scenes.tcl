@@ -3,7 +3,7 @@
 # ============================================================================
 # Sourced after load.tcl has read the fast views. Each mode is read once for
 # each corner, because the grade's derates follow the corner role: the
-# SRAM's early delay at the fast corner is half of that at the slow one.
+# SRAM's early delay at the fast corner is 0.64 of that at the slow one.
 
 # ----------------------------------------------------------------------------
 # Slow corner views

@@ -5,7 +5,7 @@
 fast corner are scaled by how the kit's own flops scale: clock to output
 of DFFHQNx1 and SDFHx1 in every Vt flavour, SS and FF against TT, at every
 point of their delay tables. The flavour and point that scale most bound
-the factors.
+the late factor at the slow corner and the early one at the fast corner.
 
 Writes the datasheet table (--table) and compares the factors in the grade
 script with the derived ones (--grade); either mismatch fails."""
@@ -18,16 +18,14 @@ FLAVOURS = ["LVT", "RVT", "SLVT", "SRAM"]
 CELLS = ["DFFHQNx1", "SDFHx1"]
 CORNERS = ["SS", "TT", "FF"]
 ARCS = ["cell_rise", "cell_fall"]
-OCV_EARLY = 0.95
-OCV_LATE = 1.05
+VIEW_EARLY = 0.90
+VIEW_LATE = 1.10
 END_OF_LIFE = 1.06
 TABLE_NAME = "sram_derate.rst"
 
 # Grade variables that must equal the derived factors, rounded as below
 GRADE_FACTORS = {
     "grade_sram_slow_late": "slow_late",
-    "grade_sram_slow_early": "slow_early",
-    "grade_sram_fast_late": "fast_late",
     "grade_sram_fast_early": "fast_early",
 }
 
@@ -115,8 +113,6 @@ def ratios(lib_dir):
 def factors(rows):
     return {
         "slow_late": round_up(max(row["SS"][2] for row in rows)),
-        "slow_early": round_down(min(row["SS"][0] for row in rows)),
-        "fast_late": round_up(max(row["FF"][2] for row in rows)),
         "fast_early": round_down(min(row["FF"][0] for row in rows)),
     }
 
@@ -152,24 +148,26 @@ def table_text(rows, derived):
     lines += grid(header, body)
     lines += [
         "",
-        "The SRAM factors take the widest ratio of any flavour and point. The",
-        "delay derates add the OCV, and at the slow corner the end-of-life term on",
-        "late delays. Setup requirements at the macro pins scale with the late",
-        "ratio. Hold requirements stay at the typical figure, because the kit's",
-        "hold constraints change sign across their tables and give no ratio.",
+        "The slow corner takes the highest SS ratio of any flavour and point for",
+        "late delays, and the fast corner the lowest FF ratio for early delays.",
+        "Each delay derate keeps the 10 % of a typical-only view in place of the",
+        "OCV, and late delays at the slow corner add the end-of-life term. The",
+        "other side of each corner stays at the typical delay, which is the",
+        "pessimistic side there. Setup requirements at the macro pins scale with",
+        "the late ratio at the slow corner. Hold requirements stay at the typical",
+        "figure, because the kit's hold constraints change sign across their",
+        "tables and give no ratio.",
         "",
     ]
-    slow_late = derived["slow_late"] * OCV_LATE * END_OF_LIFE
-    slow_early = derived["slow_early"] * OCV_EARLY
-    fast_late = derived["fast_late"] * OCV_LATE
-    fast_early = derived["fast_early"] * OCV_EARLY
+    slow_late = derived["slow_late"] * VIEW_LATE * END_OF_LIFE
+    fast_early = derived["fast_early"] * VIEW_EARLY
     header = ["Corner", "Ratio early", "Ratio late", "Delay early", "Delay late", "Setup", "Hold"]
     body = [
-        ["slow", f"{derived['slow_early']:.2f}", f"{derived['slow_late']:.2f}",
-         f"{slow_early:.3f}", f"{slow_late:.3f}", f"{derived['slow_late']:.2f}", "1.00"],
-        ["typical", "1.00", "1.00", f"{OCV_EARLY:.3f}", f"{OCV_LATE:.3f}", "1.00", "1.00"],
-        ["fast", f"{derived['fast_early']:.2f}", f"{derived['fast_late']:.2f}",
-         f"{fast_early:.3f}", f"{fast_late:.3f}", f"{derived['fast_late']:.2f}", "1.00"],
+        ["slow", "1.00", f"{derived['slow_late']:.2f}",
+         f"{VIEW_EARLY:.3f}", f"{slow_late:.3f}", f"{derived['slow_late']:.2f}", "1.00"],
+        ["typical", "1.00", "1.00", f"{VIEW_EARLY:.3f}", f"{VIEW_LATE:.3f}", "1.00", "1.00"],
+        ["fast", f"{derived['fast_early']:.2f}", "1.00",
+         f"{fast_early:.3f}", f"{VIEW_LATE:.3f}", "1.00", "1.00"],
     ]
     lines += grid(header, body)
     lines += [
