@@ -446,6 +446,23 @@ with the start points of the chip's own reset or scan source as ``-from``.
 ``imd_top_clock_wire.txt`` gives, for every clock net of the routed block,
 its wire length on each layer, split into trunk and pin access.
 
-**Open:** the definitions of a trunk net and of pin access that the
-report applies, and how an integrator reads the report, are still to be
-written into this section.
+Each clock is traced from its port through buffers, inverters and the
+clock pins of clock gates. A trunk net has only buffer or inverter inputs
+and clock gate clock pins as loads, so the trunk runs from the clock port
+down to the input of the last buffer level above the registers. Every
+other net of the trace (one that reaches a register, latch or SRAM clock
+pin or other logic) is a leaf net, which is measured and listed but not
+judged.
+
+Every trunk wire must lie on M6 or M7. Vias are counted, not measured.
+Pin access is a wire segment on another layer whose two ends both lie
+within 1.0 um of the bounding box of one and the same pin of the net (a
+cell pin or the clock port), and it is listed in its own column. Any
+other segment of a trunk net off M6 and M7 fails that net.
+
+The report opens with these rules and a summary table for each clock
+(trunk and leaf nets, wire on the trunk layers, pin access, wire outside
+them), lists every net with its wire on M1 to M9, and ends with one
+verdict line, which must read ``clock layers: PASS``. Every layout run
+writes it after the final stage, and the project's own clock-layer check
+reads the same report.
