@@ -151,8 +151,10 @@ Mode       ``scan_mode``  ``scan_en``  Clocks
 Each ``scan_out`` is the last register of its chain gated with
 ``scan_mode``, so it is low in ``func``. The scan flop of ASAP7 has only an
 inverted output, so each flop of a chain inverts the value that it passes
-on. In ``func`` the constraints give ``scan_in`` and ``scan_out`` the core
-budget of 409 ps, so that they are constrained like the other ports.
+on. In ``func`` ``scan_out`` has no timed path, and ``scan_in``, which
+carries no data while ``scan_en`` is low, is bounded to 909 ps from the
+port to the first flop like an asynchronous input. The tester's budget
+applies in ``shift`` alone.
 
 3 Register Ring Protocol
 ========================
