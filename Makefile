@@ -117,6 +117,19 @@ signoff: synth
 	exit $$status
 
 # ----------------------------------------------------------------------------
+# Worst paths of the final layout, by unit
+# ----------------------------------------------------------------------------
+WORST_DIR = $(BUILD_DIR)/checks/worst
+
+.PHONY: worst-paths
+worst-paths: $(CHECK_SPEF)
+	@mkdir -p $(WORST_DIR)
+	$(call layout_session,scripts/worst_paths.tcl,worst_setup,$(call session_env,func,slow) CHECK_OUT=$(WORST_DIR)/setup_slow.txt PATH_KIND=max PATH_COUNT=10)
+	$(call layout_session,scripts/worst_paths.tcl,worst_hold,$(call session_env,func,fast) CHECK_OUT=$(WORST_DIR)/hold_fast.txt PATH_KIND=min PATH_COUNT=5)
+	python3 scripts/worst_paths.py --paths $(WORST_DIR)/setup_slow.txt --kind max --count 10
+	python3 scripts/worst_paths.py --paths $(WORST_DIR)/hold_fast.txt --kind min --count 5
+
+# ----------------------------------------------------------------------------
 # Clean
 # ----------------------------------------------------------------------------
 .PHONY: clean
