@@ -100,3 +100,77 @@ reason = "the ring read state uses six of eight codes and no transition leads to
 module = "imd_mac_sequencer"
 text   = ["default: begin"]
 reason = "the halfband result write always ends its step, so the accept branch is taken whenever a step issues; the same text also names two case defaults that are covered"
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# Each own check is seen to fail once on a damaged copy of the build. All
+# but the reset check need a finished layout, so they run at a release.
+[[fault]]
+name    = "clock_net_heavy"
+build   = "spef=$(make -s print-CHECK_SPEF) && make -s $spef && python3 tests/faults/damage_spef.py $spef clk_core_tap_lane2_south_out 3"
+command = "make check-clock-slew CHECK_JOBS=3 CHECK_THREADS=1"
+says    = "pins over 50 ps"
+needs   = ["build/imd/final/imd_final.def"]
+release = true
+
+[[fault]]
+name    = "slvt_heavy"
+build   = "python3 tests/faults/damage_def.py build/imd/final/imd_final.def slvt 0.3"
+command = "make check-vt"
+says    = "vt mix: FAIL, SLVT"
+needs   = ["build/imd/final/imd_final.def"]
+release = true
+
+[[fault]]
+name    = "core_rows_lost"
+build   = "python3 tests/faults/damage_def.py build/imd/2_1_floorplan.def rows 0.95"
+command = "make check-layout-figures CHECK_JOBS=2 CHECK_THREADS=2"
+says    = "starting utilization"
+needs   = ["build/imd/2_1_floorplan.def", "build/imd/final/imd_final.def"]
+release = true
+
+[[fault]]
+name    = "scan_flop_skipped"
+build   = "python3 tests/faults/damage_def.py build/imd/final/imd_final.def skip build/imd/scan_chains.txt 5 1001"
+command = "make check-scan-shift"
+says    = "7 of 8 chains shift"
+needs   = ["build/imd/final/imd_final.def", "build/imd/scan_chains.txt"]
+release = true
+
+[[fault]]
+name    = "scan_out_ungated"
+build   = "python3 tests/faults/damage_def.py build/imd/final/imd_final.def rewire 'g_scan[3].u_scan_out.u_and' A 'g_scan[3].u_scan_out.u_and' B"
+command = "make check-scan-shift"
+says    = "7 of 8 outputs held low by scan_mode"
+needs   = ["build/imd/final/imd_final.def", "build/imd/scan_chains.txt"]
+release = true
+
+[[fault]]
+patch   = "tests/faults/ring_request_without_reset.patch"
+command = "make check-xprop"
+says    = "reset xcheck: FAIL"
+
+[[fault]]
+name    = "mac_ram_turned"
+build   = "python3 tests/faults/damage_def.py build/imd/3_2_dplace.def orient 'g_lane[1].u_lane.u_mac_ram.u_macro' S"
+command = "make check-floorplan-built"
+says    = "orientation S is not R0 or MX"
+needs   = ["build/imd/3_2_dplace.def", "build/imd/2_1_floorplan.def", "build/imd/scan_chains.txt"]
+release = true
+
+[[fault]]
+name    = "clock_trunk_on_m4"
+build   = "python3 tests/faults/damage_def.py build/imd/final/imd_final.def layer clk_core_feed_out M6 M4"
+command = "make check-clock-layers"
+says    = "trunk net clk_core_feed_out has"
+needs   = ["build/imd/final/imd_final.def"]
+release = true
+
+[[fault]]
+name    = "bus_output_inverted"
+build   = "LAYOUT_DB=build/imd/3_2_dplace.odb FAULT_PORT='txb_out_data[50]' $(make -s print-PNR) tests/faults/invert_output.tcl"
+command = "make equiv-proof"
+says    = "equivalence: FAILED, exit 1"
+needs   = ["build/imd/3_2_dplace.odb", "build/imd/synth/stages/*"]
+release = true

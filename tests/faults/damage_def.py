@@ -1,0 +1,190 @@
+#!/usr/bin/env python3
+# ============================================================================
+# damage_def.py  Plants one fault in a built DEF
+# ============================================================================
+import argparse
+import re
+import sys
+from pathlib import Path
+
+PHYSICAL = ("TAPCELL", "FILLER", "DECAP")
+
+
+def stop(text):
+    sys.exit(f"damage_def.py: {text}")
+
+
+def name_pattern(name):
+    """A DEF name as written, with or without the escapes before brackets."""
+    return "".join(r"\\?" + re.escape(char) for char in name)
+
+
+def section_span(text, name):
+    match = re.search(rf"^{name} \d+ ;\n(.*?)^END {name}$", text, re.M | re.S)
+    if not match:
+        stop(f"no {name} section")
+    return match.start(1), match.end(1)
+
+
+def replace_once(text, pattern, replacement, what):
+    result, count = re.subn(pattern, replacement, text, count=1, flags=re.M)
+    if count != 1:
+        stop(f"found no {what}")
+    return result
+
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+def turn_orient(text, instance, orient):
+    start, stop_at = section_span(text, "COMPONENTS")
+    body = replace_once(text[start:stop_at],
+                        rf"^(\s*-\s+{name_pattern(instance)}\s+\S+.*?\+\s+(?:PLACED|FIXED)\s+\(\s*-?\d+\s+-?\d+\s*\)\s+)\S+",
+                        rf"\g<1>{orient}", f"placed component {instance}")
+    return text[:start] + body + text[stop_at:]
+
+
+def raise_slvt(text, share):
+    start, stop_at = section_span(text, "COMPONENTS")
+    lines = text[start:stop_at].split("\n")
+    cells = [index for index, line in enumerate(lines)
+             if re.match(r"\s*-\s+\S+\s+\S+_ASAP7_75t_L\b", line) and not any(word in line for word in PHYSICAL)]
+    if not cells:
+        stop("no LVT cells")
+    step = 1.0 / share
+    chosen = {cells[int(k * step)] for k in range(int(len(cells) * share))}
+    for index in chosen:
+        lines[index] = re.sub(r"_ASAP7_75t_L\b", "_ASAP7_75t_SL", lines[index], count=1)
+    print(f"{len(chosen)} of {len(cells)} LVT cells turned SLVT")
+    return text[:start] + "\n".join(lines) + text[stop_at:]
+
+
+def rewire(text, instance, pin, other, other_pin):
+    """Moves a pin off its net onto the net of another pin."""
+    start, stop_at = section_span(text, "NETS")
+    statements = text[start:stop_at].split(";\n")
+    token = re.compile(rf"\(\s*{name_pattern(instance)}\s+{re.escape(pin)}\s*\)")
+    target = re.compile(rf"\(\s*{name_pattern(other)}\s+{re.escape(other_pin)}\s*\)")
+    source_index = next((k for k, s in enumerate(statements) if token.search(s.split("+")[0])), None)
+    target_index = next((k for k, s in enumerate(statements) if target.search(s.split("+")[0])), None)
+    if source_index is None or target_index is None:
+        stop(f"no net with {instance} {pin} or with {other} {other_pin}")
+    if source_index == target_index:
+        stop("both pins are on one net already")
+    found = token.search(statements[source_index])
+    moved = found.group(0)
+    statements[source_index] = statements[source_index][:found.start()] + statements[source_index][found.end():]
+    anchor = target.search(statements[target_index])
+    statements[target_index] = (statements[target_index][:anchor.end()] + " " + moved +
+                                statements[target_index][anchor.end():])
+    return text[:start] + ";\n".join(statements) + text[stop_at:]
+
+
+def skip_flop(text, chains, chain, position):
+    """Feeds the flop after the one at a chain position from the flop before it."""
+    elements = []
+    for line in Path(chains).read_text().splitlines():
+        fields = line.split()
+        if len(fields) == 5 and fields[0] == str(chain):
+            elements.append((fields[2].replace("\\", ""), fields[3]))
+    if not 0 < position < len(elements) - 2:
+        stop(f"chain {chain} has no flops around position {position}")
+    around = elements[position - 1:position + 2]
+    if not all(master.startswith("SDF") for _, master in around):
+        stop(f"chain {chain} has a lockup latch or the output gate next to position {position}")
+    print(f"chain {chain}: {around[1][0]} is left out")
+    return rewire(text, around[2][0], "SI", around[0][0], "QN")
+
+
+def drop_rows(text, share):
+    """Keeps the rows in the lowest share of the core's height and drops the others."""
+    rows = [(match, int(match.group(1))) for match in re.finditer(r"^ROW \S+ \S+ -?\d+ (-?\d+) .*\n", text, re.M)]
+    if not rows:
+        stop("no rows")
+    low = min(y for _, y in rows)
+    high = max(y for _, y in rows)
+    cut = low + share * (high - low)
+    dropped = [match for match, y in rows if y > cut]
+    for match in reversed(dropped):
+        text = text[:match.start()] + text[match.end():]
+    print(f"{len(dropped)} of {len(rows)} rows dropped")
+    return text
+
+
+def move_to_layer(text, net, old, new):
+    """Puts the longest straight segment of a net on layer old onto layer new."""
+    start, stop_at = section_span(text, "NETS")
+    body = text[start:stop_at]
+    found = re.search(rf"^\s*-\s+{name_pattern(net)}\s.*?;$", body, re.M | re.S)
+    if not found:
+        stop(f"no net {net}")
+    statement = found.group(0)
+    segment = re.compile(rf"((?:ROUTED|NEW) ){re.escape(old)}((?: TAPER)? \( (-?\d+) (-?\d+) \) \( (\S+) (\S+) \))\s*$", re.M)
+    best = None
+    for match in segment.finditer(statement):
+        x0, y0 = int(match.group(3)), int(match.group(4))
+        x1 = x0 if match.group(5) == "*" else int(match.group(5))
+        y1 = y0 if match.group(6) == "*" else int(match.group(6))
+        length = abs(x1 - x0) + abs(y1 - y0)
+        if best is None or length > best[0]:
+            best = (length, match)
+    if best is None:
+        stop(f"net {net} has no straight segment on {old}")
+    match = best[1]
+    statement = statement[:match.start()] + match.group(1) + new + match.group(2) + statement[match.end(2):]
+    print(f"{net}: a segment of {best[0]} units moved from {old} to {new}")
+    body = body[:found.start()] + statement + body[found.end():]
+    return text[:start] + body + text[stop_at:]
+
+
+# ----------------------------------------------------------------------------
+# Main
+# ----------------------------------------------------------------------------
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("def_file")
+    faults = parser.add_subparsers(dest="fault", required=True)
+    orient = faults.add_parser("orient", help="turn a placed instance")
+    orient.add_argument("instance")
+    orient.add_argument("orient")
+    slvt = faults.add_parser("slvt", help="turn a share of the LVT cells into SLVT")
+    slvt.add_argument("share", type=float)
+    wire = faults.add_parser("rewire", help="move a pin onto the net of another pin")
+    wire.add_argument("instance")
+    wire.add_argument("pin")
+    wire.add_argument("other")
+    wire.add_argument("other_pin")
+    skip = faults.add_parser("skip", help="leave one flop out of a scan chain")
+    skip.add_argument("chains", help="chain list of the layout")
+    skip.add_argument("chain", type=int)
+    skip.add_argument("position", type=int)
+    rows = faults.add_parser("rows", help="drop the rows above a share of the core's height")
+    rows.add_argument("share", type=float)
+    layer = faults.add_parser("layer", help="move a net's longest segment to another layer")
+    layer.add_argument("net")
+    layer.add_argument("old")
+    layer.add_argument("new")
+    args = parser.parse_args()
+
+    path = Path(args.def_file)
+    if not path.exists():
+        stop(f"missing {path}")
+    text = path.read_text()
+    if args.fault == "orient":
+        text = turn_orient(text, args.instance, args.orient)
+    elif args.fault == "slvt":
+        text = raise_slvt(text, args.share)
+    elif args.fault == "rewire":
+        text = rewire(text, args.instance, args.pin, args.other, args.other_pin)
+    elif args.fault == "skip":
+        text = skip_flop(text, args.chains, args.chain, args.position)
+    elif args.fault == "rows":
+        text = drop_rows(text, args.share)
+    else:
+        text = move_to_layer(text, args.net, args.old, args.new)
+    path.write_text(text)
+    print(f"damaged {path}")
+
+
+if __name__ == "__main__":
+    main()
