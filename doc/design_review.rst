@@ -147,3 +147,132 @@ The queue depth, the IR drop on the M8 and M9 grid, the M6 tracks left to
 the bus beside the power via stacks, and the readout time against the
 frame length could not be judged from the plan. They are settled by the
 first runs and stated in the datasheet.
+
+3 Findings on the Routed Design
+===============================
+
+The landed design was reviewed again once it was routed, against the
+specification, the locked limits and the flow's own scripts. Each finding
+below is fixed at its cause.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - 13
+     - The floorplan sized the core and die from whatever netlist
+       synthesis gave, so a netlist change after RTL freeze moved the
+       outline.
+     - moderate
+     - The frozen core (271.08 x 135.54 um) and die (276.48 x 138.24 um)
+       are numbers in the floorplan settings. The floorplan script only
+       reports the starting utilization against them.
+     - The floorplan check fails on any other die (seen failing on a die
+       of 280.0 um); the sign-off goal on the die area.
+   * - 14
+     - The typical-only SRAM view took a flat 10 % derate, so clock to
+       read data was timed at 254 ps at the slow corner, where the kit's
+       own flops slow by up to 1.65. The SRAM paths were timed about 90 ps
+       optimistic.
+     - serious
+     - The late factor at the slow corner (1.65) and the early factor at
+       the fast corner (0.64) are derived from the kit's flop views over
+       every flavour and table point, on top of the 10 %, with end of
+       life on late delays at the slow corner; setup at the macro pins
+       scales too (datasheet, section 5.1). Read data is 419 ps late at
+       the slow corner. The SRAM paths keep over 300 ps of slack, so
+       nothing needed closing there.
+     - The derivation script fails when the grade or the datasheet table
+       differs from the kit's views; the sign-off slack and sdc checks
+       at every corner (run 09).
+   * - 15
+     - The flow's last repair ran before routing, so misses that only the
+       extracted wires show went to sign-off unrepaired.
+     - serious
+     - A scripted ECO stage on the routed design extracts the wires,
+       times both modes at the fast and slow corners, repairs slew,
+       capacitance, setup and hold when anything misses, legalizes only
+       the new and resized cells and reroutes the nets it touched. Its
+       report lists the slacks before and after and what changed.
+     - Every build runs it. In run 09 it repaired a shift-mode hold miss
+       of 4.3 ps at the fast corner (1,852 cells added, 3,707 nets
+       rerouted, no router violation).
+   * - 16
+     - Of the project's own checks only the clock wire by layer had been
+       seen to fail, and a planted equivalence fault ended with no answer
+       after 15 minutes.
+     - moderate
+     - Nine ``[[fault]]`` entries of the sign-off configuration plant a
+       fault in a copy of the build and run the own check with the line
+       it must print: heavier parasitics on a clock net (clock
+       transition), 30 % of LVT cells made SLVT (Vt mix), rows taken off
+       the floorplan (utilization), a flop skipped by a chain and an
+       ungated scan output (scan shift), a ring request without reset
+       (four-state reset), a turned SRAM (floorplan check), a trunk
+       segment moved to M4 (clock layers), and an inverter in place of a
+       buffer before an output (equivalence, 146 s of a 1,200 s budget).
+       The eight that need a layout run in a release run. A proof that
+       ends without an answer fails the equivalence step.
+     - All nine caught in a sign-off fault run (641 s). A gate changed
+       deep in a lane's CIC counter still ended without an answer after
+       933 s, which failed the step, so deep faults are not decided
+       within the budget.
+   * - 17
+     - Four mutants survived: the STATUS queue-overflow bit, an inverted
+       clock at a lane's clock gate, a pipeline bit whose reset is cleared
+       through its neighbour, and the scan_mode pin of the scan-out gate.
+     - moderate
+     - Tests only, no design change. The behaviour beyond the input
+       contract is specified and modelled. The interface states a fixed
+       update latency of an idle lane. The scan shift simulation holds
+       the chains at one and shows each ``scan_out`` low with
+       ``scan_mode`` low.
+     - Bench ``overload`` (drops, the sticky flag over the ring, recovery
+       at the next frame) kills the overflow-bit mutant; the latency
+       checks of ``swap`` and ``close_frames`` kill the inverted gate
+       clock; the own scan shift simulation covers the gate's
+       ``scan_mode`` pin, which the RTL ties low. The pipeline-reset
+       mutant survives, because a reset of two or more gated edges
+       clears the bit through its neighbour and the one-edge lane clear
+       is overwritten by the first tap before any result is taken; a
+       check of that valid needs a reference inside the design, which
+       the sign-off bench rules forbid.
+   * - 18
+     - Two clock-layer scripts, one on the DEF and one on the database,
+       measured the same thing and could disagree.
+     - minor
+     - One database script writes the report of every layout run, and
+       the own check reads that report.
+     - The own clock-layer check (run 05 failure, run 09 pass).
+   * - 19
+     - The integration notes gave about 53,000 cells.
+     - minor
+     - The notes give 74,486 synthesized cells and the placed count of
+       the release run, and the datasheet states the correction of the
+       planned size at the first synthesis with run 01's flop split.
+     - Release run record.
+   * - 20
+     - CI stopped when Verilator or another program was missing.
+     - moderate
+     - CI installs the Debian package of each missing program and the
+       Python packages the model imports.
+     - Seen installing Verilator on a path without it; CI from a clean
+       clone with an empty home folder.
+   * - 21
+     - The flow's IR estimate (about 4 % at default activity at the slow
+       corner) and the sign-off's (1.02 %, workload at typical) differed
+       fourfold, and the limit's basis was not stated.
+     - moderate
+     - The limit is judged by the sign-off command's drop check at the
+       typical corner with the workload's activity (1.06 %, run 08). The
+       same workload at the slow corner drops 1.08 % (6.8 mV of
+       0.63 V). The flow's estimate of 3.9 % comes from the timer's
+       default activity, which puts 133 mW on combinational logic where
+       the workload gives about 15 mW. The workload stays under 2 % at
+       the slow corner, so the grid is unchanged.
+     - Run 09 record, with the sign-off drop check at both corners.
