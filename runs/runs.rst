@@ -16,6 +16,8 @@ Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (
 04     whole sign-off run        1d06ebc         +30.3        0           +6.5 (FF)   0           0           20,877
 05     whole sign-off, clean     66b6ae2         +30.3        0           -183 shift  0           0           20,877
 06     checks on mended layout   c86eb4b         +19.0 flow   0           +10.0 (FF)  0           0           21,346
+07     hand-off views            82c3114         +19.0 views  0           +10.0 (FF)  0           0           21,346
+08     whole sign-off, clean     e992ae4         +27.5        0           +9.5 (FF)   0           0           21,200
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 
 Records, each under its own title:
@@ -26,3 +28,5 @@ Records, each under its own title:
 - Run 04: First Whole Sign-Off Run
 - Run 05: Whole Sign-Off From a Clean Checkout
 - Run 06: Hold in Both Modes, Port and Enable Trees
+- Run 07: Hand-Off Views and Their Read-Back
+- Run 08: Whole Sign-Off of the Mended Layout
