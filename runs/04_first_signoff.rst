@@ -41,7 +41,7 @@ electrical     365 pins over 90 ps at SS, worst 253 ps on scan        the scan e
                enable pins; 68 ports meet logic unbuffered            both modes hold it constant and repair left
                                                                       it alone; ports had no buffers
 slack          shift hold -183 ps (58 endpoints), shift output        no hold repair in shift mode, where one clock
-               hold -111 ps on ``ring_prdata``, shift removal          reaches the ring, core and bus trees, whose
+               hold -111 ps on ``ring_prdata``, shift removal         reaches the ring, core and bus trees, whose
                -113 ps on the core reset synchronizer                 insertion delays differ by about 200 ps
 gatesim        ``burst`` fails on both netlists                       the bench's case files were replaced during
                                                                       the run; not a fault of the netlists
