@@ -9,9 +9,9 @@ Fellhorn-IMD is delivered as one hardened block, the sign-off level
 ``imd`` with top module ``imd_top``, implemented flat on ASAP7 for 1.1 GHz
 at the slow corner under the long-life grade. It holds three order lanes
 with nine ``fakeram_256x64`` SRAMs and the feed-through of the 256-bit
-transmit bus. The netlist has 74,486 synthesized cells (run 05), and the
-routed block has 107,247 placed cells without fill and taps (run 06). The
-SoC carries one such bank, and it serves all four receive bands.
+transmit bus. The netlist has 74,312 synthesized cells, and the routed
+block has 105,934 placed cells without fill and taps, the nine SRAMs among
+them. The SoC carries one such bank, and it serves all four receive bands.
 
 The outline is a 2:1 rectangle with the long side east-west, sized at the
 first synthesis for 50 % starting utilization and fixed at RTL freeze.
@@ -22,10 +22,13 @@ neighbouring blocks must keep are specified in Fellhorn-IMD
 Intermodulation Detector Bank: Interface, and the function in Fellhorn-IMD
 Intermodulation Detector Bank: Datasheet.
 
-The figures in these notes come from the run 06 layout. Those of the
-views and of the chip's budgets were measured on its hand-off views
-(run 07) with the grade script as it stands at that run. They will be
-taken again from the released layout.
+The figures in these notes come from the release run (run 09), made from
+a clean checkout of commit e9c0a60: its sign-off run, the project's own
+checks on its final layout, and its hand-off views with their read-back.
+The sign-off run passed every check that judges the design and failed
+only on the record of figures kept from the run before, and the own
+checks all passed. The slow-corner IR drop of section 7 is the one figure
+that comes from another run, and it says which.
 
 2 Edges and Pins
 ================
@@ -82,30 +85,32 @@ Clock           Frequency                Source                                 
 The port budgets count from the mean clock arrival at the block's
 registers, so the chip's tree is balanced to that arrival at each clock
 pin. The insertion delay at the register clock pins is given below for
-each corner, as measured on the run 06 layout with a ``BUFx2_ASAP7_75t_L``
-driving each clock pin. The last column is the mean arrival with the pin
-driven by an ideal source, as the timing views and the integrator's
-constraints count it (run 07). Spread is the largest arrival less the
-smallest. Times are in ps.
+each corner. The first four figures were measured on the release layout
+by the project's own skew and insertion delay check, with a
+``BUFx2_ASAP7_75t_L`` driving each clock pin, at the slow and fast corners
+only, so the typical rows hold none. The last column is the mean arrival
+with the pin driven by an ideal source, as the timing views and the
+integrator's constraints count it, from the view session of each corner.
+Spread is the largest arrival less the smallest. Times are in ps.
 
-=======  ============  ======  ======  ======  ======  ============
-Corner   Clock         Min     Max     Mean    Spread  Mean, views
-=======  ============  ======  ======  ======  ======  ============
-slow     ``core_clk``  329.9   367.3   344.7   37.3    345.3
-slow     ``bus_clk``   185.5   209.8   197.5   24.3    188.4
-slow     ``ring_clk``  131.8   134.0   133.5   2.2     125.2
-typical  ``core_clk``  237.6   269.5   250.4   31.9    255.4
-typical  ``bus_clk``   130.6   155.7   143.2   25.1    140.2
-typical  ``ring_clk``  94.7    97.4    96.8    2.8     92.5
-fast     ``core_clk``  190.6   219.3   202.3   28.8    209.7
-fast     ``bus_clk``   102.0   127.8   115.2   25.8    115.6
-fast     ``ring_clk``  75.5    78.7    78.0    3.2     76.0
-=======  ============  ======  ======  ======  ======  ============
+=======  ============  ========  ========  ========  ========  ============
+Corner   Clock         Min       Max       Mean      Spread    Mean, views
+=======  ============  ========  ========  ========  ========  ============
+slow     ``core_clk``  315.9     350.9     333.6     35.0      333.2
+slow     ``bus_clk``   207.8     210.7     209.3     2.9       201.1
+slow     ``ring_clk``  131.2     132.0     131.6     0.8       122.6
+typical  ``core_clk``  not run   not run   not run   not run   247.1
+typical  ``bus_clk``   not run   not run   not run   not run   149.3
+typical  ``ring_clk``  not run   not run   not run   not run   89.8
+fast     ``core_clk``  186.1     209.3     196.7     23.3      203.4
+fast     ``bus_clk``   115.5     128.1     121.9     12.5      122.9
+fast     ``ring_clk``  75.4      77.6      75.9      2.1       73.0
+=======  ============  ========  ========  ========  ========  ============
 
 In scan shift mode the tester drives all three clock ports at 100 MHz from
 one source, timed as one clock ``scan_clk`` whose mean arrival over every
-register is 339.0, 250.8 and 206.0 ps at the slow, typical and fast
-corners (run 07).
+register, with an ideal source, is 327.7, 243.1 and 200.1 ps at the slow,
+typical and fast corners (view sessions of run 09).
 
 The clock trunks of all three clocks are routed on M6 and M7 only. The
 core clock enters on the west edge and runs as a horizontal M6 trunk along
@@ -165,15 +170,15 @@ the whole block from west to east. ``txb_in_data`` and ``txb_in_valid``
 pass through exactly two ``bus_clk`` register stages, flop to flop with no
 logic between, so a value leaves on ``txb_out_*`` two bus cycles after it
 entered. Neither stage has a reset. The stages are placed as the table
-shows (run 06), and the wire of about 260 um between them runs with
-repeaters on a band of M6 tracks along the south side, clear of the core
-clock trunk.
+shows, which gives the cell origins in the final layout of run 09. The
+wire of about 260 um between them runs with repeaters on a band of M6
+tracks along the south side, clear of the core clock trunk.
 
 =======  =====  ===================  ===================
 Stage    Flops  x (um)               y (um)
 =======  =====  ===================  ===================
-first    257    2.81 to 6.75         1.35 to 55.08
-second   257    268.38 to 272.16     1.35 to 56.16
+first    257    2.81 to 6.75         1.89 to 55.35
+second   257    268.38 to 272.27     1.35 to 56.16
 =======  =====  ===================  ===================
 
 The TX block must deliver the bus within its input budget of 509 ps and
@@ -181,21 +186,23 @@ the JESD transmitter must take it within the output budget of 509 ps, both
 counted from the mean arrival of ``bus_clk`` at the stages. The table
 gives what the routed block leaves to each neighbour at the slow corner
 for setup and at the fast corner for hold, counted from that mean arrival
-with the clock uncertainty taken off (run 07, flat timing of the run 06
-layout).
+with the clock uncertainty taken off. The figures are the worst of the
+257 pins on each side, from flat timing of the release layout and from
+its views where the table says so, with the views' mean arrival of
+section 3 (run 09).
 
 ================================  ========  =====================================================
 Side and check                    Budget    Left to the neighbour
 ================================  ========  =====================================================
-west, setup (slow)                509 ps    809.6 ps: the entry pins must be reached by 998.0 ps
+west, setup (slow)                509 ps    806.2 ps: the entry pins must be reached by 1007.3 ps
                                             after the clock edge at ``bus_clk``
-west, hold (fast)                 0 ps      the entry pins may change from 75.2 ps after that
-                                            edge, 40.4 ps before the mean arrival
-east, setup (slow)                509 ps    562.5 ps: the exit pins settle 612.7 ps after that
+west, hold (fast)                 0 ps      the entry pins may change from 82.2 ps after that
+                                            edge, 40.7 ps before the mean arrival
+east, setup (slow)                509 ps    590.5 ps: the exit pins settle 597.3 ps after that
                                             edge (view figure) and the JESD flops capture one
                                             period later
-east, hold (fast)                 0 ps      the exit pins hold their value until 266.6 ps after
-                                            that edge, 151.0 ps after the mean arrival
+east, hold (fast)                 0 ps      the exit pins hold their value until 257.4 ps after
+                                            that edge, 134.5 ps after the mean arrival
 ================================  ========  =====================================================
 
 6 Scan
@@ -207,10 +214,11 @@ to ``scan_out[k]``. A lockup latch (``DLLx1_ASAP7_75t_L``) stands wherever
 a chain passes from one clock tree to another, and the bus registers come
 last in their chains. Every flop is on a chain except the flops of the
 reset synchronizers and of the core-in-reset flag, and no chain ends on a
-synchronizer's first stage. The chains of the run 06 layout are listed
-below. The scan flop of ASAP7 has only an inverted output, so each flop
-inverts the value that it passes on, and the last column tells whether a
-value leaves the chain inverted.
+synchronizer's first stage. The chains of the release layout (run 09) are
+listed below, from the scan chain report of its layout run. The scan flop
+of ASAP7 has only an inverted output, so each flop inverts the value that
+it passes on, and the last column tells whether a value leaves the chain
+inverted.
 
 =====  =====  ========  ========
 Chain  Flops  Lockups   Inverted
@@ -221,7 +229,7 @@ Chain  Flops  Lockups   Inverted
 3      2009   4         yes
 4      2008   2         no
 5      2008   2         no
-6      2008   1         no
+6      2008   2         no
 7      2009   2         yes
 =====  =====  ========  ========
 
@@ -260,11 +268,18 @@ cuts onto them. No chip M8 wire enters the outline.
 The static IR drop limit is 2 % per rail, with each SRAM counted at 3 mW,
 and it is shared between the block and the levels above it, because their
 drops add. Fed over the whole length of every M9 strap, the block's own
-worst drop is 1.02 % (7.1 mV of 0.7 V at the typical corner with 109.1 mW
-of workload power, run 05), so it takes 51 % of the chip's drop budget.
-The chip's grid and package must therefore hold the drop at every point
-of the block's M9 straps to 0.98 % (6.9 mV). The figure was not measured
-again on the run 06 layout, whose changes added and moved buffers only.
+worst drop is 0.95 % on ``VDD`` (6.6 mV of 0.7 V at the typical corner
+with 110.5 mW of workload power, run 09), so it takes 47 % of the chip's
+drop budget. ``VSS`` drops 0.55 %. The chip's grid and package must
+therefore hold the drop at every point of the block's M9 straps to
+1.05 % (7.4 mV) at the typical corner.
+
+The sign-off judges the limit at the typical corner, and the release run
+measured no other. The same workload at the slow corner dropped 1.08 %
+(6.8 mV of 0.63 V) with 101.5 mW, in a separate run of the sign-off
+command's power and drop checks on an earlier layout of the same flow,
+built from the previous netlist of 74,486 cells with the same grid. On
+that figure the chip is left 0.92 % (5.8 mV) at the slow corner.
 
 8 Keep-Outs and Layers
 ======================
@@ -307,7 +322,8 @@ The block is handed to chip integration as the files below, built by
 parasitics are written in a session with that corner alone, and ``make
 handoff_readback`` reads the LEF and each Liberty view back as an instance
 in a one-instance top and compares the figures at its ports with flat
-timing of the routed block.
+timing of the routed block, within 5.0 ps. On the release views it
+matched 4,326 of 4,332 figures and failed on six, which section 12 lists.
 
 ======================================  ====================================================
 File                                    Contents
@@ -362,15 +378,16 @@ Term                                       slow               typical           
 OCV on cell and net delays                 0.95 / 1.05        0.95 / 1.05        0.95 / 1.05
 End of life on late cell delays (data      x 1.06             none               none
 and launch clock)
-SRAM delay derate, early / late            1.273 / 1.836      0.950 / 1.050      0.608 / 0.840
-SRAM setup requirement                     x 1.65             x 1.00             x 0.80
+SRAM delay derate, early / late            0.900 / 1.924      0.900 / 1.100      0.576 / 1.100
+SRAM setup requirement                     x 1.65             x 1.00             x 1.00
 Maximum transition, data / clock           90 / 50 ps         90 / 50 ps         90 / 50 ps
 =========================================  =================  =================  =================
 
 Capture clocks keep the early derate of 0.95 without the end-of-life
-term. The SRAM factors are derived from the kit's flops in Fellhorn-IMD
-Intermodulation Detector Bank: Datasheet, section 5.1, because the
-macro's own view is typical only.
+term. On the SRAM the SRAM rows take the place of the OCV row, with a
+derate of 10 % in place of 5 % because the macro's own view is typical
+only. Their slow and fast factors are derived from the kit's flops in
+Fellhorn-IMD Intermodulation Detector Bank: Datasheet, section 5.1.
 
 The timing views were written with the grade of their role in force. Their
 setup and hold arcs already hold it, while their clock-to-output arcs take
@@ -379,7 +396,7 @@ left under the chip's grade with no derate of its own. At the slow corner
 the late derate of 1.113 then falls on the whole clock-to-output arc,
 wires included, where the routed block derates its wires by 1.05 only, so
 the view's clock to output is up to 3.7 ps later than the flat figure
-(run 07).
+(run 09).
 
 The chip is timed with propagated clocks. With an ideal clock the views
 leave out the block's own insertion delay, as a flat block with an ideal
@@ -400,15 +417,16 @@ a port, and were met in the flat sign-off. They need nothing at the chip.
 The chip must add its own bound on each of these pins, so that the input
 reaches the pin no later than the arrival in the table after the launch,
 and drop the hold check on it. The figures are the latest arrival at the
-pin that still meets the block's bound, from flat timing (run 07), in ps.
+pin that still meets the block's bound, from flat timing of the release
+layout (run 09), in ps.
 
 =================  ======  ========  ======  ============================
 Pin                slow    typical   fast    Bound inside the block
 =================  ======  ========  ======  ============================
-``core_rst_n``     549.6   674.3     733.6   reset synchronizer and the
+``core_rst_n``     625.9   722.9     768.9   reset synchronizer and the
                                              ring node's core-in-reset flag
-``ring_rst_n``     872.1   884.7     890.6   reset synchronizer
-``scan_in[k]``     647.9   735.6     777.4   first flop of chain k, worst
+``ring_rst_n``     872.7   885.2     890.9   reset synchronizer
+``scan_in[k]``     690.9   765.1     800.7   first flop of chain k, worst
                                              of the eight chains
 =================  ======  ========  ======  ============================
 
@@ -416,7 +434,7 @@ At the chip this reads, for the slow corner and an instance ``u_imd``:
 
 ::
 
-    set_max_delay 549.6 -ignore_clock_latency -to [get_pins u_imd/core_rst_n]
+    set_max_delay 625.9 -ignore_clock_latency -to [get_pins u_imd/core_rst_n]
     set_false_path -hold -to [get_pins u_imd/core_rst_n]
 
 with the start points of the chip's own reset or scan source as ``-from``.
@@ -433,11 +451,25 @@ with the start points of the chip's own reset or scan source as ``-from``.
   and ``scan_out``, ``scan_en`` and ``scan_mode`` have no arc in the
   views.
 - The bounds of section 11.2 are not held by the views.
+- The read-back of the release views failed on six figures. At every
+  corner the views ask ``ring_pwrite`` and ``ring_pwdata[30]`` to hold
+  their value later after the ``ring_clk`` edge than flat timing needs, by
+  10.0 ps at the slow corner, 7.2 ps at the typical and 5.5 ps at the
+  fast corner, beyond the tolerance of 5.0 ps. The views are pessimistic
+  on these two hold checks, and every other figure of the views lies
+  within 3.7 ps of flat timing.
 - The kit has one set of extraction rules, so the three parasitics files
   hold the same values.
-- The insertion delays and port figures of these notes belong to the run
-  06 layout and the grade of run 07, and DRC, LVS and static IR drop were
-  last run on the run 05 layout.
+- DRC, LVS and static IR drop were run on the release layout (run 09),
+  and the hand-off GDS is the file that they read. DRC found no violation
+  in the 79 of the die's 392 windows that the sign-off command samples,
+  and it does not judge 50,318 markers in 16 rules that stock blocks break
+  too. The kit has no LVS deck, so LVS traced the metal and vias of the
+  GDS to the cells' pins, with no short and no open among 111,407 nets,
+  and extracted no device. Both take the SRAM as a black box with its LEF
+  pins.
+- Static IR drop was judged at the typical corner only. The slow-corner
+  figure of section 7 comes from an earlier layout of the same grid.
 - No DRC run has placed the block beside chip cells or under chip straps.
 
 13 Clock Wire by Layer Report
