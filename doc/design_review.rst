@@ -189,7 +189,8 @@ below is fixed at its cause.
        nothing needed closing there.
      - The derivation script fails when the grade or the datasheet table
        differs from the kit's views; the sign-off slack and sdc checks
-       at every corner (run 09).
+       at every corner (run 09), the sdc check holding the macro to its
+       10 %.
    * - 15
      - The flow's last repair ran before routing, so misses that only the
        extracted wires show went to sign-off unrepaired.
@@ -199,9 +200,11 @@ below is fixed at its cause.
        capacitance, setup and hold when anything misses, legalizes only
        the new and resized cells and reroutes the nets it touched. Its
        report lists the slacks before and after and what changed.
-     - Every build runs it. In run 09 it repaired a shift-mode hold miss
-       of 4.3 ps at the fast corner (1,852 cells added, 3,707 nets
-       rerouted, no router violation).
+     - Every build runs it. On a build from the netlist before the grade
+       change it repaired a shift-mode hold miss of 4.3 ps at the fast
+       corner (1,852 cells added, 3,707 nets rerouted, no router
+       violation). In the release run (run 09) nothing missed and it
+       changed nothing.
    * - 16
      - Of the project's own checks only the clock wire by layer had been
        seen to fail, and a planted equivalence fault ended with no answer
@@ -252,9 +255,10 @@ below is fixed at its cause.
    * - 19
      - The integration notes gave about 53,000 cells.
      - minor
-     - The notes give 74,486 synthesized cells and the placed count of
-       the release run, and the datasheet states the correction of the
-       planned size at the first synthesis with run 01's flop split.
+     - The notes give the synthesized and placed counts of the release
+       run (74,312 and 105,925), and the datasheet states the correction
+       of the planned size at the first synthesis with run 01's flop
+       split.
      - Release run record.
    * - 20
      - CI stopped when Verilator or another program was missing.

@@ -26,9 +26,11 @@ figure was corrected at the first synthesis (run 01), with ``NUM_LANES``
 at its lowest allowed value of 3: 74,981 cells with 16,636 flops, about
 4,500 flops a lane (the 16-entry CIC output queue 608, CIC state and combs
 about 900, MAC engine about 1,350, detector valid bits and pipeline about
-1,260, NCO and mixer pipelines the rest). The frozen netlist has 74,486
-cells and 16,072 flops, and the placed block 105,000 to 107,000 cells
-without fill and taps, within the specification's ceiling of 106,000 synthesized
+1,260, NCO and mixer pipelines the rest). The netlist that sized the
+outline at RTL freeze had 74,486 cells and 16,072 flops. The grade reaches
+synthesis, so with the SRAM corner factors the release netlist has 74,312
+cells with the same flops, and the release layout places 105,925 cells
+(run 09), against the specification's ceiling of 106,000 synthesized
 cells.
 
 1.1 Rates
@@ -378,7 +380,9 @@ at the first synthesis so that the standard cells of the scan netlist
 core, and it is fixed at RTL freeze. The scan netlist of 74,486 cells
 (16,072 flops, 17,100 um2 before the scan swap) gives a core of
 271.08 x 135.54 um in a die of 276.48 x 138.24 um, at 50.08 % starting
-utilization. The data flows from west to east.
+utilization. The outline is written as numbers in the floorplan settings,
+and the release netlist starts at 50.05 % (run 09). The data flows from
+west to east.
 
 ==================================  =============================================
 Region                              Contents
@@ -405,6 +409,13 @@ clock enters on the west edge and runs as a horizontal trunk on M6 along
 the middle of the die with vertical M7 branches into each lane. The bus
 takes a band of M6 tracks along the south side, clear of the core trunk.
 The static IR drop limit is 2 % per rail, with each SRAM counted at 3 mW.
+
+In the release layout (run 09) the routed cells fill 57.7 % of the core.
+The core clock reaches its registers 316 to 351 ps after the port at the
+slow corner and 186 to 209 ps at the fast corner, the bus clock 208 to
+211 ps and 116 to 128 ps, and the ring clock 131 to 132 ps and 75 to
+78 ps. The worst transition at a clock tree pin is 39.8 ps at the slow
+corner.
 
 7 Test
 ======
