@@ -18,6 +18,7 @@ Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (
 06     checks on mended layout   c86eb4b         +19.0 flow   0           +10.0 (FF)  0           0           21,346
 07     hand-off views            82c3114         +19.0 views  0           +10.0 (FF)  0           0           21,346
 08     whole sign-off, clean     e992ae4         +27.5        0           +9.5 (FF)   0           0           21,200
+09     release run               e9c0a60         +21.6        0           +8.6 (FF)   0           0           21,036
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 
 Records, each under its own title:
@@ -30,3 +31,4 @@ Records, each under its own title:
 - Run 06: Hold in Both Modes, Port and Enable Trees
 - Run 07: Hand-Off Views and Their Read-Back
 - Run 08: Whole Sign-Off of the Mended Layout
+- Run 09: Release 1.0 Run
