@@ -14,43 +14,58 @@ long-life grade, with nine 256x64 SRAMs.
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at full size with
-three lanes, and the layout is routed to GDS. The last whole sign-off
-run, made from a clean checkout of commit 66b6ae2 (run 05), passed 24
-checks, among them equivalence, the RTL match, gatesim, coverage,
-mutants, functional timing at every corner, clocks, power, IR drop,
-routing, DRC and LVS, and failed three: a synchronizer pair split by a
-scan chain, the scan-enable tree and port buffers, and hold in shift
-mode. The flow was mended and the layout rebuilt at commit c86eb4b
-(run 06), where the sign-off command's structure, crossings, electrical,
-slack, routing and clock checks and all of the project's own checks
-pass. No whole run has been made on that layout yet, so DRC, LVS, power,
-IR drop, gatesim and equivalence rest on run 05. What is open stands in
-[signoff/pending](signoff/pending).
+Release 1.0 is commit e9c0a60. The design is **not signed off**. The
+release run (run 09), made from a clean checkout of e9c0a60 with `make
+check`, `make signoff SIGNOFF_FLAGS=--release` and `make handoff`, ended in
+SIGNOFF FAIL with 29 checks passed and one failed: the record of figures,
+which still held run 08's count of 214 endpoints under exceptions where
+the release netlist has 212. Every check that judges the design passed,
+among them DRC, LVS, timing at every corner in both modes, IR drop,
+gatesim, equivalence, the RTL match, mutants, coverage and the nine planted
+faults, and all six of the project's own checks passed. The sign-off
+command refuses to write the record in a release run, so the record was
+renewed afterwards on the release layout with a sign-off run of the two
+exception checks (commit b2b4736). No whole
+sign-off run has been made at that commit yet.
 
-The table gives the targets against the measured results, with the run
-and commit that gave each. Runs are listed in [runs/runs.rst](runs/runs.rst).
+The hand-off views were built and read back in the release run. The
+read-back failed on the hold figures of two ring inputs, where the views
+are up to 10 ps pessimistic against flat timing of the block. That miss,
+with its figures, stands in [signoff/pending](signoff/pending), and the
+run 09 record lists what else was not run or not judged.
+
+The table gives the targets against the measured results of the release
+run (run 09, made from a clean checkout of e9c0a60 with an empty
+build folder), unless another run is named. Runs are listed in
+[runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Measured | Run, commit |
 |---|---|---|---|
-| Core clock, setup at SS with the grade | 909 ps | +19.0 ps slack | 06, c86eb4b (flow; sign-off slack check passes) |
-| Hold at FF, functional | 0 | +10.0 ps | 06, c86eb4b (flow; sign-off slack check passes) |
-| Scan shift, setup and hold at SS and FF | 0 | met | 06, c86eb4b |
-| Data transition at every corner | 90 ps | met | 06, c86eb4b |
-| Clock transition at every tree pin, SS | 50 ps | 42.2 ps | own check, 06, c86eb4b |
-| Clock trunks on M6 and M7 only | every trunk net | 237 of 237 | own check, 06, c86eb4b |
-| Static IR drop, SRAMs at 3 mW | 2 % | 1.02 % | 05, 66b6ae2 |
-| Power, workload at TT | none | 109.1 mW | 05, 66b6ae2 |
-| SLVT share | 25 % | 1.76 % of instances | own check, 06, c86eb4b |
-| Starting utilization | 50 %, 2:1 | 50.08 %, core 271.1 x 135.5 um | own check, 06, c86eb4b |
-| Cells | 53,000 planned, 106,000 ceiling | 74,486 synthesized, 107,247 placed | 06, c86eb4b |
-| Band output rate | at least 3.83 MS/s | 3.840 MS/s | 05, 66b6ae2 |
-| Dropped samples | 0 | 0 | 05, 66b6ae2 |
+| Core clock, setup at SS with the grade | 909 ps | +21.6 ps slack | 09, e9c0a60 |
+| Hold at FF, functional and shift | 0 | +8.6 ps | 09, e9c0a60 |
+| Scan shift setup at SS | 10 ns | +4.34 ns | 09, e9c0a60 |
+| Data transition at every corner | 90 ps | met | 09, e9c0a60 |
+| Clock slew at register pins, TT | 50 ps | 18.0 ps | 09, e9c0a60 |
+| Clock transition at every tree pin | 50 ps | 39.8 ps (SS) | own check, 09, e9c0a60 |
+| Clock trunks on M6 and M7 only | every trunk net | 237 of 237 | own check, 09, e9c0a60 |
+| SRAM clock to read data, SS | estimate | 419 ps (218 ps x 1.65 x 1.10 x 1.06) | datasheet 5.1, e9c0a60 |
+| Static IR drop, SRAMs at 3 mW | 2 % | 0.95 % (TT workload); 1.08 % at SS | 09, e9c0a60; SS on the ab56f26 build |
+| Power, workload at TT | none | 110.5 mW | 09, e9c0a60 |
+| DRC and router violations | 0 | 0 | 09, e9c0a60 |
+| LVS (metal traced to cell pins) | clean | clean | 09, e9c0a60 |
+| SLVT share | 25 % | 3.07 % of instances | own check, 09, e9c0a60 |
+| Die area | 38,221 um2 | 38,220.6 um2 (276.48 x 138.24 um) | 09, e9c0a60 |
+| Starting utilization | 50 %, 2:1 | 50.05 %, core 271.08 x 135.54 um | own check, 09, e9c0a60 |
+| Cells | 53,000 planned, 106,000 ceiling | 74,312 synthesized, 105,925 placed | 09, e9c0a60 |
+| Band output rate | at least 3.83 MS/s | 3.840 MS/s | 09, e9c0a60 |
+| Dropped samples | 0 | 0 | 09, e9c0a60 |
 | NCO spurious-free range | at least 84 dB | 101 dB | model tests, 276c9e7 |
-| Mutants | 26 of 30 and 14 of 20 | pass, 4 survivors listed | 05, 66b6ae2 |
-| Coverage | 90 % lines and branches | 99.7 % and 99.8 % | 05, 66b6ae2 |
-| Scan shift through eight chains | every chain | 8 of 8, 2,008 or 2,009 flops | own check, 06, c86eb4b |
-| Four-state reset of control outputs | no unknown | none unknown | own check, 06, c86eb4b |
+| Mutants killed | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | 09, e9c0a60 |
+| Coverage | 90 % lines and branches | 100 % and 100 % | 09, e9c0a60 |
+| Planted faults of the own checks | every one caught | 9 of 9 | 09, e9c0a60 |
+| Scan shift through eight chains | every chain | 8 of 8, 2,008 or 2,009 flops | own check, 09, e9c0a60 |
+| Four-state reset of control outputs | no unknown | none unknown | own check, 09, e9c0a60 |
+| Hand-off views against flat timing | 5 ps | 4,326 of 4,332 within 3.7 ps; 6 hold figures up to 10.0 ps | 09, e9c0a60 |
 
 ## Building and testing
 
@@ -59,17 +74,23 @@ The test command is
     make check
 
 It runs the model's unit tests, the RTL lint, the regeneration check of
-the generated tables, the sign-off command's lock, design, bench, mutant
-and coverage checks, synthesis and the layout through detailed placement, the
-equivalence proof of the placed netlist against the RTL, the early
-sign-off run on the placed layout and the floorplan check. CI runs the
-same through `.ci/run`.
+the generated tables and of the SRAM corner factors, the sign-off
+command's lock, design, bench, mutant and coverage checks, synthesis and
+the layout through detailed placement, the equivalence proof of the placed
+netlist against the RTL, the early sign-off run on the placed layout and
+the floorplan check. CI runs the same through `.ci/run`, which installs
+missing programs and Python packages first.
 
-`make signoff` rebuilds the design from a clean checkout to GDS, runs the
-whole sign-off and then the project's own checks (clock wire by layer,
-clock transition at every tree pin, Vt mix, utilization, skew and
-insertion delay, the scan shift simulation and the four-state reset
-simulation). `make handoff` builds the hand-off views. `make place`, `make synth` and `make equiv` run single
+`make signoff` rebuilds the design to GDS (the last layout stage is an ECO
+on the routed design), runs the whole sign-off and then the project's own
+checks (clock wire by layer, clock transition at every tree pin, Vt mix,
+utilization, skew and insertion delay, the scan shift simulation and the
+four-state reset simulation). `SIGNOFF_FLAGS=--release` adds the planted
+faults that need a layout. `make handoff` builds the hand-off views (GDS,
+LEF, Liberty at three corners, netlists, SPEF, the integrator's SDC, the
+grade script and the clock wire report) and reads them back against flat
+timing of the routed block. `make worst-paths` lists the worst setup and
+hold paths by unit. `make place`, `make synth` and `make equiv` run single
 steps. Build output goes to `build/`.
 
 ## Required tools
@@ -89,8 +110,9 @@ steps. Build output goes to `build/`.
 | `sim/` | the project's simulation model of the SRAM macro |
 | `model/` | bit-exact reference model, table generator and its tests |
 | `tb/`, `tests/cases/` | self-checking testbench and its generated cases |
+| `tests/faults/` | faults planted into built files to show that the own checks fail |
 | `constraints/` | functional and scan-shift SDC and the long-life grade |
-| `flow/` | layout stages: floorplan, pins, grid, placement, scan |
+| `flow/` | layout stages: floorplan, pins, grid, placement, scan, tree, routing, ECO, hand-off views |
 | `scripts/` | stage helper and the project's own checks |
 | `tools/` | everything that names a team tool |
 | `signoff/` | sign-off configuration, locked limits, open items |
