@@ -25,8 +25,8 @@ gatesim, equivalence, the RTL match, mutants, coverage and the nine planted
 faults, and all six of the project's own checks passed. The sign-off
 command refuses to write the record in a release run, so the record was
 renewed afterwards on the release layout with a sign-off run of the two
-exception checks (commit b2b4736). No whole
-sign-off run has been made at that commit yet.
+exception checks (commit b2b4736). No whole sign-off run has been made at
+that commit yet.
 
 The hand-off views were built and read back in the release run. The
 read-back failed on the hold figures of two ring inputs, where the views
