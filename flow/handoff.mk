@@ -17,8 +17,13 @@ HANDOFF_CLOCKS    := core_clk bus_clk ring_clk
 HANDOFF_OBS       := M1 M2 M3 M4 M5 M6 M7 M8 M9
 HANDOFF_CLEARANCE := 0.064
 CLOCK_WIRE_REPORT := $(IMD_BUILD)/reports/6_clock_wire.txt
+# The timing views must count every gate's inputs one by one, as the
+# sign-off timer and the integrator's do. The router's setting for that
+# lies with the tools, in the file that VIEW_TIMER_HOOK names.
+VIEW_TIMER_HOOK   ?=
 HANDOFF_ENV        = $(POST_TREE) HANDOFF_DIR=$(abspath $(HANDOFF_DIR)) \
-                     HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) STAGE_THREADS=4
+                     HANDOFF_WORK=$(abspath $(HANDOFF_WORK)) STAGE_THREADS=4 \
+                     $(if $(VIEW_TIMER_HOOK),VIEW_TIMER_HOOK=$(abspath $(VIEW_TIMER_HOOK)))
 view_sdc           = $(HANDOFF_WORK)/imd_$(1)_views.sdc
 
 HANDOFF_VIEWS := $(HANDOFF_DIR)/imd_top.gds $(HANDOFF_DIR)/imd_top.lef \
@@ -48,9 +53,9 @@ $(HANDOFF_DIR)/imd_top.lef: $(HANDOFF_WORK)/imd_top_abstract.lef flow/handoff_le
 	  --obs-layers $(HANDOFF_OBS) --clearance $(HANDOFF_CLEARANCE)
 
 # Parasitics, functional clock arrivals and timing view of each corner
-$(HANDOFF_DIR)/imd_top_%.lib: $(FINAL_DIR)/imd_final.odb $(call view_sdc,func) stage_always
+$(HANDOFF_DIR)/imd_top_%.lib: $(FINAL_DIR)/imd_final.odb $(call view_sdc,func) $(VIEW_TIMER_HOOK) stage_always
 	@mkdir -p $(HANDOFF_DIR) $(HANDOFF_WORK)
-	$(call content_stage,handoff_$*,flow/handoff_corner.tcl,$<,$(call view_sdc,func),$@ $(HANDOFF_DIR)/imd_top_$*.spef $(HANDOFF_WORK)/arrivals_func_$*.txt,$(HANDOFF_ENV) IMD_CORNER_ROLE=$* HANDOFF_MODE=func SDC_FILES=$(abspath $(call view_sdc,func)))
+	$(call content_stage,handoff_$*,flow/handoff_corner.tcl,$<,$(call view_sdc,func) $(VIEW_TIMER_HOOK),$@ $(HANDOFF_DIR)/imd_top_$*.spef $(HANDOFF_WORK)/arrivals_func_$*.txt,$(HANDOFF_ENV) IMD_CORNER_ROLE=$* HANDOFF_MODE=func SDC_FILES=$(abspath $(call view_sdc,func)))
 
 $(HANDOFF_DIR)/imd_top_%.spef $(HANDOFF_WORK)/arrivals_func_%.txt: $(HANDOFF_DIR)/imd_top_%.lib ;
 

@@ -19,6 +19,18 @@ if {$mode eq "func"} {
 }
 read_spef $handoff_dir/$view_name.spef
 
+# Timer settings of the view
+# Where one net drives two inputs of a gate, the router's timer can take
+# them as switching together, which is faster than any arc of the cell's
+# Liberty. The sign-off timer takes each arc alone, and the hook sets the
+# same here. Without it the view's hold checks on paths through such gates
+# come out tighter than flat timing, and the read-back fails on them.
+if {[info exists ::env(VIEW_TIMER_HOOK)]} {
+  source $::env(VIEW_TIMER_HOOK)
+} else {
+  puts "handoff: no timer hook, the view takes the router's default timing"
+}
+
 # ----------------------------------------------------------------------------
 # Mean clock arrival at the registers
 # ----------------------------------------------------------------------------
