@@ -18,6 +18,9 @@ SIMULATE_TOP    := poppy sim --threads $(TOOL_THREADS) --top
 EQUIV           := eqcheck
 LINT            := gatesyn lint
 
+# Settings of the router's timer for the hand-off timing views
+VIEW_TIMER_HOOK := tools/view_timer.tcl
+
 # ----------------------------------------------------------------------------
 # Kit views, slow corner
 # ----------------------------------------------------------------------------
