@@ -324,6 +324,8 @@ handoff_readback`` reads the LEF and each Liberty view back as an instance
 in a one-instance top and compares the figures at its ports with flat
 timing of the routed block, within 5.0 ps. On the release views it
 matched 4,326 of 4,332 figures and failed on six, which section 12 lists.
+Views rebuilt from the release layout with the router's timer taking each
+gate input alone (commit 071f0c6) match all 4,332 within 3.7 ps (run 10).
 
 ======================================  ====================================================
 File                                    Contents
@@ -455,9 +457,15 @@ with the start points of the chip's own reset or scan source as ``-from``.
   corner the views ask ``ring_pwrite`` and ``ring_pwdata[30]`` to hold
   their value later after the ``ring_clk`` edge than flat timing needs, by
   10.0 ps at the slow corner, 7.2 ps at the typical and 5.5 ps at the
-  fast corner, beyond the tolerance of 5.0 ps. The views are pessimistic
-  on these two hold checks, and every other figure of the views lies
-  within 3.7 ps of flat timing.
+  fast corner, beyond the tolerance of 5.0 ps. Each input reaches an
+  AO32x1 on two of its pins, and the router's timer, which writes the
+  views, timed the two as switching together, faster than any arc of the
+  cell. Views rebuilt with each input timed alone (commit 071f0c6) agree
+  with flat timing there within 0.2 ps, and their earliest arrivals at
+  the slow corner are 63.8 ps for ``ring_pwrite`` and 68.1 ps for
+  ``ring_pwdata[30]``. Neither the sign-off timer nor the views count two
+  inputs switching together; at the slow corner the data may then reach
+  these two flops about 10 ps earlier, against 54 to 59 ps of hold slack.
 - The kit has one set of extraction rules, so the three parasitics files
   hold the same values.
 - DRC, LVS and static IR drop were run on the release layout (run 09),
