@@ -19,6 +19,7 @@ Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (
 07     hand-off views            82c3114         +19.0 views  0           +10.0 (FF)  0           0           21,346
 08     whole sign-off, clean     e992ae4         +27.5        0           +9.5 (FF)   0           0           21,200
 09     release run               e9c0a60         +21.6        0           +8.6 (FF)   0           0           21,036
+10     release sign-off, PASS    b2b4736         +21.6        0           +8.6 (FF)   0           0           21,036
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 
 Records, each under its own title:
@@ -32,3 +33,4 @@ Records, each under its own title:
 - Run 07: Hand-Off Views and Their Read-Back
 - Run 08: Whole Sign-Off of the Mended Layout
 - Run 09: Release 1.0 Run
+- Run 10: Whole Release Sign-Off With the Record
