@@ -14,25 +14,27 @@ long-life grade, with nine 256x64 SRAMs.
 
 ## Status
 
-Release 1.0 is commit e9c0a60. The design is **not signed off**. The
-release run (run 09), made from a clean checkout of e9c0a60 with `make
-check`, `make signoff SIGNOFF_FLAGS=--release` and `make handoff`, ended in
-SIGNOFF FAIL with 29 checks passed and one failed: the record of figures,
-which still held run 08's count of 214 endpoints under exceptions where
-the release netlist has 212. Every check that judges the design passed,
-among them DRC, LVS, timing at every corner in both modes, IR drop,
-gatesim, equivalence, the RTL match, mutants, coverage and the nine planted
-faults, and all six of the project's own checks passed. The sign-off
-command refuses to write the record in a release run, so the record was
-renewed afterwards on the release layout with a sign-off run of the two
-exception checks (commit b2b4736). No whole sign-off run has been made at
-that commit yet.
+Release 1.0 is commit e9c0a60, and the design is **signed off** at commit
+b2b4736, whose layout is the same. The release run (run 09), made from a
+clean checkout of e9c0a60 with `make check`, `make signoff
+SIGNOFF_FLAGS=--release` and `make handoff`, passed every check that
+judges the design, among them DRC, LVS, timing at every corner in both
+modes, IR drop, gatesim, equivalence, the RTL match, mutants, coverage and
+the nine planted faults, and all six of the project's own checks. It
+failed only the record of figures, which still held run 08's count of 214
+endpoints under exceptions where the release netlist has 212, because the
+sign-off command refuses to write the record in a release run. The record
+was renewed on the release layout (commit b2b4736), and the whole run
+`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of b2b4736
+(run 10) gave the same netlist and layout and ended in **SIGNOFF PASS**.
 
-The hand-off views were built and read back in the release run. The
-read-back failed on the hold figures of two ring inputs, where the views
-are up to 10 ps pessimistic against flat timing of the block. That miss,
-with its figures, stands in [signoff/pending](signoff/pending), and the
-run 09 record lists what else was not run or not judged.
+The read-back of the release views failed on six hold figures of two ring
+inputs, where the router's timer had taken two pins of one gate as
+switching together. The views are now written with each input timed alone
+(commit 071f0c6), and views rebuilt from the release layout pass the
+read-back (run 10 record). Nothing stands in
+[signoff/pending](signoff/pending), and the run records list what was not
+run or not judged.
 
 The table gives the targets against the measured results of the release
 run (run 09, made from a clean checkout of e9c0a60 with an empty
@@ -65,7 +67,8 @@ build folder), unless another run is named. Runs are listed in
 | Planted faults of the own checks | every one caught | 9 of 9 | 09, e9c0a60 |
 | Scan shift through eight chains | every chain | 8 of 8, 2,008 or 2,009 flops | own check, 09, e9c0a60 |
 | Four-state reset of control outputs | no unknown | none unknown | own check, 09, e9c0a60 |
-| Hand-off views against flat timing | 5 ps | 4,326 of 4,332 within 3.7 ps; 6 hold figures up to 10.0 ps | 09, e9c0a60 |
+| Sign-off command, whole run with --release | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 10, b2b4736 |
+| Hand-off views against flat timing | 5 ps | 4,326 of 4,332 within 3.7 ps (6 hold figures up to 10.0 ps); rebuilt views 4,332 of 4,332 | 09, e9c0a60; rebuilt 071f0c6 |
 
 ## Building and testing
 
