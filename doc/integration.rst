@@ -27,7 +27,8 @@ a clean checkout of commit e9c0a60: its sign-off run, the project's own
 checks on its final layout, and its hand-off views with their read-back.
 The sign-off run passed every check that judges the design and failed
 only on the record of figures kept from the run before, and the own
-checks all passed. The slow-corner IR drop of section 7 is the one figure
+checks all passed. With the record renewed, a whole sign-off run of the
+same layout from commit b2b4736 (run 10) ended in SIGNOFF PASS. The slow-corner IR drop of section 7 is the one figure
 that comes from another run, and it says which.
 
 2 Edges and Pins
