@@ -27,9 +27,9 @@ antenna, rebuilt and levels had nothing to judge: nothing is frozen, the
 kit has no antenna rules, no committed view is compared, and no macro is
 a hardened block.
 
-The project's own checks then started on the same layout and were still
-running when this record was written, so their outcome in this run is not
-given here. All six passed in run 09 on the identical final DEF.
+The project's own checks then ran on the same layout and gave 6 passed, 0
+failed (``check-own: failed: none``), as in run 09. ``make signoff``
+exited 0 after 70 minutes.
 
 Against run 09 the figures are equal, because the layout is the same.
 
