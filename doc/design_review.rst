@@ -280,3 +280,110 @@ below is fixed at its cause.
        the workload gives about 15 mW. The workload stays under 2 % at
        the slow corner, so the grid is unchanged.
      - Run 09 record, with the sign-off drop check at both corners.
+
+4 Review of the Release 1.1 Gating Plan
+=======================================
+
+The clock gating plan of release 1.1 (datasheet section 8) changes the
+architecture, so it was reviewed in the same way before its RTL, against
+the requirements, the datasheet, the lane's RTL and the flow's tree, scan
+and clock report scripts. The findings of the review before the plan was
+written (P1 to P5) and of the review of the written plan (G1 to G4) are
+listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - P1
+     - Lane 1 is disabled at a frame start with CIC count 5 and non-zero
+       integrators. On re-enable the lane-clear cycle forces only the lane
+       gate open, so a unit gate whose enable comes from frozen state
+       stays closed and the old count and integrators survive.
+     - serious
+     - Every new gate is open during the core reset and the lane-clear
+       cycle (``unit_reset`` in every lane unit's enable).
+     - The lockstep comparison with release 1.0, whose random stimulus
+       disables a lane with state in flight and enables it again; the
+       formal comparison with release 1.0.
+   * - P2
+     - A gate inside a leaf tree adds about 35 ps at SS to its branch
+       only, so a path from a gated launch to a free capture loses about
+       39 ps with the end-of-life derate, and a hold path into a gated
+       register about 15 ps at FF.
+     - serious
+     - Every gate stands beside its station, on a gate station driven by
+       the same arm as the station, and the tap latencies, gated nets
+       among them, are evened out with pad cells.
+     - Setup at SS and hold at FF after the tree, read at each step and
+       in the release run.
+   * - P3
+     - At placement the clocks are ideal and the tree is absent, and the
+       flow's power report takes default activity, so a step that looks
+       better there can lose its saving and its slack after the tree.
+     - serious
+     - Each step is judged on a routed build with propagated clocks, by
+       the sign-off power check on the workload.
+     - The per-step power and timing figures in the run records.
+   * - P4
+     - A 30 % cut of logic power needs 16.7 mW, over 85 % of the ideal
+       saving of 19 to 20 mW that the units' duties allow.
+     - serious
+     - The target is 44 mW of logic power (21 % less), and the plan
+       derives the expected saving per unit (15.3 mW net).
+     - The sign-off power check of the release run.
+   * - P5
+     - A gate held open changes no port output, the bench is locked, and
+       enough undecided survivors fail the mutant check.
+     - moderate
+     - Each enable is a small function of existing state, the mutant
+       check runs on the gating RTL before the layout work, and a
+       survivor is listed with its reason.
+     - The early mutant run and the mutant check of the release run.
+   * - G1
+     - A path between two gates of one station, such as the mixer's band
+       register on the lane gate into a CIC integrator on its band gate,
+       shares its clock only to the arm. On the release layout it would
+       lose about 24 ps of reconvergence pessimism at SS (+49.5 to about
+       +25 ps), and a hold path between two bands' integrators about
+       12 ps at FF (+13.7 to about +1 ps).
+     - moderate
+     - The loss is budgeted in datasheet section 8.3, and the flow
+       repairs it after the tree, at global routing (now below a setup
+       margin of 15 ps) and on the routed design. The band gates are
+       kept, since one gate for all bands would give up 0.77 mW.
+     - Setup at SS and hold at FF of the release run, and its worst
+       paths by unit.
+   * - G2
+     - A mutant that drops ``lane_on`` or the core reset from a lane
+       unit's enable changes no port output, so no bench run can fail it.
+     - moderate
+     - The terms stay, as the specification's reset rule asks. Such
+       survivors are listed with this reason. The register by register
+       formal comparison with release 1.0 reads the registers that such a
+       mutant changes.
+     - The early mutant run; the formal comparison.
+   * - G3
+     - The placement does not keep units inside their lane columns, so
+       "the station of the column that holds its registers" is undefined
+       for some gates, and the tree script recognised one gate per lane.
+     - minor
+     - A gate joins the station nearest the mean x position of its
+       registers. The tree script finds every clock gate by its cell.
+       A lane station carries up to 19 gates, on a gate station of the
+       hub's cell.
+     - The tree stage's log of gates per station, and the clock
+       transition check at every tree pin.
+   * - G4
+     - The plan counted 44 gates for 47, took 25 ps for the gate's enable
+       setup where the release's gates show 36 to 50 ps, stated the ideal
+       as a power rather than a saving, and section 3.8 still put the
+       detector's valid bits on the ungated clock.
+     - minor
+     - The datasheet is corrected.
+     - This record.

@@ -292,9 +292,11 @@ sequencer, decimation phases and fill counts) is cleared for one cycle
 before samples are accepted. The NCO, mixer, CIC and MAC engine run on a
 clock gate of their own, whose enable is the lane's effective enable or
 the core reset and whose test enable is ``scan_en``. The detector, its
-valid bits, bank select and SRAM pair run on the ungated core clock, so
-the ring can always read a lane and every lane swaps at every frame start.
-A disabled lane's MAC output is masked, so its detector takes no update.
+bank select and SRAM pair run on the ungated core clock, and its valid
+bits on a gate that opens at every frame start, so the ring can always
+read a lane and every lane swaps at every frame start. A disabled lane's
+MAC output is masked, so its detector takes no update. Section 8 gives
+the gates of the units behind the lane gate and of the detector.
 
 3.9 Transmit Bus
 ----------------
@@ -427,3 +429,199 @@ flops, and no chain ends on a synchronizer's first stage. ASAP7's scan
 flop has only an inverted output, so each chain inverts from flop to flop.
 Each ``scan_out`` is the last flop of its chain gated with ``scan_mode``,
 so it is held low in functional mode.
+
+8 Clock Gating and Power
+========================
+
+Release 1.1 gates each unit's registers at the rate at which they load.
+Release 1.0 had one gate per lane, which closes only for a disabled lane,
+so with a lane on every one of its registers took every ``core_clk``
+edge. The sign-off power check of release 1.0 (TT, workload activity)
+gives 110.5 mW, of which the SRAMs take 54.8 mW and the logic 55.7 mW:
+sequential cells 25.4 mW, combinational cells 17.8 mW and the clock tree
+12.4 mW, 11.8 mW of it in the leaf trees. A flop that takes the clock
+with its data still costs 1.35 uW at TT, and its share of the leaf tree
+0.74 uW, so the clock, not the data, sets most of the logic power.
+
+8.1 Gates
+---------
+
+Every new gate is an instance of the clock gate wrapper with ``scan_en``
+as its test enable. Its enable is the load condition that the registers
+behind it already have, or a superset of it, widened by the unit's
+synchronous reset. In every cycle in which a register's release 1.0
+clock pulses and its new clock does not, the register holds its value,
+so every register carries the same value as in release 1.0 in every
+cycle. A gate of a lane unit is also closed while the lane is off, when
+release 1.0's lane gate was closed. The core reset and the lane-clear
+cycle (the unit reset below) open every gate, because both clear state
+through a synchronous reset that a closed gate would skip.
+
+A gate that is held open, or opened in more cycles than its registers
+load, changes no port output. Each enable is kept a small function of
+existing state, so that the mutant check's proof can decide such a
+mutant, and the mutant check runs on the gating RTL before the layout
+work. Two terms of a lane unit's enable cannot be seen at the ports at
+all: ``lane_on``, because a disabled lane's outputs are masked and its
+lane-clear cycle resets the unit again, and the core reset, because a
+lane can only start through a lane-clear cycle. Mutants of these terms
+that survive are listed with this reason. Such a mutant changes the
+values of registers while the lane is off, which the register by register
+formal comparison with release 1.0 reads.
+
+The gates of each lane are listed below, with their enables, the share
+of workload cycles in which they are open (duty, in percent) and the
+expected saving of the three lanes together. ``unit_reset`` is the synchronized core reset or
+the lane-clear cycle, and ``lane_on`` the lane's effective enable.
+
+=====================  ========================================  =====  =====================================================  =====  =========
+Gate                   Registers                                 Flops  Enable (or ``unit_reset``)                             Duty   Saving
+=====================  ========================================  =====  =====================================================  =====  =========
+NCO phase, per band    phase high and low parts and carry        33     ``lane_on`` and the registered one-hot band bit        11.2   0.75 mW
+CIC integrators,       both integrators of I and Q, sample       91     ``lane_on``, mixer output valid, its band is b         11.2   2.03 mW
+per band               count
+CIC first comb         first comb state, four bands              176    ``lane_on`` and the decimated value's valid            5.6    1.00 mW
+CIC second comb        second comb state, four bands             176    ``lane_on`` and the first difference's valid           5.6    1.00 mW
+CIC output queue       16 entries of 38 bits                     608    ``lane_on`` and a CIC output                           5.6    3.46 mW
+MAC sequencer context  taken entry, per-band positions and       170    ``lane_on`` and a queue pop or an entry taken          11.2   0.93 mW
+                       fill counts, step context
+Detector valid bits    256 valid bits of each bank               512    a frame start or the add cycle of an update            1.4    3.21 mW
+Detector update        pending input, latched update operands    91     a new power value or the start of an update            2.8    0.54 mW
+=====================  ========================================  =====  =====================================================  =====  =========
+
+Outside the lanes two groups of registers are gated. The enables use the
+synchronized core reset in place of ``unit_reset``.
+
+=====================  ========================================  =====  =====================================================  =====  =========
+Gate                   Registers                                 Flops  Enable (or the core reset)                             Duty   Saving
+=====================  ========================================  =====  =====================================================  =====  =========
+Sequencer FIFO,        eight entries of 28 bits                  224    the band's registered RX valid                         11.2   1.61 mW
+per band
+Register file          captured access, LANE_EN, SHIFT, FREQ,    456    an access captured or pending                          0.1    0.95 mW
+configuration          entry read address
+=====================  ========================================  =====  =====================================================  =====  =========
+
+The saving of a group is its flops' power in release 1.0 and their leaf
+tree share, times the closed share of cycles. The 47 gates (14 in each
+lane and five outside) save about 15.5 mW, less 0.15 mW for the gates
+themselves, which puts the logic
+power near 40 mW against the target of 44 mW. With every register clocked
+only in the cycles that load it the saving would be about 20 mW, which
+would leave about 36 mW of logic power. The gap is the free-running
+pipelines of section 8.2, which release 1.0 clocks in every cycle and
+whose registers would hold other values if gated.
+
+8.2 Registers on the Free and the Lane Clock
+--------------------------------------------
+
+The registers below keep the clock of release 1.0, for the reasons
+given.
+
+==================================================  ==================  ====================================================
+Registers                                           Clock               Reason
+==================================================  ==================  ====================================================
+Reset synchronizers, lane enable and lane clear     free                they open the gates, and release the resets
+Frame and bin stage, bank select, frame counter     free                every lane swaps at every frame start
+Pipeline valid bits of every unit                   free or lane        they must clear at reset and lane clear, and tell
+                                                                        each stage when to load
+Sticky flags and event registers                    free                a flag is set in the cycle of its event
+Ring read path (ring state, read data, hold         free                the ring can always read a lane
+registers, entry high word)
+NCO, mixer and CIC output pipelines, detector       lane or free        they load in every cycle in release 1.0, and gating
+input pipeline, broadcast copies                                        by stage valid would leave other values in idle
+                                                                        stages (about 0.9 mW a lane)
+MAC data path (multipliers, accumulators, reads)    lane                the SRAM port is busy in 66 % of cycles
+Transmit bus stages                                 bus                 they load on every bus clock edge
+==================================================  ==================  ====================================================
+
+The detector's valid bits and bank select stay on the ungated core clock
+in the sense of the specification: their gate opens in every frame start
+cycle, so every lane swaps its banks and clears the new active bank's bits
+at every frame start, enabled or not. The ring read path only reads the
+valid bits, so the ring can always read a lane. A disabled lane's MAC
+output is still masked, so its detector takes no update. The lane gates
+stay one per lane, with the enable of release 1.0.
+
+The pipelines that stay on their clock were left out on purpose. Gating a
+stage by the valid bit of the stage before it keeps every port output,
+but such a register then holds a stale value where release 1.0 held the
+garbage of an idle cycle, so the two designs no longer match register by
+register, and the comparison of the two rests on simulation alone.
+
+8.3 Gates in the Clock Tree
+---------------------------
+
+Every gate stands at the station nearest the mean x position of its
+registers and drives a leaf tree of its own. The placement does not keep
+every unit inside its lane column, so a gate can stand at a neighbouring
+lane's station. Each station of the trunk is a pair of buffers driven by
+the same arm: the station drives the north and south taps, and the gate
+station beside it drives the clock gates, the lane gate among them. So
+every register is the same number of cells below its arm whether it is
+gated or free: arm, station or gate station, tap or gate, leaf tree. The
+sequencer FIFO gates stand at the west station, and the register file
+gate at the station nearest its registers. The tap latencies are evened
+out after the trees are built, with pad cells after the earlier tap or
+gate, so gated and free branches that share paths are balanced to within
+half a pad cell. A gate inside a leaf tree would instead add one cell,
+about 35 ps at SS, to its branch only, so that a path from a gated launch
+to a free capture lost about 39 ps with the end-of-life derate and a hold
+path into a gated register about 15 ps at FF.
+
+The enable of a gate at a gate station is launched by a register at leaf
+latency and checked at the gate's clock pin, which the clock reaches at
+the station's latency. Its budget at SS with the grade is given below.
+
+=====================================================  =========  ==================
+Item                                                   ps         Remaining (ps)
+=====================================================  =========  ==================
+Period                                                 909        909
+Setup uncertainty                                      27         882
+Launch clock below the station, derated (1.113)        226        656
+Register clock to output, derated                      95         561
+Gate enable setup, SS, slow enable edge                50         511
+=====================================================  =========  ==================
+
+The launch clock figure is that of release 1.0 at the lane 1 station
+(168 ps to the station and 394 ps to the registers, late, run 10), and
+the shared path up to the station gives back about 30 ps of
+reconvergence pessimism. The gate's enable setup is 36 to 39 ps at SS
+for the release's lane gates and 50 ps for a slow enable edge. An enable has one to three levels of logic after
+its registers and runs at most one lane column (about 70 um), so it has a
+large margin. No gate enable has a multicycle or false path.
+
+A path between registers of two gates, or of a gate and a tap, shares
+its clock only down to the arm, where two registers on one leaf tree
+shared it down to a leaf buffer. The reconvergence pessimism that the
+shared part gave back is lost on the rest: about 0.163 of the newly
+unshared delay at SS and 0.10 at FF. Such paths lie mostly inside the
+CIC and the detector, where a path into an integrator from the mixer or
+from another band's integrator lost about 24 ps of setup slack and 12 ps
+of hold slack on the release layout. The flow repairs them after the
+tree, at global routing and on the routed design, and the release run
+reads them at SS and FF.
+
+8.4 Power Budget by Unit
+------------------------
+
+The budget below gives release 1.0's power by unit on the workload at TT
+(run 10) and the expected power of release 1.1. A unit's figure counts its
+flops and their leaf tree share.
+
+==============================  ===============  ===============  ===============
+Unit (three lanes together)     Flops            Release 1.0      Release 1.1
+==============================  ===============  ===============  ===============
+MAC engine and queue            4,077            8.99 mW          4.60 mW
+Detector                        3,813            7.97 mW          4.21 mW
+CIC                             2,670            5.97 mW          1.94 mW
+NCO                             1,914            5.22 mW          4.47 mW
+Mixer                           1,023            3.10 mW          3.10 mW
+Sequencer                       1,085            2.36 mW          0.76 mW
+Register file                   555              1.18 mW          0.23 mW
+Transmit bus                    514              1.54 mW          1.54 mW
+==============================  ===============  ===============  ===============
+
+The SRAMs' figure is reported apart. The abstract view charges each
+macro's Liberty energy at every clock edge, whether or not the macro is
+enabled, and a real macro spends most of its energy per access, so that
+figure is an estimate and the SRAM clocks are not gated.
