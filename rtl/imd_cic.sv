@@ -6,6 +6,9 @@ module imd_cic
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     gate_clk,
+  input  logic                     gate_run,
+  input  logic                     scan_en,
   input  logic                     in_valid,
   input  logic [1:0]               in_band,
   input  logic signed [MIX_W-1:0]  in_i,
@@ -43,21 +46,37 @@ module imd_cic
   assign int2_i_next = int2_i_now + int1_i_now;
   assign int2_q_next = int2_q_now + int1_q_now;
 
-  always_ff @(posedge clk) begin
-    if (!rst_n) begin
-      for (int b = 0; b < NUM_BANDS; b++) begin
-        int1_i[b] <= '0;
-        int1_q[b] <= '0;
-        int2_i[b] <= '0;
-        int2_q[b] <= '0;
-        count[b]  <= '0;
+  // A band's state loads only with a sample of that band, so each band's
+  // integrators and count have a clock gate of their own.
+  for (genvar band = 0; band < NUM_BANDS; band++) begin : g_band
+    logic band_sample;
+    logic band_enable;
+    logic band_clk;
+
+    assign band_sample = in_valid & (in_band == 2'(band));
+    assign band_enable = ~rst_n | (gate_run & band_sample);
+
+    imd_clock_gate u_cg_integrator (
+      .clk         (gate_clk),
+      .enable      (band_enable),
+      .test_enable (scan_en),
+      .gclk        (band_clk)
+    );
+
+    always_ff @(posedge band_clk) begin
+      if (!rst_n) begin
+        int1_i[band] <= '0;
+        int1_q[band] <= '0;
+        int2_i[band] <= '0;
+        int2_q[band] <= '0;
+        count[band]  <= '0;
+      end else if (band_sample) begin
+        int1_i[band] <= int1_i_now + x_i;
+        int1_q[band] <= int1_q_now + x_q;
+        int2_i[band] <= int2_i_next;
+        int2_q[band] <= int2_q_next;
+        count[band]  <= count_now + 3'd1;
       end
-    end else if (in_valid) begin
-      int1_i[in_band] <= int1_i_now + x_i;
-      int1_q[in_band] <= int1_q_now + x_q;
-      int2_i[in_band] <= int2_i_next;
-      int2_q[in_band] <= int2_q_next;
-      count[in_band]  <= count_now + 3'd1;
     end
   end
 
@@ -89,7 +108,20 @@ module imd_cic
   logic [CIC_W-1:0] diff1_i;
   logic [CIC_W-1:0] diff1_q;
 
-  always_ff @(posedge clk) begin
+  // The combs load once in eight samples of a band, behind their own gates
+  logic comb1_enable;
+  logic comb1_clk;
+
+  assign comb1_enable = ~rst_n | (gate_run & dump_valid);
+
+  imd_clock_gate u_cg_comb1 (
+    .clk         (gate_clk),
+    .enable      (comb1_enable),
+    .test_enable (scan_en),
+    .gclk        (comb1_clk)
+  );
+
+  always_ff @(posedge comb1_clk) begin
     if (!rst_n) begin
       for (int b = 0; b < NUM_BANDS; b++) begin
         comb1_i[b] <= '0;
@@ -123,7 +155,19 @@ module imd_cic
   logic [CIC_W-1:0] diff2_i;
   logic [CIC_W-1:0] diff2_q;
 
-  always_ff @(posedge clk) begin
+  logic comb2_enable;
+  logic comb2_clk;
+
+  assign comb2_enable = ~rst_n | (gate_run & diff1_valid);
+
+  imd_clock_gate u_cg_comb2 (
+    .clk         (gate_clk),
+    .enable      (comb2_enable),
+    .test_enable (scan_en),
+    .gclk        (comb2_clk)
+  );
+
+  always_ff @(posedge comb2_clk) begin
     if (!rst_n) begin
       for (int b = 0; b < NUM_BANDS; b++) begin
         comb2_i[b] <= '0;

@@ -6,6 +6,7 @@ module imd_detector
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     scan_en,
 
   input  logic                     in_valid,
   input  logic [1:0]               in_band,
@@ -187,6 +188,8 @@ module imd_detector
   logic signed [DET_W-1:0] pending_i;
   logic signed [DET_W-1:0] pending_q;
   logic                    pending_take;
+  logic                    update_enable;
+  logic                    update_clk;
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -198,7 +201,7 @@ module imd_detector
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (power_valid) begin
       pending_band <= power_band;
       pending_log  <= power_log;
@@ -264,6 +267,18 @@ module imd_detector
   assign pending_take = pending_valid & ~update_busy;
   assign update_start = pending_take & frame_seen;
 
+  // Update clock
+  // The pending input and the latched operands load only with a new power
+  // value or at the start of an update, once in about 72 cycles.
+  assign update_enable = ~rst_n | power_valid | update_start;
+
+  imd_clock_gate u_cg_update (
+    .clk         (clk),
+    .enable      (update_enable),
+    .test_enable (scan_en),
+    .gclk        (update_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       update_read    <= 1'b0;
@@ -277,7 +292,7 @@ module imd_detector
   end
 
   // Bank and entry are latched at the read and kept until the write
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (!rst_n) begin
       update_bank  <= 1'b0;
       update_entry <= '0;
@@ -287,7 +302,7 @@ module imd_detector
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge update_clk) begin
     if (update_start) begin
       update_log <= pending_log;
       update_i   <= pending_i;
@@ -393,10 +408,24 @@ module imd_detector
   // ==========================================================================
 
   logic [ENTRIES-1:0] set_mask;
+  logic               valid_enable;
+  logic               valid_clk;
 
   assign set_mask = ENTRIES'(update_set) << update_entry;
 
-  always_ff @(posedge clk) begin
+  // The valid bits change only at a frame start or in an update's add
+  // cycle. The gate opens in every frame start cycle, so every bank swap
+  // still clears the new active bank.
+  assign valid_enable = ~rst_n | frame_start | update_add;
+
+  imd_clock_gate u_cg_valid (
+    .clk         (clk),
+    .enable      (valid_enable),
+    .test_enable (scan_en),
+    .gclk        (valid_clk)
+  );
+
+  always_ff @(posedge valid_clk) begin
     if (!rst_n) begin
       valid_bits[0] <= '0;
       valid_bits[1] <= '0;

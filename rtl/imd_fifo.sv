@@ -6,6 +6,7 @@ module imd_fifo #(
   parameter int DEPTH = 8
 ) (
   input  logic                         clk,
+  input  logic                         storage_clk,
   input  logic                         rst_n,
   input  logic                         push,
   input  logic [WIDTH-1:0]             push_data,
@@ -36,7 +37,9 @@ module imd_fifo #(
   assign do_pop  = pop & ~empty;
 
   // Storage, no reset
-  always_ff @(posedge clk) begin
+  // The storage clock may be gated by the push request, so it pulses in
+  // every cycle that writes an entry.
+  always_ff @(posedge storage_clk) begin
     if (do_push) begin
       storage[write_ptr] <= push_data;
     end

@@ -140,6 +140,9 @@ module imd_lane
   imd_nco u_nco (
     .clk       (gclk),
     .rst_n     (unit_rst_n),
+    .gate_clk  (clk),
+    .gate_run  (lane_on),
+    .scan_en   (scan_en),
     .freq      (freq),
     .in_valid  (in_valid),
     .in_band   (in_band),
@@ -189,6 +192,9 @@ module imd_lane
   imd_cic u_cic (
     .clk       (gclk),
     .rst_n     (unit_rst_n),
+    .gate_clk  (clk),
+    .gate_run  (lane_on),
+    .scan_en   (scan_en),
     .in_valid  (mix_valid),
     .in_band   (mix_band),
     .in_i      (mix_i),
@@ -217,6 +223,9 @@ module imd_lane
   imd_mac u_mac (
     .clk               (gclk),
     .rst_n             (unit_rst_n),
+    .gate_clk          (clk),
+    .gate_run          (lane_on),
+    .scan_en           (scan_en),
     .in_valid          (cic_valid),
     .in_band           (cic_band),
     .in_i              (cic_i),
@@ -265,6 +274,7 @@ module imd_lane
   imd_detector u_det (
     .clk           (clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .in_valid      (det_valid),
     .in_band       (mac_band),
     .in_i          (mac_i),

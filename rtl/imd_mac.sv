@@ -6,6 +6,9 @@ module imd_mac
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     gate_clk,
+  input  logic                     gate_run,
+  input  logic                     scan_en,
 
   // CIC outputs
   input  logic                     in_valid,
@@ -43,19 +46,33 @@ module imd_mac
   logic [$clog2(QUEUE_DEPTH+1)-1:0]   queue_count;
   /* verilator lint_on UNUSEDSIGNAL */
 
+  // The queue's entries load only with a CIC output
+  logic queue_enable;
+  logic queue_clk;
+
+  assign queue_enable = ~rst_n | (gate_run & in_valid);
+
+  imd_clock_gate u_cg_queue (
+    .clk         (gate_clk),
+    .enable      (queue_enable),
+    .test_enable (scan_en),
+    .gclk        (queue_clk)
+  );
+
   imd_fifo #(
     .WIDTH (QUEUE_W),
     .DEPTH (QUEUE_DEPTH)
   ) u_queue (
-    .clk       (clk),
-    .rst_n     (rst_n),
-    .push      (in_valid),
-    .push_data ({in_band, in_i, in_q}),
-    .full      (queue_full),
-    .pop       (queue_pop),
-    .pop_data  (queue_head),
-    .empty     (queue_empty),
-    .count     (queue_count)
+    .clk         (clk),
+    .storage_clk (queue_clk),
+    .rst_n       (rst_n),
+    .push        (in_valid),
+    .push_data   ({in_band, in_i, in_q}),
+    .full        (queue_full),
+    .pop         (queue_pop),
+    .pop_data    (queue_head),
+    .empty       (queue_empty),
+    .count       (queue_count)
   );
 
   // Overflow event
@@ -94,6 +111,9 @@ module imd_mac
   imd_mac_sequencer u_sequencer (
     .clk            (clk),
     .rst_n          (rst_n),
+    .gate_clk       (gate_clk),
+    .gate_run       (gate_run),
+    .scan_en        (scan_en),
     .queue_empty    (queue_empty),
     .queue_band     (queue_head[QUEUE_W-1 -: 2]),
     .queue_i        (queue_head[2*FIR_W-1:FIR_W]),

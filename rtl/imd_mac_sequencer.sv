@@ -6,6 +6,9 @@ module imd_mac_sequencer
 (
   input  logic                     clk,
   input  logic                     rst_n,
+  input  logic                     gate_clk,
+  input  logic                     gate_run,
+  input  logic                     scan_en,
 
   // Queue head
   input  logic                     queue_empty,
@@ -62,6 +65,21 @@ module imd_mac_sequencer
 
   assign queue_pop = ~queue_empty & (~entry_valid | entry_take);
 
+  // Context clock
+  // The entry, the per-band line state and the step context load only when
+  // an entry is popped or taken, so they share one clock gate.
+  logic context_enable;
+  logic context_clk;
+
+  assign context_enable = ~rst_n | (gate_run & (queue_pop | entry_take));
+
+  imd_clock_gate u_cg_context (
+    .clk         (gate_clk),
+    .enable      (context_enable),
+    .test_enable (scan_en),
+    .gclk        (context_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       entry_valid <= 1'b0;
@@ -72,7 +90,7 @@ module imd_mac_sequencer
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge context_clk) begin
     if (queue_pop) begin
       entry_band <= queue_band;
       entry_i    <= queue_i;
@@ -104,7 +122,7 @@ module imd_mac_sequencer
   assign next_fill_h = (band_fill_h == HB_FILL_MAX) ? HB_FILL_MAX : band_fill_h + 4'd1;
   assign next_fill_c = (band_fill_c == CF_FILL_MAX) ? CF_FILL_MAX : band_fill_c + 5'd1;
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge context_clk) begin
     if (!rst_n) begin
       for (int b = 0; b < NUM_BANDS; b++) begin
         n_h[b]    <= '0;
@@ -201,7 +219,7 @@ module imd_mac_sequencer
   end
 
   // Entry context
-  always_ff @(posedge clk) begin
+  always_ff @(posedge context_clk) begin
     if (entry_take) begin
       ctx_band    <= entry_band;
       ctx_cf_base <= {1'b0, entry_band} + 3'd2;

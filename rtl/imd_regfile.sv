@@ -6,6 +6,7 @@ module imd_regfile
 (
   input  logic                                    clk,
   input  logic                                    rst_n,
+  input  logic                                    scan_en,
 
   // Access from the ring domain
   input  logic                                    req,
@@ -88,6 +89,21 @@ module imd_regfile
   logic [15:0] access_addr;
   logic [31:0] access_wdata;
 
+  // Configuration clock
+  // The captured access, the configuration and the entry read address load
+  // only in the capture and the access cycle, so their clock is gated.
+  logic config_enable;
+  logic config_clk;
+
+  assign config_enable = ~rst_n | capture | pending;
+
+  imd_clock_gate u_cg_config (
+    .clk         (clk),
+    .enable      (config_enable),
+    .test_enable (scan_en),
+    .gclk        (config_clk)
+  );
+
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       pending <= 1'b0;
@@ -96,7 +112,7 @@ module imd_regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (capture) begin
       access_write <= acc_write;
       access_addr  <= acc_addr;
@@ -233,7 +249,7 @@ module imd_regfile
     end
   end
 
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (do_entry_read) begin
       det_rd_entry <= access_addr[10:3];
     end
@@ -280,7 +296,7 @@ module imd_regfile
   // ==========================================================================
   // Configuration registers
   // ==========================================================================
-  always_ff @(posedge clk) begin
+  always_ff @(posedge config_clk) begin
     if (!rst_n) begin
       lane_en <= '0;
     end else if (do_write && hit_lane_en) begin
@@ -290,7 +306,7 @@ module imd_regfile
 
   for (genvar lane = 0; lane < NUM_LANES; lane++) begin : g_lane_reg
 
-    always_ff @(posedge clk) begin
+    always_ff @(posedge config_clk) begin
       if (!rst_n) begin
         shift[lane] <= '0;
       end else if (do_write && hit_shift[lane]) begin
@@ -299,7 +315,7 @@ module imd_regfile
     end
 
     for (genvar band = 0; band < NUM_BANDS; band++) begin : g_band_reg
-      always_ff @(posedge clk) begin
+      always_ff @(posedge config_clk) begin
         if (!rst_n) begin
           freq[lane][band] <= '0;
         end else if (do_write && hit_freq[lane][band]) begin

@@ -6,6 +6,7 @@ module imd_seq
 (
   input  logic                           clk,
   input  logic                           rst_n,
+  input  logic                           scan_en,
   input  logic [NUM_BANDS-1:0]           rx_valid,
   input  logic [NUM_BANDS*RX_W-1:0]      rx_i,
   input  logic [NUM_BANDS*RX_W-1:0]      rx_q,
@@ -50,19 +51,33 @@ module imd_seq
     assign fifo_push[band] = port_valid[band] & ~fifo_full[band];
     assign overflow[band]  = port_valid[band] & fifo_full[band];
 
+    // Storage clock, open for the band's samples and during reset
+    logic storage_enable;
+    logic storage_clk;
+
+    assign storage_enable = ~rst_n | port_valid[band];
+
+    imd_clock_gate u_cg_storage (
+      .clk         (clk),
+      .enable      (storage_enable),
+      .test_enable (scan_en),
+      .gclk        (storage_clk)
+    );
+
     imd_fifo #(
       .WIDTH (WORD_W),
       .DEPTH (FIFO_DEPTH)
     ) u_fifo (
-      .clk       (clk),
-      .rst_n     (rst_n),
-      .push      (fifo_push[band]),
-      .push_data ({port_q[band*RX_W +: RX_W], port_i[band*RX_W +: RX_W]}),
-      .full      (fifo_full[band]),
-      .pop       (fifo_pop[band]),
-      .pop_data  (fifo_head[band]),
-      .empty     (fifo_empty[band]),
-      .count     (unused_count[band])
+      .clk         (clk),
+      .storage_clk (storage_clk),
+      .rst_n       (rst_n),
+      .push        (fifo_push[band]),
+      .push_data   ({port_q[band*RX_W +: RX_W], port_i[band*RX_W +: RX_W]}),
+      .full        (fifo_full[band]),
+      .pop         (fifo_pop[band]),
+      .pop_data    (fifo_head[band]),
+      .empty       (fifo_empty[band]),
+      .count       (unused_count[band])
     );
 
   end

@@ -105,6 +105,7 @@ module imd_top
   imd_seq u_seq (
     .clk       (core_clk),
     .rst_n     (rst_n),
+    .scan_en   (scan_en),
     .rx_valid  (rx_valid),
     .rx_i      (rx_i),
     .rx_q      (rx_q),
@@ -205,6 +206,7 @@ module imd_top
   imd_regfile u_regfile (
     .clk           (core_clk),
     .rst_n         (rst_n),
+    .scan_en       (scan_en),
     .req           (ring_req),
     .acc_write     (acc_write),
     .acc_addr      (acc_addr),
