@@ -81,13 +81,14 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # The core clock enters at the middle of the west edge and runs on M6 along
 # the middle of the die, through a repeater, to a hub at the centre. The
-# hub drives an arm buffer at the centre of each lane column, and each arm one
-# station; lane 0's arm also drives the station of the west band. A station
-# drives the lane's clock gate and a vertical M7 branch to a north and a
-# south tap, at three quarters and a quarter of the height, so gated and
-# free registers sit the same number of cells below the station. The bus
-# clock runs its own M6 trunk above the south SRAMs, with a tap for each of
-# its two stages. The ring clock has a single tap by its pin.
+# hub drives an arm buffer at the centre of each lane column, and each arm
+# its station and gate station; lane 0's arm also drives those of the west
+# band. A station drives a vertical M7 branch to a north and a south tap, at
+# three quarters and a quarter of the height, and a gate station the clock
+# gates of the registers nearest it, so gated and free registers sit the
+# same number of cells below the arm. The bus clock runs its own M6 trunk
+# above the south SRAMs, with a tap for each of its two stages. The ring
+# clock has a single tap by its pin.
 set lanes {}
 foreach inst [$block getInsts] {
   if {[regexp $clock_gate_pattern [$inst getName] -> lane]} {
@@ -134,12 +135,7 @@ proc hang_on {pins net} {
 # ----------------------------------------------------------------------------
 # Core clock trunk
 # ----------------------------------------------------------------------------
-proc core_group {iterm} {
-  set inst [$iterm getInst]
-  if {[regexp $::clock_gate_pattern [$inst getName] -> lane]} {
-    return gate_lane$lane
-  }
-  lassign [pin_place $iterm] x y
+proc nearest_station {x} {
   set best ""
   foreach {name sx} $::core_stations {
     if {$best eq "" || abs($sx - $x) < $distance} {
@@ -147,7 +143,30 @@ proc core_group {iterm} {
       set distance [expr {abs($sx - $x)}]
     }
   }
-  return "$best [expr {$y >= $::core_mid ? "north" : "south"}]"
+  return $best
+}
+
+# A clock gate joins the station nearest the middle of its registers, and
+# a register the tap of its station's half.
+proc core_group {iterm} {
+  set inst [$iterm getInst]
+  if {[string match ICG* [[$inst getMaster] getName]]} {
+    set sum 0.0
+    set count 0
+    foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
+      if {[$sink isOutputSignal]} {
+        continue
+      }
+      set sum [expr {$sum + [lindex [pin_place $sink] 0]}]
+      incr count
+    }
+    if {$count == 0} {
+      error "clock gate [$inst getName] drives no register"
+    }
+    return "gate_[nearest_station [expr {$sum / $count}]]"
+  }
+  lassign [pin_place $iterm] x y
+  return "[nearest_station $x] [expr {$y >= $::core_mid ? "north" : "south"}]"
 }
 
 set core_net    [[$block findBTerm core_clk] getNet]
@@ -180,12 +199,26 @@ foreach {name x} $core_stations {
     hang_on [dict get $core_groups "$name $half"] $tap
     lappend core_taps $tap
   }
+  # The station's gates hang on a gate station of their own, which the arm
+  # drives beside the station, so gated and free registers stay the same
+  # number of cells below the arm. One buffer for the taps and 19 gates
+  # left 60 ps of slew at the gates' clock pins at SS, and a trunk buffer
+  # for 19 gates alone 48 ps, so the gate station is of the hub's cell. The
+  # gates stand in a block east of it, four to a column.
   if {[dict exists $core_groups gate_$name]} {
-    set gate_pin [lindex [dict get $core_groups gate_$name] 0]
-    hang_on [list $gate_pin] $station
-    set gate [$gate_pin getInst]
-    $gate setLocation [um [expr {$x + 2.0}]] [um $core_mid]
-    lappend core_taps [[$gate findITerm GCLK] getNet]
+    set gate_feed [trunk_buffer clk_core_gates_$name $hub_cell [expr {$x + 1.0}] \
+      [expr {$core_mid - 2.0 * $gate_pitch_y}] [dict get $arms $name]]
+    set slot 0
+    foreach gate_pin [dict get $core_groups gate_$name] {
+      hang_on [list $gate_pin] $gate_feed
+      set gate [$gate_pin getInst]
+      set gate_x [expr {$x + 2.0 + ($slot / 4) * $gate_pitch_x}]
+      set gate_y [expr {$core_mid + (($slot % 4) - 1.5) * $gate_pitch_y}]
+      $gate setLocation [um $gate_x] [um $gate_y]
+      lappend core_taps [[$gate findITerm GCLK] getNet]
+      incr slot
+    }
+    puts "station $name: $slot clock gates"
   }
 }
 dict set tap_groups core_clk $core_taps

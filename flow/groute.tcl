@@ -31,12 +31,15 @@ puts "clock trunks: [llength $trunk_nets] nets held to $clock_layers"
 set_global_routing_layer_adjustment $signal_layers $route_layer_adjust
 global_route -congestion_report_file $stage_dir/reports/congestion_groute.rpt -verbose
 
-# Setup at the slow corner on the routes; hold cells from the fast corner stay
+# Setup at the slow corner on the routes; hold cells from the fast corner
+# stay. Hold cells and routes took one build's worst setup slack from
+# 21 ps after the tree to 6 ps here, and sign-off reads 2 to 3 ps below
+# the flow, so repair starts below a margin.
 estimate_parasitics -global_routing
 report_worst_slack -max
 report_tns
-if {[sta::worst_slack_cmd max] < 0} {
-  repair_timing -setup -setup_margin 0 -skip_cell_moves
+if {[sta::worst_slack_cmd max] < $route_setup_margin} {
+  repair_timing -setup -setup_margin $route_setup_margin -skip_cell_moves
   detailed_placement
   global_route -start_incremental
   global_route -end_incremental

@@ -126,6 +126,8 @@ set sram_clock_cell     BUFx16f_ASAP7_75t_L
 set tree_cells          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 set clock_gate_pattern  {g_lane[^0-9]*([0-9]+)\D*u_cg[./]u_icg$}
 set west_station_x      8.0
+set gate_pitch_x        1.5
+set gate_pitch_y        1.08
 set bus_trunk_y         48.0
 set tree_max_slew       28
 set tree_max_skew       25
@@ -140,6 +142,7 @@ set pad_rounds          12
 # Timing repair after the tree
 # ----------------------------------------------------------------------------
 set setup_margin        5
+set route_setup_margin  15
 set hold_margin         10
 set macro_hold_margin   50
 
