@@ -59,6 +59,11 @@ include scripts/checks.mk
 .PHONY: synth flow-ci
 synth: synth-netlist
 
+# The netlist follows the RTL and the synthesis inputs by content, so every
+# layout stage, which reads the netlist by content, follows them too.
+$(SYNTH_NETLIST): stage_always
+	@$(MAKE) --no-print-directory synth-netlist
+
 flow-ci: synth
 	$(MAKE) --no-print-directory $(FLOW_CI_TARGET)
 

@@ -51,7 +51,7 @@ stage_always:
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-$(IMD_BUILD)/floorplan/outline.tcl: stage_always
+$(IMD_BUILD)/floorplan/outline.tcl: $(FLOW_NETLIST) stage_always
 	@mkdir -p $(dir $@)
 	@$(STAGE) --name outline --stamp $(STAGE_STAMPS)/outline \
 	  --inputs $(FLOW_NETLIST) flow/floorplan.py flow/flow_settings.py flow/settings.tcl $(FLOW_LEFS) \
@@ -85,6 +85,8 @@ $(IMD_BUILD)/3_1_gplace.odb: $(IMD_BUILD)/2_3_pdn.odb stage_always
 
 $(IMD_BUILD)/3_2_dplace.odb: $(IMD_BUILD)/3_1_gplace.odb stage_always
 	$(call content_stage,3_2_dplace,flow/dplace.tcl,$<,,$@ $(IMD_BUILD)/3_2_dplace.def,)
+
+$(IMD_BUILD)/3_2_dplace.def: $(IMD_BUILD)/3_2_dplace.odb ;
 
 # ----------------------------------------------------------------------------
 # Picture and floorplan check
@@ -156,6 +158,15 @@ gds: final
 	  --outputs $(FINAL_DIR)/imd_final.gds -- \
 	  $(KLAYOUT) -zz -r flow/gds.py -rd def=$(FINAL_DIR)/imd_final.def -rd platform=$(PLATFORM_DIR) \
 	  -rd out=$(FINAL_DIR)/imd_final.gds
+
+# Results read by later targets come from the stages above, so a target
+# that needs the final layout runs them first, each one only when its
+# inputs' contents changed
+$(FINAL_DIR)/imd_final.odb $(FINAL_DIR)/imd_final.def &: stage_always
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final
+
+$(FINAL_DIR)/imd_final.gds: stage_always
+	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds
 
 layout_routed_picture: final flow/picture.tcl flow/picture_scale.py
 	@test -n "$(OPENROAD)" || { echo "OPENROAD is not defined"; exit 1; }

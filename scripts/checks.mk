@@ -78,7 +78,7 @@ check-force:
 # ----------------------------------------------------------------------------
 # Parasitics of the checked layout
 # ----------------------------------------------------------------------------
-$(CHECK_SPEF): $(wildcard $(CHECK_DEF)) scripts/extract_spef.tcl scripts/check_session.tcl
+$(CHECK_SPEF): $(CHECK_DEF) scripts/extract_spef.tcl scripts/check_session.tcl
 	@mkdir -p $(dir $@)
 	$(call layout_session,scripts/extract_spef.tcl,extract_$(CHECK_NAME),CHECK_RC_RULES=$(CHECK_RC_RULES))
 

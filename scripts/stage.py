@@ -61,7 +61,10 @@ def stage_hash(args, command):
     missing = [path for path in args.inputs if not os.path.exists(path)]
     if missing:
         sys.exit(f"stage {args.name}: missing input {' '.join(missing)}")
-    parts = [("command", hashlib.sha256("\0".join(command).encode()).hexdigest())]
+    # The checkout's own path is left out, so that a copy of the project
+    # and its build, as a fault run makes, finds its stages up to date.
+    text = "\0".join(command).replace(os.getcwd(), ".")
+    parts = [("command", hashlib.sha256(text.encode()).hexdigest())]
     parts.append(("options", hashlib.sha256("\0".join(args.option).encode()).hexdigest()))
     for path in args.inputs:
         digest = hashlib.sha256()
