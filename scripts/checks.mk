@@ -1,7 +1,7 @@
 # ============================================================================
 # checks.mk  Own checks of the targets that sign-off does not measure
 # ============================================================================
-# Needs from the Makefile: BUILD_DIR, PLATFORM_DIR, RTL_FILES, FUNC_SDC,
+# Needs from the Makefile: LEVEL, BUILD_DIR, PLATFORM_DIR, RTL_FILES, FUNC_SDC,
 # SHIFT_SDC, OPENROAD and SIMULATE, and from clock_report.mk CLOCK_PORTS
 # and clock_wire. Every check prints one verdict line and fails on a
 # fault, a missing input or an unread report.
@@ -173,6 +173,22 @@ check-xprop:
 	@python3 scripts/sim_verdict.py --name "reset xcheck" --tag XCHECK --pass-line "XCHECK PASS" \
 	  --log $(XPROP_DIR)/simulation.log -- \
 	  $(SIMULATE_TOP) reset_xcheck_tb $(XPROP_BENCH) $(XPROP_RTL) $(SRAM_MODEL) $(XPROP_CELLS)
+
+# ----------------------------------------------------------------------------
+# Power by unit and group
+# ----------------------------------------------------------------------------
+# POWER_RUN is the level's folder of a sign-off run, which holds power/ and
+# report.json: build/signoff/imd for make signoff, or the --out folder of a
+# signoff run --only power.
+POWER_RUN    ?= build/signoff/$(LEVEL)
+POWER_DEF    ?= $(FINAL_DEF)
+POWER_LIMITS ?= signoff/$(LEVEL).limits.toml
+
+.PHONY: power-units
+power-units:
+	@python3 scripts/power_units.py --run $(POWER_RUN) --def $(POWER_DEF) --lef $(CHECK_LEFS) \
+	  --clocks $(CLOCK_PORTS) $(if $(POWER_LIMITS),--limits $(POWER_LIMITS)) \
+	  --report $(REPORT_DIR)/power_units.txt --csv $(REPORT_DIR)/power_units.csv
 
 # ----------------------------------------------------------------------------
 # Floorplan and scan targets of the built placement
