@@ -131,8 +131,12 @@ worst-paths: $(CHECK_SPEF)
 	@mkdir -p $(WORST_DIR)
 	$(call layout_session,scripts/worst_paths.tcl,worst_setup,$(call session_env,func,slow) CHECK_OUT=$(WORST_DIR)/setup_slow.txt PATH_KIND=max PATH_COUNT=10)
 	$(call layout_session,scripts/worst_paths.tcl,worst_hold,$(call session_env,func,fast) CHECK_OUT=$(WORST_DIR)/hold_fast.txt PATH_KIND=min PATH_COUNT=5)
+	$(call layout_session,scripts/worst_paths.tcl,worst_gate_setup,$(call session_env,func,slow) CHECK_OUT=$(WORST_DIR)/gate_setup_slow.txt PATH_KIND=max PATH_COUNT=5 PATH_TO=gate_enables)
+	$(call layout_session,scripts/worst_paths.tcl,worst_gate_hold,$(call session_env,func,fast) CHECK_OUT=$(WORST_DIR)/gate_hold_fast.txt PATH_KIND=min PATH_COUNT=5 PATH_TO=gate_enables)
 	python3 scripts/worst_paths.py --paths $(WORST_DIR)/setup_slow.txt --kind max --count 10
 	python3 scripts/worst_paths.py --paths $(WORST_DIR)/hold_fast.txt --kind min --count 5
+	python3 scripts/worst_paths.py --paths $(WORST_DIR)/gate_setup_slow.txt --kind max --count 5
+	python3 scripts/worst_paths.py --paths $(WORST_DIR)/gate_hold_fast.txt --kind min --count 5
 
 # ----------------------------------------------------------------------------
 # Clean

@@ -11,7 +11,12 @@ set kind     [check_env $name PATH_KIND]
 set count    [check_env $name PATH_COUNT]
 check_load $name
 
-report_checks -path_delay $kind -group_path_count $count -endpoint_path_count 1 \
+# PATH_TO=gate_enables keeps to the enables of the clock gates
+set ends {}
+if {[info exists ::env(PATH_TO)] && $::env(PATH_TO) eq "gate_enables"} {
+  set ends [list -to [get_pins -of_objects [get_cells -filter "ref_name =~ ICG*"] -filter "name == ENA"]]
+}
+report_checks -path_delay $kind -group_path_count $count -endpoint_path_count 1 {*}$ends \
   -sort_by_slack -format full_clock_expanded -fields {input_pins} -digits 1 > $out_file
 set file [open $out_file]
 set text [read $file]
