@@ -102,6 +102,17 @@ text   = ["default: begin"]
 reason = "the halfband result write always ends its step, so the accept branch is taken whenever a step issues; the same text also names two case defaults that are covered"
 
 # ----------------------------------------------------------------------------
+# Power
+# ----------------------------------------------------------------------------
+# Release 1.1 gates each unit's clock to bring the logic power, the power
+# check's total less its macros, from 55.7 mW to at most 44 mW. The macros'
+# figure rests on the abstract view and is reported apart.
+[[goal]]
+figure = "logic_power_mw"
+value  = "power_mw - macro_power_mw"
+max    = 44.0
+
+# ----------------------------------------------------------------------------
 # Faults
 # ----------------------------------------------------------------------------
 # Each own check is seen to fail once on a damaged copy of the build. All
