@@ -43,10 +43,13 @@ puts "port buffers: [llength $port_buffers] added"
 # Electrical repair
 # ----------------------------------------------------------------------------
 # Slew, capacitance and fanout, then legal sites. Both modes hold the scan
-# enable constant, so the timer gives its net no slew and the repair would
-# leave its tree as placement built it. Its case analysis is lifted for the
-# repairs and set again for the reports.
-unset_case_analysis [get_ports $scan_enable_port]
+# enable and the scan mode constant, so the timer gives their nets no slew
+# and the repair would leave their trees as placement built them. Sign-off
+# judges their slew all the same: a scan mode net of 150 um behind an
+# INVx1 reached 220 ps. The case analysis is lifted for the repairs and set
+# again for the reports.
+set scan_controls [list $scan_enable_port $scan_mode_port]
+unset_case_analysis [get_ports $scan_controls]
 estimate_parasitics -placement
 repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement -max_displacement $max_displacement
@@ -58,12 +61,12 @@ repair_design -slew_margin $slew_margin -cap_margin $cap_margin
 detailed_placement -max_displacement $max_displacement
 check_placement -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators
-set_case_analysis 0 [get_ports $scan_enable_port]
+set_case_analysis 0 [get_ports $scan_controls]
 
-# The scan enable tree is held as built. Timing repair sees its nets as
-# constant and would take its buffers out again.
+# The scan control trees are held as built. Timing repair sees their nets
+# as constant and would take their buffers out again.
 set scan_tree_cells 0
-set nets [list [$block findNet $scan_enable_port]]
+set nets [lmap port $scan_controls {$block findNet $port}]
 while {[llength $nets] > 0} {
   set next_nets {}
   foreach net $nets {
@@ -80,7 +83,7 @@ while {[llength $nets] > 0} {
   }
   set nets $next_nets
 }
-puts "scan enable tree: $scan_tree_cells buffers and inverters held"
+puts "scan control trees: $scan_tree_cells buffers and inverters held"
 
 # ----------------------------------------------------------------------------
 # Reports

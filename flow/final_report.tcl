@@ -24,12 +24,13 @@ report_clock_skew -hold
 report_clock_latency
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 
-# Both modes hold the scan enable constant, which leaves its net without a
-# slew until the case analysis is lifted.
-unset_case_analysis [get_ports $scan_enable_port]
-puts "scan enable tree"
+# Both modes hold the scan enable and the scan mode constant, which leaves
+# their nets without a slew until the case analysis is lifted.
+set scan_controls [list $scan_enable_port $scan_mode_port]
+unset_case_analysis [get_ports $scan_controls]
+puts "scan control trees"
 report_check_types -max_slew -violators
-set_case_analysis [dict get {func 0 shift 1} $report_mode] [get_ports $scan_enable_port]
+set_case_analysis [dict get {func 0 shift 1} $report_mode] [get_ports $scan_controls]
 
 report_checks -path_delay max -group_path_count 5 -format end
 report_checks -path_delay min -group_path_count 5 -format end

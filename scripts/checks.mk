@@ -29,7 +29,7 @@ CHECK_JOBS      := 6
 
 CHECK_MODES     := func shift
 CHECK_CORNERS   := slow typical fast
-FIGURE_CORNERS  := slow fast
+FIGURE_CORNERS  := slow typical fast
 SCAN_CHAIN_COUNT := 8
 SCAN_MARGIN     := 32
 
