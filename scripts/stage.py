@@ -63,9 +63,11 @@ def stage_hash(args, command):
         sys.exit(f"stage {args.name}: missing input {' '.join(missing)}")
     # The checkout's own path is left out, so that a copy of the project
     # and its build, as a fault run makes, finds its stages up to date.
-    text = "\0".join(command).replace(os.getcwd(), ".")
-    parts = [("command", hashlib.sha256(text.encode()).hexdigest())]
-    parts.append(("options", hashlib.sha256("\0".join(args.option).encode()).hexdigest()))
+    here = os.getcwd()
+    command_text = "\0".join(command).replace(here, ".")
+    option_text = "\0".join(args.option).replace(here, ".")
+    parts = [("command", hashlib.sha256(command_text.encode()).hexdigest())]
+    parts.append(("options", hashlib.sha256(option_text.encode()).hexdigest()))
     for path in args.inputs:
         digest = hashlib.sha256()
         hash_path(digest, path)
