@@ -157,6 +157,16 @@ says    = "7 of 8 outputs held low by scan_mode"
 needs   = ["build/imd/final/imd_final.def", "build/imd/scan_chains.txt"]
 release = true
 
+# A clock gate whose test enable is lost stops its registers in shift, as a
+# survivor of the mutant check does at one NCO phase gate
+[[fault]]
+name    = "gate_test_enable_lost"
+build   = "python3 tests/faults/damage_def.py build/imd/final/imd_final.def rewire 'g_lane[1].u_lane.u_nco.g_phase[2].u_cg_phase.u_icg' SE 'g_lane[1].u_lane.u_nco.g_phase[2].u_cg_phase.u_icg' ENA"
+command = "make check-scan-shift"
+says    = "scan shift: FAIL"
+needs   = ["build/imd/final/imd_final.def", "build/imd/scan_chains.txt"]
+release = true
+
 [[fault]]
 patch   = "tests/faults/ring_request_without_reset.patch"
 command = "make check-xprop"
