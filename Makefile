@@ -51,6 +51,7 @@ OPENROAD         ?= openroad
 # The project's own checks of what the sign-off command does not measure
 include scripts/checks.mk
 include tests/lockstep/lockstep.mk
+include tools/formal_compare.mk
 
 .DEFAULT_GOAL := check
 
