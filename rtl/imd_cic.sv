@@ -46,37 +46,36 @@ module imd_cic
   assign int2_i_next = int2_i_now + int1_i_now;
   assign int2_q_next = int2_q_now + int1_q_now;
 
-  // A band's state loads only with a sample of that band, so each band's
-  // integrators and count have a clock gate of their own.
-  for (genvar band = 0; band < NUM_BANDS; band++) begin : g_band
-    logic band_sample;
-    logic band_enable;
-    logic band_clk;
+  // The integrators and counts load only with a sample, behind a clock gate
+  // of their own. One gate serves all four bands: sign-off's RTL reader
+  // keeps an array written on four clocks as a memory that it cannot map.
+  logic integrator_enable;
+  logic integrator_clk;
 
-    assign band_sample = in_valid & (in_band == 2'(band));
-    assign band_enable = ~rst_n | (gate_run & band_sample);
+  assign integrator_enable = ~rst_n | (gate_run & in_valid);
 
-    imd_clock_gate u_cg_integrator (
-      .clk         (gate_clk),
-      .enable      (band_enable),
-      .test_enable (scan_en),
-      .gclk        (band_clk)
-    );
+  imd_clock_gate u_cg_integrator (
+    .clk         (gate_clk),
+    .enable      (integrator_enable),
+    .test_enable (scan_en),
+    .gclk        (integrator_clk)
+  );
 
-    always_ff @(posedge band_clk) begin
-      if (!rst_n) begin
-        int1_i[band] <= '0;
-        int1_q[band] <= '0;
-        int2_i[band] <= '0;
-        int2_q[band] <= '0;
-        count[band]  <= '0;
-      end else if (band_sample) begin
-        int1_i[band] <= int1_i_now + x_i;
-        int1_q[band] <= int1_q_now + x_q;
-        int2_i[band] <= int2_i_next;
-        int2_q[band] <= int2_q_next;
-        count[band]  <= count_now + 3'd1;
+  always_ff @(posedge integrator_clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < NUM_BANDS; b++) begin
+        int1_i[b] <= '0;
+        int1_q[b] <= '0;
+        int2_i[b] <= '0;
+        int2_q[b] <= '0;
+        count[b]  <= '0;
       end
+    end else if (in_valid) begin
+      int1_i[in_band] <= int1_i_now + x_i;
+      int1_q[in_band] <= int1_q_now + x_q;
+      int2_i[in_band] <= int2_i_next;
+      int2_q[in_band] <= int2_q_next;
+      count[in_band]  <= count_now + 3'd1;
     end
   end
 

@@ -72,7 +72,7 @@ module imd_nco
   // phase (high part plus pending carry) is formed outside the loop.
   logic [21:0]          phase_high [NUM_BANDS];
   logic [9:0]           phase_low  [NUM_BANDS];
-  logic                 phase_carry [NUM_BANDS];
+  logic [NUM_BANDS-1:0] phase_carry;
   logic [21:0]          high_now;
   logic [9:0]           low_now;
   logic                 carry_now;
@@ -93,30 +93,35 @@ module imd_nco
 
   assign {carry_next, low_next} = {1'b0, low_now} + {1'b0, step[9:0]};
 
-  // A band's phase loads only with its one-hot bit, so each band's phase
-  // has a clock gate of its own.
-  for (genvar band = 0; band < NUM_BANDS; band++) begin : g_phase
-    logic phase_enable;
-    logic phase_clk;
+  // The phases load only with a sample, behind a clock gate of their own.
+  // One gate serves all four bands: sign-off's RTL reader keeps an array
+  // written on four clocks as a memory that it cannot map.
+  logic phase_enable;
+  logic phase_clk;
 
-    assign phase_enable = ~rst_n | (gate_run & band_hot[band]);
+  assign phase_enable = ~rst_n | (gate_run & (|band_hot));
 
-    imd_clock_gate u_cg_phase (
-      .clk         (gate_clk),
-      .enable      (phase_enable),
-      .test_enable (scan_en),
-      .gclk        (phase_clk)
-    );
+  imd_clock_gate u_cg_phase (
+    .clk         (gate_clk),
+    .enable      (phase_enable),
+    .test_enable (scan_en),
+    .gclk        (phase_clk)
+  );
 
-    always_ff @(posedge phase_clk) begin
-      if (!rst_n) begin
-        phase_high[band]  <= '0;
-        phase_low[band]   <= '0;
-        phase_carry[band] <= 1'b0;
-      end else if (band_hot[band]) begin
-        phase_high[band]  <= high_now + step[31:10] + 22'(carry_now);
-        phase_low[band]   <= low_next;
-        phase_carry[band] <= carry_next;
+  always_ff @(posedge phase_clk) begin
+    if (!rst_n) begin
+      for (int b = 0; b < NUM_BANDS; b++) begin
+        phase_high[b]  <= '0;
+        phase_low[b]   <= '0;
+        phase_carry[b] <= 1'b0;
+      end
+    end else begin
+      for (int b = 0; b < NUM_BANDS; b++) begin
+        if (band_hot[b]) begin
+          phase_high[b]  <= high_now + step[31:10] + 22'(carry_now);
+          phase_low[b]   <= low_next;
+          phase_carry[b] <= carry_next;
+        end
       end
     end
   end
