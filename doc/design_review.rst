@@ -355,8 +355,11 @@ listed below.
      - moderate
      - The loss is budgeted in datasheet section 8.3, and the flow
        repairs it after the tree, at global routing (now below a setup
-       margin of 15 ps) and on the routed design. The band gates are
-       kept, since one gate for all bands would give up 0.77 mW.
+       margin of 15 ps) and on the routed design. The four bands'
+       integrators, and the four bands' phases, share one gate each, so
+       band-to-band paths keep their shared tree. A gate per band was
+       built first, and sign-off's RTL reader kept the arrays written on
+       four clocks as memories it could not map.
      - Setup at SS and hold at FF of the release run, and its worst
        paths by unit.
    * - G2
@@ -375,12 +378,12 @@ listed below.
      - minor
      - A gate joins the station nearest the mean x position of its
        registers. The tree script finds every clock gate by its cell.
-       A lane station carries up to 19 gates, on a gate station of the
-       hub's cell.
+       The gates hang on a gate station of the hub's cell beside each
+       station.
      - The tree stage's log of gates per station, and the clock
        transition check at every tree pin.
    * - G4
-     - The plan counted 44 gates for 47, took 25 ps for the gate's enable
+     - The plan counted 44 gates for the 47 it then had, took 25 ps for the gate's enable
        setup where the release's gates show 36 to 50 ps, stated the ideal
        as a power rather than a saving, and section 3.8 still put the
        detector's valid bits on the ungated clock.

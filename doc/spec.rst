@@ -477,9 +477,10 @@ the lane-clear cycle, and ``lane_on`` the lane's effective enable.
 =====================  ========================================  =====  =====================================================  =====  =========
 Gate                   Registers                                 Flops  Enable (or ``unit_reset``)                             Duty   Saving
 =====================  ========================================  =====  =====================================================  =====  =========
-NCO phase, per band    phase high and low parts and carry        33     ``lane_on`` and the registered one-hot band bit        11.2   0.75 mW
-CIC integrators,       both integrators of I and Q, sample       91     ``lane_on``, mixer output valid, its band is b         11.2   2.03 mW
-per band               count
+NCO phases             phase high and low parts and carry,       132    ``lane_on`` and a registered one-hot band bit          44.7   0.47 mW
+                       four bands
+CIC integrators        both integrators of I and Q, sample       364    ``lane_on`` and the mixer output valid                 44.7   1.26 mW
+                       counts, four bands
 CIC first comb         first comb state, four bands              176    ``lane_on`` and the decimated value's valid            5.6    1.00 mW
 CIC second comb        second comb state, four bands             176    ``lane_on`` and the first difference's valid           5.6    1.00 mW
 CIC output queue       16 entries of 38 bits                     608    ``lane_on`` and a CIC output                           5.6    3.46 mW
@@ -502,10 +503,15 @@ configuration          entry read address
 =====================  ========================================  =====  =====================================================  =====  =========
 
 The saving of a group is its flops' power in release 1.0 and their leaf
-tree share, times the closed share of cycles. The 47 gates (14 in each
-lane and five outside) save about 15.5 mW, less 0.15 mW for the gates
-themselves, which puts the logic
-power near 40 mW against the target of 44 mW. With every register clocked
+tree share, times the closed share of cycles. The 29 gates (eight in
+each lane and five outside) save about 14.4 mW, less 0.1 mW for the
+gates themselves, which puts the logic power near 41 mW against the
+target of 44 mW. The phases and the integrators of the four bands share
+one gate each, though a gate per band would open in 11.2 % of cycles and
+save 1.05 mW more. Sign-off's RTL reader keeps an array written on four
+clocks as a memory that it cannot map, and the bands' integrators feed
+one another's paths through the shared select, which one tree serves
+best. With every register clocked
 only in the cycles that load it the saving would be about 20 mW, which
 would leave about 36 mW of logic power. The gap is the free-running
 pipelines of section 8.2, which release 1.0 clocks in every cycle and
@@ -595,9 +601,8 @@ its clock only down to the arm, where two registers on one leaf tree
 shared it down to a leaf buffer. The reconvergence pessimism that the
 shared part gave back is lost on the rest: about 0.163 of the newly
 unshared delay at SS and 0.10 at FF. Such paths lie mostly inside the
-CIC and the detector, where a path into an integrator from the mixer or
-from another band's integrator lost about 24 ps of setup slack and 12 ps
-of hold slack on the release layout. The flow repairs them after the
+CIC and the detector, where a path into an integrator from the mixer lost
+about 24 ps of setup slack on the release 1.0 layout. The flow repairs them after the
 tree, at global routing and on the routed design, and the release run
 reads them at SS and FF.
 
@@ -613,8 +618,8 @@ Unit (three lanes together)     Flops            Release 1.0      Release 1.1
 ==============================  ===============  ===============  ===============
 MAC engine and queue            4,077            8.99 mW          4.60 mW
 Detector                        3,813            7.97 mW          4.21 mW
-CIC                             2,670            5.97 mW          1.94 mW
-NCO                             1,914            5.22 mW          4.47 mW
+CIC                             2,670            5.97 mW          2.71 mW
+NCO                             1,914            5.22 mW          4.75 mW
 Mixer                           1,023            3.10 mW          3.10 mW
 Sequencer                       1,085            2.36 mW          0.76 mW
 Register file                   555              1.18 mW          0.23 mW
