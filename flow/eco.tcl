@@ -85,10 +85,13 @@ set eco_slack  [dict create]
 set eco_limits [dict create]
 eco_figures before $scenes
 
+# Hold is repaired below a floor rather than below zero: sign-off has read
+# hold up to 1.4 ps below the flow, and one build left a scan output's hold
+# at 0.9 ps in the flow.
 set needs_repair 0
 foreach scene $scenes {
   lassign [dict get $eco_slack before $scene] setup_slack hold_slack
-  if {$hold_slack < 0 || ([string match func_* $scene] && $setup_slack < 0)} {
+  if {$hold_slack < $eco_hold_floor || ([string match func_* $scene] && $setup_slack < 0)} {
     set needs_repair 1
   }
 }

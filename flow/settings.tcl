@@ -144,6 +144,7 @@ set pad_rounds          12
 set setup_margin        5
 set route_setup_margin  15
 set hold_margin         10
+set eco_hold_floor      5
 set macro_hold_margin   50
 
 # ----------------------------------------------------------------------------
