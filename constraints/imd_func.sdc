@@ -110,9 +110,6 @@ set_false_path -hold -from [get_clocks core_clk] -to [get_clocks ring_clk]
 # bound as the other crossings, and no hold check.
 set_max_delay 909.0 -ignore_clock_latency -from [get_clocks core_clk] -to [get_clocks bus_clk]
 set_false_path -hold -from [get_clocks core_clk] -to [get_clocks bus_clk]
-# Same for a chain that passes from the ring node into the bus stages.
-set_max_delay 909.0 -ignore_clock_latency -from [get_clocks ring_clk] -to [get_clocks bus_clk]
-set_false_path -hold -from [get_clocks ring_clk] -to [get_clocks bus_clk]
 
 # ----------------------------------------------------------------------------
 # Grade
