@@ -161,7 +161,7 @@ release = true
 # survivor of the mutant check does at one NCO phase gate
 [[fault]]
 name    = "gate_test_enable_lost"
-build   = "python3 tests/faults/damage_def.py build/imd/final/imd_final.def rewire 'g_lane[1].u_lane.u_nco.g_phase[2].u_cg_phase.u_icg' SE 'g_lane[1].u_lane.u_nco.g_phase[2].u_cg_phase.u_icg' ENA"
+build   = "python3 tests/faults/damage_def.py build/imd/final/imd_final.def rewire 'g_lane[1].u_lane.u_nco.u_cg_phase.u_icg' SE 'g_lane[1].u_lane.u_nco.u_cg_phase.u_icg' ENA"
 command = "make check-scan-shift"
 says    = "scan shift: FAIL"
 needs   = ["build/imd/final/imd_final.def", "build/imd/scan_chains.txt"]
