@@ -85,39 +85,57 @@ Clock           Frequency                Source                                 
 
 The port budgets count from the mean clock arrival at the block's
 registers, so the chip's tree is balanced to that arrival at each clock
-pin. The insertion delay at the register clock pins is given below for
-each corner. The first four figures were measured on the release layout
-by the project's own skew and insertion delay check, with a
-``BUFx2_ASAP7_75t_L`` driving each clock pin, at the slow and fast corners
-only, so the typical rows hold none. The last column is the mean arrival
-with the pin driven by an ideal source, as the timing views and the
-integrator's constraints count it, from the view session of each corner.
-Spread is the largest arrival less the smallest. Times are in ps.
+pin. The insertion delay at the register clock pins of release 1.1 is
+given below for each corner, as the project's own skew and insertion
+delay check measured it on the release layout (run 12), with a
+``BUFx2_ASAP7_75t_L`` driving each clock pin. Clock gates and SRAM clock
+pins are left out of the register figures. The last column is the mean
+arrival with the pin driven by an ideal source, as the timing views and
+the integrator's constraints count it, from the view session of each
+corner. Spread is the largest arrival less the smallest, and skew is the
+timer's setup skew, which adds the clock uncertainty. Times are in ps.
 
-=======  ============  ========  ========  ========  ========  ============
-Corner   Clock         Min       Max       Mean      Spread    Mean, views
-=======  ============  ========  ========  ========  ========  ============
-slow     ``core_clk``  315.9     350.9     333.6     35.0      333.2
-slow     ``bus_clk``   207.8     210.7     209.3     2.9       201.1
-slow     ``ring_clk``  131.2     132.0     131.6     0.8       122.6
-typical  ``core_clk``  not run   not run   not run   not run   247.1
-typical  ``bus_clk``   not run   not run   not run   not run   149.3
-typical  ``ring_clk``  not run   not run   not run   not run   89.8
-fast     ``core_clk``  186.1     209.3     196.7     23.3      203.4
-fast     ``bus_clk``   115.5     128.1     121.9     12.5      122.9
-fast     ``ring_clk``  75.4      77.6      75.9      2.1       73.0
-=======  ============  ========  ========  ========  ========  ============
+=======  ============  ========  ========  ========  ========  ========  ============
+Corner   Clock         Min       Max       Mean      Spread    Skew      Mean, views
+=======  ============  ========  ========  ========  ========  ========  ============
+slow     ``core_clk``  316.4     350.5     334.1     34.1      249.0     333.9
+slow     ``bus_clk``   212.2     218.2     215.2     6.0       70.3      205.8
+slow     ``ring_clk``  131.7     132.8     132.3     1.1       320.5     122.8
+typical  ``core_clk``  229.6     258.4     244.3     28.8      180.8     248.8
+typical  ``bus_clk``   153.3     159.0     156.2     5.7       45.0      153.1
+typical  ``ring_clk``  94.7      96.0      95.3      1.3       311.1     89.9
+fast     ``core_clk``  185.4     210.9     198.5     25.5      150.2     205.4
+fast     ``bus_clk``   120.3     130.8     125.7     10.5      36.3      126.1
+fast     ``ring_clk``  75.5      77.4      76.1      1.9       308.1     73.0
+=======  ============  ========  ========  ========  ========  ========  ============
+
+A gated register takes its clock through a gate station and a clock gate
+where a free one takes a station and a tap buffer, and the taps and
+gated nets are evened out with pad cells, so the spread of the core clock
+(34.1 ps at SS) is that of release 1.0 (35.0 ps). Release 1.0's release
+layout gave 315.9 to 350.9 ps at SS and 186.1 to 209.3 ps at FF, and its
+typical corner was not measured.
 
 In scan shift mode the tester drives all three clock ports at 100 MHz from
 one source, timed as one clock ``scan_clk`` whose mean arrival over every
-register, with an ideal source, is 327.7, 243.1 and 200.1 ps at the slow,
-typical and fast corners (view sessions of run 09).
+register, with an ideal source, is 328.7, 244.9 and 202.1 ps at the slow,
+typical and fast corners (view sessions of run 12).
 
 The clock trunks of all three clocks are routed on M6 and M7 only. The
 core clock enters on the west edge and runs as a horizontal M6 trunk along
-the middle of the block with vertical M7 branches into each lane. Each
-lane's NCO, mixer, CIC and MAC engine run behind a clock gate of their
-own. The detectors and the register file run on the ungated core clock.
+the middle of the block, through a hub, to an arm in each lane column.
+Each arm drives a station, whose vertical M7 branch feeds a north and a
+south tap, and beside it a gate station, which drives the clock gates of
+the registers nearest it. Each lane's NCO, mixer, CIC and MAC engine run
+behind the lane's clock gate, and 29 more gates clock the NCO phases, the
+CIC integrators and combs, the CIC output queue, the MAC sequencer's
+context, the detectors' valid bits and update operands, the sequencer's
+FIFOs and the register file's configuration at the rate at which they
+load (datasheet section 8). Every register is the same number of cells
+below its arm, gated or not, and the taps and gated nets are evened out
+with pad cells. The gates' enables are functions of the block's own
+state, so the chip's tree needs no knowledge of them, and in scan shift
+mode ``scan_en`` opens every gate.
 
 4 Resets
 ========
@@ -266,21 +284,36 @@ on the block's, with the same positions, width and nets, and may continue
 them across the north and south edges, or its pad-layer straps drop V9
 cuts onto them. No chip M8 wire enters the outline.
 
+The block draws the power below on the workload at the typical corner
+(sign-off power check, run 12), by group. The SRAMs' figure rests on the
+abstract view, which charges every clock edge, with 3 mW added for each
+SRAM as the specification counts it, so it is an estimate.
+
+=================  ===============  ===============
+Group              Release 1.0      Release 1.1
+=================  ===============  ===============
+Sequential         25.44 mW         16.28 mW
+Clock tree         12.39 mW         8.44 mW
+Combinational      17.84 mW         17.86 mW
+SRAMs (estimate)   54.78 mW         54.79 mW
+Total              110.45 mW        97.37 mW
+=================  ===============  ===============
+
 The static IR drop limit is 2 % per rail, with each SRAM counted at 3 mW,
 and it is shared between the block and the levels above it, because their
 drops add. Fed over the whole length of every M9 strap, the block's own
-worst drop is 0.95 % on ``VDD`` (6.6 mV of 0.7 V at the typical corner
-with 110.5 mW of workload power, run 09), so it takes 47 % of the chip's
-drop budget. ``VSS`` drops 0.55 %. The chip's grid and package must
-therefore hold the drop at every point of the block's M9 straps to
-1.05 % (7.4 mV) at the typical corner.
+worst drop is 0.98 % on ``VDD`` (6.9 mV of 0.7 V at the typical corner
+with 97.4 mW of workload power, run 12), so it takes 49 % of the
+chip's drop budget. The chip's grid and package must therefore hold the
+drop at every point of the block's M9 straps to 1.02 % (7.1 mV) at the typical
+corner.
 
 The sign-off judges the limit at the typical corner, and the release run
-measured no other. The same workload at the slow corner dropped 1.08 %
-(6.8 mV of 0.63 V) with 101.5 mW, in a separate run of the sign-off
-command's power and drop checks on an earlier layout of the same flow,
-built from the previous netlist of 74,486 cells with the same grid. On
-that figure the chip is left 0.92 % (5.8 mV) at the slow corner.
+measured no other. For release 1.0 the same workload at the slow corner
+dropped 1.08 % (6.8 mV of 0.63 V) with 101.5 mW, in a separate run of
+the sign-off command's power and drop checks on an earlier layout with
+the same grid. Release 1.1 draws less power with the same grid, and its
+slow corner was not measured.
 
 8 Keep-Outs and Layers
 ======================
@@ -323,10 +356,13 @@ The block is handed to chip integration as the files below, built by
 parasitics are written in a session with that corner alone, and ``make
 handoff_readback`` reads the LEF and each Liberty view back as an instance
 in a one-instance top and compares the figures at its ports with flat
-timing of the routed block, within 5.0 ps. On the release views it
-matched 4,326 of 4,332 figures and failed on six, which section 12 lists.
-Views rebuilt from the release layout with the router's timer taking each
-gate input alone (commit 071f0c6) match all 4,332 within 3.7 ps (run 10).
+timing of the routed block, within 5.0 ps. The views of release 1.1,
+built in its release run (run 12), match all 4,332 figures at the three
+corners within 3.6 ps, with 30 figures under bounds that a view cannot
+hold listed apart (section 11.2). Release 1.0's views matched 4,326 of
+4,332 and failed on six, which section 12 lists, and views rebuilt from
+its layout with each gate input timed alone (commit 071f0c6) matched all
+4,332 within 3.7 ps (run 10).
 
 ======================================  ====================================================
 File                                    Contents
@@ -490,7 +526,10 @@ its wire length on each layer, split into trunk and pin access.
 Each clock is traced from its port through buffers, inverters and the
 clock pins of clock gates. A trunk net has only buffer or inverter inputs
 and clock gate clock pins as loads, so the trunk runs from the clock port
-down to the input of the last buffer level above the registers. Every
+down to the input of the last buffer level above the registers. A clock
+gate counts as a buffer of the trunk: the net from a gate station to its
+gates is a trunk net, and so is a gate's output net down to the last
+buffer level of its own tree. Every
 other net of the trace (one that reaches a register, latch or SRAM clock
 pin or other logic) is a leaf net, which is measured and listed but not
 judged.

@@ -31,7 +31,8 @@ outline at RTL freeze had 74,486 cells and 16,072 flops. The grade reaches
 synthesis, so with the SRAM corner factors the release netlist has 74,312
 cells with the same flops, and the release layout places 105,925 cells
 (run 09), against the specification's ceiling of 106,000 synthesized
-cells.
+cells. Release 1.1 adds 29 clock gates (section 8), and its netlist has
+75,190 cells with the same flops (run 12).
 
 1.1 Rates
 ---------
@@ -412,12 +413,11 @@ the middle of the die with vertical M7 branches into each lane. The bus
 takes a band of M6 tracks along the south side, clear of the core trunk.
 The static IR drop limit is 2 % per rail, with each SRAM counted at 3 mW.
 
-In the release layout (run 09) the routed cells fill 57.7 % of the core.
-The core clock reaches its registers 316 to 351 ps after the port at the
-slow corner and 186 to 209 ps at the fast corner, the bus clock 208 to
-211 ps and 116 to 128 ps, and the ring clock 131 to 132 ps and 75 to
-78 ps. The worst transition at a clock tree pin is 39.8 ps at the slow
-corner.
+In the layout of release 1.1 (run 12) the core clock reaches its
+registers 316 to 351 ps after the port at the slow corner, 230 to 258 ps
+at the typical corner and 185 to 211 ps at the fast corner, the bus clock
+212 to 218, 153 to 159 and 120 to 131 ps, and the ring clock 132 to
+133, 95 to 96 and 76 to 77 ps.
 
 7 Test
 ======
@@ -610,21 +610,23 @@ reads them at SS and FF.
 ------------------------
 
 The budget below gives release 1.0's power by unit on the workload at TT
-(run 10) and the expected power of release 1.1. A unit's figure counts its
-flops and their leaf tree share.
+(run 10), the expected power of release 1.1 and the power that the
+release run measured (run 12). The budget counts a unit's flops and their
+leaf tree share, and the measured column the unit's flops, logic and
+clock tree, so the two columns of release 1.1 differ by the units' logic.
 
-==============================  ===============  ===============  ===============
-Unit (three lanes together)     Flops            Release 1.0      Release 1.1
-==============================  ===============  ===============  ===============
-MAC engine and queue            4,077            8.99 mW          4.60 mW
-Detector                        3,813            7.97 mW          4.21 mW
-CIC                             2,670            5.97 mW          2.71 mW
-NCO                             1,914            5.22 mW          4.75 mW
-Mixer                           1,023            3.10 mW          3.10 mW
-Sequencer                       1,085            2.36 mW          0.76 mW
-Register file                   555              1.18 mW          0.23 mW
-Transmit bus                    514              1.54 mW          1.54 mW
-==============================  ===============  ===============  ===============
+==============================  ===============  ===============  ===============  ===============
+Unit (three lanes together)     Flops            Release 1.0      Release 1.1      Measured, 1.1
+==============================  ===============  ===============  ===============  ===============
+MAC engine and queue            4,077            8.99 mW          4.60 mW          7.77 mW
+Detector                        3,813            7.97 mW          4.21 mW          4.95 mW
+CIC                             2,670            5.97 mW          2.71 mW          5.10 mW
+NCO                             1,914            5.22 mW          4.75 mW          8.10 mW
+Mixer                           1,023            3.10 mW          3.10 mW          7.05 mW
+Sequencer                       1,085            2.36 mW          0.76 mW          1.68 mW
+Register file                   555              1.18 mW          0.23 mW          0.19 mW
+Transmit bus                    514              1.54 mW          1.54 mW          4.77 mW
+==============================  ===============  ===============  ===============  ===============
 
 The SRAMs' figure is reported apart. The abstract view charges each
 macro's Liberty energy at every clock edge, whether or not the macro is

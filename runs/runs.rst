@@ -20,6 +20,8 @@ Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (
 08     whole sign-off, clean     e992ae4         +27.5        0           +9.5 (FF)   0           0           21,200
 09     release run               e9c0a60         +21.6        0           +8.6 (FF)   0           0           21,036
 10     release sign-off, PASS    b2b4736         +21.6        0           +8.6 (FF)   0           0           21,036
+11     gating, record run        08488be         +39.7        0           +4.8 (FF)   0           0           21,131
+12     release 1.1 run           b1e535f         +39.7        0           +11.0 (FF)  0           0           21,262
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 
 Records, each under its own title:
@@ -34,3 +36,5 @@ Records, each under its own title:
 - Run 08: Whole Sign-Off of the Mended Layout
 - Run 09: Release 1.0 Run
 - Run 10: Whole Release Sign-Off With the Record
+- Run 11: Clock Gating Steps of Release 1.1
+- Run 12: Release 1.1 Run
