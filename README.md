@@ -12,63 +12,112 @@ long-life grade, with nine 256x64 SRAMs.
 
 ![Routed layout](doc/layout.png)
 
+## Releases
+
+Each release is named by its commit, with its release run and main
+figures. Power is the sign-off power check's at the typical
+corner on the workload, and logic power is that total less the SRAMs,
+whose figure rests on the abstract view.
+
+| Release | Commit | Run | Verdict | Setup, SS | Hold, FF | Logic power | Power | IR drop |
+|---|---|---|---|---|---|---|---|---|
+| 1.0 | e9c0a60 (signed off at b2b4736) | 09, 10 | SIGNOFF PASS | +21.6 ps | +8.6 ps | 55.7 mW | 110.5 mW | 0.95 % |
+| 1.1 | b1e535f | 12 | SIGNOFF FAIL, on one planted fault only | +39.7 ps | +11.0 ps | 42.59 mW | 97.37 mW | 0.98 % |
+
+Release 1.1 recovers power by gating each unit's clock at the rate at
+which its registers load (datasheet section 8): 29 clock gates beside the
+three lane gates, each on a gate station beside a station of the clock
+trunk. The function at the ports is that of release 1.0, cycle for
+cycle, and every register holds the same value as in release 1.0 in
+every cycle.
+
 ## Status
 
-Release 1.0 is commit e9c0a60, and the design is **signed off** at commit
-b2b4736, whose layout is the same. The release run (run 09), made from a
-clean checkout of e9c0a60 with `make check`, `make signoff
-SIGNOFF_FLAGS=--release` and `make handoff`, passed every check that
-judges the design, among them DRC, LVS, timing at every corner in both
-modes, IR drop, gatesim, equivalence, the RTL match, mutants, coverage and
-the nine planted faults, and all six of the project's own checks. It
-failed only the record of figures, which still held run 08's count of 214
-endpoints under exceptions where the release netlist has 212, because the
-sign-off command refuses to write the record in a release run. The record
-was renewed on the release layout (commit b2b4736), and the whole run
-`make signoff SIGNOFF_FLAGS=--release` from a clean checkout of b2b4736
-(run 10) gave the same netlist and layout and ended in **SIGNOFF PASS**.
+Release 1.1 is commit b1e535f, and it is **not signed off**. The release
+run (run 12) made a clean checkout of it with an empty build folder and
+ran `make gds`, then `make signoff SIGNOFF_FLAGS=--release` and `make
+handoff` side by side. The CI script (`.ci/run`, which runs `make
+check`) passed on a second clean checkout of the same commit. Sign-off
+gave SIGNOFF FAIL with 29 checks passed and one failed. Every check that
+judges the design passed, among them DRC, LVS, timing at every corner in
+both modes, IR drop, gatesim, equivalence, the RTL match, mutants,
+coverage, the record of figures and the logic power goal, and nine of
+the ten planted faults were caught. The tenth, `gate_test_enable_lost`
+of the own scan shift check, still named a per-band clock gate that a
+late step of the gating work (run 11, step 5) had merged away, so its
+build found no such gate, which the faults check counts as no catch.
+Commit 1345edc names the lane's single phase gate in that fault, and the
+fixed fault was seen caught by the scan shift check on the release layout
+(6 of 8 chains shift). The sign-off command runs release faults only in a
+whole run, and a whole release run at 1345edc, whose design and layout
+are those of b1e535f, is the next work. The record of figures was
+renewed before the release commit (run 11), and the release run passed
+it. The hand-off views read back within 3.6 ps at three corners.
 
-The read-back of the release views failed on six hold figures of two ring
-inputs, where the router's timer had taken two pins of one gate as
-switching together. The views are now written with each input timed alone
-(commit 071f0c6), and views rebuilt from the release layout pass the
-read-back (run 10 record). Nothing stands in
-[signoff/pending](signoff/pending), and the run records list what was not
-run or not judged.
+The logic power, the power check's total less the SRAMs, is 42.59 mW
+against the target of 44 mW and 55.7 mW in release 1.0, with 97.37 mW in
+all. The function at the ports is unchanged: the locked testbench passes,
+the lockstep comparison with release 1.0's RTL matches every output port
+at every clock edge over the bench's runs and four random runs, and the
+formal comparison proves every register of the two equal, each gated
+clock taken as a clock enable. Nothing stands in
+[signoff/pending](signoff/pending).
+
+Open and weak points, each with its record:
+
+- The whole release run with the mended planted fault (above).
+- Mutants that widen a gate's enable change no port output. The early
+  mutant run on the gating RTL left six survivors (run 11), among them an
+  equivalent one and two that the own checks see (the scan shift check
+  for a lost test enable, the lockstep comparison for a lost reset term).
+  The release run's draw left two survivors, those of release 1.0.
+- The RTL match of the netlist rests on random cycles where its proof is
+  incomplete (1,133 of 49,213 points), and deep equivalence faults stay
+  undecided within the budget, as in release 1.0.
+- The equivalence tool decided none of the comparisons with release 1.0,
+  so Yosys proves them (tools/README.rst, section 5).
+- The SRAMs' power rests on the abstract view, which charges every clock
+  edge, and the SRAM clocks are not gated.
+- The lockstep comparison starts both copies from zero and cannot see a
+  difference that only an unknown power-up value would show.
+- DRC samples windows of the layout, as in release 1.0, and neither
+  sign-off nor the views count two gate inputs switching together.
+
+## Release 1.1 targets
 
 The table gives the targets against the measured results of the release
-run (run 09, made from a clean checkout of e9c0a60 with an empty
-build folder), unless another run is named. Runs are listed in
+run (run 12, a clean checkout of b1e535f with an empty build folder),
+unless another run is named. Runs are listed in
 [runs/runs.rst](runs/runs.rst).
 
-| Target | Limit | Measured | Run, commit |
-|---|---|---|---|
-| Core clock, setup at SS with the grade | 909 ps | +21.6 ps slack | 09, e9c0a60 |
-| Hold at FF, functional and shift | 0 | +8.6 ps | 09, e9c0a60 |
-| Scan shift setup at SS | 10 ns | +4.34 ns | 09, e9c0a60 |
-| Data transition at every corner | 90 ps | met | 09, e9c0a60 |
-| Clock slew at register pins, TT | 50 ps | 18.0 ps | 09, e9c0a60 |
-| Clock transition at every tree pin | 50 ps | 39.8 ps (SS) | own check, 09, e9c0a60 |
-| Clock trunks on M6 and M7 only | every trunk net | 237 of 237 | own check, 09, e9c0a60 |
-| SRAM clock to read data, SS | estimate | 419 ps (218 ps x 1.65 x 1.10 x 1.06) | datasheet 5.1, e9c0a60 |
-| Static IR drop, SRAMs at 3 mW | 2 % | 0.95 % (TT workload); 1.08 % at SS | 09, e9c0a60; SS on the ab56f26 build |
-| Power, workload at TT | none | 110.5 mW | 09, e9c0a60 |
-| DRC and router violations | 0 | 0 | 09, e9c0a60 |
-| LVS (metal traced to cell pins) | clean | clean | 09, e9c0a60 |
-| SLVT share | 25 % | 3.07 % of instances | own check, 09, e9c0a60 |
-| Die area | 38,221 um2 | 38,220.6 um2 (276.48 x 138.24 um) | 09, e9c0a60 |
-| Starting utilization | 50 %, 2:1 | 50.05 %, core 271.08 x 135.54 um | own check, 09, e9c0a60 |
-| Cells | 53,000 planned, 106,000 ceiling | 74,312 synthesized, 105,925 placed | 09, e9c0a60 |
-| Band output rate | at least 3.83 MS/s | 3.840 MS/s | 09, e9c0a60 |
-| Dropped samples | 0 | 0 | 09, e9c0a60 |
-| NCO spurious-free range | at least 84 dB | 101 dB | model tests, 276c9e7 |
-| Mutants killed | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | 09, e9c0a60 |
-| Coverage | 90 % lines and branches | 100 % and 100 % | 09, e9c0a60 |
-| Planted faults of the own checks | every one caught | 9 of 9 | 09, e9c0a60 |
-| Scan shift through eight chains | every chain | 8 of 8, 2,008 or 2,009 flops | own check, 09, e9c0a60 |
-| Four-state reset of control outputs | no unknown | none unknown | own check, 09, e9c0a60 |
-| Sign-off command, whole run with --release | SIGNOFF PASS | SIGNOFF PASS, 30 checks | 10, b2b4736 |
-| Hand-off views against flat timing | 5 ps | 4,326 of 4,332 within 3.7 ps (6 hold figures up to 10.0 ps); rebuilt views 4,332 of 4,332 | 09, e9c0a60; rebuilt 071f0c6 |
+| Target | Limit | Release 1.1 | Release 1.0 | Run, commit |
+|---|---|---|---|---|
+| Logic power, workload at TT (power less SRAMs) | 44 mW | 42.59 mW | 55.7 mW | 12, b1e535f |
+| Power, workload at TT, SRAMs apart | none | 97.37 mW (SRAMs 54.79 mW, estimate) | 110.5 mW | 12, b1e535f |
+| Core clock, setup at SS with the grade | 909 ps | +39.7 ps slack | +21.6 ps | 12, b1e535f |
+| Hold at FF, functional and shift | 0 | +11.0 ps | +8.6 ps | 12, b1e535f |
+| Scan shift setup at SS | 10 ns | +4.34 ns | +4.34 ns | 12, b1e535f |
+| Data transition at every corner | 90 ps | met | met | 12, b1e535f |
+| Clock transition at every tree pin | 50 ps | 39.1 ps (SS) | 39.8 ps | own check, 12 |
+| Clock trunks on M6 and M7 only | every trunk net | 395 of 395 | 237 of 237 | own check, 12 |
+| Static IR drop, SRAMs at 3 mW | 2 % | 0.98 % (TT workload) | 0.95 % | 12, b1e535f |
+| DRC and router violations | 0 | 0 | 0 | 12, b1e535f |
+| LVS (metal traced to cell pins) | clean | clean | clean | 12, b1e535f |
+| SLVT share | 25 % | 2.24 % of instances | 3.07 % | own check, 12 |
+| Die area | 38,221 um2 | 38,220.6 um2 (276.48 x 138.24 um) | same | 12, b1e535f |
+| Starting utilization | 50 %, 2:1 | 50.09 %, core 271.08 x 135.54 um | 50.05 % | own check, 12 |
+| Cells | 106,000 ceiling | 75,190 synthesized, 108,879 placed | 74,312 and 105,925 | 12, b1e535f |
+| Band output rate | at least 3.83 MS/s | 3.840 MS/s | 3.840 MS/s | 12, b1e535f |
+| Dropped samples | 0 | 0 | 0 | 12, b1e535f |
+| Mutants killed | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 12, b1e535f |
+| Coverage | 90 % lines and branches | 100 % and 99.8 % | 100 % and 100 % | 12, b1e535f |
+| Function at the ports, against release 1.0 | unchanged | 15 of 15 runs match at every output port | n/a | own check, 12 |
+| Registers, against release 1.0 | equal | 16,809 points proved equal | n/a | own check, 12 |
+| Planted faults of the own checks | every one caught | 9 of 10 (one build named a removed gate) | 9 of 9 | 12, b1e535f |
+| Scan shift through eight chains | every chain | 8 of 8, 2,008 or 2,009 flops | 8 of 8 | own check, 12 |
+| Four-state reset of control outputs | no unknown | none unknown | none unknown | own check, 12 |
+| Sign-off command, whole run with --release | SIGNOFF PASS | SIGNOFF FAIL, on one planted fault only | SIGNOFF PASS (run 10) | 12, b1e535f |
+| Hand-off views against flat timing | 5 ps | 4,332 of 4,332 within 3.6 ps | 4,332 of 4,332 (rebuilt) | 12, b1e535f |
 
 ## Building and testing
 
@@ -87,13 +136,22 @@ missing programs and Python packages first.
 `make signoff` rebuilds the design to GDS (the last layout stage is an ECO
 on the routed design), runs the whole sign-off and then the project's own
 checks (clock wire by layer, clock transition at every tree pin, Vt mix,
-utilization, skew and insertion delay, the scan shift simulation and the
-four-state reset simulation). `SIGNOFF_FLAGS=--release` adds the planted
-faults that need a layout. `make handoff` builds the hand-off views (GDS,
+utilization, skew and insertion delay, the scan shift simulation, the
+four-state reset simulation and the lockstep comparison with release
+1.0). `SIGNOFF_FLAGS=--release` adds the planted faults that need a
+layout. Every layout target rebuilds what its inputs' contents require,
+from synthesis of the RTL on, so `make gds` after an RTL change
+synthesizes again. `make handoff` builds the hand-off views (GDS,
 LEF, Liberty at three corners, netlists, SPEF, the integrator's SDC, the
 grade script and the clock wire report) and reads them back against flat
 timing of the routed block. `make worst-paths` lists the worst setup and
-hold paths by unit. `make place`, `make synth` and `make equiv` run single
+hold paths by unit, and those into the clock gates' enables.
+`make lockstep` runs release 1.0's RTL, taken from its commit, beside the
+working RTL under the testbench's runs and seeded random stimulus, and
+compares every output port at every clock edge. `make formal-compare`
+proves the two equal, register by register, with each gated clock taken
+as a clock enable. `make power-units` splits the sign-off power check's
+figures by unit and group. `make place`, `make synth` and `make equiv` run single
 steps. Build output goes to `build/`.
 
 ## Required tools
@@ -114,6 +172,7 @@ steps. Build output goes to `build/`.
 | `model/` | bit-exact reference model, table generator and its tests |
 | `tb/`, `tests/cases/` | self-checking testbench and its generated cases |
 | `tests/faults/` | faults planted into built files to show that the own checks fail |
+| `tests/lockstep/` | lockstep comparison of release 1.0's RTL and the working RTL |
 | `constraints/` | functional and scan-shift SDC and the long-life grade |
 | `flow/` | layout stages: floorplan, pins, grid, placement, scan, tree, routing, ECO, hand-off views |
 | `scripts/` | stage helper and the project's own checks |
