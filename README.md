@@ -22,7 +22,7 @@ whose figure rests on the abstract view.
 | Release | Commit | Run | Verdict | Setup, SS | Hold, FF | Logic power | Power | IR drop |
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | e9c0a60 (signed off at b2b4736) | 09, 10 | SIGNOFF PASS | +21.6 ps | +8.6 ps | 55.7 mW | 110.5 mW | 0.95 % |
-| 1.1 | b1e535f | 12 | SIGNOFF FAIL, on one planted fault only | +39.7 ps | +11.0 ps | 42.59 mW | 97.37 mW | 0.98 % |
+| 1.1 | dafbdbd (layout of b1e535f) | 12, 13 | SIGNOFF PASS (run 13) | +39.7 ps | +11.0 ps | 42.59 mW | 97.37 mW | 0.98 % |
 
 Release 1.1 recovers power by gating each unit's clock at the rate at
 which its registers load (datasheet section 8): 29 clock gates beside the
@@ -33,26 +33,23 @@ every cycle.
 
 ## Status
 
-Release 1.1 is commit b1e535f, and it is **not signed off**. The release
-run (run 12) made a clean checkout of it with an empty build folder and
-ran `make gds`, then `make signoff SIGNOFF_FLAGS=--release` and `make
-handoff` side by side. The CI script (`.ci/run`, which runs `make
-check`) passed on a second clean checkout of the same commit. Sign-off
-gave SIGNOFF FAIL with 29 checks passed and one failed. Every check that
-judges the design passed, among them DRC, LVS, timing at every corner in
-both modes, IR drop, gatesim, equivalence, the RTL match, mutants,
-coverage, the record of figures and the logic power goal, and nine of
-the ten planted faults were caught. The tenth, `gate_test_enable_lost`
-of the own scan shift check, still named a per-band clock gate that a
-late step of the gating work (run 11, step 5) had merged away, so its
-build found no such gate, which the faults check counts as no catch.
-Commit 1345edc names the lane's single phase gate in that fault, and the
-fixed fault was seen caught by the scan shift check on the release layout
-(6 of 8 chains shift). The sign-off command runs release faults only in a
-whole run, and a whole release run at 1345edc, whose design and layout
-are those of b1e535f, is the next work. The record of figures was
-renewed before the release commit (run 11), and the release run passed
-it. The hand-off views read back within 3.6 ps at three corners.
+Release 1.1 is commit dafbdbd, and it is **signed off**. A whole
+`make signoff SIGNOFF_FLAGS=--release` on a clean clone of it, with an
+empty build folder and an empty home folder, gave SIGNOFF PASS with 30
+checks passed and four not applicable (frozen, antenna, rebuilt, levels,
+as in release 1.0), and the project's own checks passed 8 of 8 (run 13).
+The same clone's `make handoff` read the views back against flat timing
+within 3.6 ps at three corners. The CI script (`.ci/run`, which runs
+`make check`) passed on another clean clone of dafbdbd.
+
+The design, constraints and layout scripts of dafbdbd are those of
+b1e535f, whose release run (run 12) failed sign-off on one planted fault
+only: the fault `gate_test_enable_lost` of the own scan shift check named
+a per-band clock gate that the gating work had merged, so its build found
+no such gate. Commit 1345edc names the lane's single phase gate, and in
+run 13 the faults check caught all ten planted faults. The final DEF of
+run 13 equals run 12's, so every layout figure below comes from both
+runs, and the record of figures (renewed in run 11) passed 20 of 20.
 
 The logic power, the power check's total less the SRAMs, is 42.59 mW
 against the target of 44 mW and 55.7 mW in release 1.0, with 97.37 mW in
@@ -65,7 +62,6 @@ clock taken as a clock enable. Nothing stands in
 
 Open and weak points, each with its record:
 
-- The whole release run with the mended planted fault (above).
 - Mutants that widen a gate's enable change no port output. The early
   mutant run on the gating RTL left six survivors (run 11), among them an
   equivalent one and two that the own checks see (the scan shift check
@@ -85,39 +81,40 @@ Open and weak points, each with its record:
 
 ## Release 1.1 targets
 
-The table gives the targets against the measured results of the release
-run (run 12, a clean checkout of b1e535f with an empty build folder),
-unless another run is named. Runs are listed in
+The table gives the targets against the measured results of the whole
+release sign-off (run 13, a clean clone of dafbdbd with an empty build
+folder), unless another run is named. Run 12, on b1e535f, built the same
+layout and measured the same figures. Runs are listed in
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Release 1.1 | Release 1.0 | Run, commit |
 |---|---|---|---|---|
-| Logic power, workload at TT (power less SRAMs) | 44 mW | 42.59 mW | 55.7 mW | 12, b1e535f |
-| Power, workload at TT, SRAMs apart | none | 97.37 mW (SRAMs 54.79 mW, estimate) | 110.5 mW | 12, b1e535f |
-| Core clock, setup at SS with the grade | 909 ps | +39.7 ps slack | +21.6 ps | 12, b1e535f |
-| Hold at FF, functional and shift | 0 | +11.0 ps | +8.6 ps | 12, b1e535f |
-| Scan shift setup at SS | 10 ns | +4.34 ns | +4.34 ns | 12, b1e535f |
-| Data transition at every corner | 90 ps | met | met | 12, b1e535f |
-| Clock transition at every tree pin | 50 ps | 39.1 ps (SS) | 39.8 ps | own check, 12 |
-| Clock trunks on M6 and M7 only | every trunk net | 395 of 395 | 237 of 237 | own check, 12 |
-| Static IR drop, SRAMs at 3 mW | 2 % | 0.98 % (TT workload) | 0.95 % | 12, b1e535f |
-| DRC and router violations | 0 | 0 | 0 | 12, b1e535f |
-| LVS (metal traced to cell pins) | clean | clean | clean | 12, b1e535f |
-| SLVT share | 25 % | 2.24 % of instances | 3.07 % | own check, 12 |
-| Die area | 38,221 um2 | 38,220.6 um2 (276.48 x 138.24 um) | same | 12, b1e535f |
-| Starting utilization | 50 %, 2:1 | 50.09 %, core 271.08 x 135.54 um | 50.05 % | own check, 12 |
-| Cells | 106,000 ceiling | 75,190 synthesized, 108,879 placed | 74,312 and 105,925 | 12, b1e535f |
-| Band output rate | at least 3.83 MS/s | 3.840 MS/s | 3.840 MS/s | 12, b1e535f |
-| Dropped samples | 0 | 0 | 0 | 12, b1e535f |
-| Mutants killed | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 12, b1e535f |
-| Coverage | 90 % lines and branches | 100 % and 99.8 % | 100 % and 100 % | 12, b1e535f |
-| Function at the ports, against release 1.0 | unchanged | 15 of 15 runs match at every output port | n/a | own check, 12 |
-| Registers, against release 1.0 | equal | 16,809 points proved equal | n/a | own check, 12 |
-| Planted faults of the own checks | every one caught | 9 of 10 (one build named a removed gate) | 9 of 9 | 12, b1e535f |
-| Scan shift through eight chains | every chain | 8 of 8, 2,008 or 2,009 flops | 8 of 8 | own check, 12 |
-| Four-state reset of control outputs | no unknown | none unknown | none unknown | own check, 12 |
-| Sign-off command, whole run with --release | SIGNOFF PASS | SIGNOFF FAIL, on one planted fault only | SIGNOFF PASS (run 10) | 12, b1e535f |
-| Hand-off views against flat timing | 5 ps | 4,332 of 4,332 within 3.6 ps | 4,332 of 4,332 (rebuilt) | 12, b1e535f |
+| Logic power, workload at TT (power less SRAMs) | 44 mW | 42.59 mW | 55.7 mW | 13, dafbdbd |
+| Power, workload at TT, SRAMs apart | none | 97.37 mW (SRAMs 54.79 mW, estimate) | 110.5 mW | 13, dafbdbd |
+| Core clock, setup at SS with the grade | 909 ps | +39.7 ps slack | +21.6 ps | 13, dafbdbd |
+| Hold at FF, functional and shift | 0 | +11.0 ps | +8.6 ps | 13, dafbdbd |
+| Scan shift setup at SS | 10 ns | +4.34 ns | +4.34 ns | 13, dafbdbd |
+| Data transition at every corner | 90 ps | met | met | 13, dafbdbd |
+| Clock transition at every tree pin | 50 ps | 39.1 ps (SS) | 39.8 ps | own check, 13 |
+| Clock trunks on M6 and M7 only | every trunk net | 395 of 395 | 237 of 237 | own check, 13 |
+| Static IR drop, SRAMs at 3 mW | 2 % | 0.98 % (TT workload) | 0.95 % | 13, dafbdbd |
+| DRC and router violations | 0 | 0 | 0 | 13, dafbdbd |
+| LVS (metal traced to cell pins) | clean | clean | clean | 13, dafbdbd |
+| SLVT share | 25 % | 2.24 % of instances | 3.07 % | own check, 13 |
+| Die area | 38,221 um2 | 38,220.6 um2 (276.48 x 138.24 um) | same | 13, dafbdbd |
+| Starting utilization | 50 %, 2:1 | 50.09 %, core 271.08 x 135.54 um | 50.05 % | own check, 13 |
+| Cells | 106,000 ceiling | 75,190 synthesized, 108,879 placed | 74,312 and 105,925 | 13, dafbdbd |
+| Band output rate | at least 3.83 MS/s | 3.840 MS/s | 3.840 MS/s | 13, dafbdbd |
+| Dropped samples | 0 | 0 | 0 | 13, dafbdbd |
+| Mutants killed | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 13, dafbdbd |
+| Coverage | 90 % lines and branches | 100 % and 99.8 % | 100 % and 100 % | 13, dafbdbd |
+| Function at the ports, against release 1.0 | unchanged | 15 of 15 runs match at every output port | n/a | own check, 13 |
+| Registers, against release 1.0 | equal | 16,809 points proved equal | n/a | own check, 13 |
+| Planted faults of the own checks | every one caught | 10 of 10 | 9 of 9 | 13, dafbdbd |
+| Scan shift through eight chains | every chain | 8 of 8, 2,008 or 2,009 flops | 8 of 8 | own check, 13 |
+| Four-state reset of control outputs | no unknown | none unknown | none unknown | own check, 13 |
+| Sign-off command, whole run with --release | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (run 10) | 13, dafbdbd |
+| Hand-off views against flat timing | 5 ps | 4,332 of 4,332 within 3.6 ps | 4,332 of 4,332 (rebuilt) | 13, dafbdbd |
 
 ## Building and testing
 
