@@ -9,9 +9,10 @@ Fellhorn-IMD is delivered as one hardened block, the sign-off level
 ``imd`` with top module ``imd_top``, implemented flat on ASAP7 for 1.1 GHz
 at the slow corner under the long-life grade. It holds three order lanes
 with nine ``fakeram_256x64`` SRAMs and the feed-through of the 256-bit
-transmit bus. The netlist has 74,312 synthesized cells, and the routed
-block has 105,934 placed cells without fill and taps, the nine SRAMs among
-them. The SoC carries one such bank, and it serves all four receive bands.
+transmit bus. The netlist of release 1.1 has 75,190 synthesized cells,
+and the routed block has 108,888 placed cells without fill and taps, the
+nine SRAMs among them (run 13). The SoC carries one such bank, and it
+serves all four receive bands.
 
 The outline is a 2:1 rectangle with the long side east-west, sized at the
 first synthesis for 50 % starting utilization and fixed at RTL freeze.
@@ -22,14 +23,13 @@ neighbouring blocks must keep are specified in Fellhorn-IMD
 Intermodulation Detector Bank: Interface, and the function in Fellhorn-IMD
 Intermodulation Detector Bank: Datasheet.
 
-The figures in these notes come from the release run (run 09), made from
-a clean checkout of commit e9c0a60: its sign-off run, the project's own
-checks on its final layout, and its hand-off views with their read-back.
-The sign-off run passed every check that judges the design and failed
-only on the record of figures kept from the run before, and the own
-checks all passed. With the record renewed, a whole sign-off run of the
-same layout from commit b2b4736 (run 10) ended in SIGNOFF PASS. The slow-corner IR drop of section 7 is the one figure
-that comes from another run, and it says which.
+The figures in these notes are those of release 1.1. They come from its
+release runs, made from clean clones with empty build folders: run 12 at
+commit b1e535f and run 13 at commit dafbdbd, which built the same final
+layout (equal checksums of the final DEF) and measured the same figures.
+Run 13's whole sign-off run ended in SIGNOFF PASS. Each section names its
+run, and figures of release 1.0 (runs 09 and 10, commits e9c0a60 and
+b2b4736) stand only beside those of release 1.1, named as such.
 
 2 Edges and Pins
 ================
@@ -189,15 +189,15 @@ the whole block from west to east. ``txb_in_data`` and ``txb_in_valid``
 pass through exactly two ``bus_clk`` register stages, flop to flop with no
 logic between, so a value leaves on ``txb_out_*`` two bus cycles after it
 entered. Neither stage has a reset. The stages are placed as the table
-shows, which gives the cell origins in the final layout of run 09. The
+shows, which gives the cell origins in the final layout of run 13. The
 wire of about 260 um between them runs with repeaters on a band of M6
 tracks along the south side, clear of the core clock trunk.
 
 =======  =====  ===================  ===================
 Stage    Flops  x (um)               y (um)
 =======  =====  ===================  ===================
-first    257    2.81 to 6.75         1.89 to 55.35
-second   257    268.38 to 272.27     1.35 to 56.16
+first    257    2.81 to 6.70         1.89 to 55.35
+second   257    268.38 to 272.21     1.62 to 55.89
 =======  =====  ===================  ===================
 
 The TX block must deliver the bus within its input budget of 509 ps and
@@ -208,20 +208,20 @@ for setup and at the fast corner for hold, counted from that mean arrival
 with the clock uncertainty taken off. The figures are the worst of the
 257 pins on each side, from flat timing of the release layout and from
 its views where the table says so, with the views' mean arrival of
-section 3 (run 09).
+section 3 (run 13).
 
 ================================  ========  =====================================================
 Side and check                    Budget    Left to the neighbour
 ================================  ========  =====================================================
-west, setup (slow)                509 ps    806.2 ps: the entry pins must be reached by 1007.3 ps
+west, setup (slow)                509 ps    806.1 ps: the entry pins must be reached by 1011.9 ps
                                             after the clock edge at ``bus_clk``
-west, hold (fast)                 0 ps      the entry pins may change from 82.2 ps after that
-                                            edge, 40.7 ps before the mean arrival
-east, setup (slow)                509 ps    590.5 ps: the exit pins settle 597.3 ps after that
+west, hold (fast)                 0 ps      the entry pins may change from 96.1 ps after that
+                                            edge, 30.0 ps before the mean arrival
+east, setup (slow)                509 ps    611.2 ps: the exit pins settle 581.4 ps after that
                                             edge (view figure) and the JESD flops capture one
                                             period later
-east, hold (fast)                 0 ps      the exit pins hold their value until 257.4 ps after
-                                            that edge, 134.5 ps after the mean arrival
+east, hold (fast)                 0 ps      the exit pins hold their value until 254.6 ps after
+                                            that edge, 128.5 ps after the mean arrival
 ================================  ========  =====================================================
 
 6 Scan
@@ -233,8 +233,9 @@ to ``scan_out[k]``. A lockup latch (``DLLx1_ASAP7_75t_L``) stands wherever
 a chain passes from one clock tree to another, and the bus registers come
 last in their chains. Every flop is on a chain except the flops of the
 reset synchronizers and of the core-in-reset flag, and no chain ends on a
-synchronizer's first stage. The chains of the release layout (run 09) are
-listed below, from the scan chain report of its layout run. The scan flop
+synchronizer's first stage. The chains of the release layout (run 13) are
+listed below, as the project's scan shift simulation counted them on the
+scan chain report of its layout run. The scan flop
 of ASAP7 has only an inverted output, so each flop inverts the value that
 it passes on, and the last column tells whether a value leaves the chain
 inverted.
@@ -242,14 +243,14 @@ inverted.
 =====  =====  ========  ========
 Chain  Flops  Lockups   Inverted
 =====  =====  ========  ========
-0      2008   3         no
-1      2008   1         no
-2      2008   3         no
-3      2009   4         yes
-4      2008   2         no
-5      2008   2         no
-6      2008   2         no
-7      2009   2         yes
+0      2008   12        no
+1      2008   9         no
+2      2008   6         no
+3      2009   11        yes
+4      2008   11        no
+5      2008   7         no
+6      2008   8         no
+7      2009   6         yes
 =====  =====  ========  ========
 
 The two modes set the scan controls as follows.
@@ -308,12 +309,14 @@ chip's drop budget. The chip's grid and package must therefore hold the
 drop at every point of the block's M9 straps to 1.02 % (7.1 mV) at the typical
 corner.
 
-The sign-off judges the limit at the typical corner, and the release run
-measured no other. For release 1.0 the same workload at the slow corner
-dropped 1.08 % (6.8 mV of 0.63 V) with 101.5 mW, in a separate run of
-the sign-off command's power and drop checks on an earlier layout with
-the same grid. Release 1.1 draws less power with the same grid, and its
-slow corner was not measured.
+The sign-off judges the limit at the typical corner. At the slow corner
+the same workload on the release layout draws 90.9 mW and drops 0.99 %
+on ``VDD`` (6.2 mV of 0.63 V) and 0.51 % on ``VSS``, from the sign-off
+command's power and drop checks alone, with the power corner set to SS
+in a copy of the sign-off configuration, on run 13's build. The SRAMs
+count the same 54.8 mW there, and the logic 36.1 mW. For release 1.0
+the slow corner dropped 1.08 % (6.8 mV) with 101.5 mW, on an earlier
+layout with the same grid.
 
 8 Keep-Outs and Layers
 ======================
@@ -434,8 +437,8 @@ the chip's cell derates like any cell. The block's instance is therefore
 left under the chip's grade with no derate of its own. At the slow corner
 the late derate of 1.113 then falls on the whole clock-to-output arc,
 wires included, where the routed block derates its wires by 1.05 only, so
-the view's clock to output is up to 3.7 ps later than the flat figure
-(run 09).
+the view's clock to output is up to 3.6 ps later than the flat figure
+(run 13).
 
 The chip is timed with propagated clocks. With an ideal clock the views
 leave out the block's own insertion delay, as a flat block with an ideal
@@ -457,15 +460,15 @@ The chip must add its own bound on each of these pins, so that the input
 reaches the pin no later than the arrival in the table after the launch,
 and drop the hold check on it. The figures are the latest arrival at the
 pin that still meets the block's bound, from flat timing of the release
-layout (run 09), in ps.
+layout in the read-back of run 13, in ps.
 
 =================  ======  ========  ======  ============================
 Pin                slow    typical   fast    Bound inside the block
 =================  ======  ========  ======  ============================
-``core_rst_n``     625.9   722.9     768.9   reset synchronizer and the
+``core_rst_n``     632.5   727.9     771.5   reset synchronizer and the
                                              ring node's core-in-reset flag
-``ring_rst_n``     872.7   885.2     890.9   reset synchronizer
-``scan_in[k]``     690.9   765.1     800.7   first flop of chain k, worst
+``ring_rst_n``     872.5   885.0     890.8   reset synchronizer
+``scan_in[k]``     679.8   755.0     793.4   first flop of chain k, worst
                                              of the eight chains
 =================  ======  ========  ======  ============================
 
@@ -473,7 +476,7 @@ At the chip this reads, for the slow corner and an instance ``u_imd``:
 
 ::
 
-    set_max_delay 625.9 -ignore_clock_latency -to [get_pins u_imd/core_rst_n]
+    set_max_delay 632.5 -ignore_clock_latency -to [get_pins u_imd/core_rst_n]
     set_false_path -hold -to [get_pins u_imd/core_rst_n]
 
 with the start points of the chip's own reset or scan source as ``-from``.
@@ -490,31 +493,29 @@ with the start points of the chip's own reset or scan source as ``-from``.
   and ``scan_out``, ``scan_en`` and ``scan_mode`` have no arc in the
   views.
 - The bounds of section 11.2 are not held by the views.
-- The read-back of the release views failed on six figures. At every
-  corner the views ask ``ring_pwrite`` and ``ring_pwdata[30]`` to hold
-  their value later after the ``ring_clk`` edge than flat timing needs, by
-  10.0 ps at the slow corner, 7.2 ps at the typical and 5.5 ps at the
-  fast corner, beyond the tolerance of 5.0 ps. Each input reaches an
-  AO32x1 on two of its pins, and the router's timer, which writes the
-  views, timed the two as switching together, faster than any arc of the
-  cell. Views rebuilt with each input timed alone (commit 071f0c6) agree
-  with flat timing there within 0.2 ps, and their earliest arrivals at
-  the slow corner are 63.8 ps for ``ring_pwrite`` and 68.1 ps for
-  ``ring_pwdata[30]``. Neither the sign-off timer nor the views count two
-  inputs switching together; at the slow corner the data may then reach
-  these two flops about 10 ps earlier, against 54 to 59 ps of hold slack.
+- Where one net reaches two inputs of a cell, the router's timer, which
+  writes the views, can time the two as switching together, faster than
+  any arc of the cell. The views are written with each input timed alone,
+  as the sign-off timer times them. Release 1.0's first views were not,
+  and asked ``ring_pwrite`` and ``ring_pwdata[30]``, which each reach an
+  AO32x1 on two pins, to hold their value up to 10.0 ps longer than flat
+  timing needs (run 09). Neither the sign-off timer nor the views count
+  two inputs switching together; at the slow corner the data may then
+  reach such flops about 10 ps earlier than timed, against 54 to 59 ps of
+  hold slack on those two inputs in release 1.0.
 - The kit has one set of extraction rules, so the three parasitics files
   hold the same values.
-- DRC, LVS and static IR drop were run on the release layout (run 09),
-  and the hand-off GDS is the file that they read. DRC found no violation
-  in the 79 of the die's 392 windows that the sign-off command samples,
-  and it does not judge 50,318 markers in 16 rules that stock blocks break
-  too. The kit has no LVS deck, so LVS traced the metal and vias of the
-  GDS to the cells' pins, with no short and no open among 111,407 nets,
-  and extracted no device. Both take the SRAM as a black box with its LEF
+- DRC, LVS and static IR drop were run on the release layout (run 13),
+  and the hand-off GDS is a copy of the file that they read. DRC found
+  no violation in the 79 of the die's 392 windows that the sign-off
+  command samples, and it does not judge 50,697 markers in 17 rules that
+  stock blocks break too. The kit has no LVS deck, so LVS traced the
+  metal and vias of the GDS to the cells' pins, with no short and no open
+  among 114,341 nets, and extracted no device. Both take the SRAM as a black box with its LEF
   pins.
-- Static IR drop was judged at the typical corner only. The slow-corner
-  figure of section 7 comes from an earlier layout of the same grid.
+- Static IR drop was judged by sign-off at the typical corner only. The
+  slow-corner figure of section 7 comes from the same checks run alone at
+  SS on the release layout, outside sign-off.
 - No DRC run has placed the block beside chip cells or under chip straps.
 
 13 Clock Wire by Layer Report

@@ -74,8 +74,30 @@ power-units`` equal those of run 12 line for line, so the tables of
 worst paths and of power by group and unit in the record of run 12 stand
 for this run too.
 
+Slow-corner drop
+================
+
+The sign-off command judges IR drop at the typical corner only. After
+the release run, its power and drop checks ran alone (``--only
+power,ir``, an own output folder) on the same build, from a copy of the
+sign-off configuration that sets the power corner to SS, which was not
+committed:
+
+.. code-block:: text
+
+   PASS  power        5 of 5 items passed, 1249 s
+           total: 90.87 mW on the run test=workload, mode func, corner SS
+   PASS  ir           2 of 2 items passed, 1644 s
+           drop/VDD: 0.98603 % (at most 2), 6.21 mV at rebuffer24778 (157.653, 1.62)
+           drop/VSS: 0.50794 % (at most 2), 3.2 mV at port_buffer27341 (223.587, 1.89)
+
+The SRAMs count 54.79 mW at both corners, and the logic draws 36.1 mW
+at SS against 42.6 mW at TT. The worst drop on ``VDD`` lies at the same
+cell as at TT, 0.99 % against 0.98 %.
+
 Not run or not judged
 =====================
 
-The slow corner's IR drop was not measured. The DRC deck judged a sample
-of windows, and the mutant check's two survivors stay as in release 1.0.
+The DRC deck judged a sample of windows, and the mutant check's two
+survivors stay as in release 1.0. The slow-corner drop above is not a
+sign-off figure.
