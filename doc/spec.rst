@@ -32,7 +32,8 @@ synthesis, so with the SRAM corner factors the release netlist has 74,312
 cells with the same flops, and the release layout places 105,925 cells
 (run 09), against the specification's ceiling of 106,000 synthesized
 cells. Release 1.1 adds 29 clock gates (section 8), and its netlist has
-75,190 cells with the same flops (run 12).
+75,190 cells with the same flops, and its layout places 108,879 cells
+without the SRAMs (runs 12 and 13).
 
 1.1 Rates
 ---------
@@ -384,8 +385,9 @@ core, and it is fixed at RTL freeze. The scan netlist of 74,486 cells
 (16,072 flops, 17,100 um2 before the scan swap) gives a core of
 271.08 x 135.54 um in a die of 276.48 x 138.24 um, at 50.08 % starting
 utilization. The outline is written as numbers in the floorplan settings,
-and the release netlist starts at 50.05 % (run 09). The data flows from
-west to east.
+and the release netlist starts at 50.05 % in release 1.0 (run 09) and
+at 50.09 % in release 1.1 (runs 12 and 13). The data flows from west to
+east.
 
 ==================================  =============================================
 Region                              Contents
