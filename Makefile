@@ -51,6 +51,7 @@ OPENROAD         ?= openroad
 # The project's own checks of what the sign-off command does not measure
 include scripts/checks.mk
 include tests/lockstep/lockstep.mk
+include tests/duty/duty.mk
 include tools/formal_compare.mk
 
 .DEFAULT_GOAL := check
@@ -83,7 +84,7 @@ TABLES_DIR := $(CI_DIR)/tables
 GENERATED  := rtl/imd_nco_rom.sv rtl/imd_coef_rom.sv model/imd_tables.py
 
 .PHONY: check check-model check-lint check-tables check-bench check-early check-floorplan
-CHECK_STEPS := check-model check-lint check-tables check-bench flow-ci equiv check-early check-floorplan
+CHECK_STEPS := check-model check-lint check-tables check-bench gate-duty flow-ci equiv check-early check-floorplan
 
 check: $(CHECK_STEPS)
 	@echo "check: $(words $(CHECK_STEPS)) passed, 0 failed"
