@@ -172,6 +172,13 @@ patch   = "tests/faults/ring_request_without_reset.patch"
 command = "make check-xprop"
 says    = "reset xcheck: FAIL"
 
+# A gate that opens in more cycles than its registers load changes no
+# register value, which only its duty on the workload shows
+[[fault]]
+patch   = "tests/faults/gate_phase_widened.patch"
+command = "make gate-duty"
+says    = "nco phases: g_lane[0].u_lane.u_nco.u_cg_phase open in"
+
 [[fault]]
 name    = "mac_ram_turned"
 build   = "python3 tests/faults/damage_def.py build/imd/3_2_dplace.def orient 'g_lane[1].u_lane.u_mac_ram.u_macro' S"
