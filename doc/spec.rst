@@ -519,6 +519,19 @@ would leave about 36 mW of logic power. The gap is the free-running
 pipelines of section 8.2, which release 1.0 clocks in every cycle and
 whose registers would hold other values if gated.
 
+Over the whole workload run, its start before the first samples
+included, no gate opens in more cycles than planned, to the plan's
+rounding: the NCO phases and CIC integrators in 42.78 % of core cycles,
+the combs and the output queue in 5.36 %, the MAC sequencer context in
+8.03 %, the detector valid bits in 1.35 % and its update in 2.69 %, the
+sequencer FIFOs in 10.70 % and the register file in 0.11 %, with the lane
+gates open in 99.31 % (gate duty check, run 14). The MAC sequencer
+context lies furthest under its plan (8.03 against 11.2 %), and the cause
+was not traced. The check, ``make gate-duty``, runs the testbench's
+workload with a counter in every gate and fails where a gate opens in
+more than its measured duty plus half a point, so a widened enable that
+no port and no register shows is seen in the duty.
+
 8.2 Registers on the Free and the Lane Clock
 --------------------------------------------
 

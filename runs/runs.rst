@@ -23,6 +23,7 @@ Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (
 11     gating, record run        08488be         +39.7        0           +4.8 (FF)   0           0           21,131
 12     release 1.1 run           b1e535f         +39.7        0           +11.0 (FF)  0           0           21,262
 13     1.1 sign-off, PASS        dafbdbd         +39.7        0           +11.0 (FF)  0           0           21,262
+14     gate duty check, RTL      25faaf8         n/a          n/a         n/a         n/a         n/a         n/a
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 
 Records, each under its own title:
@@ -40,3 +41,4 @@ Records, each under its own title:
 - Run 11: Clock Gating Steps of Release 1.1
 - Run 12: Release 1.1 Run
 - Run 13: Whole Release 1.1 Sign-Off
+- Run 14: Gate Duty Check

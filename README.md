@@ -62,11 +62,15 @@ clock taken as a clock enable. Nothing stands in
 
 Open and weak points, each with its record:
 
-- Mutants that widen a gate's enable change no port output. The early
-  mutant run on the gating RTL left six survivors (run 11), among them an
-  equivalent one and two that the own checks see (the scan shift check
-  for a lost test enable, the lockstep comparison for a lost reset term).
-  The release run's draw left two survivors, those of release 1.0.
+- Mutants that widen a gate's enable change no port output and no
+  register value. The early mutant run on the gating RTL left six
+  survivors (run 11), among them three that the own checks see: the scan
+  shift check a lost test enable, the lockstep comparison a lost reset
+  term, and the gate duty check (run 14, added after the release
+  sign-off) a widened NCO phase enable. The duty check reads one workload
+  and lets each gate open in half a point more than its measured duty,
+  and it cannot see a widened lane gate. The release run's draw left two
+  survivors, those of release 1.0.
 - The RTL match of the netlist rests on random cycles where its proof is
   incomplete (1,133 of 49,213 points), and deep equivalence faults stay
   undecided within the budget, as in release 1.0.
@@ -84,7 +88,8 @@ Open and weak points, each with its record:
 The table gives the targets against the measured results of the whole
 release sign-off (run 13, a clean clone of dafbdbd with an empty build
 folder), unless another run is named. Run 12, on b1e535f, built the same
-layout and measured the same figures. Runs are listed in
+layout and measured the same figures. The gate duty check was added after
+it and ran on the RTL alone (run 14). Runs are listed in
 [runs/runs.rst](runs/runs.rst).
 
 | Target | Limit | Release 1.1 | Release 1.0 | Run, commit |
@@ -113,6 +118,7 @@ layout and measured the same figures. Runs are listed in
 | Planted faults of the own checks | every one caught | 10 of 10 | 9 of 9 | 13, dafbdbd |
 | Scan shift through eight chains | every chain | 8 of 8, 2,008 or 2,009 flops | 8 of 8 | own check, 13 |
 | Four-state reset of control outputs | no unknown | none unknown | none unknown | own check, 13 |
+| Clock gate duty on the workload | measured duty plus half a point | 32 of 32 gates within their bounds | n/a | own check, 14 |
 | Sign-off command, whole run with --release | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (run 10) | 13, dafbdbd |
 | Hand-off views against flat timing | 5 ps | 4,332 of 4,332 within 3.6 ps | 4,332 of 4,332 (rebuilt) | 13, dafbdbd |
 
@@ -126,16 +132,16 @@ It runs the model's unit tests, the RTL lint, the regeneration check of
 the generated tables and of the SRAM corner factors, the sign-off
 command's lock, design, bench, mutant and coverage checks, synthesis and
 the layout through detailed placement, the equivalence proof of the placed
-netlist against the RTL, the early sign-off run on the placed layout and
-the floorplan check. CI runs the same through `.ci/run`, which installs
-missing programs and Python packages first.
+netlist against the RTL, the early sign-off run on the placed layout, the
+floorplan check and the gate duty check. CI runs the same through
+`.ci/run`, which installs missing programs and Python packages first.
 
 `make signoff` rebuilds the design to GDS (the last layout stage is an ECO
 on the routed design), runs the whole sign-off and then the project's own
 checks (clock wire by layer, clock transition at every tree pin, Vt mix,
 utilization, skew and insertion delay, the scan shift simulation, the
-four-state reset simulation and the lockstep comparison with release
-1.0). `SIGNOFF_FLAGS=--release` adds the planted faults that need a
+four-state reset simulation, the lockstep and formal comparisons with
+release 1.0 and the gate duty check). `SIGNOFF_FLAGS=--release` adds the planted faults that need a
 layout. Every layout target rebuilds what its inputs' contents require,
 from synthesis of the RTL on, so `make gds` after an RTL change
 synthesizes again. `make handoff` builds the hand-off views (GDS,
@@ -148,7 +154,9 @@ working RTL under the testbench's runs and seeded random stimulus, and
 compares every output port at every clock edge. `make formal-compare`
 proves the two equal, register by register, with each gated clock taken
 as a clock enable. `make power-units` splits the sign-off power check's
-figures by unit and group. `make place`, `make synth` and `make equiv` run single
+figures by unit and group. `make gate-duty` runs the testbench's
+workload with a counter in every clock gate and holds each gate's share
+of core cycles to its bound in `tests/duty/duty_bounds.csv`. `make place`, `make synth` and `make equiv` run single
 steps. Build output goes to `build/`.
 
 ## Required tools
