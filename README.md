@@ -178,6 +178,7 @@ steps. Build output goes to `build/`.
 | `tb/`, `tests/cases/` | self-checking testbench and its generated cases |
 | `tests/faults/` | faults planted into built files to show that the own checks fail |
 | `tests/lockstep/` | lockstep comparison of release 1.0's RTL and the working RTL |
+| `tests/duty/` | counters in the clock gates and the bounds of their duty on the workload |
 | `constraints/` | functional and scan-shift SDC and the long-life grade |
 | `flow/` | layout stages: floorplan, pins, grid, placement, scan, tree, routing, ECO, hand-off views |
 | `scripts/` | stage helper and the project's own checks |
