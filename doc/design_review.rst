@@ -343,8 +343,10 @@ listed below.
      - moderate
      - Each enable is a small function of existing state, the mutant
        check runs on the gating RTL before the layout work, and a
-       survivor is listed with its reason.
-     - The early mutant run and the mutant check of the release run.
+       survivor is listed with its reason. A gate opened in more cycles
+       than its registers load shows in its duty on the workload.
+     - The early mutant run and the mutant check of the release run;
+       the gate duty check (run 14) with its planted widened enable.
    * - G1
      - A path between two gates of one station, such as the mixer's band
        register on the lane gate into a CIC integrator on its band gate,
