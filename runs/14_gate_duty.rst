@@ -75,5 +75,5 @@ Not run or not judged
 
 The check reads one workload. A widening that opens a gate in under half
 a point more of its cycles, or only in cycles that the workload never
-reaches, passes it. No whole sign-off run has run since the fault was
-added; run 13 ran the other ten.
+reaches, passes it. A whole sign-off run with the fault followed (run
+15).

@@ -24,6 +24,7 @@ Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (
 12     release 1.1 run           b1e535f         +39.7        0           +11.0 (FF)  0           0           21,262
 13     1.1 sign-off, PASS        dafbdbd         +39.7        0           +11.0 (FF)  0           0           21,262
 14     gate duty check, RTL      25faaf8         n/a          n/a         n/a         n/a         n/a         n/a
+15     whole sign-off, PASS      d8c4e83         +39.7        0           +11.0 (FF)  0           0           21,262
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 
 Records, each under its own title:
@@ -42,3 +43,4 @@ Records, each under its own title:
 - Run 12: Release 1.1 Run
 - Run 13: Whole Release 1.1 Sign-Off
 - Run 14: Gate Duty Check
+- Run 15: Whole Sign-Off With the Gate Duty Check

@@ -42,6 +42,10 @@ The same clone's `make handoff` read the views back against flat timing
 within 3.6 ps at three corners. The CI script (`.ci/run`, which runs
 `make check`) passed on another clean clone of dafbdbd.
 
+The gate duty check was added after the release (run 14). A whole
+release sign-off at d8c4e83, which holds it, also gave SIGNOFF PASS, with
+all eleven planted faults caught and the own checks 9 of 9 (run 15).
+
 The design, constraints and layout scripts of dafbdbd are those of
 b1e535f, whose release run (run 12) failed sign-off on one planted fault
 only: the fault `gate_test_enable_lost` of the own scan shift check named
@@ -118,7 +122,7 @@ it and ran on the RTL alone (run 14). Runs are listed in
 | Planted faults of the own checks | every one caught | 10 of 10 | 9 of 9 | 13, dafbdbd |
 | Scan shift through eight chains | every chain | 8 of 8, 2,008 or 2,009 flops | 8 of 8 | own check, 13 |
 | Four-state reset of control outputs | no unknown | none unknown | none unknown | own check, 13 |
-| Clock gate duty on the workload | measured duty plus half a point | 32 of 32 gates within their bounds | n/a | own check, 14 |
+| Clock gate duty on the workload | measured duty plus half a point | 32 of 32 gates within their bounds | n/a | own check, 14 and 15 |
 | Sign-off command, whole run with --release | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (run 10) | 13, dafbdbd |
 | Hand-off views against flat timing | 5 ps | 4,332 of 4,332 within 3.6 ps | 4,332 of 4,332 (rebuilt) | 13, dafbdbd |
 
