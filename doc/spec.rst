@@ -486,7 +486,7 @@ CIC integrators        both integrators of I and Q, sample       364    ``lane_o
 CIC first comb         first comb state, four bands              176    ``lane_on`` and the decimated value's valid            5.6    1.00 mW
 CIC second comb        second comb state, four bands             176    ``lane_on`` and the first difference's valid           5.6    1.00 mW
 CIC output queue       16 entries of 38 bits                     608    ``lane_on`` and a CIC output                           5.6    3.46 mW
-MAC sequencer context  taken entry, per-band positions and       170    ``lane_on`` and a queue pop or an entry taken          11.2   0.93 mW
+MAC sequencer context  taken entry, per-band positions and       170    ``lane_on`` and a queue pop or an entry taken          8.4    0.96 mW
                        fill counts, step context
 Detector valid bits    256 valid bits of each bank               512    a frame start or the add cycle of an update            1.4    3.21 mW
 Detector update        pending input, latched update operands    91     a new power value or the start of an update            2.8    0.54 mW
@@ -506,7 +506,7 @@ configuration          entry read address
 
 The saving of a group is its flops' power in release 1.0 and their leaf
 tree share, times the closed share of cycles. The 29 gates (eight in
-each lane and five outside) save about 14.4 mW, less 0.1 mW for the
+each lane and five outside) save about 14.5 mW, less 0.1 mW for the
 gates themselves, which puts the logic power near 41 mW against the
 target of 44 mW. The phases and the integrators of the four bands share
 one gate each, though a gate per band would open in 11.2 % of cycles and
@@ -525,9 +525,17 @@ rounding: the NCO phases and CIC integrators in 42.78 % of core cycles,
 the combs and the output queue in 5.36 %, the MAC sequencer context in
 8.03 %, the detector valid bits in 1.35 % and its update in 2.69 %, the
 sequencer FIFOs in 10.70 % and the register file in 0.11 %, with the lane
-gates open in 99.31 % (gate duty check, run 14). The MAC sequencer
-context lies furthest under its plan (8.03 against 11.2 %), and the cause
-was not traced. The check, ``make gate-duty``, runs the testbench's
+gates open in 99.31 % (gate duty check, run 14). Samples flow in 95.7 %
+of the workload's cycles, so the gates of the sample path measure about
+0.96 of their planned duties. The MAC sequencer context gate opens in 1.5
+cycles per CIC output, not in two. Its entry register is refilled in the
+cycle in which the engine takes it whenever the next output waits in the
+queue, so a pop and a take then share one cycle. On the workload a group
+of writes on an idle engine opens the gate in 8 cycles, a group of
+halfband outputs in 6, and a group with compensation outputs, which runs
+into the next group of writes, in 10 for the two, so 16 outputs take 24
+cycles. The planned duty is 1.5 x 4 x 15.36 / 1100 = 8.4 %, against
+8.03 % measured. The check, ``make gate-duty``, runs the testbench's
 workload with a counter in every gate and fails where a gate opens in
 more than its measured duty plus half a point, so a widened enable that
 no port and no register shows is seen in the duty.
