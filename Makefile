@@ -53,6 +53,7 @@ include scripts/checks.mk
 include tests/lockstep/lockstep.mk
 include tests/duty/duty.mk
 include tools/formal_compare.mk
+include scripts/cell_kinds.mk
 
 .DEFAULT_GOAL := check
 
