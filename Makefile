@@ -143,11 +143,21 @@ worst-paths: $(CHECK_SPEF)
 	python3 scripts/worst_paths.py --paths $(WORST_DIR)/gate_hold_fast.txt --kind min --count 5
 
 # ----------------------------------------------------------------------------
+# Power and static drop at the slow corner
+# ----------------------------------------------------------------------------
+IR_SLOW_DIR := build/signoff_ir_slow
+
+.PHONY: ir-slow
+ir-slow: synth
+	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
+	signoff run signoff/imd_ir_slow.toml --only power,ir --out $(IR_SLOW_DIR) -j $(SIGNOFF_CORES)
+
+# ----------------------------------------------------------------------------
 # Clean
 # ----------------------------------------------------------------------------
 .PHONY: clean
 clean:
-	rm -rf $(BUILD_DIR) $(CI_DIR) build/signoff_ci build/signoff
+	rm -rf $(BUILD_DIR) $(CI_DIR) build/signoff_ci build/signoff $(IR_SLOW_DIR)
 
 # Value of a make variable, as in make print-SYNTH_LIBS
 print-%:
