@@ -147,10 +147,12 @@ proc nearest_station {x} {
 }
 
 # A clock gate joins the station nearest the middle of its registers, and
-# a register the tap of its station's half.
+# a register the tap of its station's half. Spare gates take a tap of
+# their own beside it, so their leaf trees leave the registers' trees as
+# they are and stand at the same depth below the station.
 proc core_group {iterm} {
   set inst [$iterm getInst]
-  if {[string match ICG* [[$inst getMaster] getName]]} {
+  if {[string match ICG* [[$inst getMaster] getName]] && ![regexp $::spare_pattern [$inst getName]]} {
     set sum 0.0
     set count 0
     foreach sink [[[$inst findITerm GCLK] getNet] getITerms] {
@@ -166,7 +168,20 @@ proc core_group {iterm} {
     return "gate_[nearest_station [expr {$sum / $count}]]"
   }
   lassign [pin_place $iterm] x y
-  return "[nearest_station $x] [expr {$y >= $::core_mid ? "north" : "south"}]"
+  set group "[nearest_station $x] [expr {$y >= $::core_mid ? "north" : "south"}]"
+  if {[regexp $::spare_pattern [$inst getName]]} {
+    return "$group spare"
+  }
+  return $group
+}
+
+# Spare gates are let go while the trees connect them, and held again after
+set spare_gates {}
+foreach inst [$block getInsts] {
+  if {[regexp $spare_pattern [$inst getName]] && [string match ICG* [[$inst getMaster] getName]]} {
+    $inst setDoNotTouch 0
+    lappend spare_gates $inst
+  }
 }
 
 set core_net    [[$block findBTerm core_clk] getNet]
@@ -192,12 +207,16 @@ set core_taps {}
 foreach {name x} $core_stations {
   set station [trunk_buffer clk_core_station_$name $trunk_cell $x $core_mid [dict get $arms $name]]
   foreach half {north south} {
-    if {![dict exists $core_groups "$name $half"]} {
-      continue
+    if {[dict exists $core_groups "$name $half"]} {
+      set tap [trunk_buffer clk_core_tap_${name}_$half $branch_cell $x [dict get $tap_y $half] $station]
+      hang_on [dict get $core_groups "$name $half"] $tap
+      lappend core_taps $tap
     }
-    set tap [trunk_buffer clk_core_tap_${name}_$half $branch_cell $x [dict get $tap_y $half] $station]
-    hang_on [dict get $core_groups "$name $half"] $tap
-    lappend core_taps $tap
+    if {[dict exists $core_groups "$name $half spare"]} {
+      set tap [trunk_buffer clk_core_spare_${name}_$half $branch_cell [expr {$x + 1.0}] [dict get $tap_y $half] $station]
+      hang_on [dict get $core_groups "$name $half spare"] $tap
+      lappend core_taps $tap
+    }
   }
   # The station's gates hang on a gate station of their own, which the arm
   # drives beside the station, so gated and free registers stay the same
@@ -379,6 +398,9 @@ foreach inst [$block getInsts] {
   if {[string match clk_* [$inst getName]] || [string match clkbuf_* [$inst getName]]} {
     set_dont_touch [get_cells [$inst getName]]
   }
+}
+foreach gate $spare_gates {
+  $gate setDoNotTouch 1
 }
 
 # ----------------------------------------------------------------------------

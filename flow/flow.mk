@@ -71,8 +71,17 @@ $(IMD_BUILD)/floorplan/pins.tcl: $(IMD_BUILD)/2_1_floorplan.odb stage_always
 	  --outline $(IMD_BUILD)/floorplan/outline.tcl --macros $(IMD_BUILD)/floorplan/macros.txt \
 	  --tracks $(PLATFORM_DIR)/openRoad/make_tracks.tcl --out $@
 
-$(IMD_BUILD)/2_2_pins_taps.odb: $(IMD_BUILD)/2_1_floorplan.odb $(IMD_BUILD)/floorplan/pins.tcl stage_always
-	$(call content_stage,2_2_pins_taps,flow/pins_taps.tcl,$<,$(IMD_BUILD)/floorplan/pins.tcl,$@,)
+$(IMD_BUILD)/floorplan/spare_sites.tcl: $(IMD_BUILD)/2_1_floorplan.odb $(IMD_BUILD)/floorplan/pins.tcl stage_always
+	@$(STAGE) --name spare_sites --stamp $(STAGE_STAMPS)/spare_sites \
+	  --inputs $(IMD_BUILD)/2_1_floorplan.def flow/spares.py flow/flow_settings.py flow/settings.tcl \
+	  $(IMD_BUILD)/floorplan/outline.tcl $(IMD_BUILD)/floorplan/macros.txt $(IMD_BUILD)/floorplan/pins.tcl \
+	  --outputs $@ $(IMD_BUILD)/floorplan/spare_sites.txt -- \
+	  $(PYTHON) flow/spares.py --settings flow/settings.tcl --outline $(IMD_BUILD)/floorplan/outline.tcl \
+	  --macros $(IMD_BUILD)/floorplan/macros.txt --def $(IMD_BUILD)/2_1_floorplan.def \
+	  --pins $(IMD_BUILD)/floorplan/pins.tcl --out $@ --report $(IMD_BUILD)/floorplan/spare_sites.txt
+
+$(IMD_BUILD)/2_2_pins_taps.odb: $(IMD_BUILD)/2_1_floorplan.odb $(IMD_BUILD)/floorplan/pins.tcl $(IMD_BUILD)/floorplan/spare_sites.tcl stage_always
+	$(call content_stage,2_2_pins_taps,flow/pins_taps.tcl,$<,$(IMD_BUILD)/floorplan/pins.tcl flow/spares.tcl $(IMD_BUILD)/floorplan/spare_sites.tcl,$@,)
 
 $(IMD_BUILD)/2_3_pdn.odb: $(IMD_BUILD)/2_2_pins_taps.odb stage_always
 	$(call content_stage,2_3_pdn,flow/pdn.tcl,$<,,$@,)

@@ -28,11 +28,20 @@ proc net_of {inst pin} {
   return [$iterm getNet]
 }
 
+# A flop held against repair, as the spare flops are, is let go for its
+# chain pins only
+proc chain_connect {inst pin net} {
+  set held [$inst isDoNotTouch]
+  $inst setDoNotTouch 0
+  [$inst findITerm $pin] connect $net
+  $inst setDoNotTouch $held
+}
+
 proc output_net {inst} {
   set net [net_of $inst QN]
   if {$net eq "NULL"} {
     set net [odb::dbNet_create $::block "[$inst getName]_scan_qn"]
-    [$inst findITerm QN] connect $net
+    chain_connect $inst QN $net
   }
   return $net
 }
@@ -41,6 +50,7 @@ proc output_net {inst} {
 # Scan flops and their domains
 # ----------------------------------------------------------------------------
 set flops {}
+set group_sizes [dict create]
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] findMTerm SI] eq "NULL"} {
     continue
@@ -54,7 +64,9 @@ foreach inst [$block getInsts] {
     [expr {([$box xMin] + [$box xMax]) / 2}] \
     [expr {([$box yMin] + [$box yMax]) / 2}] \
     [$clock getName]]
+  dict incr group_sizes [$clock getName]
 }
+
 set flop_count [dict size $flops]
 
 # Synchronizer pairs travel as one unit, first stage ahead. The scan flop
@@ -179,8 +191,13 @@ proc serpentine {units upward} {
 set chains {}
 foreach strip $strips {
   set domains {}
+  set riders {}
   foreach unit $strip {
-    dict lappend domains [lindex $unit 2] $unit
+    if {[dict get $group_sizes [lindex $unit 2]] < $scan_group_min} {
+      lappend riders $unit
+    } else {
+      dict lappend domains [lindex $unit 2] $unit
+    }
   }
   set weights {}
   dict for {clock members} $domains {
@@ -201,6 +218,23 @@ foreach strip $strips {
   foreach entry [lsort -integer -index 2 $ranked] {
     set order [concat $order [serpentine [dict get $domains [lindex $entry 0]] $upward]]
     set upward [expr {!$upward}]
+  }
+
+  # A gated group of a few flops, such as a spare cluster's pair, rides
+  # behind the flop nearest to it, so the chain does not leave its way for
+  # it. The lockup latches on each side stay short.
+  foreach unit $riders {
+    set after -1
+    set reach -1
+    for {set index 0} {$index < [llength $order]} {incr index} {
+      set other [lindex $order $index]
+      set distance [expr {abs([lindex $other 0] - [lindex $unit 0]) + abs([lindex $other 1] - [lindex $unit 1])}]
+      if {$reach < 0 || $distance < $reach} {
+        set reach $distance
+        set after $index
+      }
+    }
+    set order [linsert $order [expr {$after + 1}] $unit]
   }
   set chain {}
   foreach unit $order {
@@ -259,7 +293,7 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
       incr position
       incr lockups
     }
-    [$inst findITerm SI] connect $net
+    chain_connect $inst SI $net
     puts $report "$k $position [$inst getName] [[$inst getMaster] getName] [$clock getName]"
     incr position
     set net [output_net $inst]

@@ -61,6 +61,42 @@ set tap_distance        20
 set tap_limit           30
 
 # ----------------------------------------------------------------------------
+# Spare cells
+# ----------------------------------------------------------------------------
+# Grid rows above the core's lower edge and the cluster pitch along each
+set spare_rows          {9.0 31.0 60.0 82.0 104.0 126.0}
+set spare_pitch         {22.6 22.6 19.4 22.6 22.6 22.6}
+set spare_reach         25.0
+set spare_allowance     3.0
+set spare_shift         8.0
+set spare_cluster_box   {4.3 0.81}
+set spare_channel_margin 4.0
+set spare_station_box   {3.0 3.0}
+set spare_bus_bands     {{0.0 5.4} {42.0 56.0}}
+set spare_sparse_area   {40.0 92.0 271.08 135.54}
+set spare_pattern       {^spare_r[0-9]+_c[0-9]+_}
+set spare_cells {
+  inv   INVx1_ASAP7_75t_L    4
+  buf   BUFx2_ASAP7_75t_L    2
+  nand2 NAND2x1_ASAP7_75t_L  3
+  nor2  NOR2x1_ASAP7_75t_L   3
+  aoi22 AOI22x1_ASAP7_75t_L  1
+  oai22 OAI22x1_ASAP7_75t_L  1
+  xor2  XOR2x1_ASAP7_75t_L   1
+  xnor2 XNOR2x1_ASAP7_75t_L  1
+  sdf   SDFHx1_ASAP7_75t_L   2
+  icg   ICGx2_ASAP7_75t_L    1
+  tielo TIELOx1_ASAP7_75t_L  1
+  tiehi TIEHIx1_ASAP7_75t_L  1
+}
+# Three rows of a cluster, west to east, tie-low in the middle row
+set spare_layout {
+  {sdf_0 icg_0 aoi22_0 inv_0}
+  {nand2_0 nand2_1 nand2_2 tielo_0 nor2_0 nor2_1 nor2_2 tiehi_0}
+  {sdf_1 oai22_0 xor2_0 xnor2_0 inv_1 inv_2 inv_3 buf_0 buf_1}
+}
+
+# ----------------------------------------------------------------------------
 # Power grid
 # ----------------------------------------------------------------------------
 set rail_width          0.018
@@ -85,6 +121,7 @@ set lockup_master       DLLx1_ASAP7_75t_L
 set scan_enable_port    scan_en
 set scan_mode_port      scan_mode
 set scan_in_port        scan_in
+set scan_group_min      4
 set scan_tail_pattern   {g_scan[^0-9]*([0-9]+)\D*u_scan_out[./]u_and$}
 set scan_tail_pin       B
 set scan_first_clock    core_clk
