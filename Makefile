@@ -54,6 +54,7 @@ include tests/lockstep/lockstep.mk
 include tests/duty/duty.mk
 include tools/formal_compare.mk
 include scripts/cell_kinds.mk
+include scripts/spares.mk
 
 .DEFAULT_GOAL := check
 
@@ -84,8 +85,9 @@ equiv: flow-ci
 TABLES_DIR := $(CI_DIR)/tables
 GENERATED  := rtl/imd_nco_rom.sv rtl/imd_coef_rom.sv model/imd_tables.py
 
-.PHONY: check check-model check-lint check-tables check-bench check-early check-floorplan
-CHECK_STEPS := check-model check-lint check-tables check-bench gate-duty flow-ci equiv check-early check-floorplan
+.PHONY: check check-model check-lint check-tables check-bench check-early check-floorplan check-spares-placed
+CHECK_STEPS := check-model check-lint check-tables check-bench gate-duty flow-ci equiv check-early check-floorplan \
+               check-spares-placed
 
 check: $(CHECK_STEPS)
 	@echo "check: $(words $(CHECK_STEPS)) passed, 0 failed"
@@ -113,6 +115,9 @@ check-early: flow-ci
 
 check-floorplan: flow-ci
 	$(MAKE) --no-print-directory check_floorplan
+
+check-spares-placed: flow-ci
+	$(MAKE) --no-print-directory check-spares CHECK_DEF=$(PLACED_DEF)
 
 # ----------------------------------------------------------------------------
 # Whole flow and sign-off

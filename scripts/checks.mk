@@ -207,7 +207,7 @@ check-floorplan-built:
 # All own checks
 # ----------------------------------------------------------------------------
 OWN_CHECKS := check-clock-layers check-clock-slew check-vt check-layout-figures check-scan-shift check-xprop \
-              lockstep formal-compare gate-duty
+              lockstep formal-compare gate-duty check-spares
 
 check-own:
 	@passed=0; failed=0; failures=""; \

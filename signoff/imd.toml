@@ -202,3 +202,25 @@ command = "make equiv-proof"
 says    = "equivalence: FAILED, exit 1"
 needs   = ["build/imd/3_2_dplace.odb", "build/imd/synth/stages/*"]
 release = true
+
+# A cluster lost after insertion takes its spares out of the count and
+# leaves a hole in the reach of every function
+[[fault]]
+name    = "spare_cluster_removed"
+build   = "python3 tests/faults/damage_def.py build/imd/final/imd_final.def spare_cluster_removed spare_r2_c07"
+command = "make check-spares"
+says    = "mix: spare_r2_c07 holds 0 of 21 spares"
+needs   = ["build/imd/final/imd_final.def", "build/imd/2_2_pins_taps.def", "build/imd/floorplan/spare_sites.tcl",
+           "build/imd/floorplan/outline.tcl", "build/imd/scan_chains.txt"]
+release = true
+
+# A repair that sizes a spare up and drives a signal net with it takes a
+# spare that later metal-only changes count on
+[[fault]]
+name    = "spare_resized_connected"
+build   = "python3 tests/faults/damage_def.py build/imd/final/imd_final.def spare_resized_connected spare_r2_c07_nand2_1"
+command = "make check-spares"
+says    = "resized: spare_r2_c07_nand2_1 is NAND2x2_ASAP7_75t_L"
+needs   = ["build/imd/final/imd_final.def", "build/imd/2_2_pins_taps.def", "build/imd/floorplan/spare_sites.tcl",
+           "build/imd/floorplan/outline.tcl", "build/imd/scan_chains.txt"]
+release = true

@@ -137,6 +137,59 @@ def move_to_layer(text, net, old, new):
     return text[:start] + body + text[stop_at:]
 
 
+def remove_cluster(text, cluster):
+    """Deletes every component of a spare cluster and its pins on every net."""
+    prefix = name_pattern(f"{cluster}_")
+    start, stop_at = section_span(text, "COMPONENTS")
+    lines = text[start:stop_at].split("\n")
+    kept = [line for line in lines if not re.match(rf"\s*-\s+{prefix}\S*\s", line)]
+    removed = len(lines) - len(kept)
+    if removed == 0:
+        stop(f"no component of {cluster}")
+    count = re.search(r"^COMPONENTS (\d+) ;", text, re.M)
+    text = (text[:count.start(1)] + str(int(count.group(1)) - removed) + text[count.end(1):start] +
+            "\n".join(kept) + text[stop_at:])
+    start, stop_at = section_span(text, "NETS")
+    body, pins = re.subn(rf"\(\s*{prefix}\S*\s+\S+\s*\)[ \t]*", "", text[start:stop_at])
+    body = re.sub(r"^[ \t]+\n", "", body, flags=re.M)
+    print(f"{cluster}: {removed} components and {pins} net pins deleted")
+    return text[:start] + body + text[stop_at:]
+
+
+def resize_and_connect(text, instance):
+    """Gives a spare logic cell its x2 master and puts its output on the nearest cell's output net."""
+    start, stop_at = section_span(text, "COMPONENTS")
+    body = text[start:stop_at]
+    found = re.search(rf"^(\s*-\s+{name_pattern(instance)}\s+)(\S+)x1(_ASAP7_75t_\w+)(\s.*?\(\s*(-?\d+)\s+(-?\d+)\s*\))",
+                      body, re.M)
+    if not found:
+        stop(f"no placed x1 component {instance}")
+    body = body[:found.start(2)] + f"{found.group(2)}x2{found.group(3)}" + body[found.end(3):]
+    text = text[:start] + body + text[stop_at:]
+    x, y = int(found.group(5)), int(found.group(6))
+    places = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)\s+\S+\s+\+\s+(?:PLACED|FIXED)\s+\(\s*(-?\d+)\s+(-?\d+)\s*\)",
+                             body, re.M):
+        if not match.group(1).startswith("spare_"):
+            places[match.group(1)] = abs(int(match.group(2)) - x) + abs(int(match.group(3)) - y)
+    start, stop_at = section_span(text, "NETS")
+    statements = text[start:stop_at].split(";\n")
+    best = None
+    for index, statement in enumerate(statements):
+        if "USE CLOCK" in statement:
+            continue
+        for driver in re.findall(r"\(\s*(\S+)\s+Y\s*\)", statement.split("+")[0]):
+            if driver in places and (best is None or places[driver] < best[0]):
+                best = (places[driver], index, driver)
+    if best is None:
+        stop("no output net to connect")
+    _, index, driver = best
+    head = re.match(r"\s*-\s+\S+", statements[index])
+    statements[index] = statements[index][:head.end()] + f" ( {instance} Y )" + statements[index][head.end():]
+    print(f"{instance}: now {found.group(2)}x2{found.group(3)}, Y on the net of {driver} Y")
+    return text[:start] + ";\n".join(statements) + text[stop_at:]
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -164,6 +217,10 @@ def main():
     layer.add_argument("net")
     layer.add_argument("old")
     layer.add_argument("new")
+    removed = faults.add_parser("spare_cluster_removed", help="delete a spare cluster's cells and net pins")
+    removed.add_argument("cluster")
+    resized = faults.add_parser("spare_resized_connected", help="size a spare up and connect its output")
+    resized.add_argument("instance")
     args = parser.parse_args()
 
     path = Path(args.def_file)
@@ -180,6 +237,10 @@ def main():
         text = skip_flop(text, args.chains, args.chain, args.position)
     elif args.fault == "rows":
         text = drop_rows(text, args.share)
+    elif args.fault == "spare_cluster_removed":
+        text = remove_cluster(text, args.cluster)
+    elif args.fault == "spare_resized_connected":
+        text = resize_and_connect(text, args.instance)
     else:
         text = move_to_layer(text, args.net, args.old, args.new)
     path.write_text(text)
