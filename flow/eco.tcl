@@ -21,6 +21,7 @@ foreach inst [$block getInsts] {
 }
 set scene_mode_commands {
   set_path_margin -hold [expr {$macro_hold_margin - $hold_margin}] -to [get_pins $macro_inputs]
+  set_path_margin -hold $scan_in_hold_margin -from [get_ports ${scan_in_port}*]
 }
 source $::env(FLOW_DIR)/scenes.tcl
 extract_parasitics -for_timing -ext_model_file $platform_dir/rcx_patterns.rules

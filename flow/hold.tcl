@@ -9,7 +9,10 @@ set block [ord::get_db_block]
 # Modes and corners
 # ----------------------------------------------------------------------------
 # The SRAM view is typical only and its inputs are held to a wider margin
-# than the flops, so a fast macro does not eat the hold slack there.
+# than the flops, so a fast macro does not eat the hold slack there. The
+# scan inputs get a margin of their own: sign-off counts their budget from
+# another register's clock near the mean arrival, and read their hold up
+# to 15 ps below the flow, 3 ps under zero, at a chain head.
 set macro_inputs {}
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] getName] eq $macro_master} {
@@ -22,6 +25,7 @@ foreach inst [$block getInsts] {
 }
 set scene_mode_commands {
   set_path_margin -hold [expr {$macro_hold_margin - $hold_margin}] -to [get_pins $macro_inputs]
+  set_path_margin -hold $scan_in_hold_margin -from [get_ports ${scan_in_port}*]
 }
 source $::env(FLOW_DIR)/scenes.tcl
 

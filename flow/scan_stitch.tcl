@@ -220,22 +220,28 @@ foreach strip $strips {
     set upward [expr {!$upward}]
   }
 
-  # A gated group of a few flops, such as a spare cluster's pair, rides
-  # behind the flop nearest to it, so the chain does not leave its way for
-  # it. The lockup latches on each side stay short.
-  foreach unit $riders {
-    set after -1
+  # Gated groups of a few flops, such as the spare clusters' pairs, end the
+  # chain, each next to the one before it. A spare flop that fed a
+  # register's scan input would stand in that register's cone, and the
+  # equivalence check cannot decide a register that has no counterpart and
+  # takes no functional edge. At the end they feed only the scan output.
+  set last [lindex $order end]
+  while {[llength $riders] > 0} {
+    set best 0
     set reach -1
-    for {set index 0} {$index < [llength $order]} {incr index} {
-      set other [lindex $order $index]
-      set distance [expr {abs([lindex $other 0] - [lindex $unit 0]) + abs([lindex $other 1] - [lindex $unit 1])}]
+    for {set index 0} {$index < [llength $riders]} {incr index} {
+      set unit [lindex $riders $index]
+      set distance [expr {abs([lindex $unit 0] - [lindex $last 0]) + abs([lindex $unit 1] - [lindex $last 1])}]
       if {$reach < 0 || $distance < $reach} {
         set reach $distance
-        set after $index
+        set best $index
       }
     }
-    set order [linsert $order [expr {$after + 1}] $unit]
+    set last [lindex $riders $best]
+    lappend order $last
+    set riders [lreplace $riders $best $best]
   }
+
   set chain {}
   foreach unit $order {
     foreach inst [lindex $unit 3] {
@@ -278,9 +284,13 @@ for {set k 0} {$k < $scan_chain_count} {incr k} {
   set previous_clock ""
   set previous ""
   set position 0
+  # No latch follows a rider: its gate puts it a cell later than the trees
+  # around it, so the next flop takes its clock no later, and the shift
+  # mode's hold repair covers the rest.
   foreach inst $chain {
     set clock [net_of $inst CLK]
-    if {$previous ne "" && $clock ne $previous_clock} {
+    set rider [expr {$previous ne "" && [dict get $group_sizes [$previous_clock getName]] < $scan_group_min}]
+    if {$previous ne "" && $clock ne $previous_clock && !$rider} {
       set box   [$inst getBBox]
       set latch [odb::dbInst_create $block $lockup "scan_lockup_${k}_$lockups"]
       [$latch findITerm D] connect $net

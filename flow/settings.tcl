@@ -183,6 +183,7 @@ set route_setup_margin  15
 set hold_margin         10
 set eco_hold_floor      5
 set macro_hold_margin   50
+set scan_in_hold_margin 25
 
 # ----------------------------------------------------------------------------
 # Routing
