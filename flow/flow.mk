@@ -10,6 +10,7 @@ PLATFORM_DIR  ?= $(FLOW_HOME)/platforms/asap7
 PYTHON        ?= python3
 LAYOUT_PICTURE ?= doc/layout_placed.png
 ROUTED_PICTURE ?= doc/layout.png
+SPARES_PICTURE ?= doc/layout_spares.png
 KLAYOUT       ?= klayout
 STAGE         ?= python3 scripts/stage.py
 
@@ -132,7 +133,7 @@ POST_TREE      := CLOCK_TREE_BUILT=1
 SHIFT_REPORT    = $(POST_TREE) REPORT_MODE=shift SDC_FILES=$(abspath $(FLOW_SHIFT_SDC))
 FINAL_DIR      := $(IMD_BUILD)/final
 
-.PHONY: cts hold groute route eco final gds layout_routed_picture clock_layers
+.PHONY: cts hold groute route eco final gds layout_routed_picture layout_spares_picture clock_layers
 cts: place
 	$(call content_stage,4_1_cts,flow/cts.tcl,$(IMD_BUILD)/3_2_dplace.odb,$(IMD_BUILD)/floorplan/outline.tcl,$(IMD_BUILD)/4_1_cts.odb,STAGE_THREADS=4)
 
@@ -183,3 +184,12 @@ layout_routed_picture: final flow/picture.tcl flow/picture_scale.py
 	  PICTURE=$(abspath $(IMD_BUILD))/layout_routed_full.png PICTURE_ROUTED=1 $(OPENROAD) -exit flow/picture.tcl \
 	  > $(FLOW_LOGS)/picture_routed.log 2>&1
 	$(PYTHON) flow/picture_scale.py --factor 3 $(IMD_BUILD)/layout_routed_full.png $(ROUTED_PICTURE)
+
+# The routed block with a frame around each spare cluster
+layout_spares_picture: final flow/picture.tcl flow/picture_spares.py
+	@test -n "$(OPENROAD)" || { echo "OPENROAD is not defined"; exit 1; }
+	QT_QPA_PLATFORM=offscreen $(FLOW_ENV) STAGE_INPUT=$(abspath $(FINAL_DIR))/imd_final.def \
+	  PICTURE=$(abspath $(IMD_BUILD))/layout_spares_full.png PICTURE_ROUTED=1 PICTURE_DIE=1 $(OPENROAD) -exit flow/picture.tcl \
+	  > $(FLOW_LOGS)/picture_spares.log 2>&1
+	$(PYTHON) flow/picture_spares.py --def $(FINAL_DIR)/imd_final.def --factor 3 \
+	  $(IMD_BUILD)/layout_spares_full.png $(SPARES_PICTURE)

@@ -26,4 +26,12 @@ if {[info exists ::env(PICTURE_ROUTED)]} {
     lappend options -display_option [list $control false]
   }
 }
+# The picture that marks the spares spans the die exactly
+if {[info exists ::env(PICTURE_DIE)]} {
+  set block [ord::get_db_block]
+  set dbu   [$block getDbUnitsPerMicron]
+  set die   [$block getDieArea]
+  lappend options -area [list [expr {[$die xMin] / double($dbu)}] [expr {[$die yMin] / double($dbu)}] \
+    [expr {[$die xMax] / double($dbu)}] [expr {[$die yMax] / double($dbu)}]]
+}
 save_image -width 2400 {*}$options $::env(PICTURE)
