@@ -5,9 +5,9 @@
 # Each cluster is three adjacent rows of cells, fixed on the free sites
 # nearest its planned point. Logic inputs take the cluster's tie-low cell
 # and logic outputs stay open. The two spare flops hang on the cluster's
-# own clock gate, whose enable is tied low and whose test enable is the
-# scan enable, so they shift in their chains and take no functional edge.
-# The gate takes the core clock here and moves to a leaf net once the
+# own clock gate, whose enable and test enable are both the scan enable,
+# so they shift in their chains and take no functional edge. The gate
+# takes the core clock here and moves to a spare tap's leaf tree once the
 # clock tree stands. Every spare is held against repair from here on.
 source $stage_dir/floorplan/spare_sites.tcl
 set db        [ord::get_db]
@@ -142,7 +142,11 @@ foreach {cluster x y} $spare_clusters {
   [[dict get $cluster_insts tielo_0] findITerm L] connect $low
   set gate [dict get $cluster_insts icg_0]
   [$gate findITerm CLK]  connect $core_clock
-  [$gate findITerm ENA]  connect $low
+  # The sign-off timer takes a gate whose enable is a constant low for a
+  # closed gate whatever its test enable, so with a tie the spare flops
+  # lose their shift clock there and the chain ends go untimed. On the
+  # scan enable, the gate is closed in functional mode all the same.
+  [$gate findITerm ENA]  connect $scan_enable
   [$gate findITerm SE]   connect $scan_enable
   [$gate findITerm GCLK] connect $clock
   dict for {cell inst} $cluster_insts {

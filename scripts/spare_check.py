@@ -318,7 +318,7 @@ def role_of(master):
 
 PLANNED_PINS = {
     "flop": {"D": "low", "SE": "enable", "CLK": "clock", "SI": "chain in", "QN": "chain out"},
-    "gate": {"ENA": "low", "SE": "enable", "CLK": "core clock", "GCLK": "clock driver"},
+    "gate": {"ENA": "enable", "SE": "enable", "CLK": "core clock", "GCLK": "clock driver"},
 }
 
 
