@@ -13,6 +13,7 @@ CLOCK = re.compile(r"^clock (\S+) pins (\d+) min_ps (-?[\d.]+) max_ps (-?[\d.]+)
                    r"mean_ps (-?[\d.]+) setup_skew_ps (-?[\d.]+|none) hold_skew_ps (-?[\d.]+|none)$")
 EMPTY_CLOCK = re.compile(r"^clock (\S+) pins 0$")
 TREE = re.compile(r"^tree (\S+) repeaters (\d+)$")
+HELD = re.compile(r"^held (\S+) pins (\d+)$")
 
 
 def fail(text):
@@ -46,6 +47,7 @@ def read_utilization(path):
 def read_corner(path):
     clocks = {}
     trees = {}
+    held = {}
     closing = None
     body = 0
     for line in lines_of(path):
@@ -70,10 +72,14 @@ def read_corner(path):
         if match:
             trees[match.group(1)] = int(match.group(2))
             continue
+        match = HELD.match(line)
+        if match:
+            held[match.group(1)] = int(match.group(2))
+            continue
         fail(f"unparsed line of {path}: {line[:80]}")
     if closing is None or closing != body:
         fail(f"{path} lacks its closing line or is cut short")
-    return clocks, trees
+    return clocks, trees, held
 
 
 def main():
@@ -87,6 +93,7 @@ def main():
     args = parser.parse_args()
 
     failures = []
+    notes = []
     source, cells, flops, cell_area, macros, macro_area, core_area = read_utilization(args.utilization)
     utilization = 100.0 * (cell_area + macro_area) / core_area
     if abs(utilization - args.target_pct) > args.tolerance_pct:
@@ -111,7 +118,9 @@ def main():
             failures.append(f"{corner}: missing session output {path}")
             lines.append(f"{corner:<7} no session output")
             continue
-        clocks, trees = read_corner(path)
+        clocks, trees, held = read_corner(path)
+        for name, count in sorted(held.items()):
+            notes.append(f"{corner}: {count} register clock pins of {name} behind a gate held closed, left out")
         for name in args.clocks:
             figures = clocks.get(name)
             port_repeaters = trees.get(name)
@@ -126,6 +135,8 @@ def main():
                 failures.append(f"{corner}: {name} has no clock tree (no buffer or inverter)")
             lines.append(f"{corner:<7} {name:<9} {pins:>6} {low:>8.1f} {high:>8.1f} {mean:>8.1f} {high - low:>8.1f} {setup:>10} "
                          f"{hold:>10} {port_repeaters if port_repeaters is not None else 'none':>9}")
+    if notes:
+        lines += ["", "Left out:"] + [f"  {note}" for note in notes]
     if failures:
         verdict = f"layout figures: FAIL, {len(failures)} faults: " + "; ".join(failures[:5])
     else:

@@ -30,6 +30,7 @@ set hold_skew  [skew_by_clock {-hold}]
 
 # Latency at register clock pins, midway between early and late arrival
 set lines {}
+set held [dict create]
 foreach clock [all_clocks] {
   set clock_name [get_name $clock]
   set latencies {}
@@ -40,7 +41,16 @@ foreach clock [all_clocks] {
     }
     set early [get_property $pin arrival_min_rise]
     set late  [get_property $pin arrival_max_rise]
+    # A register behind a gate that the mode holds closed, such as a spare
+    # flop in functional mode, has no arrival and is counted apart
+    if {![string is double -strict $early] || ![string is double -strict $late] || abs($early) > 1e6 || abs($late) > 1e6} {
+      dict incr held $clock_name
+      continue
+    }
     lappend latencies [expr {($early + $late) / 2.0}]
+  }
+  if {[dict exists $held $clock_name]} {
+    lappend lines "held $clock_name pins [dict get $held $clock_name]"
   }
   if {[llength $latencies] == 0} {
     lappend lines "clock $clock_name pins 0"
