@@ -392,3 +392,153 @@ listed below.
      - minor
      - The datasheet is corrected.
      - This record.
+
+5 Review of the Release 1.2 Spare Cell Plan
+===========================================
+
+The spare cell plan of release 1.2 (datasheet section 9) was reviewed
+before the layout work, against the requirements, the datasheet's
+floorplan, test and gating sections, the integration notes, the flow's
+floorplan, taps, scan, placement, tree, hold and ECO scripts, the
+floorplan check, the sign-off configuration and the kit's LEF and slow
+Liberty. The findings on the plan before the datasheet section was
+written (S1 to S5) and on the written section (R1 onward) are listed
+below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - The scan stitch takes every cell with a scan input. With 128
+       spare flops placed before it and their clocks tied low, the shift
+       simulation fails on all eight chains and the floorplan check
+       reports 128 scan enables off ``scan_en``. If the stitch skips
+       them, the floorplan check reports 128 scan flops on no chain.
+     - serious
+     - The spare flops take ``scan_en`` and a gated clock and are
+       stitched like every other scan flop, 2,024 or 2,025 flops a chain.
+     - The floorplan check in CI and the scan shift simulation on the
+       release 1.2 layout.
+   * - S2
+     - A spare flop whose clock pin is tied low is an unclocked register
+       to the timer, and sign-off's constrained check, which CI runs
+       early on every landing, fails on each of them.
+     - serious
+     - Each cluster's clock gate takes the core clock from a leaf tree
+       of free registers, with its enable tied low and its test enable on
+       ``scan_en``, and clocks the cluster's two flops.
+     - Sign-off's constrained and clocks checks on the release 1.2
+       layout, and its power check on the workload.
+   * - S3
+     - At SS with a 40 ps input transition and one sink, a NAND2xp5
+       reaches the 90 ps limit at about 23 um of wire, an AOI22xp5 or
+       XOR2xp5 at about 16 um and a NOR2xp33 at about 11 um. A change
+       that uses them 25 um away fails the transition check.
+     - serious
+     - Every logic spare is x1 or stronger (33 to 39 um at 90 ps), and a
+       cluster is 2.58 um2.
+     - The spare check, which reports each spare's cell and the reach of
+       each function.
+   * - S4
+     - The floorplan check sums every instance of the floorplan's DEF but
+       the taps and allows half a point around 50 %. Spares inserted at
+       the floorplan stage raise the start from 50.09 to about 50.5 %,
+       and CI fails.
+     - serious
+     - The spares are inserted in the pins and taps stage, after the
+       taps, so the starting utilization stays that of the scan netlist.
+     - The floorplan check in CI on the release 1.2 netlist.
+   * - S5
+     - On a square grid the largest Manhattan distance to the nearest
+       node equals the pitch, so a 30 um pitch gives a 30 um reach, and an
+       area thinned below two thirds of the uniform density exceeds a
+       25 um pitch.
+     - moderate
+     - The reach is a Manhattan distance, the pitch is at most 25 um
+       everywhere, and the detector and ring area keeps at least two
+       thirds of the uniform density.
+     - The spare check.
+   * - R1
+     - The planner sampled every fourth row statement of the floorplan,
+       which takes the same row piece at every height where the SRAMs cut
+       the rows, so two pieces were never sampled. The planned sites
+       reached 28.8 um at the south-east corner where the planner
+       reported 22.9 um, and the spare check failed on 12 reach faults.
+       The 2 um kept for a cluster's spread was under its half width.
+     - serious
+     - The planner samples every row piece of every fourth row height
+       and the last row, keeps 3 um for the spread of a 4.2 um cluster,
+       and keeps the clusters out of the bus and west placement fences.
+       The grid has 71 clusters.
+     - The spare check's reach on the placed layout in CI and on the
+       final layout in sign-off, every function at most 25 um.
+   * - R2
+     - Spare gates hung on their station's tap before the leaf trees
+       stretched the south trees, which clock few free registers, across
+       half a column: the worst clock transition at a tree pin rose from
+       16.7 to 87.3 ps at lane 1's south tap. Moving each gate after the
+       trees onto the leaf net of a free register, or onto a leaf buffer
+       fed from the level above, left up to 80 ps at the new buffers'
+       inputs.
+     - serious
+     - Each station half with spare gates gets a spare tap of its own
+       beside its register tap, driven by the station. The leaf trees
+       below it take only spare gates, at the depth of the registers'
+       trees, and the tap latencies are evened out with the others.
+     - The clock transition check at every tree pin, and the spare
+       check, which finds each gate behind a spare tap with no gate
+       above it.
+   * - R3
+     - The datasheet gave no rule that verification can use for the
+       spares: what the spare check measures and where it runs, how the
+       equivalence and RTL checks treat the spare flops and the extra
+       lockup latches, and the rebuild test.
+     - moderate
+     - Datasheet section 9.5 gives the checks, their limits and the
+       stages at which they run, with two planted faults of the spare
+       check.
+     - The spare check's faults in sign-off, and the release run.
+   * - R4
+     - A metal-only change that uses a spare connects it otherwise than
+       planned, which the spare check fails on, and the routed-design
+       ECO inserts and resizes cells, so it cannot run in such a change.
+     - moderate
+     - Datasheet section 9.6 says how a change uses a spare, that no
+       cell is inserted, resized or moved and the ECO stage does not
+       run, and that the change lists its used spares for the spare
+       check. The list itself is left to the first such change.
+     - Open: no metal-only change has been made.
+   * - R5
+     - The plan gives the lane datapaths more spares than the detector
+       and ring area, but the reach alone sets the density in the north
+       pockets between the detector SRAMs, which hold as many clusters
+       per row area as the rest.
+     - moderate
+     - The datasheet states that the reach sets the density, that the
+       middle grid row, over the NCO, mixer and CIC, has the finest
+       pitch, and that the detector and ring area stays above two
+       thirds of the uniform density.
+     - The spare check's density section.
+   * - R6
+     - Several figures of the draft did not follow from the build or the
+       kit: the cluster's row widths, the area share without the extra
+       lockup latches, the leakage with the inputs low, the clock power
+       and the tie-low's fanout.
+     - minor
+     - The figures are taken from the layout and the kit, and the power
+       from the release run's power check.
+     - Datasheet section 9 and the release run.
+   * - R7
+     - The integration notes still gave release 1.1's chains and said
+       nothing of the spares, which a chip-level equivalence, lint or
+       test pattern must expect.
+     - minor
+     - The integration notes give the release 1.2 chains and a section
+       on the spares and their behaviour in each mode.
+     - The scan shift simulation's chain counts at the release run.

@@ -655,3 +655,206 @@ The SRAMs' figure is reported apart. The abstract view charges each
 macro's Liberty energy at every clock edge, whether or not the macro is
 enabled, and a real macro spends most of its energy per access, so that
 figure is an estimate and the SRAM clocks are not gated.
+
+9 Spare Cells
+=============
+
+Release 1.2 places spare cells in the base layers, so that a later change
+of the logic can be made in the metal layers alone. The RTL, the function
+and every target of release 1.1 stay. The spares stand in clusters on a
+grid over the rows, each cluster with the cells that a small logic change
+usually needs, and they are placed, tied and held before global
+placement.
+
+9.1 Mix and Count
+-----------------
+
+Every cluster holds the cells below, in LVT like the design's logic. The
+flops and the clock gate are the cells that the design's registers and
+unit gates use.
+
+=========  ======================  =====  ==========
+Function   Cell                    Count  Width (um)
+=========  ======================  =====  ==========
+inv        INVx1_ASAP7_75t_L       4      0.162
+buf        BUFx2_ASAP7_75t_L       2      0.270
+nand2      NAND2x1_ASAP7_75t_L     3      0.324
+nor2       NOR2x1_ASAP7_75t_L      3      0.324
+aoi22      AOI22x1_ASAP7_75t_L     1      0.540
+oai22      OAI22x1_ASAP7_75t_L     1      0.540
+xor2       XOR2x1_ASAP7_75t_L      1      0.648
+xnor2      XNOR2x1_ASAP7_75t_L     1      0.648
+sdf        SDFHx1_ASAP7_75t_L      2      1.350
+icg        ICGx2_ASAP7_75t_L       1      1.026
+tielo      TIELOx1_ASAP7_75t_L     1      0.162
+tiehi      TIEHIx1_ASAP7_75t_L     1      0.162
+=========  ======================  =====  ==========
+
+A cluster is 9.56 um of row, 2.58 um2, laid out as three adjacent rows of
+3.08, 2.27 and 4.21 um with the ties in the middle row. The 71 clusters
+of section 9.2 take 183 um2, 1.2 % of release 1.1's 14,942 um2 of
+standard cells.
+
+Every logic spare is of drive x1 or stronger, because a weaker cell
+cannot drive a useful wire. The table gives the wire at which each cell's
+output transition reaches the 90 ps limit at SS, with a 40 ps input
+transition, one 0.6 fF sink and 0.173 fF per um of wire, from the kit's
+slow Liberty tables.
+
+==========  =========  ==========  =========
+Cell        Wire (um)  Cell        Wire (um)
+==========  =========  ==========  =========
+NAND2xp5    23.5       NAND2x1     35.5
+NOR2xp33    10.5       NOR2x1      38.7
+AOI22xp5    16.0       AOI22x1     34.7
+XOR2xp5     16.2       XOR2x1      36.9
+INVx1       38.7       OAI22x1     33.4
+==========  =========  ==========  =========
+
+The shortest of these, 33.4 um for the OAI22, is well over the 25 um
+reach of section 9.2, which leaves a change's wire to the nearest spare
+room for detours.
+
+9.2 Placement
+-------------
+
+The reach of a function is the largest Manhattan distance from the centre
+of a placed standard cell to the centre of the nearest spare of that
+function, and it must be at most 25 um. On a square grid it equals the
+pitch. The clusters stand on six grid rows, whose nodes are offset by a
+quarter or three quarters of the row's pitch, alternately, so that the
+nodes of neighbouring rows interleave.
+
+=========  =======================  ==========  ===================================
+Grid row   Height above core (um)   Pitch (um)  Logic
+=========  =======================  ==========  ===================================
+0          9                        22.6        MAC engine, sequencer
+1          31                       22.6        MAC engine, CIC
+2          60                       19.4        NCO, mixer, CIC
+3          82                       22.6        NCO, CIC, detector
+4          104                      22.6        detector, register file, sequencer
+5          126                      22.6        detector, ring node, sequencer
+=========  =======================  ==========  ===================================
+
+A node moves along its row, by up to 8 um, to the nearest place where a
+whole cluster (4.3 by 0.81 um) fits on free rows outside the keep-outs
+below, and a node with no such place is dropped. The planner then
+measures the reach from points on every row piece of every fourth row, a
+micron apart, and adds a cluster where the reach exceeds 22 um, which
+keeps 3 um for the spread of a cluster's cells and the sites that the
+insertion finds. The plan has 61 grid clusters and 10 added ones, at the
+SRAMs' corners, at the edges of the bus repeater bands and in the corners
+of the north pockets between the detector SRAMs. An added cluster takes
+the number of the nearest grid row.
+
+==================================  ===================================================
+Keep-out                            Extent
+==================================  ===================================================
+SRAM pin channel                    the 6 um channel west of each SRAM and 4 um beside it
+Bus repeater bands                  0 to 5.4 um and 42 to 56 um above the core's edge
+Bus stage and west input fences     the placement fences of gplace
+Core clock stations and gates       3 um around each station, and its gate block
+Core clock taps and trunk buffers   3 um around each tap, the root, feed and hub
+Bus and ring clock buffers          3 um around each buffer of the trunks
+==================================  ===================================================
+
+The bus repeater bands are where the bus's repeaters stand in the layout
+of release 1.1, along the south edge and above the MAC SRAMs. The middle
+grid row, over the NCO, mixer and CIC, has the finest pitch, but the
+reach sets the density elsewhere. The north pockets between the detector
+SRAMs need two clusters in each grid row to reach their corners, so the
+detector and ring area (the north band east of 40 um) holds 10 clusters
+over 3,858 um2 of rows, 1.00 of the uniform density of 71 clusters over
+27,462 um2, where at least two thirds are needed.
+
+The clusters are placed in the pins and taps stage, after the taps and
+before global placement, so the starting utilization stays that of the
+scan netlist. They are fixed, and every spare and tie net is held
+against resizing, buffering and removal by the repair steps, the hold
+repair and the routed-design ECO. The scan stitch and the tree let a
+spare flop or gate go only to connect its chain or clock pin. Fill
+follows as usual.
+
+9.3 Connections
+---------------
+
+Every logic input of a spare is tied to its cluster's tie-low cell, and
+every logic output is left open. The tie-low cell drives 32 pins within
+its cluster's 4.2 by 0.81 um: the 30 logic inputs and the two flops'
+data inputs. One tie for the cluster keeps a change's disconnections
+inside it, and the repair steps, which warn that the tie holds many
+pins, leave it as held. The tie-high cell's output is open, for a change
+that needs a constant one.
+
+A flop whose clock pin is tied low is an unclocked register to the timer,
+so the two flops of a cluster hang on the cluster's own clock gate, whose
+enable and test enable are both ``scan_en``. The enable is not tied
+low, because the sign-off timer takes a gate whose enable is a constant
+low for a closed gate whatever its test enable, so the spare flops lost
+their shift clock there and the scan outputs behind them went untimed.
+On ``scan_en`` the gate is closed in functional mode all the same. Each half
+of a trunk station with spare gates has a spare tap beside its register
+tap, driven by the station, and the leaf trees below the spare tap take
+the spare gates only. So the gates sit at the registers' depth below the
+station, with no gate above them, the registers' trees and the gate
+stations stay as built, and the tap latencies are evened out with the
+others. In functional mode the gate stays closed and the spare flops take
+no clock edge. In scan shift the gate is open and the spare flops shift
+like every other scan flop, with data inputs tied low and scan enables
+on ``scan_en``. The eight chains grow by 142 flops to 2,026 each. Groups
+of fewer than four flops behind a gate, which are the spare pairs, end
+each chain, each pair next to the one before it, behind one lockup
+latch. So in functional mode a spare flop feeds only other spare flops
+and the scan output, and stands in no register's cone. No lockup latch
+follows a spare flop, because its gate puts its clock a cell later than
+the trees around it, and the shift mode's hold repair covers the rest.
+
+Each spare is named by its cluster's grid row, its column from the west
+and its function, for example ``spare_r2_c07_nand2_1``. The tie net is
+``spare_r2_c07_low`` and the gated clock ``spare_r2_c07_clock``.
+
+9.4 Power
+---------
+
+With every input low the spares leak about 24 nW a cluster at TT, 1.7 uW
+in all. Each spare gate's clock pin (2.3 fF) takes the core clock at
+every edge while its latch holds the enable low, and the spare taps'
+leaf trees carry that clock to the 71 gates. The spare flops take no
+edge.
+
+9.5 Checks
+----------
+
+The project's spare check (``make check-spares``) reads a layout against
+the plan. It counts the spares by function and by cell against 71 times
+the mix, lists each cluster's planned point and placed box, and fails on
+a spare that is missing, resized, moved, no longer fixed or connected
+otherwise than section 9.3 gives. It measures the reach of each function
+from every placed standard cell but fill, taps and spares, which must be
+at most 25 um, and the density of the detector and ring area, which must
+be at least two thirds of the uniform density. CI runs it on the placed
+layout and ``make signoff`` on the final one, and sign-off's faults check
+sees it fail on a removed cluster and on a spare that was resized and
+connected.
+
+The floorplan check and the scan shift simulation take the spare flops as
+scan flops. The final database of the release is the base of later
+metal-only changes, so two clean builds of the release commit must give
+the same final DEF.
+
+9.6 Using a Spare
+-----------------
+
+A later change finds the nearest free spare of a function by name and
+location, such as ``spare_*_nand2_*`` nearest to the cells it changes. It
+disconnects the spare's inputs from the tie-low net, connects them and
+the output to its own nets and routes them in the metal layers. No cell
+is inserted, resized or moved, so the routed-design ECO stage does not
+run, and a hold or transition repair must itself use spares. A change
+that needs a register takes a spare flop, connects its data input, and
+either moves the cluster gate's enable from ``scan_en`` to the tie-high
+cell or drives it with its own enable. The flop keeps its chain position and has
+no reset. The change lists the spares it uses, so that the spare check
+judges the others against the plan. Sign-off's frozen check compares
+such a change with this release's final database, with the base layers,
+placement, pins and outline kept.
