@@ -64,7 +64,32 @@ report_check_types -max_slew -max_capacitance -max_fanout -violators
 set_case_analysis 0 [get_ports $scan_controls]
 
 # The scan control trees are held as built. Timing repair sees their nets
-# as constant and would take their buffers out again.
+# as constant and would take their buffers out again. Routing lengthens
+# their wires past the placement's estimate, and no later stage sees
+# their slew: sign-off read 137 ps at SS on a gate's scan enable that this
+# repair had left under 90 ps. So each tree cell is taken two sizes up as
+# it is held. The trees do not switch on the workload.
+set tree_sizes {
+  BUFx2 BUFx4  BUFx3 BUFx5  BUFx4 BUFx6f  BUFx4f BUFx6f  BUFx5 BUFx8  BUFx6f BUFx10
+  BUFx8 BUFx12f  BUFx10 BUFx16f  BUFx12 BUFx16f  BUFx12f BUFx24  BUFx16f BUFx24  BUFx24 BUFx24
+  INVxp33 INVx2  INVxp67 INVx2  INVx1 INVx3  INVx2 INVx4  INVx3 INVx5  INVx4 INVx6
+  INVx5 INVx8  INVx6 INVx11  INVx8 INVx13  INVx11 INVx13  INVx13 INVx13
+}
+proc tree_size_up {inst} {
+  set master [[$inst getMaster] getName]
+  if {![regexp {^([A-Z]+x[0-9a-z]+)(_ASAP7_75t_[A-Z]+)$} $master -> size suffix]} {
+    error "scan control tree cell [$inst getName] has an unknown master $master"
+  }
+  if {![dict exists $::tree_sizes $size]} {
+    error "scan control tree cell [$inst getName] has no larger size than $master"
+  }
+  set larger [[ord::get_db] findMaster [dict get $::tree_sizes $size]$suffix]
+  if {$larger eq "NULL"} {
+    error "no master [dict get $::tree_sizes $size]$suffix for [$inst getName]"
+  }
+  $inst swapMaster $larger
+}
+
 set scan_tree_cells 0
 set nets [lmap port $scan_controls {$block findNet $port}]
 while {[llength $nets] > 0} {
@@ -76,6 +101,7 @@ while {[llength $nets] > 0} {
       if {![$iterm isInputSignal] || !([string match BUF* $master] || [string match INV* $master])} {
         continue
       }
+      tree_size_up $inst
       $inst setDoNotTouch 1
       incr scan_tree_cells
       lappend next_nets [[$inst findITerm Y] getNet]
@@ -83,7 +109,9 @@ while {[llength $nets] > 0} {
   }
   set nets $next_nets
 }
-puts "scan control trees: $scan_tree_cells buffers and inverters held"
+puts "scan control trees: $scan_tree_cells buffers and inverters sized up and held"
+detailed_placement -max_displacement $max_displacement
+check_placement -verbose
 
 # ----------------------------------------------------------------------------
 # Reports
