@@ -426,7 +426,7 @@ at the typical corner and 185 to 211 ps at the fast corner, the bus clock
 
 Full scan has eight chains of equal length within one register, stitched
 by location, with a lockup latch where a chain passes from one clock tree
-to another. Every flop is on a chain except the reset synchronizers'
+to another, except behind a spare pair (section 9.3). Every flop is on a chain except the reset synchronizers'
 flops, and no chain ends on a synchronizer's first stage. ASAP7's scan
 flop has only an inverted output, so each chain inverts from flop to flop.
 Each ``scan_out`` is the last flop of its chain gated with ``scan_mode``,
@@ -820,7 +820,20 @@ With every input low the spares leak about 24 nW a cluster at TT, 1.7 uW
 in all. Each spare gate's clock pin (2.3 fF) takes the core clock at
 every edge while its latch holds the enable low, and the spare taps'
 leaf trees carry that clock to the 71 gates. The spare flops take no
-edge.
+edge. The sign-off power check on the workload (run 17) gives the
+groups below against release 1.1 (run 13), in mW. The clock tree takes
+most of the 1.06 mW, and the logic power stays under the 44 mW target.
+
+===============  ===========  ===========
+Group            Release 1.1  Release 1.2
+===============  ===========  ===========
+Sequential       16.28        16.39
+Clock tree       8.44         9.03
+Combinational    17.86        18.23
+Logic            42.59        43.65
+SRAMs            54.79        54.78
+Total            97.37        98.43
+===============  ===========  ===========
 
 9.5 Checks
 ----------

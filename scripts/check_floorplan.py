@@ -348,6 +348,15 @@ def main():
     count = int(settings["scan_chain_count"])
     report.check(sorted(chains) == list(range(count)), f"chains {sorted(chains)}, expected {count}")
     lockup_master = settings["lockup_master"]
+    # A gated group of a few flops, such as a spare pair, is left without a
+    # lockup latch behind it: its gate puts its clock a cell later than the
+    # trees around it, and sign-off's shift hold check covers the step.
+    group_sizes = defaultdict(int)
+    for elements in chains.values():
+        for _, master, clock in elements:
+            if master.startswith("SDF"):
+                group_sizes[clock] += 1
+    group_min = int(settings["scan_group_min"])
     lengths = []
     listed = set()
     for k, elements in sorted(chains.items()):
@@ -357,7 +366,9 @@ def main():
                      f"chain {k} does not start at scan_in[{k}]")
         previous = None
         for name, master, clock in elements:
-            report.check(name in components and components[name][0] == master,
+            # The electrical repair after the stitch may size a scan flop up
+            resized = master.startswith("SDF") and name in components and components[name][0].startswith("SDF")
+            report.check(name in components and (components[name][0] == master or resized),
                          f"chain {k}: {name} ({master}) is not in the design")
             if previous is not None:
                 out_pin = "Q" if previous[1] == lockup_master else "QN"
@@ -365,7 +376,7 @@ def main():
                 if master.startswith("SDF") or master == lockup_master:
                     report.check(driven_by(name, in_pin, previous[0], out_pin),
                                  f"chain {k}: {previous[0]} does not feed {name}")
-                if master.startswith("SDF") and previous[1].startswith("SDF"):
+                if master.startswith("SDF") and previous[1].startswith("SDF") and group_sizes[previous[2]] >= group_min:
                     report.check(previous[2] == clock, f"chain {k}: clock changes at {name} without a lockup latch")
             if master.startswith("SDF"):
                 report.check(name not in listed, f"{name} is on two chains")
