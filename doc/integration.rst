@@ -8,11 +8,13 @@ Fellhorn-IMD Intermodulation Detector Bank: Integration Notes
 Fellhorn-IMD is delivered as one hardened block, the sign-off level
 ``imd`` with top module ``imd_top``, implemented flat on ASAP7 for 1.1 GHz
 at the slow corner under the long-life grade. It holds three order lanes
-with nine ``fakeram_256x64`` SRAMs and the feed-through of the 256-bit
-transmit bus. The netlist of release 1.1 has 75,190 synthesized cells,
-and the routed block has 108,888 placed cells without fill and taps, the
-nine SRAMs among them (run 13). The SoC carries one such bank, and it
-serves all four receive bands.
+with nine ``fakeram_256x64`` SRAMs, the feed-through of the 256-bit
+transmit bus and 71 clusters of spare cells for metal-only changes. The
+netlist of release 1.2 has 75,190 synthesized cells, the same as that of
+release 1.1. The routed block has 110,980 placed cells without fill and taps,
+the nine SRAMs and 1,491 spare cells among them (run 18, section 14),
+where release 1.1 had 108,888 (run 13). The SoC carries one such bank,
+and it serves all four receive bands.
 
 The outline is a 2:1 rectangle with the long side east-west, sized at the
 first synthesis for 50 % starting utilization and fixed at RTL freeze.
@@ -23,13 +25,18 @@ neighbouring blocks must keep are specified in Fellhorn-IMD
 Intermodulation Detector Bank: Interface, and the function in Fellhorn-IMD
 Intermodulation Detector Bank: Datasheet.
 
-The figures in these notes are those of release 1.1. They come from its
-release runs, made from clean clones with empty build folders: run 12 at
-commit b1e535f and run 13 at commit dafbdbd, which built the same final
-layout (equal checksums of the final DEF) and measured the same figures.
-Run 13's whole sign-off run ended in SIGNOFF PASS. Each section names its
-run, and figures of release 1.0 (runs 09 and 10, commits e9c0a60 and
-b2b4736) stand only beside those of release 1.1, named as such.
+The figures in these notes are those of release 1.2, which adds the spare
+cells of section 15 to release 1.1 and keeps its RTL, outline, pins and
+power grid. They come from the layout of its release candidate, commit
+b850af4 (runs 17 and 18), unless a section names another run. Commit
+855eec8 has since sized up the scan control trees, which changes that
+layout, and the release run of the mended commit has not yet been made.
+Figures of release 1.1
+stand beside them for comparison, named as such, from its release runs:
+run 12 at commit b1e535f and run 13 at commit dafbdbd, which built the
+same final layout, and whose whole sign-off run (run 13) ended in SIGNOFF
+PASS. Figures of release 1.0 (runs 09 and 10, commits e9c0a60 and
+b2b4736) stand only beside those of later releases, named as such.
 
 2 Edges and Pins
 ================
@@ -85,9 +92,9 @@ Clock           Frequency                Source                                 
 
 The port budgets count from the mean clock arrival at the block's
 registers, so the chip's tree is balanced to that arrival at each clock
-pin. The insertion delay at the register clock pins of release 1.1 is
-given below for each corner, as the project's own skew and insertion
-delay check measured it on the release layout (run 12), with a
+pin. The insertion delay at the register clock pins is given below for
+each corner, as the project's own skew and insertion delay check measured
+it on release 1.1's release layout (run 12), not measured again for release 1.2, with a
 ``BUFx2_ASAP7_75t_L`` driving each clock pin. Clock gates and SRAM clock
 pins are left out of the register figures. The last column is the mean
 arrival with the pin driven by an ideal source, as the timing views and
@@ -112,14 +119,14 @@ fast     ``ring_clk``  75.5      77.4      76.1      1.9       308.1     73.0
 A gated register takes its clock through a gate station and a clock gate
 where a free one takes a station and a tap buffer, and the taps and
 gated nets are evened out with pad cells, so the spread of the core clock
-(34.1 ps at SS) is that of release 1.0 (35.0 ps). Release 1.0's release
-layout gave 315.9 to 350.9 ps at SS and 186.1 to 209.3 ps at FF, and its
-typical corner was not measured.
+(34.1 ps at SS in release 1.1, not measured again for release 1.2) is that of release 1.0 (35.0 ps).
+Release 1.0's release layout gave 315.9 to 350.9 ps at SS and 186.1 to
+209.3 ps at FF, and its typical corner was not measured.
 
 In scan shift mode the tester drives all three clock ports at 100 MHz from
 one source, timed as one clock ``scan_clk`` whose mean arrival over every
 register, with an ideal source, is 328.7, 244.9 and 202.1 ps at the slow,
-typical and fast corners (view sessions of run 12).
+typical and fast corners (view sessions of release 1.1, run 12), not measured again for release 1.2.
 
 The clock trunks of all three clocks are routed on M6 and M7 only. The
 core clock enters on the west edge and runs as a horizontal M6 trunk along
@@ -131,11 +138,14 @@ behind the lane's clock gate, and 29 more gates clock the NCO phases, the
 CIC integrators and combs, the CIC output queue, the MAC sequencer's
 context, the detectors' valid bits and update operands, the sequencer's
 FIFOs and the register file's configuration at the rate at which they
-load (datasheet section 8). Every register is the same number of cells
-below its arm, gated or not, and the taps and gated nets are evened out
-with pad cells. The gates' enables are functions of the block's own
-state, so the chip's tree needs no knowledge of them, and in scan shift
-mode ``scan_en`` opens every gate.
+load (Fellhorn-IMD Intermodulation Detector Bank: Datasheet, section 8).
+Every register is the same number of cells below its arm, gated or not,
+and the taps and gated nets are evened out with pad cells. The gates'
+enables are functions of the block's own state, so the chip's tree needs
+no knowledge of them, and in scan shift mode ``scan_en`` opens every gate.
+The 71 spare clock gates of section 15 hang on spare taps beside the
+register taps, at the registers' depth below their station. Their enables
+are tied low, so they pass no clock edge in functional mode.
 
 4 Resets
 ========
@@ -189,15 +199,15 @@ the whole block from west to east. ``txb_in_data`` and ``txb_in_valid``
 pass through exactly two ``bus_clk`` register stages, flop to flop with no
 logic between, so a value leaves on ``txb_out_*`` two bus cycles after it
 entered. Neither stage has a reset. The stages are placed as the table
-shows, which gives the cell origins in the final layout of run 13. The
+shows, which gives the cell origins in the final layout of run 18. The
 wire of about 260 um between them runs with repeaters on a band of M6
 tracks along the south side, clear of the core clock trunk.
 
 =======  =====  ===================  ===================
 Stage    Flops  x (um)               y (um)
 =======  =====  ===================  ===================
-first    257    2.81 to 6.70         1.89 to 55.35
-second   257    268.38 to 272.21     1.62 to 55.89
+first    257    2.81 to 6.75         1.89 to 55.35
+second   257    268.38 to 272.27     1.35 to 55.89
 =======  =====  ===================  ===================
 
 The TX block must deliver the bus within its input budget of 509 ps and
@@ -208,7 +218,7 @@ for setup and at the fast corner for hold, counted from that mean arrival
 with the clock uncertainty taken off. The figures are the worst of the
 257 pins on each side, from flat timing of the release layout and from
 its views where the table says so, with the views' mean arrival of
-section 3 (run 13).
+section 3, and are those of release 1.1 (run 13), not measured again for release 1.2.
 
 ================================  ========  =====================================================
 Side and check                    Budget    Left to the neighbour
@@ -231,11 +241,11 @@ The block has full scan with eight chains, stitched by location, one
 vertical strip of the block to a chain. Chain k runs from ``scan_in[k]``
 to ``scan_out[k]``. A lockup latch (``DLLx1_ASAP7_75t_L``) stands wherever
 a chain passes from one clock tree to another, and the bus registers come
-last in their chains. Every flop is on a chain except the flops of the
-reset synchronizers and of the core-in-reset flag, and no chain ends on a
-synchronizer's first stage. The chains of the release layout (run 13) are
-listed below, as the project's scan shift simulation counted them on the
-scan chain report of its layout run. The scan flop
+last among the registers of their chains. Every flop is on a chain except
+the flops of the reset synchronizers and of the core-in-reset flag, and no
+chain ends on a synchronizer's first stage. The chains of the release
+layout (run 18) are listed below, as the project's scan shift simulation
+counted them on the scan chain report of its layout run. The scan flop
 of ASAP7 has only an inverted output, so each flop inverts the value that
 it passes on, and the last column tells whether a value leaves the chain
 inverted.
@@ -243,15 +253,23 @@ inverted.
 =====  =====  ========  ========
 Chain  Flops  Lockups   Inverted
 =====  =====  ========  ========
-0      2008   12        no
-1      2008   9         no
-2      2008   6         no
-3      2009   11        yes
-4      2008   11        no
-5      2008   7         no
-6      2008   8         no
-7      2009   6         yes
+0      2026   12        no
+1      2026   8         no
+2      2026   7         no
+3      2026   12        no
+4      2026   12        no
+5      2026   8         no
+6      2026   9         no
+7      2026   7         no
 =====  =====  ========  ========
+
+The 142 spare flops of section 15 end the chains. Each chain ends with the
+spare pairs of its strip, behind one lockup latch, and no latch follows
+them. A spare flop takes its clock from its cluster's spare clock gate,
+whose enable is tied low and whose test enable is ``scan_en``. The gate is
+closed while ``scan_en`` is low, so the spare flops hold their value in
+capture cycles. Test patterns must model them as scan flops with
+constant-0 data whose clock stays off in capture.
 
 The two modes set the scan controls as follows.
 
@@ -286,37 +304,41 @@ them across the north and south edges, or its pad-layer straps drop V9
 cuts onto them. No chip M8 wire enters the outline.
 
 The block draws the power below on the workload at the typical corner
-(sign-off power check, run 12), by group. The SRAMs' figure rests on the
-abstract view, which charges every clock edge, with 3 mW added for each
-SRAM as the specification counts it, so it is an estimate.
+(sign-off power check, release 1.1 in run 12 and release 1.2's layout of
+b850af4 in run 17), by group. The SRAMs'
+figure rests on the abstract view, which charges every clock edge, with
+3 mW added for each SRAM as the specification counts it, so it is an
+estimate. The spares of release 1.2 add about 1.7 uW of leakage at TT and
+the clock pins of their 71 gates (Fellhorn-IMD Intermodulation Detector
+Bank: Datasheet, section 9.4).
 
-=================  ===============  ===============
-Group              Release 1.0      Release 1.1
-=================  ===============  ===============
-Sequential         25.44 mW         16.28 mW
-Clock tree         12.39 mW         8.44 mW
-Combinational      17.84 mW         17.86 mW
-SRAMs (estimate)   54.78 mW         54.79 mW
-Total              110.45 mW        97.37 mW
-=================  ===============  ===============
+=================  ===============  ===============  ===============
+Group              Release 1.0      Release 1.1      Release 1.2
+=================  ===============  ===============  ===============
+Sequential         25.44 mW         16.28 mW         16.39 mW
+Clock tree         12.39 mW         8.44 mW          9.03 mW
+Combinational      17.84 mW         17.86 mW         18.23 mW
+SRAMs (estimate)   54.78 mW         54.79 mW         54.78 mW
+Total              110.45 mW        97.37 mW         98.43 mW
+=================  ===============  ===============  ===============
 
 The static IR drop limit is 2 % per rail, with each SRAM counted at 3 mW,
 and it is shared between the block and the levels above it, because their
 drops add. Fed over the whole length of every M9 strap, the block's own
-worst drop is 0.98 % on ``VDD`` (6.9 mV of 0.7 V at the typical corner
-with 97.4 mW of workload power, run 12), so it takes 49 % of the
-chip's drop budget. The chip's grid and package must therefore hold the
-drop at every point of the block's M9 straps to 1.02 % (7.1 mV) at the typical
-corner.
+worst drop is 0.90 % on ``VDD`` (6.3 mV of 0.7 V at the typical corner
+with 98.4 mW of workload power, release 1.2's layout of b850af4, run 17),
+so it takes 45 % of the chip's drop budget. The chip's grid and package
+must therefore hold the drop at every point of the block's M9 straps to
+1.10 % (7.7 mV) at the typical corner. Release 1.1 dropped 0.98 %.
 
 The sign-off judges the limit at the typical corner. At the slow corner
-the same workload on the release layout draws 90.9 mW and drops 0.99 %
-on ``VDD`` (6.2 mV of 0.63 V) and 0.51 % on ``VSS``, from the sign-off
-command's power and drop checks alone, with the power corner set to SS
-in a copy of the sign-off configuration, on run 13's build. The SRAMs
-count the same 54.8 mW there, and the logic 36.1 mW. For release 1.0
-the slow corner dropped 1.08 % (6.8 mV) with 101.5 mW, on an earlier
-layout with the same grid.
+the same workload on the layout of b850af4 draws 91.7 mW and drops 0.91 %
+on ``VDD`` (5.7 mV of 0.63 V), from the sign-off command's power and drop
+checks alone with the power corner set to SS (``make ir-slow``, whose
+configuration is committed). Release 1.1's layout drew 90.9 mW and
+dropped 0.99 % there. For
+release 1.0 the slow corner dropped 1.08 % (6.8 mV) with 101.5 mW, on an
+earlier layout with the same grid.
 
 8 Keep-Outs and Layers
 ======================
@@ -360,12 +382,14 @@ parasitics are written in a session with that corner alone, and ``make
 handoff_readback`` reads the LEF and each Liberty view back as an instance
 in a one-instance top and compares the figures at its ports with flat
 timing of the routed block, within 5.0 ps. The views of release 1.1,
-built in its release run (run 12), match all 4,332 figures at the three
+built in its release run (run 12), matched all 4,332 figures at the three
 corners within 3.6 ps, with 30 figures under bounds that a view cannot
-hold listed apart (section 11.2). Release 1.0's views matched 4,326 of
-4,332 and failed on six, which section 12 lists, and views rebuilt from
-its layout with each gate input timed alone (commit 071f0c6) matched all
-4,332 within 3.7 ps (run 10).
+hold listed apart (section 11.2). The views of release 1.2's layout of
+b850af4 (run 18) matched all 4,332 within 3.7 ps, with the same 30
+listed apart. Release 1.0's views matched
+4,326 of 4,332 and failed on six, which section 12 lists, and views
+rebuilt from its layout with each gate input timed alone (commit 071f0c6)
+matched all 4,332 within 3.7 ps (run 10).
 
 ======================================  ====================================================
 File                                    Contents
@@ -438,7 +462,7 @@ left under the chip's grade with no derate of its own. At the slow corner
 the late derate of 1.113 then falls on the whole clock-to-output arc,
 wires included, where the routed block derates its wires by 1.05 only, so
 the view's clock to output is up to 3.6 ps later than the flat figure
-(run 13).
+(release 1.1, run 13), not measured again for release 1.2.
 
 The chip is timed with propagated clocks. With an ideal clock the views
 leave out the block's own insertion delay, as a flat block with an ideal
@@ -460,7 +484,7 @@ The chip must add its own bound on each of these pins, so that the input
 reaches the pin no later than the arrival in the table after the launch,
 and drop the hold check on it. The figures are the latest arrival at the
 pin that still meets the block's bound, from flat timing of the release
-layout in the read-back of run 13, in ps.
+layout in the read-back of release 1.1 (run 13), not measured again for release 1.2, in ps.
 
 =================  ======  ========  ======  ============================
 Pin                slow    typical   fast    Bound inside the block
@@ -505,14 +529,15 @@ with the start points of the chip's own reset or scan source as ``-from``.
   hold slack on those two inputs in release 1.0.
 - The kit has one set of extraction rules, so the three parasitics files
   hold the same values.
-- DRC, LVS and static IR drop were run on the release layout (run 13),
-  and the hand-off GDS is a copy of the file that they read. DRC found
-  no violation in the 79 of the die's 392 windows that the sign-off
-  command samples, and it does not judge 50,697 markers in 17 rules that
-  stock blocks break too. The kit has no LVS deck, so LVS traced the
-  metal and vias of the GDS to the cells' pins, with no short and no open
-  among 114,341 nets, and extracted no device. Both take the SRAM as a black box with its LEF
-  pins.
+- DRC, LVS and static IR drop were run on release 1.1's release layout
+  (run 13), and the hand-off GDS is a copy of the file that they read.
+  DRC found no violation in the 79 of the die's 392 windows that the
+  sign-off command samples, and it does not judge 50,697 markers in 17
+  rules that stock blocks break too (release 1.1; for the layout of b850af4
+in run 18, 50,253 markers in 15 rules). The kit has no LVS deck, so
+  LVS traced the metal and vias of the GDS to the cells' pins, with no
+  short and no open among 114,341 nets, not measured again for release 1.2, and extracted no device.
+  Both take the SRAM as a black box with its LEF pins.
 - Static IR drop was judged by sign-off at the typical corner only. The
   slow-corner figure of section 7 comes from the same checks run alone at
   SS on the release layout, outside sign-off.
@@ -547,3 +572,118 @@ them), lists every net with its wire on M1 to M9, and ends with one
 verdict line, which must read ``clock layers: PASS``. Every layout run
 writes it after the final stage, and the project's own clock-layer check
 reads the same report.
+
+14 Cells by Kind
+================
+
+The routed block of release 1.2 holds the cells below, sorted by kind
+from the final layout, the synthesized netlist and the scan chain report
+of run 18. ``make cell-kinds`` writes the table, and it fails on a cell
+that it cannot sort or on a total that differs from the layout. Repair
+cells are counted by the flow stage that added them.
+
+==============================  =======  ==========  =================================================================================================================
+Kind                            Cells    Area (um2)  Detail
+==============================  =======  ==========  =================================================================================================================
+Synthesized logic               55,759   5,952.36    8,104 resized, 3,325 synthesized cells removed
+Scan flops                      16,066   5,908.94    3,274 resized
+Flops without scan              6        2.27
+Clock gates                     32       8.86
+Clock tree buffers              1,764    322.31      1,583 tree, 135 pad, 37 trunk, 9 SRAM
+Lockup latches                  75       16.40
+Hold cells                      9,897    853.27      7,588 in 4_2_hold, 1,795 in 5_3_eco, 514 in 5_1_groute
+Transition and timing buffers   22,942   1,686.22    22,567 rebuffer, 375 load_slew, 17,418 of them inverters
+Logic remapped by setup repair  2,491    264.15      2,491 in 4_1_cts
+Port buffers                    334      34.09
+Ties                            114      4.99        112 added by repair, 2 synthesized
+Spares                          1,491    183.23      284 inv, 213 nand2, 213 nor2, 142 buf, 142 sdf, 71 aoi22, 71 icg, 71 oai22, 71 tiehi, 71 tielo, 71 xnor2, 71 xor2
+SRAMs                           9        6,320.16    9 fakeram_256x64
+Total                           110,980  21,557.24
+==============================  =======  ==========  =================================================================================================================
+
+The physical-only cells stand apart, as the next table gives.
+
+========  =======  ==========  ===============================================================================================================
+Kind      Cells    Area (um2)  Detail
+========  =======  ==========  ===============================================================================================================
+Taps      2,402    70.04       2,402 TAPCELL_ASAP7_75t_L
+End caps  2,604    75.93       2,604 TAPCELL_ASAP7_75t_L
+Fill      431,100  12,079.25   393,418 FILLER_ASAP7_75t_L, 33,295 FILLERxp5_ASAP7_75t_L, 3,963 FILLER_ASAP7_75t_SL, 424 FILLERxp5_ASAP7_75t_SL
+Total     436,106  12,225.23
+========  =======  ==========  ===============================================================================================================
+
+15 Spare Cells and Metal-Only Changes
+=====================================
+
+15.1 Placement and Names
+------------------------
+
+Release 1.2 places 71 clusters of spare cells in the base layers, so that
+a later change of the logic can be made in the metal layers alone. The
+clusters stand on six grid rows over the standard-cell rows, clear of the
+SRAM pin channels, the bus repeater bands and the clock stations
+(Fellhorn-IMD Intermodulation Detector Bank: Datasheet, section 9.2). The
+picture ``doc/layout_spares.png`` draws the routed block with a frame
+round each cluster.
+
+A spare is named ``spare_rR_cCC_<function>_<index>``, from its cluster's
+grid row R, the cluster's column CC counted from the west, its function
+and its index in the cluster (for example ``spare_r2_c07_nand2_1``). The
+cluster's tie-low net is ``spare_rR_cCC_low`` and its gated clock
+``spare_rR_cCC_clock``. Every logic input of a spare is tied to the
+tie-low net, and every logic output is open. The cluster's clock gate
+takes the core clock from a spare tap, with its enable and its test
+enable on ``scan_en``, and clocks the cluster's two flops, which end
+the scan chains (section 6).
+
+Each cluster holds the cells below, all in LVT. The reach of a function
+is the largest Manhattan distance from the centre of a placed standard
+cell to the centre of the nearest spare of that function. The spare check
+(``make check-spares``) measured it on the final layout of run 18 from
+each of the 109,480 placed standard cells other than fill, taps and
+spares, against a limit of 25 um.
+
+=========  =======================  ===========  =====  ==========
+Function   Cell                     Per cluster  Block  Reach (um)
+=========  =======================  ===========  =====  ==========
+inv        INVx1_ASAP7_75t_L        4            284    22.6
+buf        BUFx2_ASAP7_75t_L        2            142    23.5
+nand2      NAND2x1_ASAP7_75t_L      3            213    22.4
+nor2       NOR2x1_ASAP7_75t_L       3            213    22.4
+aoi22      AOI22x1_ASAP7_75t_L      1            71     22.8
+oai22      OAI22x1_ASAP7_75t_L      1            71     22.8
+xor2       XOR2x1_ASAP7_75t_L       1            71     22.7
+xnor2      XNOR2x1_ASAP7_75t_L      1            71     22.7
+sdf        SDFHx1_ASAP7_75t_L       2            142    22.4
+icg        ICGx2_ASAP7_75t_L        1            71     22.7
+tielo      TIELOx1_ASAP7_75t_L      1            71     22.7
+tiehi      TIEHIx1_ASAP7_75t_L      1            71     22.8
+Total                               21           1,491
+=========  =======================  ===========  =====  ==========
+
+15.2 Checks at the Chip
+-----------------------
+
+A check at the chip level must expect the spares. The netlist
+``imd_top.v`` holds 1,491 spare cells, of which 1,207 (the logic spares
+and the tie-high cells) have open outputs, and the 142 spare flops are
+registers with no counterpart in the RTL. An equivalence check in
+functional mode, with ``scan_en`` held low, finds every spare outside the
+compared cones, because a logic spare drives nothing and a spare flop
+feeds only other spare flops and a ``scan_out`` gate that ``scan_mode``
+holds low. Each tie-low net drives the 32 inputs of its cluster, which a
+fanout check at the chip may also list.
+
+15.3 Metal-Only Changes
+-----------------------
+
+A metal-only change uses the spares as Fellhorn-IMD Intermodulation
+Detector Bank: Datasheet, section 9.6 (Using a Spare) describes. It
+disconnects a spare's inputs from the tie-low net, connects the spare to
+its own nets and routes them in the metal layers. No cell is inserted,
+resized or moved, so the LEF view, the pins and the base layers stay
+those of release 1.2. The change delivers a new netlist, new parasitics,
+new timing views and a new GDS, which the chip takes together. A spare
+flop that a change uses keeps its chain position, and its cluster's gate
+then opens in functional mode, so the test patterns must follow the
+change.

@@ -25,6 +25,10 @@ Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (
 13     1.1 sign-off, PASS        dafbdbd         +39.7        0           +11.0 (FF)  0           0           21,262
 14     gate duty check, RTL      25faaf8         n/a          n/a         n/a         n/a         n/a         n/a
 15     whole sign-off, PASS      d8c4e83         +39.7        0           +11.0 (FF)  0           0           21,262
+16     spare layout, checks      3cb415a         +50.6        0           -2.6 shift  0           0           21,543
+17     spare record run          2037f3c         +41.8        0           +10.3 (FF)  0           0           21,557
+18     1.2 candidate, FAIL       b850af4         +41.8        0           +10.3 (FF)  0           0           21,557
+19     checks on mended layout   855eec8         +32.4        0           +10.9       0           n/a         n/a
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 
 Records, each under its own title:
@@ -44,3 +48,7 @@ Records, each under its own title:
 - Run 13: Whole Release 1.1 Sign-Off
 - Run 14: Gate Duty Check
 - Run 15: Whole Sign-Off With the Gate Duty Check
+- Run 16: Spare Cell Layout
+- Run 17: Record of Figures on the Spare Layout
+- Run 18: Release 1.2 Candidate Run
+- Run 19: Scan Control Trees and Chain Check

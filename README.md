@@ -23,61 +23,70 @@ whose figure rests on the abstract view.
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | e9c0a60 (signed off at b2b4736) | 09, 10 | SIGNOFF PASS | +21.6 ps | +8.6 ps | 55.7 mW | 110.5 mW | 0.95 % |
 | 1.1 | dafbdbd (layout of b1e535f) | 12, 13 | SIGNOFF PASS (run 13) | +39.7 ps | +11.0 ps | 42.59 mW | 97.37 mW | 0.98 % |
+| 1.2 (candidate) | b850af4, mended at 855eec8 | 17, 18, 19 | not signed off: run 18 failed the electrical check | +41.8 ps | +10.3 ps | 43.65 mW | 98.43 mW | 0.90 % |
 
 Release 1.1 recovers power by gating each unit's clock at the rate at
-which its registers load (datasheet section 8): 29 clock gates beside the
-three lane gates, each on a gate station beside a station of the clock
-trunk. The function at the ports is that of release 1.0, cycle for
-cycle, and every register holds the same value as in release 1.0 in
-every cycle.
+which its registers load (datasheet section 8). Release 1.2 adds 71
+clusters of spare cells to release 1.1's design, with its RTL unchanged,
+so that later changes can be made in the metal layers alone (datasheet
+section 9). Each cluster holds inverters, buffers, NAND2, NOR2, AOI22,
+OAI22, XOR2 and XNOR2 gates of drive x1 or more, two scan flops with
+their own clock gate, and a tie-low and a tie-high cell, fixed at planned
+sites so that every placed cell has a spare of each function within 25
+um. The second picture frames the clusters.
+
+![Spare clusters](doc/layout_spares.png)
 
 ## Status
 
-Release 1.1 is commit dafbdbd, and it is **signed off**. A whole
-`make signoff SIGNOFF_FLAGS=--release` on a clean clone of it, with an
-empty build folder and an empty home folder, gave SIGNOFF PASS with 30
-checks passed and four not applicable (frozen, antenna, rebuilt, levels,
-as in release 1.0), and the project's own checks passed 8 of 8 (run 13).
-The same clone's `make handoff` read the views back against flat timing
-within 3.6 ps at three corners. The CI script (`.ci/run`, which runs
-`make check`) passed on another clean clone of dafbdbd.
+Release 1.2 is **not signed off yet**, and release 1.1 (dafbdbd) stays
+the signed-off release, buildable from its commit. The release candidate
+b850af4 holds the record of figures renewed on its layout (run 17). A
+clean clone of it, with an empty build folder and an empty home folder,
+ran `make gds`, `make signoff SIGNOFF_FLAGS=--release` and `make handoff`
+(run 18), and a second clean clone built the same final DEF (SHA-256
+7bc3dd32...7136 for both). In run 18 every check that had finished when
+this was written passed but one: setup +41.8 ps at SS and hold +10.3 ps,
+equivalence, RTL match, gate-level simulation, structure, crossings,
+constrained, clocks, DRC, LVS, power (logic 43.65 mW against 44 mW), IR
+drop 0.90 %, mutants and coverage. The electrical check failed on five
+scan enable pins of lane 1's CIC at 137 ps against 90 ps at SS, because
+no stage after placement sees the scan control trees' slew. The hand-off
+views read back within 3.7 ps for all 4,332 figures.
 
-The gate duty check was added after the release (run 14). A whole
-release sign-off at d8c4e83, which holds it, also gave SIGNOFF PASS, with
-all eleven planted faults caught and the own checks 9 of 9 (run 15).
-
-The design, constraints and layout scripts of dafbdbd are those of
-b1e535f, whose release run (run 12) failed sign-off on one planted fault
-only: the fault `gate_test_enable_lost` of the own scan shift check named
-a per-band clock gate that the gating work had merged, so its build found
-no such gate. Commit 1345edc names the lane's single phase gate, and in
-run 13 the faults check caught all ten planted faults. The final DEF of
-run 13 equals run 12's, so every layout figure below comes from both
-runs, and the record of figures (renewed in run 11) passed 20 of 20.
-
-The logic power, the power check's total less the SRAMs, is 42.59 mW
-against the target of 44 mW and 55.7 mW in release 1.0, with 97.37 mW in
-all. The function at the ports is unchanged: the locked testbench passes,
-the lockstep comparison with release 1.0's RTL matches every output port
-at every clock edge over the bench's runs and four random runs, and the
-formal comparison proves every register of the two equal, each gated
-clock taken as a clock enable. Nothing stands in
+Commit 855eec8 sizes the held scan control trees up, and on its layout
+sign-off's electrical check passed 13 of 13 and slack 45 of 45 (checks
+run alone, run 19). Commit f32ddab lets the floorplan check accept the
+spare pairs' chain ends, and the CI script passed on a clean clone of
+it. A whole release run of the mended commit, with a second clean build
+to compare its final DEF, is the next work. Nothing stands in
 [signoff/pending](signoff/pending).
 
 Open and weak points, each with its record:
 
+- The spares cost 1.1 mW of logic power (43.65 mW against 42.59 mW in
+  release 1.1 and the 44 mW target), most of it in the spare taps' leaf
+  trees and the 71 spare gates' clock pins (run 17). The density of the
+  clusters is set by the reach: the north pockets between the detector
+  SRAMs need as many clusters per row area as the datapath rows, so the
+  detector and ring area holds the uniform density, not less.
+- Each spare gate's enable is `scan_en` rather than a tie-low cell,
+  because the sign-off timer takes a gate whose enable is a constant low
+  for closed whatever its test enable, and with the tie the scan outputs
+  behind the spare flops went untimed (run 16). The spare pairs end the
+  chains, so that no spare flop feeds a register's scan input, which the
+  equivalence check could not decide.
+- No metal-only change has been made on the release database yet, and
+  the spare check has no list of used spares. The first change must add
+  one (datasheet section 9.6).
 - Mutants that widen a gate's enable change no port output and no
-  register value. The early mutant run on the gating RTL left six
-  survivors (run 11), among them three that the own checks see: the scan
-  shift check a lost test enable, the lockstep comparison a lost reset
-  term, and the gate duty check (run 14, added after the release
-  sign-off) a widened NCO phase enable. The duty check reads one workload
-  and lets each gate open in half a point more than its measured duty,
-  and it cannot see a widened lane gate. The release run's draw left two
-  survivors, those of release 1.0.
+  register value. The gate duty check reads one workload and lets each
+  gate open in half a point more than its measured duty, and it cannot
+  see a widened lane gate. The release run's draw left two survivors,
+  those of release 1.0.
 - The RTL match of the netlist rests on random cycles where its proof is
-  incomplete (1,133 of 49,213 points), and deep equivalence faults stay
-  undecided within the budget, as in release 1.0.
+  incomplete (1,134 of 49,213 points in run 18), and deep equivalence
+  faults stay undecided within the budget, as in release 1.0.
 - The equivalence tool decided none of the comparisons with release 1.0,
   so Yosys proves them (tools/README.rst, section 5).
 - The SRAMs' power rests on the abstract view, which charges every clock
@@ -87,44 +96,41 @@ Open and weak points, each with its record:
 - DRC samples windows of the layout, as in release 1.0, and neither
   sign-off nor the views count two gate inputs switching together.
 
-## Release 1.1 targets
+## Release 1.2 candidate targets
 
-The table gives the targets against the measured results of the whole
-release sign-off (run 13, a clean clone of dafbdbd with an empty build
-folder), unless another run is named. Run 12, on b1e535f, built the same
-layout and measured the same figures. The gate duty check was added after
-it and ran on the RTL alone (run 14). Runs are listed in
-[runs/runs.rst](runs/runs.rst).
+The table gives the targets against the results on the layout of the
+release candidate b850af4: its record run (run 17), its whole release
+run (run 18) and the project's own checks on the same final DEF. Runs are
+listed in [runs/runs.rst](runs/runs.rst). The layout of the mended commit
+855eec8 differs in the scan control trees (run 19).
 
-| Target | Limit | Release 1.1 | Release 1.0 | Run, commit |
+| Target | Limit | Release 1.2 candidate | Release 1.1 | Run |
 |---|---|---|---|---|
-| Logic power, workload at TT (power less SRAMs) | 44 mW | 42.59 mW | 55.7 mW | 13, dafbdbd |
-| Power, workload at TT, SRAMs apart | none | 97.37 mW (SRAMs 54.79 mW, estimate) | 110.5 mW | 13, dafbdbd |
-| Core clock, setup at SS with the grade | 909 ps | +39.7 ps slack | +21.6 ps | 13, dafbdbd |
-| Hold at FF, functional and shift | 0 | +11.0 ps | +8.6 ps | 13, dafbdbd |
-| Scan shift setup at SS | 10 ns | +4.34 ns | +4.34 ns | 13, dafbdbd |
-| Data transition at every corner | 90 ps | met | met | 13, dafbdbd |
-| Clock transition at every tree pin | 50 ps | 39.1 ps (SS) | 39.8 ps | own check, 13 |
-| Clock trunks on M6 and M7 only | every trunk net | 395 of 395 | 237 of 237 | own check, 13 |
-| Static IR drop, SRAMs at 3 mW | 2 % | 0.98 % (TT workload) | 0.95 % | 13, dafbdbd |
-| DRC and router violations | 0 | 0 | 0 | 13, dafbdbd |
-| LVS (metal traced to cell pins) | clean | clean | clean | 13, dafbdbd |
-| SLVT share | 25 % | 2.24 % of instances | 3.07 % | own check, 13 |
-| Die area | 38,221 um2 | 38,220.6 um2 (276.48 x 138.24 um) | same | 13, dafbdbd |
-| Starting utilization | 50 %, 2:1 | 50.09 %, core 271.08 x 135.54 um | 50.05 % | own check, 13 |
-| Cells | 106,000 ceiling | 75,190 synthesized, 108,879 placed | 74,312 and 105,925 | 13, dafbdbd |
-| Band output rate | at least 3.83 MS/s | 3.840 MS/s | 3.840 MS/s | 13, dafbdbd |
-| Dropped samples | 0 | 0 | 0 | 13, dafbdbd |
-| Mutants killed | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 | 29 of 30 and 19 of 20 | 13, dafbdbd |
-| Coverage | 90 % lines and branches | 100 % and 99.8 % | 100 % and 100 % | 13, dafbdbd |
-| Function at the ports, against release 1.0 | unchanged | 15 of 15 runs match at every output port | n/a | own check, 13 |
-| Registers, against release 1.0 | equal | 16,809 points proved equal | n/a | own check, 13 |
-| Planted faults of the own checks | every one caught | 10 of 10 | 9 of 9 | 13, dafbdbd |
-| Scan shift through eight chains | every chain | 8 of 8, 2,008 or 2,009 flops | 8 of 8 | own check, 13 |
-| Four-state reset of control outputs | no unknown | none unknown | none unknown | own check, 13 |
-| Clock gate duty on the workload | measured duty plus half a point | 32 of 32 gates within their bounds | n/a | own check, 14 and 15 |
-| Sign-off command, whole run with --release | SIGNOFF PASS | SIGNOFF PASS | SIGNOFF PASS (run 10) | 13, dafbdbd |
-| Hand-off views against flat timing | 5 ps | 4,332 of 4,332 within 3.6 ps | 4,332 of 4,332 (rebuilt) | 13, dafbdbd |
+| Logic power, workload at TT (power less SRAMs) | 44 mW | 43.65 mW | 42.59 mW | 17, 18 |
+| Power, workload at TT, SRAMs apart | none | 98.43 mW (SRAMs 54.78 mW, estimate) | 97.37 mW | 17, 18 |
+| Core clock, setup at SS with the grade | 909 ps | +41.8 ps slack | +39.7 ps | 17, 18 |
+| Hold at FF, functional and shift | 0 | +10.3 ps | +11.0 ps | 17, 18 |
+| Data transition at every corner | 90 ps | 137 ps on five scan enable pins (met at 855eec8, run 19) | met | 18, 19 |
+| Clock trunks on M6 and M7 only | every trunk net | 474 of 474 | 395 of 395 | own check, 18 |
+| Static IR drop, SRAMs at 3 mW | 2 % | 0.90 % (TT workload), 0.91 % at SS | 0.98 % | 17, 18 |
+| DRC and router violations | 0 | 0 | 0 | 18 |
+| LVS (metal traced to cell pins) | clean | clean | clean | 18 |
+| Die area | 38,221 um2 | 38,220.6 um2 (276.48 x 138.24 um) | same | 17 |
+| Starting utilization | 50 %, 2:1 | 50.09 %, core 271.08 x 135.54 um | 50.09 % | own check, 16 |
+| Cells | 106,000 ceiling | 75,190 synthesized, 110,971 placed | 75,190 and 108,879 | 17 |
+| Spare clusters | about 64, full mix | 71, 1,491 spares as planned | none | own check |
+| Spare reach, every function | 25 um | 23.5 um (buf), 22.4 to 22.8 um for the others | n/a | own check |
+| Detector and ring area spare density | two thirds of uniform | 1.00 of uniform | n/a | own check |
+| Band output rate | at least 3.83 MS/s | 3.840 MS/s | 3.840 MS/s | 17, 18 |
+| Dropped samples | 0 | 0 | 0 | 17, 18 |
+| Mutants killed | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors 21 and 100) | same | 18 |
+| Scan shift through eight chains | every chain | 8 of 8, 2,026 flops each | 8 of 8 | own check |
+| Final DEF rebuilt from the commit | same checksum | two clean builds of b850af4 equal | n/a | 18 |
+| Hand-off views against flat timing | 5 ps | 4,332 of 4,332 within 3.7 ps | within 3.6 ps | 18 |
+| Sign-off command, whole run with --release | SIGNOFF PASS | failed on electrical (run 18) | SIGNOFF PASS | 18 |
+
+The spare check, the cells by kind and the chain counts of this table
+ran on the working build of b850af4, whose final DEF equals run 18's.
 
 ## Building and testing
 
@@ -137,7 +143,8 @@ the generated tables and of the SRAM corner factors, the sign-off
 command's lock, design, bench, mutant and coverage checks, synthesis and
 the layout through detailed placement, the equivalence proof of the placed
 netlist against the RTL, the early sign-off run on the placed layout, the
-floorplan check and the gate duty check. CI runs the same through
+floorplan check, the gate duty check and the spare check on the placed
+layout. CI runs the same through
 `.ci/run`, which installs missing programs and Python packages first.
 
 `make signoff` rebuilds the design to GDS (the last layout stage is an ECO
@@ -145,7 +152,7 @@ on the routed design), runs the whole sign-off and then the project's own
 checks (clock wire by layer, clock transition at every tree pin, Vt mix,
 utilization, skew and insertion delay, the scan shift simulation, the
 four-state reset simulation, the lockstep and formal comparisons with
-release 1.0 and the gate duty check). `SIGNOFF_FLAGS=--release` adds the planted faults that need a
+release 1.0, the gate duty check and the spare check). `SIGNOFF_FLAGS=--release` adds the planted faults that need a
 layout. Every layout target rebuilds what its inputs' contents require,
 from synthesis of the RTL on, so `make gds` after an RTL change
 synthesizes again. `make handoff` builds the hand-off views (GDS,
@@ -160,7 +167,14 @@ proves the two equal, register by register, with each gated clock taken
 as a clock enable. `make power-units` splits the sign-off power check's
 figures by unit and group. `make gate-duty` runs the testbench's
 workload with a counter in every clock gate and holds each gate's share
-of core cycles to its bound in `tests/duty/duty_bounds.csv`. `make place`, `make synth` and `make equiv` run single
+of core cycles to its bound in `tests/duty/duty_bounds.csv`.
+`make check-spares` counts the spare cells of the final layout by
+function and cell, checks each against its planned site, cell and
+connections, and measures each function's reach from every placed cell.
+`make cell-kinds` sorts the routed block's cells by kind, `make ir-slow`
+runs sign-off's power and drop checks at the slow corner, and `make
+layout_spares_picture` draws the routed block with the spare clusters
+framed. `make place`, `make synth` and `make equiv` run single
 steps. Build output goes to `build/`.
 
 ## Required tools
