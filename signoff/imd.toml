@@ -117,9 +117,11 @@ max    = 44.0
 # ----------------------------------------------------------------------------
 # Each own check is seen to fail once on a damaged copy of the build. All
 # but the reset check need a finished layout, so they run at a release.
+# Six times the tap net's parasitics: with the spare taps beside the
+# register taps, three times no longer took a pin over the limit
 [[fault]]
 name    = "clock_net_heavy"
-build   = "spef=$(make -s print-CHECK_SPEF) && make -s $spef && python3 tests/faults/damage_spef.py $spef clk_core_tap_lane2_south_out 3"
+build   = "spef=$(make -s print-CHECK_SPEF) && make -s $spef && python3 tests/faults/damage_spef.py $spef clk_core_tap_lane2_south_out 6"
 command = "make check-clock-slew CHECK_JOBS=3 CHECK_THREADS=1"
 says    = "pins over 50 ps"
 needs   = ["build/imd/final/imd_final.def"]
