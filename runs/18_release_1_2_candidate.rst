@@ -37,11 +37,23 @@ Sign-off
    PASS  mutants      2 of 2 items passed (survivors 21 and 100)
    PASS  ir           2 of 2 items passed
    PASS  goals        4 of 4 items passed
-   N/A   frozen, rebuilt, antenna, levels
+   FAIL  faults       11 of 13 items passed, 1699 s
+           error mac_ram_turned: the command fails without the fault:
+           check-floorplan-built Error 1
+           fail clock_net_heavy: the command exited with 0 and did not print
+           'pins over 50 ps'
+   PASS  record       20 of 20 items passed
+   SIGNOFF FAIL imd (not signed off): 28 passed; failed: electrical, faults;
+   not applicable: frozen, antenna, rebuilt, levels
 
 The electrical check failed on the scan enable pins of five cells in lane
-1's CIC, at 137 ps at SS and 96 ps at TT. Run 19 gives the cause and the
-fix. The run's other figures are those of run 17, on the same final DEF:
+1's CIC, at 137 ps at SS and 96 ps at TT. The faults check found two
+planted faults that were no catch. The floorplan check, which the fault
+``mac_ram_turned`` plants into, already failed on the undamaged layout,
+because it asked for a lockup latch behind the spare pairs. The fault
+``clock_net_heavy`` tripled the parasitics of lane 2's south tap net,
+which no longer took a clock pin over 50 ps once the spare gates had
+taps of their own. Run 19 gives the causes and the fixes. The run's other figures are those of run 17, on the same final DEF:
 setup +41.8 ps at SS, hold +10.3 ps, power 98.43 mW, logic power 43.65
 mW, static drop 0.90 % (6.3 mV).
 
@@ -56,7 +68,16 @@ Hand-off views
 Own checks
 ==========
 
-FAULTS_AND_OWN
+The project's own checks then passed 10 of 10 (``check-own: failed:
+none``): clock wire by layer (474 trunk nets, every one on M6 and M7),
+clock transition at every tree pin (39.1 ps at SS, the worst at a lane 1
+south tree buffer), Vt mix (SLVT 1.34 % of 110,971 instances), layout
+figures (starting utilization 50.09 %, 142 spare flop clock pins left out
+in functional mode), the scan shift simulation (8 of 8 chains), the
+four-state reset simulation, the lockstep comparison with release 1.0
+(15 of 15 runs, 11,171,783 clock edges compared), the formal comparison
+with release 1.0 (16,809 points proved), the gate duty check (32 of 32
+gates) and the spare check.
 
 Power by group
 ==============

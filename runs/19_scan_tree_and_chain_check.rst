@@ -34,6 +34,12 @@ section 7 and 9.3, and on the rebuilt layout it passes:
    chains [2026, 2026, 2026, 2026, 2026, 2026, 2026, 2026], 75 lockup latches
    101067 passed, 0 failed
 
+Run 18's faults check also found the planted fault ``clock_net_heavy`` no
+catch: three times the parasitics of lane 2's south tap net no longer
+took a clock pin over 50 ps. With six times, on the layout of 855eec8,
+the clock transition check fails (``clock slew: FAIL, 6 faults:
+func/slow: 2 pins over 50 ps ...``), and commit 579eb20 plants that.
+
 Not done in this run: a whole release run of the mended commit, the
 second clean build to compare its final DEF, the hand-off views of its
 layout and the record's comparison with its figures. Run 18's other

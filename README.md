@@ -23,7 +23,7 @@ whose figure rests on the abstract view.
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | e9c0a60 (signed off at b2b4736) | 09, 10 | SIGNOFF PASS | +21.6 ps | +8.6 ps | 55.7 mW | 110.5 mW | 0.95 % |
 | 1.1 | dafbdbd (layout of b1e535f) | 12, 13 | SIGNOFF PASS (run 13) | +39.7 ps | +11.0 ps | 42.59 mW | 97.37 mW | 0.98 % |
-| 1.2 (candidate) | b850af4, mended at 855eec8 | 17, 18, 19 | not signed off: run 18 failed the electrical check | +41.8 ps | +10.3 ps | 43.65 mW | 98.43 mW | 0.90 % |
+| 1.2 (candidate) | b850af4, mended at 855eec8 | 17, 18, 19 | not signed off: run 18 failed electrical and faults | +41.8 ps | +10.3 ps | 43.65 mW | 98.43 mW | 0.90 % |
 
 Release 1.1 recovers power by gating each unit's clock at the rate at
 which its registers load (datasheet section 8). Release 1.2 adds 71
@@ -45,20 +45,25 @@ b850af4 holds the record of figures renewed on its layout (run 17). A
 clean clone of it, with an empty build folder and an empty home folder,
 ran `make gds`, `make signoff SIGNOFF_FLAGS=--release` and `make handoff`
 (run 18), and a second clean clone built the same final DEF (SHA-256
-7bc3dd32...7136 for both). In run 18 every check that had finished when
-this was written passed but one: setup +41.8 ps at SS and hold +10.3 ps,
-equivalence, RTL match, gate-level simulation, structure, crossings,
-constrained, clocks, DRC, LVS, power (logic 43.65 mW against 44 mW), IR
-drop 0.90 %, mutants and coverage. The electrical check failed on five
-scan enable pins of lane 1's CIC at 137 ps against 90 ps at SS, because
-no stage after placement sees the scan control trees' slew. The hand-off
+7bc3dd32...7136 for both). Run 18 ended in SIGNOFF FAIL with 28 checks
+passed and two failed. The electrical check failed on five scan enable
+pins of lane 1's CIC at 137 ps against 90 ps at SS, because no stage
+after placement sees the scan control trees' slew. The faults check
+found two of its 13 planted faults no catch: the floorplan check failed
+without its fault, since it asked for a lockup latch behind the spare
+pairs, and a tripled clock tap net no longer took a pin over the limit.
+Every other check passed, among them setup +41.8 ps at SS, hold +10.3 ps,
+equivalence, RTL match, gate-level simulation, DRC, LVS, power (logic
+43.65 mW against 44 mW), IR drop 0.90 %, mutants, coverage and the
+record (20 of 20). The own checks passed 10 of 10, and the hand-off
 views read back within 3.7 ps for all 4,332 figures.
 
 Commit 855eec8 sizes the held scan control trees up, and on its layout
 sign-off's electrical check passed 13 of 13 and slack 45 of 45 (checks
 run alone, run 19). Commit f32ddab lets the floorplan check accept the
 spare pairs' chain ends, and the CI script passed on a clean clone of
-it. A whole release run of the mended commit, with a second clean build
+it. Commit 579eb20 plants six times the tap net's parasitics, which the
+clock transition check fails on. A whole release run of the mended commit, with a second clean build
 to compare its final DEF, is the next work. Nothing stands in
 [signoff/pending](signoff/pending).
 
@@ -111,7 +116,13 @@ listed in [runs/runs.rst](runs/runs.rst). The layout of the mended commit
 | Core clock, setup at SS with the grade | 909 ps | +41.8 ps slack | +39.7 ps | 17, 18 |
 | Hold at FF, functional and shift | 0 | +10.3 ps | +11.0 ps | 17, 18 |
 | Data transition at every corner | 90 ps | 137 ps on five scan enable pins (met at 855eec8, run 19) | met | 18, 19 |
+| Clock transition at every tree pin | 50 ps | 39.1 ps (SS) | 39.1 ps | own check, 18 |
 | Clock trunks on M6 and M7 only | every trunk net | 474 of 474 | 395 of 395 | own check, 18 |
+| SLVT share | 25 % | 1.34 % of instances | 2.24 % | own check, 18 |
+| Function at the ports, against release 1.0 | unchanged | 15 of 15 runs match | 15 of 15 | own check, 18 |
+| Registers, against release 1.0 | equal | 16,809 points proved equal | 16,809 | own check, 18 |
+| Planted faults | every one caught | 11 of 13 (two mended at f32ddab and 579eb20) | 10 of 10 | 18 |
+| Clock gate duty on the workload | measured duty plus half a point | 32 of 32 gates | 32 of 32 | own check, 18 |
 | Static IR drop, SRAMs at 3 mW | 2 % | 0.90 % (TT workload), 0.91 % at SS | 0.98 % | 17, 18 |
 | DRC and router violations | 0 | 0 | 0 | 18 |
 | LVS (metal traced to cell pins) | clean | clean | clean | 18 |
@@ -127,7 +138,7 @@ listed in [runs/runs.rst](runs/runs.rst). The layout of the mended commit
 | Scan shift through eight chains | every chain | 8 of 8, 2,026 flops each | 8 of 8 | own check |
 | Final DEF rebuilt from the commit | same checksum | two clean builds of b850af4 equal | n/a | 18 |
 | Hand-off views against flat timing | 5 ps | 4,332 of 4,332 within 3.7 ps | within 3.6 ps | 18 |
-| Sign-off command, whole run with --release | SIGNOFF PASS | failed on electrical (run 18) | SIGNOFF PASS | 18 |
+| Sign-off command, whole run with --release | SIGNOFF PASS | SIGNOFF FAIL: electrical and faults (run 18) | SIGNOFF PASS | 18 |
 
 The spare check, the cells by kind and the chain counts of this table
 ran on the working build of b850af4, whose final DEF equals run 18's.
