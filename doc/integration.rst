@@ -529,15 +529,15 @@ with the start points of the chip's own reset or scan source as ``-from``.
   hold slack on those two inputs in release 1.0.
 - The kit has one set of extraction rules, so the three parasitics files
   hold the same values.
-- DRC, LVS and static IR drop were run on release 1.1's release layout
-  (run 13), and the hand-off GDS is a copy of the file that they read.
-  DRC found no violation in the 79 of the die's 392 windows that the
-  sign-off command samples, and it does not judge 50,697 markers in 17
-  rules that stock blocks break too (release 1.1; for the layout of b850af4
-in run 18, 50,253 markers in 15 rules). The kit has no LVS deck, so
-  LVS traced the metal and vias of the GDS to the cells' pins, with no
-  short and no open among 114,341 nets, not measured again for release 1.2, and extracted no device.
-  Both take the SRAM as a black box with its LEF pins.
+- DRC, LVS and static IR drop were run on the candidate layout of
+  b850af4 (run 18), and the hand-off GDS is a copy of the file that they
+  read. DRC found no violation in the 79 of the die's 392 windows that
+  the sign-off command samples, and it does not judge 50,253 markers in
+  15 rules that stock blocks break too (50,697 in 17 rules in release
+  1.1). The kit has no LVS deck, so LVS traced the metal and vias of the
+  GDS to the cells' pins, with no short and no open, and extracted no
+  device (114,341 nets in release 1.1). Both take the SRAM as a black box
+  with its LEF pins.
 - Static IR drop was judged by sign-off at the typical corner only. The
   slow-corner figure of section 7 comes from the same checks run alone at
   SS on the release layout, outside sign-off.
