@@ -29,6 +29,7 @@ Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (
 17     spare record run          2037f3c         +41.8        0           +10.3 (FF)  0           0           21,557
 18     1.2 candidate, FAIL       b850af4         +41.8        0           +10.3 (FF)  0           0           21,557
 19     checks on mended layout   855eec8         +32.4        0           +10.9       0           n/a         n/a
+20     1.2 sign-off, PASS        be3c35e         +32.4        0           +10.9 (FF)  0           0           21,677
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 
 Records, each under its own title:
@@ -52,3 +53,4 @@ Records, each under its own title:
 - Run 17: Record of Figures on the Spare Layout
 - Run 18: Release 1.2 Candidate Run
 - Run 19: Scan Control Trees and Chain Check
+- Run 20: Whole Release 1.2 Sign-Off
