@@ -431,8 +431,11 @@ below.
        early on every landing, fails on each of them.
      - serious
      - Each cluster's clock gate takes the core clock from a leaf tree
-       of free registers, with its enable tied low and its test enable on
-       ``scan_en``, and clocks the cluster's two flops.
+       of free registers and clocks the cluster's two flops. The plan
+       tied its enable low; the layout puts both the enable and the test
+       enable on ``scan_en``, because the sign-off timer takes a gate
+       with a constant-low enable for closed whatever its test enable
+       (Datasheet, section 9.3).
      - Sign-off's constrained and clocks checks on the release 1.2
        layout, and its power check on the workload.
    * - S3

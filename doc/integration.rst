@@ -11,8 +11,8 @@ at the slow corner under the long-life grade. It holds three order lanes
 with nine ``fakeram_256x64`` SRAMs, the feed-through of the 256-bit
 transmit bus and 71 clusters of spare cells for metal-only changes. The
 netlist of release 1.2 has 75,190 synthesized cells, the same as that of
-release 1.1. The routed block has 110,980 placed cells without fill and taps,
-the nine SRAMs and 1,491 spare cells among them (run 18, section 14),
+release 1.1. The routed block has 110,970 placed cells without fill and taps,
+the nine SRAMs and 1,491 spare cells among them (run 20, section 14),
 where release 1.1 had 108,888 (run 13). The SoC carries one such bank,
 and it serves all four receive bands.
 
@@ -27,11 +27,11 @@ Intermodulation Detector Bank: Datasheet.
 
 The figures in these notes are those of release 1.2, which adds the spare
 cells of section 15 to release 1.1 and keeps its RTL, outline, pins and
-power grid. They come from the layout of its release candidate, commit
-b850af4 (runs 17 and 18), unless a section names another run. Commit
-855eec8 has since sized up the scan control trees, which changes that
-layout, and the release run of the mended commit has not yet been made.
-Figures of release 1.1
+power grid. They come from the layout of its release commit be3c35e,
+whose whole release run (run 20) ended in SIGNOFF PASS, unless a section
+names another run. Figures of the earlier candidate b850af4 (runs 17 and
+18), whose layout differs only in the scan control trees, are named as
+such. Figures of release 1.1
 stand beside them for comparison, named as such, from its release runs:
 run 12 at commit b1e535f and run 13 at commit dafbdbd, which built the
 same final layout, and whose whole sign-off run (run 13) ended in SIGNOFF
@@ -94,9 +94,10 @@ The port budgets count from the mean clock arrival at the block's
 registers, so the chip's tree is balanced to that arrival at each clock
 pin. The insertion delay at the register clock pins is given below for
 each corner, as the project's own skew and insertion delay check measured
-it on release 1.1's release layout (run 12), not measured again for release 1.2, with a
+it on release 1.2's release layout (run 20), with a
 ``BUFx2_ASAP7_75t_L`` driving each clock pin. Clock gates and SRAM clock
-pins are left out of the register figures. The last column is the mean
+pins are left out of the register figures, and so are the clock pins of
+the 142 spare flops, whose gates are closed in functional mode. The last column is the mean
 arrival with the pin driven by an ideal source, as the timing views and
 the integrator's constraints count it, from the view session of each
 corner. Spread is the largest arrival less the smallest, and skew is the
@@ -105,28 +106,32 @@ timer's setup skew, which adds the clock uncertainty. Times are in ps.
 =======  ============  ========  ========  ========  ========  ========  ============
 Corner   Clock         Min       Max       Mean      Spread    Skew      Mean, views
 =======  ============  ========  ========  ========  ========  ========  ============
-slow     ``core_clk``  316.4     350.5     334.1     34.1      249.0     333.9
-slow     ``bus_clk``   212.2     218.2     215.2     6.0       70.3      205.8
-slow     ``ring_clk``  131.7     132.8     132.3     1.1       320.5     122.8
-typical  ``core_clk``  229.6     258.4     244.3     28.8      180.8     248.8
-typical  ``bus_clk``   153.3     159.0     156.2     5.7       45.0      153.1
-typical  ``ring_clk``  94.7      96.0      95.3      1.3       311.1     89.9
-fast     ``core_clk``  185.4     210.9     198.5     25.5      150.2     205.4
-fast     ``bus_clk``   120.3     130.8     125.7     10.5      36.3      126.1
-fast     ``ring_clk``  75.5      77.4      76.1      1.9       308.1     73.0
+slow     ``core_clk``  313.9     353.6     334.1     39.7      249.4     332.5
+slow     ``bus_clk``   215.0     218.1     216.5     3.1       64.5      207.4
+slow     ``ring_clk``  144.5     147.3     145.3     2.8       321.7     137.9
+typical  ``core_clk``  228.0     260.7     244.3     32.7      181.7     247.5
+typical  ``bus_clk``   152.2     162.4     157.3     10.3      40.9      154.3
+typical  ``ring_clk``  104.8     107.2     105.3     2.4       312.1     101.7
+fast     ``core_clk``  184.3     212.8     198.4     28.5      151.4     204.2
+fast     ``bus_clk``   119.2     133.8     126.5     14.5      37.8      127.1
+fast     ``ring_clk``  84.3      86.3      84.7      2.0       309.6     83.1
 =======  ============  ========  ========  ========  ========  ========  ============
 
 A gated register takes its clock through a gate station and a clock gate
 where a free one takes a station and a tap buffer, and the taps and
 gated nets are evened out with pad cells, so the spread of the core clock
-(34.1 ps at SS in release 1.1, not measured again for release 1.2) is that of release 1.0 (35.0 ps).
+(39.7 ps at SS in release 1.2) stays near that of release 1.1 (34.1 ps,
+run 12) and release 1.0 (35.0 ps). In release 1.1 the slow corner gave
+316.4 to 350.5 ps at the core clock's registers and a mean of 333.9 ps in
+the views.
 Release 1.0's release layout gave 315.9 to 350.9 ps at SS and 186.1 to
 209.3 ps at FF, and its typical corner was not measured.
 
 In scan shift mode the tester drives all three clock ports at 100 MHz from
 one source, timed as one clock ``scan_clk`` whose mean arrival over every
-register, with an ideal source, is 328.7, 244.9 and 202.1 ps at the slow,
-typical and fast corners (view sessions of release 1.1, run 12), not measured again for release 1.2.
+register, with an ideal source, is 327.6, 243.9 and 201.2 ps at the slow,
+typical and fast corners (view sessions of release 1.2, run 20), against
+328.7, 244.9 and 202.1 ps in release 1.1 (run 12).
 
 The clock trunks of all three clocks are routed on M6 and M7 only. The
 core clock enters on the west edge and runs as a horizontal M6 trunk along
@@ -144,8 +149,9 @@ and the taps and gated nets are evened out with pad cells. The gates'
 enables are functions of the block's own state, so the chip's tree needs
 no knowledge of them, and in scan shift mode ``scan_en`` opens every gate.
 The 71 spare clock gates of section 15 hang on spare taps beside the
-register taps, at the registers' depth below their station. Their enables
-are tied low, so they pass no clock edge in functional mode.
+register taps, at the registers' depth below their station. Their enable
+and test enable are both on ``scan_en``, which is low in functional mode,
+so they pass no clock edge there.
 
 4 Resets
 ========
@@ -199,7 +205,7 @@ the whole block from west to east. ``txb_in_data`` and ``txb_in_valid``
 pass through exactly two ``bus_clk`` register stages, flop to flop with no
 logic between, so a value leaves on ``txb_out_*`` two bus cycles after it
 entered. Neither stage has a reset. The stages are placed as the table
-shows, which gives the cell origins in the final layout of run 18. The
+shows, which gives the cell origins in the final layout of run 20. The
 wire of about 260 um between them runs with repeaters on a band of M6
 tracks along the south side, clear of the core clock trunk.
 
@@ -244,7 +250,7 @@ a chain passes from one clock tree to another, and the bus registers come
 last among the registers of their chains. Every flop is on a chain except
 the flops of the reset synchronizers and of the core-in-reset flag, and no
 chain ends on a synchronizer's first stage. The chains of the release
-layout (run 18) are listed below, as the project's scan shift simulation
+layout (run 20) are listed below, as the project's scan shift simulation
 counted them on the scan chain report of its layout run. The scan flop
 of ASAP7 has only an inverted output, so each flop inverts the value that
 it passes on, and the last column tells whether a value leaves the chain
@@ -266,7 +272,7 @@ Chain  Flops  Lockups   Inverted
 The 142 spare flops of section 15 end the chains. Each chain ends with the
 spare pairs of its strip, behind one lockup latch, and no latch follows
 them. A spare flop takes its clock from its cluster's spare clock gate,
-whose enable is tied low and whose test enable is ``scan_en``. The gate is
+whose enable and test enable are both on ``scan_en``. The gate is
 closed while ``scan_en`` is low, so the spare flops hold their value in
 capture cycles. Test patterns must model them as scan flops with
 constant-0 data whose clock stays off in capture.
@@ -304,8 +310,8 @@ them across the north and south edges, or its pad-layer straps drop V9
 cuts onto them. No chip M8 wire enters the outline.
 
 The block draws the power below on the workload at the typical corner
-(sign-off power check, release 1.1 in run 12 and release 1.2's layout of
-b850af4 in run 17), by group. The SRAMs'
+(sign-off power check, release 1.1 in run 12 and release 1.2 in run 20),
+by group. The SRAMs'
 figure rests on the abstract view, which charges every clock edge, with
 3 mW added for each SRAM as the specification counts it, so it is an
 estimate. The spares of release 1.2 add about 1.7 uW of leakage at TT and
@@ -315,18 +321,18 @@ Bank: Datasheet, section 9.4).
 =================  ===============  ===============  ===============
 Group              Release 1.0      Release 1.1      Release 1.2
 =================  ===============  ===============  ===============
-Sequential         25.44 mW         16.28 mW         16.39 mW
-Clock tree         12.39 mW         8.44 mW          9.03 mW
-Combinational      17.84 mW         17.86 mW         18.23 mW
+Sequential         25.44 mW         16.28 mW         16.34 mW
+Clock tree         12.39 mW         8.44 mW          9.05 mW
+Combinational      17.84 mW         17.86 mW         17.98 mW
 SRAMs (estimate)   54.78 mW         54.79 mW         54.78 mW
-Total              110.45 mW        97.37 mW         98.43 mW
+Total              110.45 mW        97.37 mW         98.15 mW
 =================  ===============  ===============  ===============
 
 The static IR drop limit is 2 % per rail, with each SRAM counted at 3 mW,
 and it is shared between the block and the levels above it, because their
 drops add. Fed over the whole length of every M9 strap, the block's own
 worst drop is 0.90 % on ``VDD`` (6.3 mV of 0.7 V at the typical corner
-with 98.4 mW of workload power, release 1.2's layout of b850af4, run 17),
+with 98.2 mW of workload power, release 1.2, run 20),
 so it takes 45 % of the chip's drop budget. The chip's grid and package
 must therefore hold the drop at every point of the block's M9 straps to
 1.10 % (7.7 mV) at the typical corner. Release 1.1 dropped 0.98 %.
@@ -385,8 +391,8 @@ timing of the routed block, within 5.0 ps. The views of release 1.1,
 built in its release run (run 12), matched all 4,332 figures at the three
 corners within 3.6 ps, with 30 figures under bounds that a view cannot
 hold listed apart (section 11.2). The views of release 1.2's layout of
-b850af4 (run 18) matched all 4,332 within 3.7 ps, with the same 30
-listed apart. Release 1.0's views matched
+b850af4 (run 18) matched all 4,332 within 3.7 ps, and those of release
+1.2 (run 20) within 3.8 ps, each with the same 30 listed apart. Release 1.0's views matched
 4,326 of 4,332 and failed on six, which section 12 lists, and views
 rebuilt from its layout with each gate input timed alone (commit 071f0c6)
 matched all 4,332 within 3.7 ps (run 10).
@@ -529,14 +535,14 @@ with the start points of the chip's own reset or scan source as ``-from``.
   hold slack on those two inputs in release 1.0.
 - The kit has one set of extraction rules, so the three parasitics files
   hold the same values.
-- DRC, LVS and static IR drop were run on the candidate layout of
-  b850af4 (run 18), and the hand-off GDS is a copy of the file that they
-  read. DRC found no violation in the 79 of the die's 392 windows that
-  the sign-off command samples, and it does not judge 50,253 markers in
-  15 rules that stock blocks break too (50,697 in 17 rules in release
+- DRC, LVS and static IR drop were run on the release layout of
+  release 1.2 (run 20), and the hand-off GDS is a copy of the file that
+  they read. DRC found no violation in the 79 of the die's 392 windows
+  that the sign-off command samples, and it does not judge 50,028 markers
+  in 15 rules that stock blocks break too (50,697 in 17 rules in release
   1.1). The kit has no LVS deck, so LVS traced the metal and vias of the
-  GDS to the cells' pins, with no short and no open, and extracted no
-  device (114,341 nets in release 1.1). Both take the SRAM as a black box
+  GDS to the cells' pins, with no short and no open in 115,189 nets, and
+  extracted no device (114,341 nets in release 1.1). Both take the SRAM as a black box
   with its LEF pins.
 - Static IR drop was judged by sign-off at the typical corner only. The
   slow-corner figure of section 7 comes from the same checks run alone at
@@ -578,27 +584,27 @@ reads the same report.
 
 The routed block of release 1.2 holds the cells below, sorted by kind
 from the final layout, the synthesized netlist and the scan chain report
-of run 18. ``make cell-kinds`` writes the table, and it fails on a cell
+of run 20. ``make cell-kinds`` writes the table, and it fails on a cell
 that it cannot sort or on a total that differs from the layout. Repair
 cells are counted by the flow stage that added them.
 
 ==============================  =======  ==========  =================================================================================================================
 Kind                            Cells    Area (um2)  Detail
 ==============================  =======  ==========  =================================================================================================================
-Synthesized logic               55,759   5,952.36    8,104 resized, 3,325 synthesized cells removed
-Scan flops                      16,066   5,908.94    3,274 resized
+Synthesized logic               55,595   5,927.66    7,713 resized, 3,489 synthesized cells removed
+Scan flops                      16,066   5,905.42    3,206 resized
 Flops without scan              6        2.27
 Clock gates                     32       8.86
-Clock tree buffers              1,764    322.31      1,583 tree, 135 pad, 37 trunk, 9 SRAM
+Clock tree buffers              1,768    323.22      1,592 tree, 130 pad, 37 trunk, 9 SRAM
 Lockup latches                  75       16.40
-Hold cells                      9,897    853.27      7,588 in 4_2_hold, 1,795 in 5_3_eco, 514 in 5_1_groute
-Transition and timing buffers   22,942   1,686.22    22,567 rebuffer, 375 load_slew, 17,418 of them inverters
-Logic remapped by setup repair  2,491    264.15      2,491 in 4_1_cts
+Hold cells                      10,067   831.25      7,716 in 4_2_hold, 1,810 in 5_3_eco, 537 in 5_1_groute, 4 in 4_1_cts
+Transition and timing buffers   22,712   1,835.83    22,335 rebuffer, 377 load_slew, 17,185 of them inverters
+Logic remapped by setup repair  2,701    283.11      2,150 in 4_1_cts, 551 in 5_1_groute
 Port buffers                    334      34.09
 Ties                            114      4.99        112 added by repair, 2 synthesized
 Spares                          1,491    183.23      284 inv, 213 nand2, 213 nor2, 142 buf, 142 sdf, 71 aoi22, 71 icg, 71 oai22, 71 tiehi, 71 tielo, 71 xnor2, 71 xor2
 SRAMs                           9        6,320.16    9 fakeram_256x64
-Total                           110,980  21,557.24
+Total                           110,970  21,676.50
 ==============================  =======  ==========  =================================================================================================================
 
 The physical-only cells stand apart, as the next table gives.
@@ -608,8 +614,8 @@ Kind      Cells    Area (um2)  Detail
 ========  =======  ==========  ===============================================================================================================
 Taps      2,402    70.04       2,402 TAPCELL_ASAP7_75t_L
 End caps  2,604    75.93       2,604 TAPCELL_ASAP7_75t_L
-Fill      431,100  12,079.25   393,418 FILLER_ASAP7_75t_L, 33,295 FILLERxp5_ASAP7_75t_L, 3,963 FILLER_ASAP7_75t_SL, 424 FILLERxp5_ASAP7_75t_SL
-Total     436,106  12,225.23
+Fill      427,133  11,959.99   388,923 FILLER_ASAP7_75t_L, 33,526 FILLERxp5_ASAP7_75t_L, 4,245 FILLER_ASAP7_75t_SL, 439 FILLERxp5_ASAP7_75t_SL
+Total     432,139  12,105.96
 ========  =======  ==========  ===============================================================================================================
 
 15 Spare Cells and Metal-Only Changes
@@ -639,8 +645,8 @@ the scan chains (section 6).
 Each cluster holds the cells below, all in LVT. The reach of a function
 is the largest Manhattan distance from the centre of a placed standard
 cell to the centre of the nearest spare of that function. The spare check
-(``make check-spares``) measured it on the final layout of run 18 from
-each of the 109,480 placed standard cells other than fill, taps and
+(``make check-spares``) measured it on the final layout of run 20 from
+each of the 109,470 placed standard cells other than fill, taps and
 spares, against a limit of 25 um.
 
 =========  =======================  ===========  =====  ==========

@@ -820,19 +820,20 @@ With every input low the spares leak about 24 nW a cluster at TT, 1.7 uW
 in all. Each spare gate's clock pin (2.3 fF) takes the core clock at
 every edge while its latch holds the enable low, and the spare taps'
 leaf trees carry that clock to the 71 gates. The spare flops take no
-edge. The sign-off power check on the workload (run 17) gives the
-groups below against release 1.1 (run 13), in mW. The clock tree takes
-most of the 1.06 mW, and the logic power stays under the 44 mW target.
+edge. The sign-off power check on the workload in release 1.2's release
+run (run 20) gives the groups below against release 1.1 (run 13), in mW.
+The clock tree takes 0.61 mW of the 0.78 mW, and the logic power stays
+under the 44 mW target.
 
 ===============  ===========  ===========
 Group            Release 1.1  Release 1.2
 ===============  ===========  ===========
-Sequential       16.28        16.39
-Clock tree       8.44         9.03
-Combinational    17.86        18.23
-Logic            42.59        43.65
+Sequential       16.28        16.34
+Clock tree       8.44         9.05
+Combinational    17.86        17.98
+Logic            42.59        43.37
 SRAMs            54.79        54.78
-Total            97.37        98.43
+Total            97.37        98.15
 ===============  ===========  ===========
 
 9.5 Checks
