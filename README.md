@@ -23,7 +23,7 @@ whose figure rests on the abstract view.
 |---|---|---|---|---|---|---|---|---|
 | 1.0 | e9c0a60 (signed off at b2b4736) | 09, 10 | SIGNOFF PASS | +21.6 ps | +8.6 ps | 55.7 mW | 110.5 mW | 0.95 % |
 | 1.1 | dafbdbd (layout of b1e535f) | 12, 13 | SIGNOFF PASS (run 13) | +39.7 ps | +11.0 ps | 42.59 mW | 97.37 mW | 0.98 % |
-| 1.2 (candidate) | b850af4, mended at 855eec8 | 17, 18, 19 | not signed off: run 18 failed electrical and faults | +41.8 ps | +10.3 ps | 43.65 mW | 98.43 mW | 0.90 % |
+| 1.2 | be3c35e | 20 | SIGNOFF PASS | +32.4 ps | +10.9 ps | 43.37 mW | 98.15 mW | 0.90 % |
 
 Release 1.1 recovers power by gating each unit's clock at the rate at
 which its registers load (datasheet section 8). Release 1.2 adds 71
@@ -39,58 +39,54 @@ um. The second picture frames the clusters.
 
 ## Status
 
-Release 1.2 is **not signed off yet**, and release 1.1 (dafbdbd) stays
-the signed-off release, buildable from its commit. The release candidate
-b850af4 holds the record of figures renewed on its layout (run 17). A
-clean clone of it, with an empty build folder and an empty home folder,
-ran `make gds`, `make signoff SIGNOFF_FLAGS=--release` and `make handoff`
-(run 18), and a second clean clone built the same final DEF (SHA-256
-7bc3dd32...7136 for both). Run 18 ended in SIGNOFF FAIL with 28 checks
-passed and two failed. The electrical check failed on five scan enable
-pins of lane 1's CIC at 137 ps against 90 ps at SS, because no stage
-after placement sees the scan control trees' slew. The faults check
-found two of its 13 planted faults no catch: the floorplan check failed
-without its fault, since it asked for a lockup latch behind the spare
-pairs, and a tripled clock tap net no longer took a pin over the limit.
-Every other check passed, among them setup +41.8 ps at SS, hold +10.3 ps,
-equivalence, RTL match, gate-level simulation, DRC, LVS, power (logic
-43.65 mW against 44 mW), IR drop 0.90 %, mutants, coverage and the
-record (20 of 20). The own checks passed 10 of 10, and the hand-off
-views read back within 3.7 ps for all 4,332 figures.
+Release 1.2 is **signed off** at commit be3c35e. A clean clone of it,
+with an empty build folder and an empty home folder, ran `make gds`,
+`make signoff SIGNOFF_FLAGS=--release` and `make handoff` (run 20). The
+sign-off command gave SIGNOFF PASS with 30 checks passed and frozen,
+antenna, rebuilt and levels not applicable, the record of figures
+included (20 of 20, against the record of run 17). The project's own
+checks passed 10 of 10, among them the spare check (71 clusters, 1,491
+spares as planned, reach at most 23.5 um), and the hand-off views read
+back within 3.8 ps for all 4,332 figures. A second clean clone of the
+same commit built the same final DEF: SHA-256
+fc780dec100687ff3c46b0e6635f90f4dd475c63d14d73b6cde33d5f82ba7648 for
+both. The pictures are those of run 20's layout. Commits after be3c35e
+change documents only. Release 1.1 (dafbdbd) stays buildable from its
+commit. Nothing stands in [signoff/pending](signoff/pending).
 
-Commit 855eec8 sizes the held scan control trees up, and on its layout
-sign-off's electrical check passed 13 of 13 and slack 45 of 45 (checks
-run alone, run 19). Commit f32ddab lets the floorplan check accept the
-spare pairs' chain ends, and the CI script passed on a clean clone of
-it. Commit 579eb20 plants six times the tap net's parasitics, which the
-clock transition check fails on. A whole release run of the mended commit, with a second clean build
-to compare its final DEF, is the next work. Nothing stands in
-[signoff/pending](signoff/pending).
+The release candidate before it, b850af4 (run 18), failed the electrical
+check on five scan enable pins and found two planted faults no catch;
+commits 855eec8, f32ddab and 579eb20 mended the scan control trees, the
+floorplan check's chain rules and the planted clock fault (run 19).
 
 Open and weak points, each with its record:
 
-- The spares cost 1.1 mW of logic power (43.65 mW against 42.59 mW in
-  release 1.1 and the 44 mW target), most of it in the spare taps' leaf
-  trees and the 71 spare gates' clock pins (run 17). The density of the
-  clusters is set by the reach: the north pockets between the detector
-  SRAMs need as many clusters per row area as the datapath rows, so the
-  detector and ring area holds the uniform density, not less.
+- No metal-only change has been made on the release database yet, and
+  the spare check has no list of used spares. The first change must add
+  one (datasheet section 9.6).
+- The spares cost 0.78 mW of logic power (43.37 mW against 42.59 mW in
+  release 1.1 and the 44 mW target), 0.61 mW of it in the spare taps'
+  leaf trees and the 71 spare gates' clock pins (run 20). The density of
+  the clusters is set by the reach: the north pockets between the
+  detector SRAMs need as many clusters per row area as the datapath rows,
+  so the detector and ring area holds the uniform density, not less.
+- Setup at SS is +32.4 ps, 7.3 ps below release 1.1's +39.7 ps; the worst
+  paths lie inside the MAC engines' multipliers (run 20).
 - Each spare gate's enable is `scan_en` rather than a tie-low cell,
   because the sign-off timer takes a gate whose enable is a constant low
   for closed whatever its test enable, and with the tie the scan outputs
   behind the spare flops went untimed (run 16). The spare pairs end the
   chains, so that no spare flop feeds a register's scan input, which the
   equivalence check could not decide.
-- No metal-only change has been made on the release database yet, and
-  the spare check has no list of used spares. The first change must add
-  one (datasheet section 9.6).
+- The bus budgets left to the neighbours (integration notes, section 5)
+  are release 1.1's figures and were not measured again on release 1.2.
 - Mutants that widen a gate's enable change no port output and no
   register value. The gate duty check reads one workload and lets each
   gate open in half a point more than its measured duty, and it cannot
   see a widened lane gate. The release run's draw left two survivors,
   those of release 1.0.
 - The RTL match of the netlist rests on random cycles where its proof is
-  incomplete (1,134 of 49,213 points in run 18), and deep equivalence
+  incomplete (1,132 of 49,213 points in run 20), and deep equivalence
   faults stay undecided within the budget, as in release 1.0.
 - The equivalence tool decided none of the comparisons with release 1.0,
   so Yosys proves them (tools/README.rst, section 5).
@@ -101,47 +97,43 @@ Open and weak points, each with its record:
 - DRC samples windows of the layout, as in release 1.0, and neither
   sign-off nor the views count two gate inputs switching together.
 
-## Release 1.2 candidate targets
+## Release 1.2 targets
 
-The table gives the targets against the results on the layout of the
-release candidate b850af4: its record run (run 17), its whole release
-run (run 18) and the project's own checks on the same final DEF. Runs are
-listed in [runs/runs.rst](runs/runs.rst). The layout of the mended commit
-855eec8 differs in the scan control trees (run 19).
+The table gives the targets against the results of release 1.2's whole
+release run (run 20) and the project's own checks in it, on the final
+DEF that both clean builds gave. Runs are listed in
+[runs/runs.rst](runs/runs.rst).
 
-| Target | Limit | Release 1.2 candidate | Release 1.1 | Run |
+| Target | Limit | Release 1.2 | Release 1.1 | Run |
 |---|---|---|---|---|
-| Logic power, workload at TT (power less SRAMs) | 44 mW | 43.65 mW | 42.59 mW | 17, 18 |
-| Power, workload at TT, SRAMs apart | none | 98.43 mW (SRAMs 54.78 mW, estimate) | 97.37 mW | 17, 18 |
-| Core clock, setup at SS with the grade | 909 ps | +41.8 ps slack | +39.7 ps | 17, 18 |
-| Hold at FF, functional and shift | 0 | +10.3 ps | +11.0 ps | 17, 18 |
-| Data transition at every corner | 90 ps | 137 ps on five scan enable pins (met at 855eec8, run 19) | met | 18, 19 |
-| Clock transition at every tree pin | 50 ps | 39.1 ps (SS) | 39.1 ps | own check, 18 |
-| Clock trunks on M6 and M7 only | every trunk net | 474 of 474 | 395 of 395 | own check, 18 |
-| SLVT share | 25 % | 1.34 % of instances | 2.24 % | own check, 18 |
-| Function at the ports, against release 1.0 | unchanged | 15 of 15 runs match | 15 of 15 | own check, 18 |
-| Registers, against release 1.0 | equal | 16,809 points proved equal | 16,809 | own check, 18 |
-| Planted faults | every one caught | 11 of 13 (two mended at f32ddab and 579eb20) | 10 of 10 | 18 |
-| Clock gate duty on the workload | measured duty plus half a point | 32 of 32 gates | 32 of 32 | own check, 18 |
-| Static IR drop, SRAMs at 3 mW | 2 % | 0.90 % (TT workload), 0.91 % at SS | 0.98 % | 17, 18 |
-| DRC and router violations | 0 | 0 | 0 | 18 |
-| LVS (metal traced to cell pins) | clean | clean | clean | 18 |
-| Die area | 38,221 um2 | 38,220.6 um2 (276.48 x 138.24 um) | same | 17 |
-| Starting utilization | 50 %, 2:1 | 50.09 %, core 271.08 x 135.54 um | 50.09 % | own check, 16 |
-| Cells | 106,000 ceiling | 75,190 synthesized, 110,971 placed | 75,190 and 108,879 | 17 |
-| Spare clusters | about 64, full mix | 71, 1,491 spares as planned | none | own check |
-| Spare reach, every function | 25 um | 23.5 um (buf), 22.4 to 22.8 um for the others | n/a | own check |
-| Detector and ring area spare density | two thirds of uniform | 1.00 of uniform | n/a | own check |
-| Band output rate | at least 3.83 MS/s | 3.840 MS/s | 3.840 MS/s | 17, 18 |
-| Dropped samples | 0 | 0 | 0 | 17, 18 |
-| Mutants killed | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors 21 and 100) | same | 18 |
-| Scan shift through eight chains | every chain | 8 of 8, 2,026 flops each | 8 of 8 | own check |
-| Final DEF rebuilt from the commit | same checksum | two clean builds of b850af4 equal | n/a | 18 |
-| Hand-off views against flat timing | 5 ps | 4,332 of 4,332 within 3.7 ps | within 3.6 ps | 18 |
-| Sign-off command, whole run with --release | SIGNOFF PASS | SIGNOFF FAIL: electrical and faults (run 18) | SIGNOFF PASS | 18 |
-
-The spare check, the cells by kind and the chain counts of this table
-ran on the working build of b850af4, whose final DEF equals run 18's.
+| Logic power, workload at TT (power less SRAMs) | 44 mW | 43.37 mW | 42.59 mW | 20 |
+| Power, workload at TT, SRAMs apart | none | 98.15 mW (SRAMs 54.78 mW, estimate) | 97.37 mW | 20 |
+| Core clock, setup at SS with the grade | 909 ps | +32.4 ps slack | +39.7 ps | 20 |
+| Hold at FF, functional and shift | 0 | +10.9 ps | +11.0 ps | 20 |
+| Data transition at every corner | 90 ps | met (electrical 13 of 13) | met | 20 |
+| Clock transition at every tree pin | 50 ps | 39.9 ps (SS) | 39.1 ps | own check, 20 |
+| Clock trunks on M6 and M7 only | every trunk net | 463 of 463 | 395 of 395 | own check, 20 |
+| SLVT share | 25 % | 1.36 % of instances | 2.24 % | own check, 20 |
+| Function at the ports, against release 1.0 | unchanged | 15 of 15 runs match | 15 of 15 | own check, 20 |
+| Registers, against release 1.0 | equal | 16,809 points proved equal | 16,809 | own check, 20 |
+| Planted faults | every one caught | 13 of 13 | 10 of 10 | 20 |
+| Clock gate duty on the workload | measured duty plus half a point | 32 of 32 gates | 32 of 32 | own check, 20 |
+| Static IR drop, SRAMs at 3 mW | 2 % | 0.90 % (TT workload), 0.91 % at SS | 0.98 % | 20 |
+| DRC and router violations | 0 | 0 | 0 | 20 |
+| LVS (metal traced to cell pins) | clean | clean, 115,189 nets | clean | 20 |
+| Die area | 38,221 um2 | 38,220.6 um2 (276.48 x 138.24 um) | same | 20 |
+| Starting utilization | 50 %, 2:1 | 50.09 %, core 271.08 x 135.54 um | 50.09 % | own check, 20 |
+| Cells | 106,000 ceiling | 75,190 synthesized, 110,961 placed | 75,190 and 108,879 | 20 |
+| Spare clusters | about 64, full mix | 71, 1,491 spares as planned | none | own check, 20 |
+| Spare reach, every function | 25 um | 23.5 um (buf), 22.4 to 22.8 um for the others | n/a | own check, 20 |
+| Detector and ring area spare density | two thirds of uniform | 1.00 of uniform | n/a | own check, 20 |
+| Band output rate | at least 3.83 MS/s | 3.840 MS/s | 3.840 MS/s | 20 |
+| Dropped samples | 0 | 0 | 0 | 20 |
+| Mutants killed | 26 of 30 and 14 of 20 | 29 of 30 and 19 of 20 (survivors 21 and 100) | same | 20 |
+| Scan shift through eight chains | every chain | 8 of 8, 2,026 flops each | 8 of 8 | own check, 20 |
+| Final DEF rebuilt from the commit | same checksum | two clean builds of be3c35e equal | n/a | 20 |
+| Hand-off views against flat timing | 5 ps | 4,332 of 4,332 within 3.8 ps | within 3.6 ps | 20 |
+| Sign-off command, whole run with --release | SIGNOFF PASS | SIGNOFF PASS, 30 checks | SIGNOFF PASS | 20 |
 
 ## Building and testing
 
