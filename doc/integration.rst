@@ -338,10 +338,11 @@ must therefore hold the drop at every point of the block's M9 straps to
 1.10 % (7.7 mV) at the typical corner. Release 1.1 dropped 0.98 %.
 
 The sign-off judges the limit at the typical corner. At the slow corner
-the same workload on the layout of b850af4 draws 91.7 mW and drops 0.91 %
+the same workload on release 1.2's layout draws 91.5 mW and drops 0.91 %
 on ``VDD`` (5.7 mV of 0.63 V), from the sign-off command's power and drop
 checks alone with the power corner set to SS (``make ir-slow``, whose
-configuration is committed). Release 1.1's layout drew 90.9 mW and
+configuration is committed, run on the clean clone of run 20). The
+candidate layout of b850af4 drew 91.7 mW there and dropped 0.91 %. Release 1.1's layout drew 90.9 mW and
 dropped 0.99 % there. For
 release 1.0 the slow corner dropped 1.08 % (6.8 mV) with 101.5 mW, on an
 earlier layout with the same grid.

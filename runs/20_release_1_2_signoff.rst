@@ -65,6 +65,11 @@ SS is 9.4 ps below run 17's +41.8 ps, within the record's 2 % band: the
 tree sizing at placement changes the start of every later stage, and the
 worst path is again inside lane 0's MAC multiplier.
 
+``make ir-slow`` then ran the power and drop checks alone with the power
+corner set to SS: 91.5 mW on the workload, and 0.91 % (5.73 mV of 0.63
+V) of drop on ``VDD`` and 0.72 % (4.52 mV) on ``VSS``, both passing the 2 %
+limit.
+
 Hand-off views
 ==============
 
