@@ -11,7 +11,10 @@ own checks included) and ``make handoff`` side by side, then ``make
 worst-paths``, ``make power-units``, ``make cell-kinds``, the three
 layout pictures and ``make ir-slow``. A second clean clone of the same
 commit, with its own empty build and home folders, ran ``make gds``
-alone. Both final DEFs have the SHA-256 checksum
+alone. Last, ``make check`` ran in the first clone, after the other
+steps rather than before them, and passed (``check: 10 passed, 0
+failed``, 15 minutes, the spare check on the placed layout included).
+Both final DEFs have the SHA-256 checksum
 
 .. code-block:: text
 

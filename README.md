@@ -51,8 +51,9 @@ back within 3.8 ps for all 4,332 figures. A second clean clone of the
 same commit built the same final DEF: SHA-256
 fc780dec100687ff3c46b0e6635f90f4dd475c63d14d73b6cde33d5f82ba7648 for
 both. The pictures are those of run 20's layout. Commits after be3c35e
-change documents only. Release 1.1 (dafbdbd) stays buildable from its
-commit. Nothing stands in [signoff/pending](signoff/pending).
+change documents only; `make check` passed in the release clone, and
+the CI script on a clean clone of 84bf351 with an empty home folder.
+Release 1.1 (dafbdbd) stays buildable from its commit. Nothing stands in [signoff/pending](signoff/pending).
 
 The release candidate before it, b850af4 (run 18), failed the electrical
 check on five scan enable pins and found two planted faults no catch;
