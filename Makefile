@@ -55,6 +55,7 @@ include tests/duty/duty.mk
 include tools/formal_compare.mk
 include scripts/cell_kinds.mk
 include scripts/spares.mk
+include eco/eco.mk
 
 .DEFAULT_GOAL := check
 
