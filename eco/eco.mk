@@ -43,3 +43,93 @@ eco-sources:
 .PHONY: eco-synth
 eco-synth: eco-sources
 	$(MAKE) --no-print-directory synth-netlist BUILD_DIR=$(ECO_DIR) RTL_FILES="$(ECO_RTL_FILES)"
+
+# ----------------------------------------------------------------------------
+# Change stage on release 1.2's final layout
+# ----------------------------------------------------------------------------
+# The stage starts from the release layout that make rebuilds, checks its
+# SHA-256 against the recorded one, moves the listed pins, routes the nets
+# that gained or lost a pin on M1 to M5 while every other net keeps its
+# wires, and splices those nets into the released DEF.
+BASE_FINAL_DIR   := $(BUILD_DIR)/final
+BASE_DEF         := $(BASE_FINAL_DIR)/imd_final.def
+BASE_ODB         := $(BASE_FINAL_DIR)/imd_final.odb
+BASE_GUIDES      := $(BUILD_DIR)/5_1_groute.guide
+ECO_CHANGE_DIR   := $(ECO_DIR)/change
+ECO_FINAL_DIR    := $(ECO_DIR)/final
+ECO_FINAL_DEF    := $(ECO_FINAL_DIR)/imd_final.def
+ECO_FINAL_ODB    := $(ECO_FINAL_DIR)/imd_final.odb
+ECO_FINAL_GDS    := $(ECO_FINAL_DIR)/imd_final.gds
+ECO_CONNECTIONS  := eco/spare_connections.txt
+ECO_CHECKSUM     := eco/base_def.sha256
+ECO_NETS         := $(ECO_CHANGE_DIR)/nets.txt
+ECO_LOGS         := $(ECO_DIR)/logs
+CHANGE_SCRIPTS   := flow/change_guard.py flow/change_splice.py flow/def_nets.py
+CHANGE_THREADS   := 8
+CHANGE_ENV        = FLOW_DIR=$(CURDIR)/flow PLATFORM_DIR=$(PLATFORM_DIR) \
+                    NETLIST=$(abspath $(SYNTH_NETLIST)) SDC_FILES="$(abspath $(FUNC_SDC))" CLOCK_TREE_BUILT=1
+
+.PHONY: change change-guard change-route change-reports change-gds
+
+change-guard: final
+	@mkdir -p $(ECO_CHANGE_DIR)
+	@$(STAGE) --name change_guard --stamp $(ECO_DIR)/stamps/change_guard \
+	  --inputs $(BASE_DEF) $(ECO_CHECKSUM) $(ECO_CONNECTIONS) $(CHANGE_SCRIPTS) \
+	  --outputs $(ECO_NETS) -- \
+	  python3 flow/change_guard.py --base $(BASE_DEF) --checksum $(ECO_CHECKSUM) \
+	  --connections $(ECO_CONNECTIONS) --out $(ECO_NETS)
+
+change-route: change-guard
+	@mkdir -p $(ECO_LOGS)
+	@$(STAGE) --name change_route --stamp $(ECO_DIR)/stamps/change_route \
+	  --inputs $(BASE_ODB) $(BASE_GUIDES) $(ECO_CONNECTIONS) $(ECO_NETS) flow/change.tcl \
+	  flow/change_settings.tcl $(FLOW_SCRIPTS) $(FUNC_SDC) $(GRADE_TCL) \
+	  --option "$(CHANGE_THREADS)" --outputs $(ECO_CHANGE_DIR)/session.def -- \
+	  sh -c '$(CHANGE_ENV) STAGE_DIR=$(abspath $(ECO_CHANGE_DIR)) STAGE_INPUT=$(abspath $(BASE_ODB)) \
+	    STAGE_THREADS=$(CHANGE_THREADS) BASE_GUIDES=$(abspath $(BASE_GUIDES)) \
+	    CHANGE_CONNECTIONS=$(abspath $(ECO_CONNECTIONS)) CHANGE_NETS=$(abspath $(ECO_NETS)) \
+	    CHANGE_DIR=$(abspath $(ECO_CHANGE_DIR)) $(PNR) flow/change.tcl > $(ECO_LOGS)/change_route.log 2>&1 \
+	    || { tail -n 20 $(ECO_LOGS)/change_route.log; exit 1; }; grep "^change:" $(ECO_LOGS)/change_route.log'
+
+# The splice keeps the base's text for every other net, and the supply nets
+# of the start and the final DEF are compared shape by shape.
+$(ECO_FINAL_DEF): change-route
+	@mkdir -p $(ECO_FINAL_DIR)
+	@$(STAGE) --name change_splice --stamp $(ECO_DIR)/stamps/change_splice \
+	  --inputs $(BASE_DEF) $(ECO_CHANGE_DIR)/session.def $(ECO_NETS) $(CHANGE_SCRIPTS) \
+	  --outputs $@ $(ECO_CHANGE_DIR)/nets_routed.txt -- \
+	  python3 flow/change_splice.py --base $(BASE_DEF) --session $(ECO_CHANGE_DIR)/session.def \
+	  --nets $(ECO_NETS) --out $@ --report $(ECO_CHANGE_DIR)/nets_routed.txt
+	@$(MAKE) --no-print-directory supply-compare SUPPLY_START=$(BASE_DEF) SUPPLY_FINAL=$@
+
+$(ECO_FINAL_ODB): $(ECO_FINAL_DEF)
+	@$(STAGE) --name change_db --stamp $(ECO_DIR)/stamps/change_db \
+	  --inputs $(ECO_FINAL_DEF) flow/change_db.tcl flow/settings.tcl \
+	  --outputs $@ $(ECO_FINAL_DIR)/imd_final.v -- \
+	  sh -c '$(CHANGE_ENV) CHANGE_DEF=$(abspath $(ECO_FINAL_DEF)) CHANGE_ODB=$(abspath $@) \
+	    CHANGE_NETLIST=$(abspath $(ECO_FINAL_DIR)/imd_final.v) $(PNR) flow/change_db.tcl \
+	    > $(ECO_LOGS)/change_db.log 2>&1 || { tail -n 20 $(ECO_LOGS)/change_db.log; exit 1; }'
+
+change: $(ECO_FINAL_ODB)
+
+# The flow's timer on the changed layout, as on the released one
+CHANGE_REPORT = $(STAGE) --name change_report_$(1) --stamp $(ECO_DIR)/stamps/change_report_$(1) \
+	  --inputs $(ECO_FINAL_ODB) flow/final_report.tcl $(FLOW_SCRIPTS) $(FUNC_SDC) $(SHIFT_SDC) $(GRADE_TCL) \
+	  --outputs $(ECO_LOGS)/change_report_$(1).log -- \
+	  sh -c '$(CHANGE_ENV) STAGE_DIR=$(abspath $(ECO_DIR)) STAGE_INPUT=$(abspath $(ECO_FINAL_ODB)) STAGE_THREADS=4 \
+	    $(2) $(PNR) flow/final_report.tcl > $(ECO_LOGS)/change_report_$(1).log 2>&1 \
+	    || { tail -n 20 $(ECO_LOGS)/change_report_$(1).log; exit 1; }'
+
+change-reports: change
+	@$(call CHANGE_REPORT,slow,IMD_CORNER_ROLE=slow)
+	@$(call CHANGE_REPORT,fast,IMD_CORNER_ROLE=fast)
+	@$(call CHANGE_REPORT,shift_slow,REPORT_MODE=shift SDC_FILES=$(abspath $(SHIFT_SDC)) IMD_CORNER_ROLE=slow)
+	@$(call CHANGE_REPORT,shift_fast,REPORT_MODE=shift SDC_FILES=$(abspath $(SHIFT_SDC)) IMD_CORNER_ROLE=fast)
+	@grep -h "worst slack" $(ECO_LOGS)/change_report_*.log
+
+change-gds: change
+	@$(STAGE) --name change_gds --stamp $(ECO_DIR)/stamps/change_gds \
+	  --inputs flow/gds.py $(ECO_FINAL_DEF) $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --outputs $(ECO_FINAL_GDS) -- \
+	  $(KLAYOUT) -zz -r flow/gds.py -rd def=$(ECO_FINAL_DEF) -rd platform=$(PLATFORM_DIR) \
+	  -rd out=$(ECO_FINAL_GDS)
