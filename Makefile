@@ -53,9 +53,11 @@ include scripts/checks.mk
 include tests/lockstep/lockstep.mk
 include tests/duty/duty.mk
 include tools/formal_compare.mk
+include tools/formal_compare_r13.mk
 include scripts/cell_kinds.mk
 include scripts/spares.mk
 include eco/eco.mk
+include eco/compare.mk
 
 .DEFAULT_GOAL := check
 

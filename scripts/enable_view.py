@@ -10,7 +10,8 @@ gate cells moves to the root clock, and its data input is held unless all
 gates on the way are enabled. Macros are cut out: their outputs become
 inputs of the view, and the pins that the macro reads become outputs.
 Register bits are named by a name that both designs give them, so that
-the prover can pair them, and bits without a partner are listed.
+the prover can pair them, and bits without a partner are listed. A
+condition given with --never is added to both views as an assumption.
 """
 
 import argparse
@@ -167,6 +168,45 @@ class View:
             pins["D"] = self.mux(pins["Q"], pins["D"], enable)
             pins["CLK"] = [root]
 
+    # ------------------------------------------------------------------------
+    # Assumed conditions
+    # ------------------------------------------------------------------------
+    def forbid(self, condition):
+        terms = []
+        for term in condition.split(","):
+            name, _, value = term.strip().partition("=")
+            net = self.module["netnames"].get(name)
+            if net is None or not value:
+                raise ViewError(f"{self.role}: no net {name or term} for the condition {condition}")
+            bits = net["bits"]
+            try:
+                number = int(value, 0)
+            except ValueError:
+                raise ViewError(f"{self.role}: {value} is no number in the condition {condition}")
+            if number < 0 or number >> len(bits):
+                raise ViewError(f"{self.role}: {value} does not fit {name} ({len(bits)} bits)")
+            constant = ["1" if number >> index & 1 else "0" for index in range(len(bits))]
+            terms.append(self.add_cell("$eq", {"A": bits, "B": constant}, 1,
+                                       {"A_SIGNED": binary(0), "B_SIGNED": binary(0),
+                                        "A_WIDTH": binary(len(bits)), "B_WIDTH": binary(len(bits)),
+                                        "Y_WIDTH": binary(1)}))
+        met = terms[0]
+        for term in terms[1:]:
+            met = self.logic("$and", met, term)
+        allowed = self.add_cell("$not", {"A": met}, 1,
+                                {"A_SIGNED": binary(0), "A_WIDTH": binary(1), "Y_WIDTH": binary(1)})
+
+        # The prover takes an $assume as holding in every step of a proof
+        self.serial += 1
+        self.module["cells"][f"$enable_view${self.serial}"] = {
+            "hide_name": 1,
+            "type": "$assume",
+            "parameters": {},
+            "attributes": {},
+            "port_directions": {"A": "input", "EN": "input"},
+            "connections": {"A": allowed, "EN": ["1"]},
+        }
+
     def port_of(self, bit):
         for name, port in self.module["ports"].items():
             if port["direction"] == "input" and port["bits"] == [bit]:
@@ -287,6 +327,8 @@ def main():
     parser.add_argument("--macro", required=True)
     parser.add_argument("--and-cell")
     parser.add_argument("--tie", nargs="*", default=[])
+    parser.add_argument("--never", action="append", default=[],
+                        help="NAME=VALUE,... that never all hold at once, assumed in both views")
     parser.add_argument("--out-reference", required=True)
     parser.add_argument("--out-candidate", required=True)
     parser.add_argument("--report", required=True)
@@ -304,6 +346,8 @@ def main():
             view.read_gates(args.gate_cell)
             view.rewrite_flops()
             view.cut_macros(args.macro)
+            for condition in args.never:
+                view.forbid(condition)
             roots = view.check_clocks()
             views[role] = view
             registers[role] = view.register_names()
@@ -359,6 +403,7 @@ def main():
     reference.write(args.out_reference)
     candidate.write(args.out_candidate)
 
+    lines.extend(f"assumed never {condition}" for condition in args.never)
     lines.append(f"paired register bits {len(chosen['reference'])}")
     for role in ("reference", "candidate"):
         lines.append(f"{role} register bits without a partner {len(unpaired[role])}")

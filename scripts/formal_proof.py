@@ -5,9 +5,12 @@
 """Proves the two enable views equal and prints one verdict line.
 
     formal_proof.py --dir DIR --script FILE --wall SECONDS [--registers FILE]
+                    [--added NAME ...] [--label TEXT]
 
 Exit 0 only when every compare point is proved. A point left unproved,
-a proof that runs past the budget and a missing input all exit 1.
+a proof that runs past the budget and a missing input all exit 1. With
+--added, the candidate's registers without a partner must be exactly the
+named ones, and the reference must have none.
 """
 
 import argparse
@@ -19,18 +22,29 @@ import sys
 import time
 
 
+LABEL = "formal-compare"
+
+
 def fail(message):
-    print(f"formal-compare: FAIL, {message}")
+    print(f"{LABEL}: FAIL, {message}")
     sys.exit(1)
 
 
+def register_word(label):
+    return label.split("[")[0]
+
+
 def main():
+    global LABEL
     parser = argparse.ArgumentParser()
     parser.add_argument("--dir", required=True)
     parser.add_argument("--script", required=True)
     parser.add_argument("--wall", type=int, required=True)
     parser.add_argument("--registers")
+    parser.add_argument("--added", nargs="*", help="candidate registers that have no counterpart")
+    parser.add_argument("--label", default=LABEL)
     args = parser.parse_args()
+    LABEL = args.label
 
     if shutil.which("yosys") is None:
         fail("yosys is not on PATH")
@@ -41,7 +55,7 @@ def main():
     if os.path.exists(status_file):
         os.remove(status_file)
 
-    print(f"formal-compare: proof budget {args.wall} s")
+    print(f"{LABEL}: proof budget {args.wall} s")
     start = time.monotonic()
     command = ["yosys", "-q", "-l", "proof.log", "-s", os.path.abspath(args.script)]
     try:
@@ -72,19 +86,40 @@ def main():
                 elif len(words) == 3 and words[1] == "only:":
                     unpaired.append(f"{words[0]} {words[2]}")
     for entry in unpaired[:20]:
-        print(f"formal-compare: register without a partner, {entry}")
+        print(f"{LABEL}: register without a partner, {entry}")
     if unpaired:
-        print(f"formal-compare: {len(unpaired)} register bits have no partner")
+        print(f"{LABEL}: {len(unpaired)} register bits have no partner")
+
+    # Registers that only the candidate has must be the listed ones
+    added = []
+    if args.added is not None:
+        if not args.registers or paired == "?":
+            fail("no register pairing report to hold the added registers to")
+        expected = set(args.added)
+        stray = [entry for entry in unpaired
+                 if not entry.startswith("candidate ") or register_word(entry.split()[1]) not in expected]
+        added = [entry.split()[1] for entry in unpaired if entry not in stray]
+        missing = sorted(expected - {register_word(label) for label in added})
+        for entry in stray[:20]:
+            print(f"{LABEL}: register without a partner that is not listed as added, {entry}")
+        for name in missing:
+            print(f"{LABEL}: register listed as added is not in the candidate, {name}")
+        if stray or missing:
+            fail(f"{len(stray)} register bits without a partner beyond the added ones, "
+                 f"{len(missing)} added registers missing")
+        for label in added:
+            print(f"{LABEL}: added register, {label}")
 
     if unproved:
         points = re.findall(r"Unproven \$equiv \S+ \\?(\S+)_gold(?: (\[\d+\]))?", status)
         for name, index in points[:10]:
-            print(f"formal-compare: not proved equal: {name}{index}")
+            print(f"{LABEL}: not proved equal: {name}{index}")
         fail(f"NOT PROVED, {unproved} of {proved + unproved} compare points can differ one cycle "
              f"after a state of equal registers, which is a real difference or a hold that rests "
              f"on a reachable-state invariant ({seconds:.0f} s)")
-    print(f"formal-compare: EQUIVALENT, {proved} compare points proved, {paired} register bits "
-          f"paired by name, {len(unpaired)} without a partner, in {seconds:.0f} s")
+    extra = f" ({len(added)} added as listed)" if args.added is not None else ""
+    print(f"{LABEL}: EQUIVALENT, {proved} compare points proved, {paired} register bits "
+          f"paired by name, {len(unpaired)} without a partner{extra}, in {seconds:.0f} s")
     return 0
 
 

@@ -20,5 +20,7 @@ opt_clean
 
 # Each point is proved from equal registers one cycle back. One step holds
 # whatever order the three clocks tick in, so no deeper step is taken.
-equiv_simple
+# Conditions that a view assumes hold in that step too. A view without
+# them proves as before.
+equiv_simple -set-assumes
 tee -q -o proof_status.txt equiv_status

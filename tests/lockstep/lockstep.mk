@@ -4,6 +4,7 @@
 # Needs from the Makefile: TOP and RTL_FILES, and from checks.mk corner_libs
 # and SRAM_MODEL. make lockstep LOCKSTEP_PATCH=FILE compares a copy of the
 # working RTL with FILE applied instead, in a folder of its own.
+# LOCKSTEP_PATCH may list several patches, applied in order.
 
 # ----------------------------------------------------------------------------
 # Settings
@@ -17,6 +18,10 @@ LOCKSTEP_TIME_US        ?= 400
 LOCKSTEP_JOBS           ?= 6
 LOCKSTEP_CORE_RESET_MIN := 16
 LOCKSTEP_RING_RESET_MIN := 4
+LOCKSTEP_DEFINES        ?=
+LOCKSTEP_UNMAPPED       ?=
+LOCKSTEP_NEEDS          ?=
+LOCKSTEP_LABEL          ?= lockstep
 
 LOCKSTEP_HOME    = build/lockstep
 LOCKSTEP_DIR     = $(LOCKSTEP_HOME)/$(if $(LOCKSTEP_PATCH),patched,tree)
@@ -30,7 +35,7 @@ LOCKSTEP_MAKE    = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST))
 # Every register starts at zero in both copies. A duplicate module is an
 # error, because the simulator would otherwise take one copy for both.
 LOCKSTEP_FLAGS  := --x-initial 0 --x-assign 0 -Wno-fatal -Werror-MODDUP -Wno-lint -Wno-style \
-                   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY
+                   -Wno-UNOPTFLAT -Wno-TIMESCALEMOD -Wno-ZERODLY -Wno-INITIALDLY $(LOCKSTEP_DEFINES)
 LOCKSTEP_SOURCES = $(LOCKSTEP_CELLS) $(SRAM_MODEL) -f $(LOCKSTEP_DIR)/current.f -f $(LOCKSTEP_DIR)/release.f \
                    $(LOCKSTEP_HARNESS)
 
@@ -46,7 +51,9 @@ lockstep:
 	@$(LOCKSTEP_MAKE) -j 2 lockstep-build
 	@python3 tests/lockstep/run.py --design design.json --bench $(LOCKSTEP_BENCH) --random $(LOCKSTEP_RANDOM) \
 	  --seeds $(LOCKSTEP_SEEDS) --time-us $(LOCKSTEP_TIME_US) --core-reset-min $(LOCKSTEP_CORE_RESET_MIN) \
-	  --ring-reset-min $(LOCKSTEP_RING_RESET_MIN) --jobs $(LOCKSTEP_JOBS) --logs $(LOCKSTEP_DIR)/logs
+	  --ring-reset-min $(LOCKSTEP_RING_RESET_MIN) --jobs $(LOCKSTEP_JOBS) --logs $(LOCKSTEP_DIR)/logs \
+	  --label $(LOCKSTEP_LABEL) $(if $(LOCKSTEP_UNMAPPED),--unmapped $(LOCKSTEP_UNMAPPED)) \
+	  $(if $(LOCKSTEP_NEEDS),--needs $(LOCKSTEP_NEEDS))
 
 lockstep-build: $(LOCKSTEP_BENCH) $(LOCKSTEP_RANDOM)
 

@@ -46,6 +46,9 @@ constexpr int RING_BOUND = 64;
 int core_reset_minimum = 16;
 int ring_reset_minimum = 4;
 
+// More unmapped addresses, each read and written among the error accesses
+std::vector<uint16_t> unmapped_addresses;
+
 constexpr uint16_t A_ID = 0x0000;
 constexpr uint16_t A_LANE_EN = 0x0004;
 constexpr uint16_t A_FRAME_COUNT = 0x0008;
@@ -501,7 +504,10 @@ class RingDriver {
                                               {false, 0x4000, 0}, {false, 0xFFFC, 0}, {false, 0x0001, 0},
                                               {true, 0x0006, 7}, {false, 0x1002, 0}, {true, A_ID, 0},
                                               {true, A_FRAME_COUNT, 0}, {true, 0x1000, 0}};
-            Transfer transfer = errors[random_.range(0, 10)];
+            int count = static_cast<int>(unmapped_addresses.size());
+            int which = random_.range(0, count ? 10 + 2 * count : 10);
+            Transfer transfer = which < 11 ? errors[which]
+                                           : Transfer{(which - 11) % 2 == 1, unmapped_addresses[(which - 11) / 2], 0};
             transfer.data = random_.word();
             return transfer;
         }
@@ -606,6 +612,10 @@ int main(int argc, char** argv) {
             ring_reset_minimum = std::atoi(argv[++k]);
         } else if (!std::strcmp(argv[k], "--resets") && k + 1 < argc) {
             resets_each = std::atoi(argv[++k]);
+        } else if (!std::strcmp(argv[k], "--unmapped") && k + 1 < argc) {
+            for (char* item = std::strtok(argv[++k], ","); item; item = std::strtok(nullptr, ",")) {
+                unmapped_addresses.push_back(static_cast<uint16_t>(std::strtoul(item, nullptr, 0)));
+            }
         } else {
             passed.push_back(argv[k]);
         }

@@ -1,6 +1,10 @@
 // ============================================================================
-// lockstep_top.sv  Release 1.0 and working RTL compared at the ports
+// lockstep_top.sv  A release and the working RTL compared at the ports
 // ============================================================================
+`ifndef LOCKSTEP_RELEASE_TOP
+`define LOCKSTEP_RELEASE_TOP rel10_imd_top
+`endif
+
 module lockstep_top
   import imd_pkg::*;
 (
@@ -36,6 +40,13 @@ module lockstep_top
   // Both copies on the same inputs
   // ==========================================================================
 
+  logic [255:0] working_txb_out_data;
+  logic         working_txb_out_valid;
+  logic [31:0]  working_ring_prdata;
+  logic         working_ring_pready;
+  logic         working_ring_pslverr;
+  logic [7:0]   working_scan_out;
+
   logic [255:0] release_txb_out_data;
   logic         release_txb_out_valid;
   logic [31:0]  release_ring_prdata;
@@ -54,8 +65,8 @@ module lockstep_top
     .bus_clk       (bus_clk),
     .txb_in_data   (txb_in_data),
     .txb_in_valid  (txb_in_valid),
-    .txb_out_data  (txb_out_data),
-    .txb_out_valid (txb_out_valid),
+    .txb_out_data  (working_txb_out_data),
+    .txb_out_valid (working_txb_out_valid),
     .ring_clk      (ring_clk),
     .ring_rst_n    (ring_rst_n),
     .ring_psel     (ring_psel),
@@ -63,16 +74,16 @@ module lockstep_top
     .ring_pwrite   (ring_pwrite),
     .ring_paddr    (ring_paddr),
     .ring_pwdata   (ring_pwdata),
-    .ring_prdata   (ring_prdata),
-    .ring_pready   (ring_pready),
-    .ring_pslverr  (ring_pslverr),
+    .ring_prdata   (working_ring_prdata),
+    .ring_pready   (working_ring_pready),
+    .ring_pslverr  (working_ring_pslverr),
     .scan_en       (scan_en),
     .scan_mode     (scan_mode),
     .scan_in       (scan_in),
-    .scan_out      (scan_out)
+    .scan_out      (working_scan_out)
   );
 
-  rel10_imd_top u_release (
+  `LOCKSTEP_RELEASE_TOP u_release (
     .core_clk      (core_clk),
     .core_rst_n    (core_rst_n),
     .rx_valid      (rx_valid),
@@ -100,6 +111,36 @@ module lockstep_top
     .scan_in       (scan_in),
     .scan_out      (release_scan_out)
   );
+
+  // Ports seen by the testbench and the random driver
+  // In the release 1.3 comparison the release's outputs drive the ports, so
+  // the released testbench judges the answers that it was written for and
+  // no stimulus follows a difference that the comparison masks.
+`ifdef LOCKSTEP_R13
+  assign txb_out_data  = release_txb_out_data;
+  assign txb_out_valid = release_txb_out_valid;
+  assign ring_prdata   = release_ring_prdata;
+  assign ring_pready   = release_ring_pready;
+  assign ring_pslverr  = release_ring_pslverr;
+  assign scan_out      = release_scan_out;
+`else
+  assign txb_out_data  = working_txb_out_data;
+  assign txb_out_valid = working_txb_out_valid;
+  assign ring_prdata   = working_ring_prdata;
+  assign ring_pready   = working_ring_pready;
+  assign ring_pslverr  = working_ring_pslverr;
+  assign scan_out      = working_scan_out;
+`endif
+
+  // ==========================================================================
+  // Register addresses
+  // ==========================================================================
+
+  localparam logic [15:0] A_LANE_EN   = 16'h0004;
+  localparam logic [15:0] A_STATUS    = 16'h000C;
+  localparam logic [15:0] A_REVISION  = 16'h0020;
+  localparam logic [15:0] A_SHIFT     = 16'h0100;
+  localparam logic [15:0] A_FREQ      = 16'h0110;
 
   // ==========================================================================
   // Counts
@@ -135,6 +176,13 @@ module lockstep_top
   int              core_reset_max          = 0;
   int              ring_reset_min          = 0;
   int              ring_reset_max          = 0;
+`ifdef LOCKSTEP_R13
+  longint unsigned masked_edges            = 0;
+  longint unsigned status_reads            = 0;
+  longint unsigned flag_reads              = 0;
+  longint unsigned revision_reads          = 0;
+  longint unsigned revision_writes         = 0;
+`endif
 
   // Each group is formatted alone, because the simulator's constant folding
   // of one long concatenated format string takes minutes.
@@ -157,6 +205,10 @@ module lockstep_top
                             ring_resets, ring_reset_min, ring_reset_max)};
     text = {text, $sformatf(" both_resets=%0d core_resets_in_transfer=%0d ring_resets_in_transfer=%0d",
                             both_resets, core_resets_in_transfer, ring_resets_in_transfer)};
+`ifdef LOCKSTEP_R13
+    text = {text, $sformatf(" masked_edges=%0d status_reads=%0d flag_reads=%0d revision_reads=%0d revision_writes=%0d",
+                            masked_edges, status_reads, flag_reads, revision_reads, revision_writes)};
+`endif
     return text;
   endfunction
 
@@ -178,24 +230,65 @@ module lockstep_top
   endtask
 
   task automatic compare(input string clock_edge);
+`ifdef LOCKSTEP_R13
+    logic [31:0] data_mask;
+    logic        error_mask;
+    string       masked;
+`endif
     edges++;
-    if (ring_prdata !== release_ring_prdata) begin
-      differ("ring_prdata", clock_edge, $sformatf("%08h", ring_prdata), $sformatf("%08h", release_ring_prdata));
+`ifdef LOCKSTEP_R13
+    // Answers of release 1.3 that release 1.2 cannot give
+    // The answer stands on ring_prdata and ring_pslverr only while both
+    // copies hold ring_pready, and the master holds the access on the ports
+    // until the rising ring_clk edge that completes it.
+    data_mask  = '1;
+    error_mask = 1'b1;
+    masked     = "";
+    if (ring_psel && ring_penable && !ring_pwrite && working_ring_pready && release_ring_pready) begin
+      if (ring_paddr == A_STATUS) begin
+        data_mask[24] = 1'b0;
+        masked        = " (STATUS read, bit 24 masked)";
+      end
+      if (ring_paddr == A_REVISION) begin
+        data_mask  = '0;
+        error_mask = 1'b0;
+        masked     = " (REVISION read, masked)";
+      end
     end
-    if (ring_pready !== release_ring_pready) begin
-      differ("ring_pready", clock_edge, $sformatf("%b", ring_pready), $sformatf("%b", release_ring_pready));
+    if (masked != "") begin
+      masked_edges++;
     end
-    if (ring_pslverr !== release_ring_pslverr) begin
-      differ("ring_pslverr", clock_edge, $sformatf("%b", ring_pslverr), $sformatf("%b", release_ring_pslverr));
+    if ((working_ring_prdata & data_mask) !== (release_ring_prdata & data_mask)) begin
+      differ({"ring_prdata", masked}, clock_edge, $sformatf("%08h", working_ring_prdata),
+             $sformatf("%08h", release_ring_prdata));
     end
-    if (txb_out_data !== release_txb_out_data) begin
-      differ("txb_out_data", clock_edge, $sformatf("%064h", txb_out_data), $sformatf("%064h", release_txb_out_data));
+    if (working_ring_pready !== release_ring_pready) begin
+      differ("ring_pready", clock_edge, $sformatf("%b", working_ring_pready), $sformatf("%b", release_ring_pready));
     end
-    if (txb_out_valid !== release_txb_out_valid) begin
-      differ("txb_out_valid", clock_edge, $sformatf("%b", txb_out_valid), $sformatf("%b", release_txb_out_valid));
+    if ((working_ring_pslverr & error_mask) !== (release_ring_pslverr & error_mask)) begin
+      differ({"ring_pslverr", masked}, clock_edge, $sformatf("%b", working_ring_pslverr),
+             $sformatf("%b", release_ring_pslverr));
     end
-    if (scan_out !== release_scan_out) begin
-      differ("scan_out", clock_edge, $sformatf("%b", scan_out), $sformatf("%b", release_scan_out));
+`else
+    if (working_ring_prdata !== release_ring_prdata) begin
+      differ("ring_prdata", clock_edge, $sformatf("%08h", working_ring_prdata), $sformatf("%08h", release_ring_prdata));
+    end
+    if (working_ring_pready !== release_ring_pready) begin
+      differ("ring_pready", clock_edge, $sformatf("%b", working_ring_pready), $sformatf("%b", release_ring_pready));
+    end
+    if (working_ring_pslverr !== release_ring_pslverr) begin
+      differ("ring_pslverr", clock_edge, $sformatf("%b", working_ring_pslverr), $sformatf("%b", release_ring_pslverr));
+    end
+`endif
+    if (working_txb_out_data !== release_txb_out_data) begin
+      differ("txb_out_data", clock_edge, $sformatf("%064h", working_txb_out_data),
+             $sformatf("%064h", release_txb_out_data));
+    end
+    if (working_txb_out_valid !== release_txb_out_valid) begin
+      differ("txb_out_valid", clock_edge, $sformatf("%b", working_txb_out_valid), $sformatf("%b", release_txb_out_valid));
+    end
+    if (working_scan_out !== release_scan_out) begin
+      differ("scan_out", clock_edge, $sformatf("%b", working_scan_out), $sformatf("%b", release_scan_out));
     end
   endtask
 
@@ -230,11 +323,6 @@ module lockstep_top
   // Ring transfers seen at the ports
   // ==========================================================================
 
-  localparam logic [15:0] A_LANE_EN = 16'h0004;
-  localparam logic [15:0] A_STATUS  = 16'h000C;
-  localparam logic [15:0] A_SHIFT   = 16'h0100;
-  localparam logic [15:0] A_FREQ    = 16'h0110;
-
   logic [NUM_LANES-1:0] lane_written = '0;
 
   function automatic bit is_entry(input logic [15:0] addr);
@@ -268,6 +356,17 @@ module lockstep_top
             entry_data++;
           end
         end
+`ifdef LOCKSTEP_R13
+        if (ring_paddr == A_STATUS) begin
+          status_reads++;
+          if (working_ring_prdata[24] && !release_ring_prdata[24]) begin
+            flag_reads++;
+          end
+        end
+        if (ring_paddr == A_REVISION) begin
+          revision_reads++;
+        end
+`endif
         if (!ring_pslverr && ring_paddr == A_STATUS) begin
           if (ring_prdata[3:0] != 4'h0) begin
             fifo_flags++;
@@ -278,6 +377,11 @@ module lockstep_top
         end
       end else begin
         ring_writes++;
+`ifdef LOCKSTEP_R13
+        if (ring_paddr == A_REVISION) begin
+          revision_writes++;
+        end
+`endif
         if (!ring_pslverr && ring_paddr == A_LANE_EN) begin
           lane_disables += $countones(lane_written & ~ring_pwdata[NUM_LANES-1:0]);
           lane_enables  += $countones(~lane_written & ring_pwdata[NUM_LANES-1:0]);

@@ -71,7 +71,7 @@ def main():
     parser.add_argument("--current", nargs="+", required=True, help="working RTL files, as the build lists them")
     parser.add_argument("--top", required=True, help="working top module")
     parser.add_argument("--current-top", required=True, help="its new name")
-    parser.add_argument("--patch", default="", help="patch for patch -p1 on the working copy")
+    parser.add_argument("--patch", nargs="*", default=[], help="patches for patch -p1 on the working copy, in order")
     parser.add_argument("--out", required=True)
     args = parser.parse_args()
 
@@ -112,26 +112,27 @@ def main():
             fail(f"working file {name} is missing")
         current[name] = path.read_text()
     if args.patch:
-        patch = Path(args.patch)
-        if not patch.is_file():
-            fail(f"patch {args.patch} is missing")
         scratch = out / "patching"
         if scratch.exists():
             shutil.rmtree(scratch)
         for name, text in current.items():
             (scratch / name).parent.mkdir(parents=True, exist_ok=True)
             (scratch / name).write_text(text)
-        try:
-            run = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch",
-                                  "-d", str(scratch), "-i", str(patch.resolve())],
-                                 capture_output=True, text=True)
-        except FileNotFoundError:
-            fail("patch is not on PATH")
-        if run.returncode != 0:
-            fail(f"patch {args.patch} does not apply: {(run.stdout + run.stderr).strip()}")
+        for name in args.patch:
+            patch = Path(name)
+            if not patch.is_file():
+                fail(f"patch {name} is missing")
+            try:
+                run = subprocess.run(["patch", "-p1", "--batch", "--forward", "--no-backup-if-mismatch",
+                                      "-d", str(scratch), "-i", str(patch.resolve())],
+                                     capture_output=True, text=True)
+            except FileNotFoundError:
+                fail("patch is not on PATH")
+            if run.returncode != 0:
+                fail(f"patch {name} does not apply: {(run.stdout + run.stderr).strip()}")
+            print(f"lockstep prepare: {name} applied to the working copy")
         current = {name: (scratch / name).read_text() for name in current}
         shutil.rmtree(scratch)
-        print(f"lockstep prepare: {args.patch} applied to the working copy")
 
     current_names = declared_names(current)
     top = args.top

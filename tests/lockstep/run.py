@@ -66,7 +66,7 @@ def judge(run, output, code, seconds, log):
     if run["kind"] == "bench" and "BENCH PASS" not in output and not mismatch:
         problems.append("the testbench did not print BENCH PASS")
     # A run cut short by a mismatch is judged by the mismatch alone
-    needs = RANDOM_NEEDS if run["kind"] == "random" else BENCH_NEEDS
+    needs = RANDOM_NEEDS + run["needs"] if run["kind"] == "random" else BENCH_NEEDS
     if summaries and not mismatch:
         zero = [key for key in needs if counts.get(key, 0) == 0]
         if zero:
@@ -102,6 +102,10 @@ def main():
     parser.add_argument("--timeout", type=int, default=600)
     parser.add_argument("--logs", required=True)
     parser.add_argument("--label", default="lockstep")
+    parser.add_argument("--unmapped", nargs="*", default=[],
+                        help="more unmapped addresses for the random runs to read and write")
+    parser.add_argument("--needs", nargs="*", default=[],
+                        help="more counts that every random run must have above zero")
     args = parser.parse_args()
 
     design = json.loads(Path(args.design).read_text())
@@ -123,8 +127,10 @@ def main():
         runs.append({"name": f"random_seed{seed}", "kind": "random", "title": f"random seed {seed}",
                      "command": [args.random, "--seed", str(seed), "--time-us", str(args.time_us),
                                  "--core-reset-min", str(args.core_reset_min),
-                                 "--ring-reset-min", str(args.ring_reset_min)],
-                     "core_reset_min": args.core_reset_min, "ring_reset_min": args.ring_reset_min})
+                                 "--ring-reset-min", str(args.ring_reset_min),
+                                 *(["--unmapped", ",".join(args.unmapped)] if args.unmapped else [])],
+                     "core_reset_min": args.core_reset_min, "ring_reset_min": args.ring_reset_min,
+                     "needs": args.needs})
 
     logs = Path(args.logs)
     logs.mkdir(parents=True, exist_ok=True)
@@ -132,10 +138,10 @@ def main():
     with ThreadPoolExecutor(max_workers=args.jobs) as pool:
         results = list(pool.map(lambda run: run_one(run, logs, args.timeout), runs))
 
-    totals = {key: 0 for key in TOTALS}
+    totals = {key: 0 for key in TOTALS + args.needs}
     failed = 0
     for result in results:
-        for key in TOTALS:
+        for key in totals:
             totals[key] += result["counts"].get(key, 0)
         title = result["run"]["title"]
         if result["problems"]:
@@ -151,6 +157,8 @@ def main():
     verdict = "PASS" if failed == 0 else "FAIL"
     print(f"{args.label}: {verdict}, {len(results)} runs in {seconds:.0f} s, {describe(totals)}, "
           f"{totals['edges']} clock edges compared")
+    if args.needs:
+        print(f"{args.label}: {', '.join(f'{key} {totals[key]}' for key in args.needs)}")
     print(f"{args.label}: {passed} passed, {failed} failed")
     sys.exit(0 if failed == 0 else 1)
 
