@@ -58,6 +58,7 @@ include scripts/cell_kinds.mk
 include scripts/spares.mk
 include eco/eco.mk
 include eco/compare.mk
+include eco/spares.mk
 
 .DEFAULT_GOAL := check
 

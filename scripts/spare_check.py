@@ -18,6 +18,7 @@ PHYSICAL_CLASSES = ("CORE SPACER", "CORE WELLTAP", "ENDCAP")
 STATUSES = ("PLACED", "FIXED", "FIRM", "COVER")
 ROTATED = ("E", "W", "FE", "FW")
 BUCKET = 5.0
+OPEN = "-"
 
 
 class InputError(Exception):
@@ -290,6 +291,60 @@ def read_chains(path):
     return chains, members
 
 
+def read_used(path):
+    if not Path(path).exists():
+        raise InputError(f"missing list of used spares {path}")
+    listed = {}
+    rows = []
+    repeated = []
+    for line_number, line in enumerate(Path(path).read_text().splitlines(), 1):
+        fields = line.split("#", 1)[0].split()
+        if not fields:
+            continue
+        if len(fields) != 3:
+            raise InputError(f"unparsed row {path}:{line_number}: {line.strip()}")
+        inst, pin, net = (unescape(field) for field in fields)
+        if (inst, pin) in listed:
+            repeated.append((inst, pin, listed[(inst, pin)], net))
+            continue
+        listed[(inst, pin)] = net
+        rows.append((inst, pin, net))
+    if not rows:
+        raise InputError(f"{path} lists no connection")
+    return listed, rows, repeated
+
+
+def read_net_names(path):
+    """Names of the NETS section, without reading pins or wiring."""
+    if not Path(path).exists():
+        raise InputError(f"missing layout {path}")
+    names = set()
+    declared = None
+    inside = False
+    open_statement = False
+    with open(path) as handle:
+        for line in handle:
+            if not inside:
+                tokens = line.split()
+                if len(tokens) == 3 and tokens[0] == "NETS" and tokens[2] == ";":
+                    declared = int(tokens[1])
+                    inside = True
+                continue
+            if line.startswith("END NETS"):
+                break
+            if not open_statement:
+                tokens = line.split()
+                if not tokens:
+                    continue
+                if tokens[0] != "-" or len(tokens) < 2:
+                    raise InputError(f"unparsed net in {path}: {line.strip()}")
+                names.add(unescape(tokens[1]))
+            open_statement = not line.rstrip().endswith(";")
+    if declared is None or len(names) != declared:
+        raise InputError(f"{path} declares {declared} nets and holds {len(names)}")
+    return names
+
+
 def read_outline(path):
     if not Path(path).exists():
         raise InputError(f"missing outline {path}")
@@ -419,34 +474,54 @@ def check(args):
     roles = {function: role_of(masters[master]) for function, master, _ in mix}
     tree_built = any(fnmatch.fnmatch(name, args.clock_taps) for name in components)
 
+    listed, rows, repeated = read_used(args.used) if args.used else ({}, [], [])
+    used = sorted({inst for inst, _, _ in rows if inst in spares})
+    base_nets = read_net_names(args.base_def) if args.used else set()
+
     lines += [f"Spare cells of {args.def_file}", "",
               f"reference   {args.reference_def}",
               f"sites       {args.sites} ({len(sites)} clusters)",
               f"chains      {args.chains} ({len(chains)} chains)",
               f"mix         {sum(count for _, _, count in mix)} spares a cluster, {len(planned)} planned"]
+    if args.used:
+        lines += [f"used        {args.used} ({len(rows)} pins, {len(used)} spares)",
+                  f"base        {args.base_def} ({len(base_nets)} nets)"]
 
     # ------------------------------------------------------------------------
     # 1 Count by function and cell
     # ------------------------------------------------------------------------
     by_function = defaultdict(int)
     by_cell = defaultdict(int)
+    used_by_function = defaultdict(int)
     for name in spares:
         match = pattern.match(name)
         function = name[match.end():].rpartition("_")[0]
         by_function[function] += 1
         by_cell[components[name][0]] += 1
+        if name in used:
+            used_by_function[function] += 1
+
+    def use_columns(function, found):
+        if not args.used:
+            return ""
+        return f" {used_by_function[function]:>6} {found - used_by_function[function]:>6}"
+
+    header = f"{'function':<9} {'cell':<22} {'role':<9} {'planned':>8} {'found':>6}"
     lines += ["", "1 Count", "",
               "Spares by function, planned as clusters times the mix of the settings.", "",
-              f"{'function':<9} {'cell':<22} {'role':<9} {'planned':>8} {'found':>6}"]
+              header + (f" {'used':>6} {'free':>6}" if args.used else "")]
     for function, master, count in mix:
         expected = count * len(sites)
-        lines.append(f"{function:<9} {master:<22} {roles[function]:<9} {expected:>8} {by_function[function]:>6}")
+        lines.append(f"{function:<9} {master:<22} {roles[function]:<9} {expected:>8} {by_function[function]:>6}"
+                     + use_columns(function, by_function[function]))
         if by_function[function] != expected:
             faults.append(f"count: {by_function[function]} {function} spares, planned {expected}")
     for function in sorted(set(by_function) - {function for function, _, _ in mix}):
-        lines.append(f"{function:<9} {'-':<22} {'-':<9} {0:>8} {by_function[function]:>6}")
+        lines.append(f"{function:<9} {'-':<22} {'-':<9} {0:>8} {by_function[function]:>6}"
+                     + use_columns(function, by_function[function]))
         faults.append(f"count: {by_function[function]} spares of unplanned function {function}")
-    lines.append(f"{'total':<9} {'':<22} {'':<9} {len(planned):>8} {len(spares):>6}")
+    total_columns = f" {len(used):>6} {len(spares) - len(used):>6}" if args.used else ""
+    lines.append(f"{'total':<9} {'':<22} {'':<9} {len(planned):>8} {len(spares):>6}" + total_columns)
 
     cell_plan = defaultdict(int)
     for _, master, count in mix:
@@ -591,6 +666,15 @@ def check(args):
     def describe(result):
         return "/".join(str(part) for part in result if part is not None)
 
+    def listed_fault(inst, pin):
+        """How a pin is off its row, or None; a net of - leaves the pin open."""
+        want = listed[(inst, pin)]
+        net = pin_net.get((inst, pin))
+        if want == OPEN:
+            others = [(i, p) for i, p in net_pins.get(net, []) if (i, p) != (inst, pin)]
+            return f"is on {net} with {len(others)} more pins, listed open" if net and others else None
+        return None if net == want else f"is on {net or 'no net'}, listed on {want}"
+
     enable_cache = {}
 
     def on_scan_enable(net):
@@ -633,6 +717,7 @@ def check(args):
         return None
 
     checked_pins = 0
+    listed_pins = 0
     lockups = 0
     gates_on_leaf = {}
     for cluster in sites:
@@ -648,16 +733,19 @@ def check(args):
         clock = pin_net.get((gate, "GCLK")) if gate else None
 
         # Low net: the tie-low drives, only the cluster loads
+        low_name = listed.get((tie, tie_pins[0]), f"{cluster}_low") if tie_pins else f"{cluster}_low"
         if low is None:
             if tie:
                 faults.append(f"connections: {tie} {tie_pins[0]} drives no net")
         else:
-            if low != f"{cluster}_low":
-                faults.append(f"connections: {cluster} tie-low drives {low}, not {cluster}_low")
+            if low != low_name:
+                faults.append(f"connections: {cluster} tie-low drives {low}, not {low_name}")
             for inst, pin in net_pins[low]:
+                if inst in names and listed.get((inst, pin), low) != low:
+                    continue
                 if inst == "PIN":
                     faults.append(f"connections: {low} holds port {pin}")
-                elif inst not in names:
+                elif inst not in names and listed.get((inst, pin)) != low:
                     faults.append(f"connections: {low} holds {inst} {pin} from outside {cluster}")
                 elif direction(inst, pin) == "OUTPUT" and inst != tie:
                     faults.append(f"connections: {low} is driven by {inst} {pin} as well")
@@ -669,6 +757,8 @@ def check(args):
         else:
             for inst, pin in net_pins[clock]:
                 if (inst, pin) == (gate, "GCLK") or (inst in by_role["flop"] and pin == "CLK"):
+                    continue
+                if listed.get((inst, pin)) == clock:
                     continue
                 latch = (inst in members and inst in components and components[inst][0] == lockup_master
                          and pin == "CLK")
@@ -691,7 +781,10 @@ def check(args):
                 checked_pins += 1
                 net = pin_net.get((name, pin))
                 fault = None
-                if want == "open":
+                if (name, pin) in listed:
+                    listed_pins += 1
+                    fault = listed_fault(name, pin)
+                elif want == "open":
                     others = [(i, p) for i, p in net_pins.get(net, []) if (i, p) != (name, pin)]
                     if net is not None and others:
                         fault = f"is on {net} with {len(others)} more pins, planned unconnected"
@@ -732,7 +825,8 @@ def check(args):
                             fault = f"is fed from {describe(driver)}, not from {previous} {out} as the chain lists"
                 elif want == "chain out":
                     after = chain_neighbour(name, 1)
-                    loads = trace_forward(net, (name, pin))
+                    # Pins that the list moves onto the chain net are judged by their own rows.
+                    loads = [load for load in trace_forward(net, (name, pin)) if load[:2] not in listed]
                     if name not in members:
                         fault = "is on no scan chain"
                     elif after is None:
@@ -750,6 +844,8 @@ def check(args):
     lines += ["", "4 Connections", "",
               f"{checked_pins} spare pins checked against the plan, {lockups} lockup latch clock pins on the",
               "spare clock nets."]
+    if args.used:
+        lines.append(f"{listed_pins} of them were checked against the list instead, on {len(used)} used spares.")
     if tree_built:
         shared = sum(gates_on_leaf.values())
         lines.append(f"Clock tree built: {len(gates_on_leaf)} spare clock gates on free branches of {args.clock}, "
@@ -765,19 +861,32 @@ def check(args):
     cells = []
     for name, component in components.items():
         master = masters[component[0]]
-        if (component[2] is None or name in spares or not master.kind.startswith("CORE")
+        if (component[2] is None or (name in spares and name not in used) or not master.kind.startswith("CORE")
                 or master.kind.startswith(PHYSICAL_CLASSES) or master.kind.startswith("ENDCAP")):
             continue
         cells.append(name)
     points = [centre_of(components[name], masters) for name in cells]
-    lines += ["", "5 Reach", "",
-              f"Manhattan distance between cell centres from each of {len(cells)} placed standard cells",
-              f"to the nearest spare of each function (limit {reach_limit:.1f} um).", "",
-              f"{'function':<9} {'spares':>6} {'worst_um':>9} {'over':>6}  {'cell':<50} {'x':>8} {'y':>8}  nearest spare"]
+    columns = f"{'worst_um':>9} {'over':>6}  {'cell':<50} {'x':>8} {'y':>8}  nearest spare"
+    if args.used:
+        # A change uses up spares, so the free reach grows past the placement limit by design.
+        # It is reported for the next change and not held to the limit.
+        lines += ["", "5 Reach", "",
+                  f"Manhattan distance between cell centres from each of {len(cells)} placed standard cells,",
+                  "the used spares among them, to the nearest free spare of each function. The limit of",
+                  f"{reach_limit:.1f} um holds for the layout as released and is shown as cells over it only.", "",
+                  f"{'function':<9} {'free':>6} " + columns]
+    else:
+        lines += ["", "5 Reach", "",
+                  f"Manhattan distance between cell centres from each of {len(cells)} placed standard cells",
+                  f"to the nearest spare of each function (limit {reach_limit:.1f} um).", "",
+                  f"{'function':<9} {'spares':>6} " + columns]
     worst_reach = (0.0, None)
     for function, master, _ in mix:
         targets = [name for name in spares if name in planned and planned[name][1] == function
-                   and components[name][2] is not None]
+                   and components[name][2] is not None and name not in used]
+        if args.used and points and not targets:
+            lines.append(f"{function:<9} {0:>6}  no free spare left")
+            continue
         if not targets or not points:
             faults.append(f"reach: no placed {function} spare or no cell to reach")
             continue
@@ -786,7 +895,7 @@ def check(args):
         x, y = points[worst]
         lines.append(f"{function:<9} {len(targets):>6} {distance:>9.2f} {over:>6}  {cells[worst]:<50} "
                      f"{x:>8.3f} {y:>8.3f}  {targets[target]}")
-        if distance > reach_limit:
+        if distance > reach_limit and not args.used:
             faults.append(f"reach: {function} {distance:.2f} um at {cells[worst]} ({x:.3f}, {y:.3f}), "
                           f"{over} cells over {reach_limit:.1f} um")
         if distance > worst_reach[0]:
@@ -827,12 +936,50 @@ def check(args):
         lines.append(f"largest nearest-cluster gap   {spacing[far][0]:>9.2f} um ({far} to {spacing[far][1]})")
 
     # ------------------------------------------------------------------------
+    # 7 Listed connections
+    # ------------------------------------------------------------------------
+    if args.used:
+        lines += ["", "7 Listed connections", "",
+                  f"Each row of {args.used} against the layout. A spare pin is judged in section 4,",
+                  "a pin of any other cell here.", "",
+                  f"{'instance':<50} {'pin':<5} {'listed net':<30} {'found net':<30} verdict"]
+        for inst, pin, first, second in repeated:
+            faults.append(f"list: {inst} {pin} is listed twice, on {first} and on {second}")
+        for inst, pin, net in rows:
+            found = pin_net.get((inst, pin))
+            if inst not in components:
+                state = "no such instance"
+                faults.append(f"list: {inst} is not in the layout")
+            elif pin not in masters[components[inst][0]].pins:
+                state = "no such pin"
+                faults.append(f"list: {inst} ({components[inst][0]}) has no pin {pin}")
+            elif listed_fault(inst, pin):
+                state = "open" if found is None else "off the list"
+                if inst not in spares:
+                    faults.append(f"connections: {inst} {pin} {listed_fault(inst, pin)}")
+            else:
+                state = "as listed"
+            fresh = net.startswith("eco_")
+            if net != OPEN and fresh and net in base_nets:
+                faults.append(f"list: {net} is a net of {args.base_def} already, so it takes no eco_ name")
+            elif net != OPEN and not fresh and net not in base_nets:
+                faults.append(f"list: {net} is neither a net of {args.base_def} nor an eco_ net")
+            role = "spare" if pattern.match(inst) else "cell"
+            lines.append(f"{inst:<50} {pin:<5} {net:<30} {found or '-':<30} {state} ({role})")
+
+    # ------------------------------------------------------------------------
     # Faults and verdict
     # ------------------------------------------------------------------------
     lines += ["", "Faults", ""]
     lines += faults if faults else ["none"]
     if faults:
         verdict = f"spare check: FAIL, {len(faults)} faults, first: {faults[0]}"
+    elif args.used:
+        others = sum(inst not in spares for inst, _, _ in rows)
+        verdict = (f"spare check: PASS, {len(centres)} clusters, {len(used)} spares used as listed "
+                   f"({listed_pins} pins), {len(spares) - len(used)} free as planned, {others} other pins "
+                   f"as listed, free reach at most {worst_reach[0]:.1f} um ({worst_reach[1]}), "
+                   f"detector and ring area at {share:.2f} of the uniform density")
     else:
         verdict = (f"spare check: PASS, {len(centres)} clusters, {len(spares)} spares as planned, "
                    f"reach at most {worst_reach[0]:.1f} um ({worst_reach[1]}), "
@@ -852,7 +999,11 @@ def main():
     parser.add_argument("--clock", default="core_clk")
     parser.add_argument("--clock-taps", default="clk_core_tap_*")
     parser.add_argument("--report", required=True)
+    parser.add_argument("--used", help="list of used spares and their connections")
+    parser.add_argument("--base-def", help="layout that the change starts from, for the net names of the list")
     args = parser.parse_args()
+    if args.used and not args.base_def:
+        parser.error("--used needs --base-def")
 
     try:
         if not Path(args.settings).exists():

@@ -190,6 +190,87 @@ def resize_and_connect(text, instance):
     return text[:start] + ";\n".join(statements) + text[stop_at:]
 
 
+def listed_spare_pins(listing):
+    """Spare pins of a list of used spares, as instance, pin and net."""
+    if not Path(listing).exists():
+        stop(f"missing list {listing}")
+    rows = []
+    for line in Path(listing).read_text().splitlines():
+        fields = line.split("#", 1)[0].split()
+        if len(fields) == 3 and re.match(r"spare_r\d+_c\d+_", fields[0]) and fields[2] != "-":
+            rows.append((fields[0].replace("\\", ""), fields[1], fields[2]))
+    if not rows:
+        stop(f"{listing} lists no spare pin")
+    return rows
+
+
+def listed_spare_pin(listing, row):
+    rows = listed_spare_pins(listing)
+    if not 1 <= row <= len(rows):
+        stop(f"{listing} has {len(rows)} spare rows, not a row {row}")
+    return rows[row - 1]
+
+
+def used_spare_rewired(text, listing, row):
+    """Puts a listed spare pin on its cluster's tie-low net instead of its listed net."""
+    inst, pin, net = listed_spare_pin(listing, row)
+    cluster = re.match(r"spare_r\d+_c\d+", inst).group(0)
+    if net == f"{cluster}_low":
+        stop(f"{inst} {pin} is listed on {net} already")
+    print(f"{inst} {pin}: moved onto {cluster}_low, listed on {net}")
+    return rewire(text, inst, pin, f"{cluster}_tielo_0", "L")
+
+
+def listed_pin_open(text, listing, row):
+    """Takes a listed spare pin off every net."""
+    inst, pin, net = listed_spare_pin(listing, row)
+    start, stop_at = section_span(text, "NETS")
+    statements = text[start:stop_at].split(";\n")
+    token = re.compile(rf"\(\s*{name_pattern(inst)}\s+{re.escape(pin)}\s*\)[ \t]*")
+    index = next((k for k, s in enumerate(statements) if token.search(s.split("+")[0])), None)
+    if index is None:
+        stop(f"{inst} {pin} is on no net")
+    found = token.search(statements[index])
+    statements[index] = statements[index][:found.start()] + statements[index][found.end():]
+    print(f"{inst} {pin}: left open, listed on {net}")
+    return text[:start] + ";\n".join(statements) + text[stop_at:]
+
+
+def supply_via_moved(text, net, cut):
+    """Moves the first via of a supply net with a cut on one layer by one track of the metal above."""
+    start, stop_at = section_span(text, "VIAS")
+    names = {}
+    for match in re.finditer(r"^\s*-\s+(\S+)(.*?);\s*$", text[start:stop_at], re.M):
+        layers = re.search(r"\+ LAYERS (\S+) (\S+) (\S+)", match.group(2))
+        rects = re.findall(r"\+ RECT (\S+)", match.group(2))
+        if layers and layers.group(2) == cut:
+            names[match.group(1)] = layers.group(3)
+        elif cut in rects:
+            names[match.group(1)] = [layer for layer in rects if layer != cut][-1]
+    if not names:
+        stop(f"no via with a cut on {cut} among the DEF's vias")
+    start, stop_at = section_span(text, "SPECIALNETS")
+    body = text[start:stop_at]
+    found = re.search(rf"^\s*-\s+{name_pattern(net)}\s.*?;$", body, re.M | re.S)
+    if not found:
+        stop(f"no special net {net}")
+    statement = found.group(0)
+    via = re.compile(r"(\(\s*)(-?\d+)(\s+-?\d+\s*\)\s+)(\S+)\s*$", re.M)
+    match = next((m for m in via.finditer(statement) if m.group(4) in names), None)
+    if match is None:
+        stop(f"{net} has no via with a cut on {cut}")
+    layer = names[match.group(4)]
+    tracks = re.search(rf"^TRACKS X -?\d+ DO \d+ STEP (\d+) LAYER {re.escape(layer)} ;", text, re.M)
+    if not tracks:
+        stop(f"no X tracks on {layer}")
+    x = int(match.group(2))
+    moved = x + int(tracks.group(1))
+    statement = statement[:match.start(2)] + str(moved) + statement[match.end(2):]
+    print(f"{net}: via {match.group(4)} at x {x} moved to {moved}, one {layer} track")
+    body = body[:found.start()] + statement + body[found.end():]
+    return text[:start] + body + text[stop_at:]
+
+
 # ----------------------------------------------------------------------------
 # Main
 # ----------------------------------------------------------------------------
@@ -221,6 +302,15 @@ def main():
     removed.add_argument("cluster")
     resized = faults.add_parser("spare_resized_connected", help="size a spare up and connect its output")
     resized.add_argument("instance")
+    rewired = faults.add_parser("spare_used_rewired", help="put a listed spare pin on its cluster's tie-low net")
+    rewired.add_argument("listing", help="list of used spares")
+    rewired.add_argument("row", type=int, nargs="?", default=1, help="spare row of the list, from 1")
+    opened = faults.add_parser("spare_listed_open", help="take a listed spare pin off its net")
+    opened.add_argument("listing", help="list of used spares")
+    opened.add_argument("row", type=int, nargs="?", default=1, help="spare row of the list, from 1")
+    via_moved = faults.add_parser("supply_via_moved", help="move a supply via by one track")
+    via_moved.add_argument("net")
+    via_moved.add_argument("cut", help="cut layer of the via, such as V2")
     args = parser.parse_args()
 
     path = Path(args.def_file)
@@ -241,6 +331,12 @@ def main():
         text = remove_cluster(text, args.cluster)
     elif args.fault == "spare_resized_connected":
         text = resize_and_connect(text, args.instance)
+    elif args.fault == "spare_used_rewired":
+        text = used_spare_rewired(text, args.listing, args.row)
+    elif args.fault == "spare_listed_open":
+        text = listed_pin_open(text, args.listing, args.row)
+    elif args.fault == "supply_via_moved":
+        text = supply_via_moved(text, args.net, args.cut)
     else:
         text = move_to_layer(text, args.net, args.old, args.new)
     path.write_text(text)
