@@ -22,6 +22,9 @@
 #   net23530   its complement
 #   net10926   the capture term of the configuration gate's enable
 #
+# The flag register holds the flag itself, as the synthesized reference
+# does, and its QN output is inverted for every reader.
+#
 # A net of "-" leaves the pin open: the two inverters that drove the read
 # data registers are left off the path.
 #
@@ -81,8 +84,8 @@ _135872_                            Y     -
 spare_r5_c04_aoi22_0                A1    _056243_
 spare_r5_c04_aoi22_0                A2    _015772_
 spare_r5_c04_aoi22_0                Y     eco_status_read_n
-spare_r5_c04_buf_0                  A     spare_r5_c03_sdf_0_scan_qn
-spare_r5_c04_buf_0                  Y     eco_error_flag
+spare_r5_c04_inv_1                  A     spare_r5_c03_sdf_0_scan_qn
+spare_r5_c04_inv_1                  Y     eco_error_flag
 spare_r5_c05_nand2_0                A     eco_register_answer
 spare_r5_c05_nand2_0                B     eco_error_flag
 spare_r5_c05_nand2_0                Y     eco_error_read_n
@@ -103,12 +106,16 @@ spare_r5_c03_oai22_0                B1    net23498
 spare_r5_c03_oai22_0                Y     eco_error_keep_n
 spare_r5_c03_inv_0                  A     eco_error_keep_n
 spare_r5_c03_inv_0                  Y     eco_error_keep
-spare_r5_c03_aoi22_0                A1    spare_r5_c03_sdf_0_scan_qn
+spare_r5_c03_inv_1                  A     spare_r5_c03_sdf_0_scan_qn
+spare_r5_c03_inv_1                  Y     eco_error_state
+spare_r5_c03_aoi22_0                A1    eco_error_state
 spare_r5_c03_aoi22_0                A2    eco_error_keep
 spare_r5_c03_aoi22_0                B1    net23498
 spare_r5_c03_aoi22_0                B2    eco_error_set
 spare_r5_c03_aoi22_0                Y     eco_error_next_n
-spare_r5_c03_sdf_0                  D     eco_error_next_n
+spare_r5_c03_inv_2                  A     eco_error_next_n
+spare_r5_c03_inv_2                  Y     eco_error_next
+spare_r5_c03_sdf_0                  D     eco_error_next
 
 # The flag's clock gate opens on the configuration gate's three terms
 spare_r5_c03_nor2_1                 A     net23530
