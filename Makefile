@@ -127,11 +127,16 @@ check-spares-placed: flow-ci
 # Whole flow and sign-off
 # ----------------------------------------------------------------------------
 .PHONY: signoff
+# Release 1.2 and its metal-only change, release 1.3, are signed off one
+# after the other, each with its own checks.
 signoff: synth
 	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
+	$(MAKE) --no-print-directory change-layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-own || status=1; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k check-own-r13 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------

@@ -133,3 +133,58 @@ change-gds: change
 	  --outputs $(ECO_FINAL_GDS) -- \
 	  $(KLAYOUT) -zz -r flow/gds.py -rd def=$(ECO_FINAL_DEF) -rd platform=$(PLATFORM_DIR) \
 	  -rd out=$(ECO_FINAL_GDS)
+
+# ----------------------------------------------------------------------------
+# Own checks of the change
+# ----------------------------------------------------------------------------
+# The start checks alone, on the base as it stands, so that a planted change
+# of the base is not built away first.
+.PHONY: check-change-base
+check-change-base:
+	@mkdir -p $(ECO_CHANGE_DIR)
+	@python3 flow/change_guard.py --base $(BASE_DEF) --checksum $(ECO_CHECKSUM) \
+	  --connections $(ECO_CONNECTIONS) --out $(ECO_CHANGE_DIR)/nets_checked.txt
+
+# The release's layout checks run on the change's layout in a sub-make whose
+# level folder is the change's. The change's final files are taken as they
+# are there, so that the sub-make never starts a layout flow of its own.
+# The floorplan and the chains are release 1.2's, which the change keeps.
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
+                 -o $(ECO_FINAL_DEF) -o $(ECO_FINAL_ODB) -o $(ECO_FINAL_GDS) \
+                 BUILD_DIR=$(ECO_DIR) FLOORPLAN_DEF=$(BUILD_DIR)/2_1_floorplan.def \
+                 SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt RTL_FILES="$(ECO_RTL_FILES)"
+ECO_LAYOUT_CHECKS := check-clock-layers check-clock-slew check-vt check-layout-figures check-scan-shift \
+                     check-xprop gate-duty
+ECO_OWN_CHECKS    := check-change-base supply-compare $(ECO_LAYOUT_CHECKS) lockstep-r13 formal-compare-r13 \
+                     check-spares-r13 mask-changes
+
+.PHONY: check-own-r13
+check-own-r13: eco-sources
+	@passed=0; failed=0; failures=""; \
+	for check in $(ECO_OWN_CHECKS); do \
+	  start=$$(date +%s); \
+	  case " $(ECO_LAYOUT_CHECKS) " in \
+	    *" $$check "*) command="$(ECO_CHECK_MAKE) $$check" ;; \
+	    *) command="$(CHECK_MAKE) $$check" ;; \
+	  esac; \
+	  if $$command; then passed=$$((passed + 1)); \
+	  else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
+	  echo "$$check: $$(( $$(date +%s) - start )) s"; \
+	done; \
+	echo "check-own-r13: failed:$${failures:- none}"; \
+	echo "check-own-r13: $$passed passed, $$failed failed"; \
+	test $$failed -eq 0
+
+# ----------------------------------------------------------------------------
+# Sign-off of the change
+# ----------------------------------------------------------------------------
+ECO_SIGNOFF_CONFIG := signoff/imd_r13.toml
+
+.PHONY: change-layout signoff-r13
+change-layout: eco-synth change change-gds change-reports
+
+signoff-r13: change-layout
+	@status=0; \
+	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k check-own-r13 || status=1; \
+	exit $$status
