@@ -23,7 +23,9 @@
 #   net10926   the capture term of the configuration gate's enable
 #
 # The flag register holds the flag itself, as the synthesized reference
-# does, and its QN output is inverted for every reader.
+# does, and its QN output is inverted for every reader. It is the spare flop
+# that follows a lockup latch in its chain, so that no other spare flop
+# feeds a register that the equivalence check pairs.
 #
 # A net of "-" leaves the pin open: the two inverters that drove the read
 # data registers are left off the path.
@@ -84,8 +86,8 @@ _135872_                            Y     -
 spare_r5_c04_aoi22_0                A1    _056243_
 spare_r5_c04_aoi22_0                A2    _015772_
 spare_r5_c04_aoi22_0                Y     eco_status_read_n
-spare_r5_c04_inv_1                  A     spare_r5_c03_sdf_0_scan_qn
-spare_r5_c04_inv_1                  Y     eco_error_flag
+spare_r5_c04_buf_0                  A     eco_error_state
+spare_r5_c04_buf_0                  Y     eco_error_flag
 spare_r5_c05_nand2_0                A     eco_register_answer
 spare_r5_c05_nand2_0                B     eco_error_flag
 spare_r5_c05_nand2_0                Y     eco_error_read_n
@@ -106,7 +108,7 @@ spare_r5_c03_oai22_0                B1    net23498
 spare_r5_c03_oai22_0                Y     eco_error_keep_n
 spare_r5_c03_inv_0                  A     eco_error_keep_n
 spare_r5_c03_inv_0                  Y     eco_error_keep
-spare_r5_c03_inv_1                  A     spare_r5_c03_sdf_0_scan_qn
+spare_r5_c03_inv_1                  A     spare_r4_c02_sdf_1_scan_qn
 spare_r5_c03_inv_1                  Y     eco_error_state
 spare_r5_c03_aoi22_0                A1    eco_error_state
 spare_r5_c03_aoi22_0                A2    eco_error_keep
@@ -115,7 +117,7 @@ spare_r5_c03_aoi22_0                B2    eco_error_set
 spare_r5_c03_aoi22_0                Y     eco_error_next_n
 spare_r5_c03_inv_2                  A     eco_error_next_n
 spare_r5_c03_inv_2                  Y     eco_error_next
-spare_r5_c03_sdf_0                  D     eco_error_next
+spare_r4_c02_sdf_1                  D     eco_error_next
 
 # The flag's clock gate opens on the configuration gate's three terms
 spare_r5_c03_nor2_1                 A     net23530
@@ -124,4 +126,4 @@ spare_r5_c03_nor2_1                 Y     eco_error_enable_n
 spare_r5_c03_nand2_0                A     eco_error_enable_n
 spare_r5_c03_nand2_0                B     eco_pending_n
 spare_r5_c03_nand2_0                Y     eco_error_enable
-spare_r5_c03_icg_0                  ENA   eco_error_enable
+spare_r4_c02_icg_0                  ENA   eco_error_enable
