@@ -50,6 +50,7 @@ OPENROAD         ?= openroad
 
 # The project's own checks of what the sign-off command does not measure
 include scripts/checks.mk
+include scripts/bus_budgets.mk
 include tests/lockstep/lockstep.mk
 include tests/duty/duty.mk
 include tools/formal_compare.mk
@@ -59,6 +60,8 @@ include scripts/spares.mk
 include eco/eco.mk
 include eco/compare.mk
 include eco/spares.mk
+include eco/bench.mk
+include eco/handoff.mk
 
 .DEFAULT_GOAL := check
 
@@ -90,8 +93,8 @@ TABLES_DIR := $(CI_DIR)/tables
 GENERATED  := rtl/imd_nco_rom.sv rtl/imd_coef_rom.sv model/imd_tables.py
 
 .PHONY: check check-model check-lint check-tables check-bench check-early check-floorplan check-spares-placed
-CHECK_STEPS := check-model check-lint check-tables check-bench gate-duty flow-ci equiv check-early check-floorplan \
-               check-spares-placed
+CHECK_STEPS := check-model check-lint check-tables check-bench check-bench-r13 gate-duty flow-ci equiv check-early \
+               check-floorplan check-spares-placed
 
 check: $(CHECK_STEPS)
 	@echo "check: $(words $(CHECK_STEPS)) passed, 0 failed"

@@ -79,7 +79,8 @@
       "+test=reset_sweep",
       "+test=close_frames",
       "+test=full_bin",
-      "+test=overload"
+      "+test=overload",
+      "+test=access_error"
     ]
   },
   "spec": "doc/spec.rst",
