@@ -19,6 +19,13 @@ mean clock arrival at the block's registers. Every input is driven by
 ``BUFx2_ASAP7_75t_L`` and every output drives 4 fF. The block has 745
 signal pins. The tables below are written for ``NUM_LANES`` = 3.
 
+This document covers releases 1.2 and 1.3. Release 1.3 is a metal-only
+change of release 1.2 and adds two things to the register file: the access
+error flag ``STATUS[24]`` and the ``REVISION`` register at 0x0020. Entries
+marked release 1.3 are absent from release 1.2. Section 4.4 gives what
+software sees in each release. Everything else in this document holds for
+both.
+
 2 Ports
 =======
 
@@ -197,7 +204,8 @@ side. The steps are these:
 3. The register file performs the access, loads its read-data and error
    hold registers and raises the acknowledge. A register access takes one
    cycle for this, and an ``ENTRY_LO`` read waits for the lane's detector
-   (section 4.3).
+   (section 4.3). In release 1.3 an access that ends with an error also
+   sets ``STATUS[24]`` at that edge (section 3.4).
 4. Two ``ring_clk`` edges after the acknowledge rises, the ring node loads
    ``ring_prdata`` and ``ring_pslverr`` from the hold registers, raises
    ``ring_pready`` for one cycle and drops the request.
@@ -240,14 +248,27 @@ states, so back-to-back transfers take 60 ns each.
 An access that fails completes with ``ring_pslverr`` high and
 ``ring_prdata`` zero, for the causes below.
 
-==============================================  ===================================  ===========
-Cause                                           Effect of a write                    Wait states
-==============================================  ===================================  ===========
-address maps to no register                     none                                 4
-``ring_paddr[1:0]`` not zero                    none                                 4
-write to a read-only register                   none                                 4
-core in reset                                   may or may not have taken effect     1
-==============================================  ===================================  ===========
+==============================  ================================  ===========  ==============================
+Cause                           Effect of a write                 Wait states  ``STATUS[24]``, release 1.3
+==============================  ================================  ===========  ==============================
+address maps to no register     none                              4            set
+``ring_paddr[1:0]`` not zero    none                              4            set
+write to a read-only register   none                              4            set
+core in reset                   may or may not have taken effect  1            not set
+==============================  ================================  ===========  ==============================
+
+The first three causes are decoded by the register file, and in release
+1.3 it records each of them in ``STATUS[24]``. The flag is set at the core
+clock edge at which the register file loads its error hold register and
+raises the acknowledge (section 3.2, step 3). The ring node raises
+``ring_pready`` with ``ring_pslverr`` two to three ``ring_clk`` cycles
+later, so the flag is always set before the master sees the error. The
+core takes the next access only after the ring node has dropped the
+request and seen the acknowledge low. Every transfer that the master
+starts after the erroring one therefore sees the flag, the first
+``STATUS`` read included, unless a write of 1 to the bit or a core reset
+came between. The last cause is the ring node's own answer while the core
+is in reset, and it is not recorded.
 
 The ring node learns of a core reset from a flag that ``core_rst_n`` sets
 asynchronously and that then passes two more ``ring_clk`` stages. The flag
@@ -279,9 +300,11 @@ Address                    Name                  Access  Reset           Fields
 0x0008                     ``FRAME_COUNT``       RO      0               [15:0] frame starts since the core reset, wraps
 0x000C                     ``STATUS``            W1C     0               [3:0] FIFO overflow of band b in bit b,
                                                                          [10:8] saturation of lane l in bit 8+l,
-                                                                         [18:16] queue overflow of lane l in bit 16+l
+                                                                         [18:16] queue overflow of lane l in bit 16+l,
+                                                                         [24] access error (release 1.3)
 0x0010 + 4l                ``DISCARD_COUNT[l]``  RO      0               [15:0] updates discarded before the first frame
                                                                          start, saturating at 65535
+0x0020                     ``REVISION``          RO      0x0000_0001     [7:0] metal revision (release 1.3)
 0x0100 + 0x40l             ``SHIFT[l]``          RW      0               [3:0] right shift of the coherent sums
 0x0110 + 0x40l + 4b        ``FREQ[l][b]``        RW      0               [31:0] NCO frequency word of lane l, band b
 0x1000 (l+1) + 8e          ``ENTRY_LO[l][e]``    RO      0               [31:0] entry bits 31 to 0, captures bits 63 to 32
@@ -289,9 +312,11 @@ Address                    Name                  Access  Reset           Fields
 =========================  ====================  ======  ==============  ===================================================
 
 Every other address is unmapped and answers with ``ring_pslverr``. That
-includes the unused words between the registers above, 0x1800 to 0x1FFF
-of each lane's entry window and every address from 0x4000 up. Entry e is
-band x 64 + bin.
+includes the unused words between the registers above, 0x001C (which holds
+``DISCARD_COUNT[3]`` in a four-lane build), 0x1800 to 0x1FFF of each
+lane's entry window and every address from 0x4000 up. Entry e is
+band x 64 + bin. In release 1.2 0x0020 is unmapped as well, and
+``STATUS[24]`` reads as zero and ignores a write.
 
 4.2 Fields
 ----------
@@ -311,6 +336,19 @@ was dropped at a count of 1023, and a queue overflow is a CIC output that
 met a full MAC queue. ``DISCARD_COUNT[l]`` counts the updates of lane l
 that arrived before the first frame start after the core reset, while the
 lane was enabled.
+
+In release 1.3 ``STATUS[24]`` is set by every access that the register
+file answers with an error (section 3.4). Such an access has an unmapped
+or unaligned address, or writes to a read-only register, in the detector
+entry windows as well as elsewhere. Like the other flags it is cleared by writing 1 to
+it and by a core reset. A write of 1 to bit 24 together with other bits
+clears each of them, and a write of 0 leaves the flag as it is.
+
+``REVISION`` gives the metal revision of the layout in bits 7 to 0, which
+is 1 in release 1.3. Bits 31 to 8 read as zero. A write to ``REVISION``
+answers with ``ring_pslverr`` and sets ``STATUS[24]``, as any write to a
+read-only register does. 0x0021 to 0x0023 are unaligned and answer with
+an error.
 
 4.3 Detector Entries
 --------------------
@@ -356,11 +394,35 @@ swap their banks, and ring accesses follow one another at least 60 ns
 apart. A swap that comes before an entry read has therefore always been
 counted when the second ``FRAME_COUNT`` read takes place.
 
+4.4 Releases Seen by Software
+-----------------------------
+
+Both releases carry the same ``ID``, so a driver tells them apart by a
+read of ``REVISION``. The table lists the accesses that differ between
+the releases, and 0x001C, which stays unmapped in both.
+
+===================================  ==================================  ======================================
+Access                               Release 1.2                         Release 1.3
+===================================  ==================================  ======================================
+read of 0x0020                       ``ring_pslverr``, data zero         OKAY, 0x0000_0001
+write to 0x0020                      ``ring_pslverr``                    ``ring_pslverr``, sets ``STATUS[24]``
+access answered with an error        ``STATUS`` unchanged                sets ``STATUS[24]``
+read of ``STATUS``                   bit 24 zero                         bit 24 is the access error flag
+write of 1 to ``STATUS[24]``         no effect                           clears the flag
+access to 0x001C                     ``ring_pslverr``                    ``ring_pslverr``
+===================================  ==================================  ======================================
+
+A driver takes an error answer to the ``REVISION`` read as revision 0,
+which is release 1.2, and the low byte otherwise. It reads
+``STATUS[24]`` only where the revision is 1 or more. The ``REVISION``
+read does not set ``STATUS[24]`` in either release, because release 1.2
+has no flag and release 1.3 answers the read with OKAY.
+
 5 Timing of Effects
 ===================
 
 The table gives the core cycle in which an input takes effect, for a value
-at the ports in core cycle t and for a ring write that the register file
+at the ports in core cycle t and for a ring access that the register file
 performs in core cycle w.
 
 ==========================================  ===========================================================
@@ -372,6 +434,8 @@ Input                                       Effect
 ``frm_strobe`` with another bin             new bin for every update that starts from t+4
 write of ``LANE_EN``, ``SHIFT``, ``FREQ``   register value from w+1
 write of 1 to a ``STATUS`` bit              bit clear from w+1 unless its event comes in w
+access with an error (release 1.3)          ``STATUS[24]`` set from w+1, with the error hold register
+                                            and the acknowledge
 ==========================================  ===========================================================
 
 A detector update starts when it reads its entry from the SRAM, a variable
@@ -420,8 +484,12 @@ bin strobe and update in flight     The update keeps the bin latched at its read
                                     and MAC engine state for one cycle before it accepts samples. A
                                     disabled lane takes no updates, but its detector still swaps and can be
                                     read.
-``STATUS`` write 1 and an event     The bit stays set.
+``STATUS`` write 1 and an event     The bit stays set. ``STATUS[24]`` never meets its clear (below).
 in the same cycle
+``STATUS[24]`` error and clear      Never in one cycle. The register file performs one access at a time, and a
+(release 1.3)                       write to ``STATUS`` is mapped and writable, so it never errors. An error
+                                    followed at once by a write of 1 to bit 24 leaves the flag clear, and a
+                                    clear followed at once by an error leaves it set.
 band sample at a full FIFO          The sample is dropped and its band's overflow bit is set, even in a cycle
                                     in which the sequencer pops that FIFO.
 CIC output at a full MAC queue      The output is dropped and the lane's queue overflow bit is set, even in a
@@ -435,6 +503,16 @@ ring reset and ring access          The transfer is abandoned. An access that th
                                     high word) and its answer is discarded. While the node is in reset
                                     ``ring_pready`` stays low, and the first access after the reset is served
                                     normally.
+ring reset and an erroring access   In release 1.3 an erroring access that the core has taken completes there
+(release 1.3)                       and sets ``STATUS[24]``. Its answer is discarded, so the flag may be set
+                                    although the master never saw the error. An access that the core had not
+                                    taken before the reset leaves the flag as it was.
+core reset and an erroring access   In release 1.3 the reset clears the flag if the register file performed
+(release 1.3)                       the access before it, so the flag then reads zero after the reset. A reset
+                                    that ends before the register file has seen the request leaves the access
+                                    to be performed after it, which sets the flag, as a write may take effect
+                                    just after the reset. The access ends with ``ring_pslverr`` in either
+                                    case, from the register file or from the ring node.
 ``ENTRY_HI`` without a preceding    Returns the word captured by the most recent completed ``ENTRY_LO`` read
 ``ENTRY_LO``                        of any lane and entry, or zero if there was none since the core reset.
                                     It ends with OKAY.
