@@ -33,7 +33,9 @@ cells with the same flops, and the release layout places 105,925 cells
 (run 09), against the specification's ceiling of 106,000 synthesized
 cells. Release 1.1 adds 29 clock gates (section 8), and its netlist has
 75,190 cells with the same flops, and its layout places 108,879 cells
-without the SRAMs (runs 12 and 13).
+without the SRAMs (runs 12 and 13). Release 1.2 adds spare cells to
+release 1.1's design (section 9), and release 1.3 changes release 1.2's
+register file in the metal layers alone (section 10).
 
 1.1 Rates
 ---------
@@ -866,9 +868,297 @@ the output to its own nets and routes them in the metal layers. No cell
 is inserted, resized or moved, so the routed-design ECO stage does not
 run, and a hold or transition repair must itself use spares. A change
 that needs a register takes a spare flop, connects its data input, and
-either moves the cluster gate's enable from ``scan_en`` to the tie-high
-cell or drives it with its own enable. The flop keeps its chain position and has
-no reset. The change lists the spares it uses, so that the spare check
-judges the others against the plan. Sign-off's frozen check compares
-such a change with this release's final database, with the base layers,
-placement, pins and outline kept.
+drives the cluster gate's enable with a net that covers every cycle in
+which the flop must load, with ``scan_en`` kept as the test enable. A gate
+whose enable is tied high would pass no edge in the flow's timer and leave
+the flop's paths untimed (section 10.2). The flop keeps its chain
+position and has no reset. The change lists the spares it uses, so that
+the spare check judges the others against the plan. Sign-off's frozen
+check compares such a change with this release's final database, with the
+base layers, placement, pins and outline kept.
+
+10 Release 1.3 Metal-Only Change
+================================
+
+Release 1.3 is the first change made on release 1.2's base layers. It adds
+the access error flag ``STATUS[24]`` and the ``REVISION`` register at
+0x0020 to the register file, as Fellhorn-IMD Intermodulation Detector
+Bank: Interface, sections 3.4 and 4 give. Every other register, port and
+timing of the interface stays as in release 1.2. The new logic is built
+from the spare cells of section 9 and connected in the metal layers alone,
+so that a respin takes new masks for M1 to M5 and V1 to V4 only.
+
+10.1 What Changes and What Stays
+--------------------------------
+
+The layout of release 1.3 keeps everything of release 1.2 except the
+wiring of the nets that the change reconnects, as the table shows.
+
+=========================================  =================================================
+Part of the layout                         Release 1.3
+=========================================  =================================================
+cells, their places and the fill           as in release 1.2, none added, removed, moved
+                                           or resized
+pins, their order and the outline          as in release 1.2
+power grid, its rails and via stacks       as in release 1.2, their shapes on M1 to M5
+                                           included
+clock tree and its trunks on M6 and M7     as in release 1.2
+wiring on M1 to M5 and V1 to V4            changed on the nets of the change only
+V5, M6, V6, M7, V7, M8, V8, M9, V9, Pad    as in release 1.2
+=========================================  =================================================
+
+The released RTL, testbench, model and scripts stay as they are, so that
+make still rebuilds release 1.2 from its own commit. The RTL and
+testbench changes are patches in ``eco/`` that make applies to copies, and
+the patched RTL is the reference of the change. The eight scan chains keep
+2,026 flops each, because the spare flop that the change takes keeps its
+place at the end of its chain.
+
+The reference model of section 3 covers the data path only, from the
+input sequencer to the detector entries and the flags that the data path
+raises. It has no register file, so release 1.3 needs no model change.
+The case files that ``model/make_cases.py`` writes for the testbench
+compare ``STATUS`` under masks that hold only the released flags (at most
+0x0007_070F), so they stay valid as well.
+
+10.2 Size of the Change
+-----------------------
+
+The decode of 0x0020 must compare all 16 address bits, because 0x0021 to
+0x0023 are unaligned and must still answer with an error, and no other
+address may alias it. The spare mix (section
+9.1) has no three- or four-input AND, so the 16 inputs take at least 15
+two-input gates in four levels. Two terms follow the decode. The read term
+sets bit 0 of the read data on a read of 0x0020, and the error term clears
+the error answer of that read (an AOI22 and an OAI22, each with one pin
+tied). The decode therefore takes at least 17 gates before inverters when
+it is built from the address bits alone. The released netlist already
+decodes groups of address bits for its own registers, and each such net
+that is found by its function rather than by its name saves the gates
+below it.
+
+The flag takes about six gates more, as listed below.
+
+=====================================  ==========================================  ====================
+Term                                   Function                                    Cells
+=====================================  ==========================================  ====================
+set or hold                            an error in the pending access, or the      AOI22
+                                       flag without a clear
+clear                                  a ``STATUS`` write with bit 24 set          NAND2
+core reset                             the synchronous reset ahead of the flop     NOR2
+flag from the flop                     the flop gives QN only                      INVx1
+read of ``STATUS``                     the flag into read data bit 24, beside      AOI22 and INVx1
+                                       the released bit
+``STATUS`` read decode                 where no released net gives it              NAND2 or NOR2
+=====================================  ==========================================  ====================
+
+The flag is held in one spare scan flop (``SDFHx1``). It has only an
+inverted output and no reset, so the synchronous core reset enters its
+data logic. Its cluster's clock gate opens on the three terms that enable
+the register file's configuration gate (a core reset, a capture or a
+pending access), which cover every cycle in which the flag can change,
+and its test enable stays ``scan_en``. A gate whose enable is tied high
+would pass no edge in the flow's timer, and the flag's paths would then go
+untimed in every stage before sign-off. The cluster's other spare flop
+shares the gate, so it takes the same edges with its data input still
+tied low. It feeds only its chain, and it costs a little clock power.
+
+Decode and flag together come to about 23 gates, most of them NAND2 and
+NOR2, of which a cluster holds three each. The change therefore takes
+four clusters or more, and some of its nets run from cluster to cluster.
+Neighbouring clusters of one grid row stand 19.4 to 22.6 um apart, but
+those of neighbouring rows about 33 um apart (22 um between the rows and
+half a pitch between their interleaved nodes). The x1 cells reach the
+90 ps limit at 33 to 39 um (section 9.1), so a net longer than about
+30 um gets a spare ``BUFx2``.
+
+The access address flops (``SDFHx1`` and ``SDFHx2``) each drive an
+inverter and up to four decode pins already. With those loads an
+``SDFHx1`` output reaches the 90 ps limit at SS with about 25 um of added
+wire at 0.1 fF/um, or about 10 um at the flow's 0.173 fF/um. The decode
+therefore takes a bit from the flop only where its first gate stands
+close by, and otherwise from that inverter or from a released decode net.
+
+10.3 Timing Estimate at SS
+--------------------------
+
+The timing of the change's paths is estimated below from the kit's slow
+Liberty tables (LVT, 0.63 V, 100 C). Each stage's delay and output
+transition are interpolated at its load and input transition. The
+assumptions are these:
+
+* Wire of 0.1 fF/um, typical of short M2 and M3 routes after extraction,
+  and 0.032 kohm/um. A net runs 3 um inside a cluster, 15 um from an
+  address flop to its first gate, 33 um between clusters of neighbouring
+  rows through a ``BUFx2``, and 20 um from the last gate to a hold
+  register.
+* A 40 ps transition at every clock pin. An address flop's output already
+  carries 2.3 fF of pins, the middle of the 1.1 to 3.3 fF that its
+  released loads take, and 10 um of wire.
+* The decode as four levels of NAND2 and NOR2, then the read and error
+  terms and the flag's terms of section 10.2.
+* Cell delays on data and launch clock derated by 1.05 x 1.06 = 1.113,
+  and the 97 ps of skew and unshared clock derate that section 5 budgets
+  within a lane, because the register file's registers stand in one
+  place. A path from the configuration gate's registers to a tap's
+  registers shares its clock down to the arm only (section 8.3). The
+  unshared part, the station and the clock below it, is about 230 ps at
+  SS by the figures of section 8.3, and 0.163 of it with 15 ps of skew
+  comes to about 52 ps, inside that budget.
+* The flag flop clocked one gate later than the register file. The spare
+  ``ICGx2`` with its two flops' clock pins takes 24.7 ps at SS. It counts
+  at 0.95 on a capture clock (+23.5 ps) and at 1.113 on a launch clock
+  (-27.5 ps).
+
+The cells' delays and output transitions at a 40 ps input transition,
+for the worst input and edge and without derate, are listed below at the
+loads of a net inside a cluster (1.3 fF) and of a net between grid rows
+(4.3 fF).
+
+===========  ================  ==============  ================  ==============
+Cell         Delay, 1.3 fF     Transition      Delay, 4.3 fF     Transition
+===========  ================  ==============  ================  ==============
+INVx1        19.8              27.0            37.1              57.5
+BUFx2        30.6              14.4            37.9              30.4
+NAND2x1      25.5              31.8            41.7              63.3
+NOR2x1       21.1              29.2            36.1              58.8
+AOI22x1      25.3              35.5            40.6              65.9
+OAI22x1      25.5              35.3            40.8              66.0
+===========  ================  ==============  ================  ==============
+
+The address flop (``SDFHx1``) takes 94.3 ps from clock to QN at 5.8 fF,
+with a 79 ps output transition, and its setup is 25.0 ps at 40 ps on data
+and clock.
+
+The period of 909 ps less 27 ps of setup uncertainty and the 97 ps above
+leaves 785 ps. The paths come out as follows, in ps.
+
+============================  =====  ============  ==============  =====  ======  ======
+Path                          Cells  Clock to QN   Logic and wire  Setup  Clock   Slack
+============================  =====  ============  ==============  =====  ======  ======
+address to ``err_hold``       8      104.9         230.2           26.1   0.0     +423.8
+address to ``rdata_hold[0]``  7      104.9         203.1           24.7   0.0     +452.3
+address to the flag flop      10     104.9         280.0           23.3   +23.5   +400.3
+flag to ``rdata_hold[24]``    3      70.5          85.5            24.7   -27.5   +576.8
+============================  =====  ============  ==============  =====  ======  ======
+
+The cells are those after the launching flop, the buffer included, and
+the clock column is the flag flop's later clock. At the flow's placement
+estimate of 0.173 fF/um the slacks fall by 22 to 58 ps, to +342 ps on the
+path into the flag flop. Setup at SS is therefore not where the change is
+at risk. Three other effects are, and the change's own timing and
+electrical reports must read them:
+
+* The new branches load released nets. An address flop's output reaches
+  79 ps of transition with a 15 um branch at 0.1 fF/um and 99 ps at
+  0.173 fF/um (section 10.2).
+* Each hold register that the change feeds (``err_hold``,
+  ``rdata_hold[0]`` and ``rdata_hold[24]``) would get two more cells ahead of
+  its data input if built as a gate behind the released inverter. Every
+  released path into those pins, from the read multiplexer and the
+  detector read data, would then grow by 52 to 56 ps with the derate,
+  which the mapping of section 10.4 avoids.
+* The flag flop's later clock costs hold at FF on the short paths into
+  it, the reset and clear terms.
+
+The spare gate's enable is set up at the gate's clock pin, which stands
+at the registers' depth below its station (section 9.3). That pin sees
+the clock later than the configuration gate at its gate station, so the
+enable has more time there than at the configuration gate itself (section
+8.3). Its setup is about 55 ps at SS for a 60 ps enable transition.
+
+These figures are estimates from the Liberty tables and assumed wire.
+The measured figures of the change come from its layout run (section
+10.5).
+
+10.4 Mapping onto Spares
+------------------------
+
+The patched RTL is synthesized by the released script, and its netlist is
+the reference of the change. The difference is mapped by hand onto 27
+spares of four clusters next to the register file, and written as the
+list ``eco/spare_connections.txt`` of pins and their new nets, which the
+change stage reads. Nets of release 1.2 that already carry a needed term
+were found by their logic function over the access registers
+(``eco/net_functions.py``), and the spares by place
+(``eco/spare_query.py``). The table lists the terms that the change
+reuses.
+
+=====================================  ==============================================
+Released net                           Function
+=====================================  ==============================================
+``_044923_``, ``_028832_``             ``access_addr[15:8]`` and ``access_addr[3:0]`` zero
+``_056243_``                           ``access_addr`` = 0x000C, a hit on ``STATUS``
+``_074364_``                           the complement of the released error term
+``_063518_``                           no ``STATUS`` write in the pending access
+``_063377_``, ``_057337_``             neither a pending access nor an entry answer;
+                                       an entry answer
+``_076385_``, ``_076389_``             the complements of the released next states of
+                                       ``rdata_hold[0]`` and ``rdata_hold[24]``
+``net23498``, ``net23530``             the synchronized core reset and its complement
+``net10926``                           the capture term of the configuration enable
+=====================================  ==============================================
+
+With these the decode of 0x0020 takes five two-input gates instead of 17,
+because the released netlist decodes bits 15 to 8 and bits 3 to 0 for its
+own registers. The 27 spares are 7 NAND2, 6 NOR2, 2 AOI22, 3 OAI22, an
+XNOR2, 4 inverters, 2 buffers, the scan flop and its clock gate, used as
+follows.
+
+==================  ==========================================================  =====
+Cluster             Function                                                    Cells
+==================  ==========================================================  =====
+``spare_r5_c04``    decode of 0x0020 and its read term, the error term without  12
+                    that read, the answer of a register access, the read of
+                    ``STATUS``, and buffers for the pending term and the flag
+``spare_r5_c05``    read data bit 0 and bit 24, and the error answer without    5
+                    the read of 0x0020
+``spare_r5_c03``    the flag's set, clear and reset terms, and the gate enable  8
+``spare_r4_c02``    the flag register and its clock gate                        2
+==================  ==========================================================  =====
+
+Three choices follow from what the release layout allows:
+
+* The error answer of a read of 0x0020 is removed at ``err_hold`` alone,
+  through the AND term of its multiplexer, and read data bit 0 is set
+  beside the released bit. The released error net itself stays as it is,
+  because it is routed on M6, and the read data of the other bits is
+  already zero on that read.
+* The configuration gate's enable net is routed on M6 and M7 from the
+  register file to its gate, so the flag's gate takes a copy of the same
+  three terms from two spares instead of that net.
+* The flag register is ``spare_r4_c02_sdf_1``, which follows a lockup
+  latch in its chain. With another spare flop ahead of it, the equivalence
+  check of sign-off took that unclocked spare into the flag's cone and
+  could not decide it. The flag register stores the flag itself, as the
+  reference does, and each reader inverts its QN output.
+
+The two inverters that drove the read data registers' inputs in release
+1.2 are left in place with their outputs open, and the spare gates take
+their inputs' complements instead, so that each of those paths keeps one
+cell. No net of the change is longer than 30 um except the released
+reset nets that gained a branch. The flag's read path runs through a spare
+``BUFx2`` between the clusters.
+
+10.5 Measured Timing of the Change
+----------------------------------
+
+The change's layout was timed by the flow's timer with its extracted
+parasitics, at SS with the grade for setup and at FF for hold (run 21).
+The worst setup and hold of the block are those of release 1.2, and the
+patch's own paths are these.
+
+=====================================  ===================  ==================
+Endpoint                               Setup, SS (ps)       Hold, FF (ps)
+=====================================  ===================  ==================
+``rdata_hold[0]``                      +90.4                +50.0
+``rdata_hold[24]``                     +86.0                +37.0
+``err_hold``                           +287.7               +34.3
+flag register, data input              +225.9               +46.1
+flag register, from its output         +560.6               +25.2
+flag gate enable                       +254.5               +72.4
+=====================================  ===================  ==================
+
+On release 1.2's layout the first two endpoints have +148.3 and +172.3 ps
+of setup, so the change costs them 58 and 86 ps. The sign-off figures of
+the change are those of its run record.
