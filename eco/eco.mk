@@ -188,3 +188,14 @@ signoff-r13: change-layout
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-own-r13 || status=1; \
 	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off of the change
+# ----------------------------------------------------------------------------
+# The views, the clock wire report and their read-back come from the
+# change's final database as for the release, then the mask change list.
+.PHONY: handoff-r13
+handoff-r13: change-layout
+	$(ECO_CHECK_MAKE) handoff_views
+	$(ECO_CHECK_MAKE) handoff_readback
+	$(MAKE) --no-print-directory mask-changes

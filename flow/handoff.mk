@@ -88,6 +88,7 @@ HANDOFF_ARRIVALS := $(foreach mode,$(HANDOFF_MODES),$(foreach corner,$(HANDOFF_C
 handoff: gds
 	$(MAKE) --no-print-directory handoff_views
 	$(MAKE) --no-print-directory handoff_readback
+	$(MAKE) --no-print-directory handoff-r13
 
 handoff_views: $(HANDOFF_VIEWS)
 	@ls -l $(HANDOFF_VIEWS)

@@ -126,3 +126,56 @@ reason = "the halfband result write always ends its step, so the accept branch i
 figure = "logic_power_mw"
 value  = "power_mw - macro_power_mw"
 max    = 44.0
+
+# ----------------------------------------------------------------------------
+# Faults
+# ----------------------------------------------------------------------------
+# Each own check of the change is seen to fail once on a damaged copy.
+[[fault]]
+name    = "change_base_changed"
+build   = "printf '# changed\\n' >> build/imd/final/imd_final.def"
+command = "make check-change-base"
+says    = "not release 1.2's"
+needs   = ["build/imd/final/imd_final.def"]
+release = true
+
+[[fault]]
+name    = "supply_via_moved"
+build   = "python3 tests/faults/damage_def.py build/imd_r13/final/imd_final.def supply_via_moved VDD V2"
+command = "make supply-compare"
+says    = "supply compare: FAIL"
+needs   = ["build/imd/final/imd_final.def", "build/imd_r13/final/imd_final.def"]
+release = true
+
+# A wrong connection in the change's RTL, planted as one more patch that
+# make applies after the change's own
+[[fault]]
+name    = "register_compare_freq_bit24"
+build   = "cp tests/faults/r13_freq_bit24.patch eco/rtl_zz_fault.patch"
+command = "make formal-compare-r13"
+says    = "NOT PROVED"
+
+[[fault]]
+name    = "lockstep_flag_bit23"
+build   = "cp tests/faults/r13_flag_bit23.patch eco/rtl_zz_fault.patch"
+command = "make lockstep-r13"
+says    = "LOCKSTEP MISMATCH"
+
+# A used spare off the list, and a listed spare pin left open
+[[fault]]
+name    = "spare_used_rewired"
+build   = "python3 tests/faults/damage_def.py build/imd_r13/final/imd_final.def spare_used_rewired eco/spare_connections.txt"
+command = "make check-spares-r13"
+says    = "is on spare_r5_c04_low"
+needs   = ["build/imd_r13/final/imd_final.def", "build/imd/final/imd_final.def", "build/imd/2_2_pins_taps.def",
+           "build/imd/floorplan/spare_sites.tcl", "build/imd/floorplan/outline.tcl", "build/imd/scan_chains.txt"]
+release = true
+
+[[fault]]
+name    = "spare_listed_open"
+build   = "python3 tests/faults/damage_def.py build/imd_r13/final/imd_final.def spare_listed_open eco/spare_connections.txt 3"
+command = "make check-spares-r13"
+says    = "is on no net"
+needs   = ["build/imd_r13/final/imd_final.def", "build/imd/final/imd_final.def", "build/imd/2_2_pins_taps.def",
+           "build/imd/floorplan/spare_sites.tcl", "build/imd/floorplan/outline.tcl", "build/imd/scan_chains.txt"]
+release = true
