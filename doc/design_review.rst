@@ -516,7 +516,8 @@ below.
        cell is inserted, resized or moved and the ECO stage does not
        run, and that the change lists its used spares for the spare
        check. The list itself is left to the first such change.
-     - Open: no metal-only change has been made.
+     - The spare check with the list of used spares of release 1.3
+       (``make check-spares-r13``) and its two planted faults.
    * - R5
      - The plan gives the lane datapaths more spares than the detector
        and ring area, but the reach alone sets the density in the north
@@ -545,3 +546,93 @@ below.
      - The integration notes give the release 1.2 chains and a section
        on the spares and their behaviour in each mode.
      - The scan shift simulation's chain counts at the release run.
+
+6 Review of the Release 1.3 Metal-Only Change Plan
+==================================================
+
+The plan of the first metal-only change (datasheet section 10) was
+reviewed before the change work, against the requirements, the whole
+plan, the datasheet's spare section, the interface's register map and
+access timing, the register file and ring node RTL, the release 1.2 run
+record, the sign-off configuration and the sign-off command's notes on
+the frozen, equivalence and RTL checks. The findings are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - E1
+     - With the used spare gate's enable tied high, the flow's timer
+       passes no rising edge through the gate, so the flag register has
+       no clock in the change session and its paths (one gate later than
+       the register file, about 15 ps of hold lost at FF against 10.9 ps
+       of worst hold) show only in a whole sign-off run. The register
+       would also take every core clock edge.
+     - serious
+     - The gate opens on the three terms of the register file's
+       configuration enable (a core reset, a capture or a pending
+       access), and its test enable stays ``scan_en``. The configuration
+       enable net itself is routed on M6 and M7, so the gate takes a
+       copy of its terms from two spares (datasheet section 10.4).
+     - The change session's timing reports and the patch's paths in
+       the run records of release 1.3.
+   * - E2
+     - Only one access is pending at a time and a write to ``STATUS``
+       never errors, so a clear and an error in one cycle cannot be
+       driven at the ports, and a mutant that gives the clear priority
+       is equivalent.
+     - moderate
+     - The interface states that the two never meet, and the bench
+       drives an error followed at once by a clear and a clear
+       followed at once by an error.
+     - The bench's run ``access_error``.
+   * - E3
+     - A write to 0x0020 that the core has taken completes with an
+       error after a ring reset and sets the flag, although the master
+       never sees the error answer.
+     - moderate
+     - The table of meeting requests gives that outcome, and the bench
+       sweeps a ring reset over an erroring access.
+     - The bench's run ``access_error``.
+   * - E4
+     - 0x0021 to 0x0023 must still error, so the decode compares all 16
+       address bits, and without three- or four-input ANDs that takes at
+       least 17 two-input gates, so about 23 with the flag, four clusters
+       or more, and rows of clusters about 33 um apart.
+     - moderate
+     - The datasheet counts the gates, the mapping reuses released
+       partial decode nets found by function (five decode gates), and a
+       net between clusters goes through a spare ``BUFx2``.
+     - The spare check's list of used spares, and the electrical and
+       slack checks of release 1.3.
+   * - E5
+     - The lockstep comparison stops at the first port difference and
+       the register comparison fails on any point it cannot prove, while
+       accepting ``rdata_hold[0]``, ``rdata_hold[24]`` and ``err_hold``
+       as differing would pass a patch that drops another read bit. The
+       released bench also expects an error on a read of 0x0020.
+     - moderate
+     - The register comparison assumes that the pending access is
+       neither a read of ``STATUS`` nor an access to 0x0020, the
+       lockstep comparison masks only ``ring_prdata[24]`` on a read of
+       ``STATUS`` and the answer to a read of 0x0020, and the bench
+       patch changes the released case.
+     - The comparisons' planted faults (a dropped ``FREQ`` bit 24, an
+       answer of 0x0024 without error, the flag on bit 23); the
+       assumption hides the last from the register comparison, which
+       the lockstep comparison catches.
+   * - E6
+     - The grid's rails and via stacks have shapes on M1 to M5 and V1
+       to V4, which no held layer covers, so a splice that moved a V2 cut
+       of a stack would pass the frozen, grid and drop checks.
+     - moderate
+     - V9 and Pad join the held layers, and the change stage compares
+       the supply nets of its start and final DEF shape by shape and
+       stops on a difference.
+     - The supply net comparison's planted fault, a VDD via on V2 moved
+       by one track.

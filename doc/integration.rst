@@ -219,26 +219,44 @@ second   257    268.38 to 272.27     1.35 to 55.89
 The TX block must deliver the bus within its input budget of 509 ps and
 the JESD transmitter must take it within the output budget of 509 ps, both
 counted from the mean arrival of ``bus_clk`` at the stages. The table
-gives what the routed block leaves to each neighbour at the slow corner
-for setup and at the fast corner for hold, counted from that mean arrival
-with the clock uncertainty taken off. The figures are the worst of the
-257 pins on each side, from flat timing of the release layout and from
-its views where the table says so, with the views' mean arrival of
-section 3, and are those of release 1.1 (run 13), not measured again for release 1.2.
+gives what the routed block of release 1.2 leaves to each neighbour at the
+slow corner for setup and at the fast corner for hold, as ``make
+bus-budgets`` measured it on release 1.2's final layout (run 21), from
+flat timing with the parasitics that the project's own checks extract.
+Each figure is the worst of the 257 pins on each side, counted from the
+mean arrival of ``bus_clk`` at the 514 stage flops and two lockup latches
+(198.5 ps at SS and 117.9 ps at FF), with T the period of 1017.25 ps.
 
 ================================  ========  =====================================================
 Side and check                    Budget    Left to the neighbour
 ================================  ========  =====================================================
-west, setup (slow)                509 ps    806.1 ps: the entry pins must be reached by 1011.9 ps
+west, setup (slow)                509 ps    821.6 ps: the entry pins must be reached by 1020.1 ps
                                             after the clock edge at ``bus_clk``
-west, hold (fast)                 0 ps      the entry pins may change from 96.1 ps after that
-                                            edge, 30.0 ps before the mean arrival
-east, setup (slow)                509 ps    611.2 ps: the exit pins settle 581.4 ps after that
-                                            edge (view figure) and the JESD flops capture one
-                                            period later
-east, hold (fast)                 0 ps      the exit pins hold their value until 254.6 ps after
-                                            that edge, 128.5 ps after the mean arrival
+west, hold (fast)                 0 ps      26.2 ps: the entry pins may change from 91.7 ps after
+                                            that edge
+east, setup (slow)                509 ps    620.9 ps: the exit pins settle 564.4 ps after that
+                                            edge and the JESD flops capture one period later
+east, hold (fast)                 0 ps      117.0 ps: the exit pins hold their value until
+                                            242.9 ps after that edge
 ================================  ========  =====================================================
+
+The figures follow from these formulas. West setup is the latest arrival
+at the entry pins that still meets the first stage, the arrival plus its
+setup slack, less the mean arrival. West hold is the mean arrival less the
+earliest arrival that still meets hold. East setup is T less the 30.5 ps
+of setup uncertainty less the time from the mean arrival to the settled
+exit pins. East hold is the time from the mean arrival to the first
+change at the exit pins, less the 8 ps of hold uncertainty.
+
+Release 1.1's table (run 13) gave 806.1, 30.0, 611.2 and 128.5 ps. Its
+east hold figure did not take off the hold uncertainty, and its east
+setup figure came from the slow timing view. The views' own extraction
+gives the bus clock about 9 ps more insertion at SS and the exit paths
+about 20 ps more than the checks' extraction, so by release 1.1's method
+release 1.2 leaves 813.7, 31.5, 606.0 and 123.2 ps (131.2 ps with the hold
+uncertainty left in). Every figure meets its budget by either extraction,
+and the chip should take the smaller of the two. Release 1.3 changes no
+wire of the bus (section 16).
 
 6 Scan
 ======
@@ -694,3 +712,92 @@ new timing views and a new GDS, which the chip takes together. A spare
 flop that a change uses keeps its chain position, and its cluster's gate
 then opens in functional mode, so the test patterns must follow the
 change.
+
+16 Release 1.3 Metal-Only Change
+================================
+
+16.1 What Software Sees
+-----------------------
+
+Release 1.3 changes the register file in the metal layers alone. It adds
+the access error flag ``STATUS[24]`` and the read-only ``REVISION``
+register at 0x0020, as Fellhorn-IMD Intermodulation Detector Bank:
+Interface, sections 4.1 to 4.4 specify. Every other register, port and
+timing is that of release 1.2. A driver tells the releases apart as the
+table shows.
+
+===================================  ==================================  ==================================
+Access                               Release 1.2                         Release 1.3
+===================================  ==================================  ==================================
+read of 0x0020                       ``ring_pslverr``, taken as          0x0000_0001, no error
+                                     revision 0
+write of 0x0020                      ``ring_pslverr``                    ``ring_pslverr``, sets
+                                                                         ``STATUS[24]``
+``STATUS[24]``                       reads 0, ignores writes             set by an access that errors,
+                                                                         cleared by a write of 1 or a
+                                                                         core reset
+read of 0x001C                       ``ring_pslverr``                    ``ring_pslverr``
+===================================  ==================================  ==================================
+
+16.2 How Release 1.3 Is Made
+----------------------------
+
+Release 1.3 is built on release 1.2's final database, which make rebuilds
+from the release commit. The change stage (``make change``) checks the
+SHA-256 of that database's DEF against release 1.2's recorded one and
+stops on any difference. It then moves the pins that
+``eco/spare_connections.txt`` lists onto their new nets, routes every net
+that gained or lost a pin again on M2 to M5 with pin access on M1, while
+every other net keeps its wires, and splices those nets into the released
+DEF. The supply nets of the start and the final DEF are then compared
+shape by shape. The change routes 51 nets again and removes two that lost
+every pin. No cell is added, removed, moved or resized, fill included, and
+the ports, the clock tree, the pins, their order and the outline stay as
+released, which sign-off's frozen check holds together with the layers
+V5 to Pad.
+
+The change delivers a new netlist, new parasitics, new timing views and a
+new GDS, which the chip takes together (section 10). The LEF view is
+unchanged. The netlist holds one more functional register, the spare flop
+``spare_r4_c02_sdf_1``, which stores ``STATUS[24]``. An equivalence check
+at the chip pairs it with the RTL's ``u_regfile.status_error`` by
+function.
+
+16.3 Used Spares
+----------------
+
+The change uses 27 spares of four clusters next to the register file,
+listed with their connections in ``eco/spare_connections.txt``
+(Fellhorn-IMD Intermodulation Detector Bank: Datasheet, section 10.4).
+The spares that stay free are those of the table, and their reach is
+measured as in section 15.1 from every placed standard cell, the used
+spares among them, on the final layout of the change. The 25 um limit
+holds for release 1.2's layout only. Near the register file the free
+NAND2, AOI22 and OAI22 now lie up to 44.6 um away, so a later change there
+needs more wire or other functions.
+
+=========  =====  ====  ==========
+Function   Free   Used  Reach (um)
+=========  =====  ====  ==========
+inv        280    4     22.6
+buf        140    2     26.6
+nand2      206    7     44.6
+nor2       207    6     26.8
+aoi22      69     2     40.7
+oai22      68     3     43.5
+xor2       71     0     22.7
+xnor2      70     1     26.7
+sdf        141    1     22.4
+icg        70     1     28.0
+tielo      71     0     22.7
+tiehi      71     0     22.8
+Total      1,464  27
+=========  =====  ====  ==========
+
+The flag register keeps its place in chain 2, ahead of its cluster's
+other flop, so the eight chains keep 2,026 flops each. Its clock gate
+opens in functional mode on the register file's access cycles and during
+a core reset, so the other flop of that cluster takes those edges too,
+with its data input tied low. Test patterns of release 1.2 must be
+generated again for release 1.3, because the flag register now captures
+a function of the register file in the capture cycle.
