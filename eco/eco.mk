@@ -199,3 +199,26 @@ handoff-r13: change-layout
 	$(ECO_CHECK_MAKE) handoff_views
 	$(ECO_CHECK_MAKE) handoff_readback
 	$(MAKE) --no-print-directory mask-changes
+
+# ----------------------------------------------------------------------------
+# Picture of the change
+# ----------------------------------------------------------------------------
+# The routed block with the changed nets drawn over it and the used spares
+# framed, whole and around the register file.
+CHANGE_PICTURE      ?= doc/layout_change.png
+CHANGE_PICTURE_CROP ?= doc/layout_change_detail.png
+CHANGE_CROP_UM      := 80,90,145,138.24
+
+.PHONY: layout_change_picture
+layout_change_picture: change flow/picture.tcl flow/picture_change.py
+	@test -n "$(OPENROAD)" || { echo "OPENROAD is not defined"; exit 1; }
+	@mkdir -p $(ECO_LOGS)
+	QT_QPA_PLATFORM=offscreen $(CHANGE_ENV) STAGE_INPUT=$(abspath $(ECO_FINAL_DEF)) \
+	  PICTURE=$(abspath $(ECO_DIR))/layout_change_full.png PICTURE_ROUTED=1 PICTURE_DIE=1 $(OPENROAD) -exit flow/picture.tcl \
+	  > $(ECO_LOGS)/picture_change.log 2>&1
+	$(PYTHON) flow/picture_change.py --def $(ECO_FINAL_DEF) --nets $(ECO_NETS) \
+	  --connections $(ECO_CONNECTIONS) --factor 3 \
+	  $(ECO_DIR)/layout_change_full.png $(CHANGE_PICTURE)
+	$(PYTHON) flow/picture_change.py --def $(ECO_FINAL_DEF) --nets $(ECO_NETS) \
+	  --connections $(ECO_CONNECTIONS) --factor 1 --crop $(CHANGE_CROP_UM) \
+	  $(ECO_DIR)/layout_change_full.png $(CHANGE_PICTURE_CROP)
