@@ -30,6 +30,7 @@ Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (
 18     1.2 candidate, FAIL       b850af4         +41.8        0           +10.3 (FF)  0           0           21,557
 19     checks on mended layout   855eec8         +32.4        0           +10.9       0           n/a         n/a
 20     1.2 sign-off, PASS        be3c35e         +32.4        0           +10.9 (FF)  0           0           21,677
+21     1.3 change, checks        81b0f9a         +28.4 flow   0           +10.0 flow  0           n/a         21,677
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 
 Records, each under its own title:
@@ -54,3 +55,4 @@ Records, each under its own title:
 - Run 18: Release 1.2 Candidate Run
 - Run 19: Scan Control Trees and Chain Check
 - Run 20: Whole Release 1.2 Sign-Off
+- Run 21: Release 1.3 Change on Spare Cells

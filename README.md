@@ -144,7 +144,8 @@ The test command is
 
 It runs the model's unit tests, the RTL lint, the regeneration check of
 the generated tables and of the SRAM corner factors, the sign-off
-command's lock, design, bench, mutant and coverage checks, synthesis and
+command's lock, design, bench, mutant and coverage checks on release 1.2
+and on the patched RTL and bench of release 1.3, synthesis and
 the layout through detailed placement, the equivalence proof of the placed
 netlist against the RTL, the early sign-off run on the placed layout, the
 floorplan check, the gate duty check and the spare check on the placed
@@ -178,8 +179,27 @@ connections, and measures each function's reach from every placed cell.
 `make cell-kinds` sorts the routed block's cells by kind, `make ir-slow`
 runs sign-off's power and drop checks at the slow corner, and `make
 layout_spares_picture` draws the routed block with the spare clusters
-framed. `make place`, `make synth` and `make equiv` run single
-steps. Build output goes to `build/`.
+framed. `make bus-budgets` measures what the routed block leaves to the
+transmit bus's neighbours. `make place`, `make synth` and `make equiv` run
+single steps. Build output goes to `build/`.
+
+Release 1.3 is a metal-only change on release 1.2's final layout, and its
+targets build in `build/imd_r13`. `make change` checks the SHA-256 of
+release 1.2's final DEF, moves the pins that `eco/spare_connections.txt`
+lists, routes the touched nets on M2 to M5 with every other net's wires
+held, splices them into the released DEF and compares the supply nets.
+`make change-layout` adds the reference synthesis of the patched RTL, the
+GDS and the flow timer's reports. `make signoff` signs off release 1.2 and
+then release 1.3 (`signoff/imd_r13.toml`), each with its own checks;
+`make signoff-r13` and `make check-own-r13` run release 1.3's alone. The
+own checks of the change add the base checksum, the supply net
+comparison, `make formal-compare-r13` and `make lockstep-r13` against
+release 1.2, `make check-spares-r13` with the list of used spares and
+`make mask-changes`, the layer-by-layer comparison of the two GDS files.
+`make handoff` writes release 1.3's views and mask change list after
+release 1.2's, and `make layout_change_picture` draws the changed nets over
+the block. The patches of `eco/` are applied by `make eco-sources` to
+copies of the RTL and testbench, which stay as released.
 
 ## Required tools
 
@@ -199,7 +219,8 @@ steps. Build output goes to `build/`.
 | `model/` | bit-exact reference model, table generator and its tests |
 | `tb/`, `tests/cases/` | self-checking testbench and its generated cases |
 | `tests/faults/` | faults planted into built files to show that the own checks fail |
-| `tests/lockstep/` | lockstep comparison of release 1.0's RTL and the working RTL |
+| `tests/lockstep/` | lockstep comparison of an earlier release's RTL and the working RTL |
+| `eco/` | release 1.3: RTL and bench patches, the list of used spares, its queries and make rules |
 | `tests/duty/` | counters in the clock gates and the bounds of their duty on the workload |
 | `constraints/` | functional and scan-shift SDC and the long-life grade |
 | `flow/` | layout stages: floorplan, pins, grid, placement, scan, tree, routing, ECO, hand-off views |
