@@ -17,9 +17,11 @@ STAGE          := python3 scripts/stage.py
 # ----------------------------------------------------------------------------
 # Sources
 # ----------------------------------------------------------------------------
-# design.json holds the file list that sign-off reads too.
-ifneq ($(wildcard design.json),)
-RTL_FILES      := $(shell python3 scripts/design_files.py design.json)
+# design.json holds the file list that sign-off reads too. The change of
+# release 1.3 reads its own, eco/design.json, in its sub-makes.
+DESIGN_FILE    ?= design.json
+ifneq ($(wildcard $(DESIGN_FILE)),)
+RTL_FILES      := $(shell python3 scripts/design_files.py $(DESIGN_FILE))
 else
 RTL_FILES      := rtl/imd_pkg.sv $(filter-out rtl/imd_pkg.sv,$(sort $(wildcard rtl/*.sv)))
 endif

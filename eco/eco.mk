@@ -92,7 +92,9 @@ change-route: change-guard
 	    || { tail -n 20 $(ECO_LOGS)/change_route.log; exit 1; }; grep "^change:" $(ECO_LOGS)/change_route.log'
 
 # The splice keeps the base's text for every other net, and the supply nets
-# of the start and the final DEF are compared shape by shape.
+# of the start and the final DEF are compared shape by shape. A sub-make
+# whose level folder is the change's takes these files as they are.
+ifneq ($(BUILD_DIR),$(ECO_DIR))
 $(ECO_FINAL_DEF): change-route
 	@mkdir -p $(ECO_FINAL_DIR)
 	@$(STAGE) --name change_splice --stamp $(ECO_DIR)/stamps/change_splice \
@@ -109,6 +111,8 @@ $(ECO_FINAL_ODB): $(ECO_FINAL_DEF)
 	  sh -c '$(CHANGE_ENV) CHANGE_DEF=$(abspath $(ECO_FINAL_DEF)) CHANGE_ODB=$(abspath $@) \
 	    CHANGE_NETLIST=$(abspath $(ECO_FINAL_DIR)/imd_final.v) $(PNR) flow/change_db.tcl \
 	    > $(ECO_LOGS)/change_db.log 2>&1 || { tail -n 20 $(ECO_LOGS)/change_db.log; exit 1; }'
+
+endif
 
 change: $(ECO_FINAL_ODB)
 
@@ -152,7 +156,7 @@ check-change-base:
 ECO_CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
                  -o $(ECO_FINAL_DEF) -o $(ECO_FINAL_ODB) -o $(ECO_FINAL_GDS) \
                  BUILD_DIR=$(ECO_DIR) FLOORPLAN_DEF=$(BUILD_DIR)/2_1_floorplan.def \
-                 SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt RTL_FILES="$(ECO_RTL_FILES)"
+                 SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt DESIGN_FILE=$(ECO_DESIGN)
 ECO_LAYOUT_CHECKS := check-clock-layers check-clock-slew check-vt check-layout-figures check-scan-shift \
                      check-xprop gate-duty
 ECO_OWN_CHECKS    := check-change-base supply-compare $(ECO_LAYOUT_CHECKS) lockstep-r13 formal-compare-r13 \
@@ -164,10 +168,11 @@ check-own-r13: eco-sources
 	for check in $(ECO_OWN_CHECKS); do \
 	  start=$$(date +%s); \
 	  case " $(ECO_LAYOUT_CHECKS) " in \
-	    *" $$check "*) command="$(ECO_CHECK_MAKE) $$check" ;; \
-	    *) command="$(CHECK_MAKE) $$check" ;; \
+	    *" $$check "*) runner=layout ;; \
+	    *) runner=top ;; \
 	  esac; \
-	  if $$command; then passed=$$((passed + 1)); \
+	  if [ $$runner = layout ]; then $(ECO_CHECK_MAKE) $$check; else $(CHECK_MAKE) $$check; fi; \
+	  if [ $$? -eq 0 ]; then passed=$$((passed + 1)); \
 	  else failed=$$((failed + 1)); failures="$$failures $$check"; fi; \
 	  echo "$$check: $$(( $$(date +%s) - start )) s"; \
 	done; \
