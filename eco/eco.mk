@@ -94,7 +94,7 @@ change-route: change-guard
 # The splice keeps the base's text for every other net, and the supply nets
 # of the start and the final DEF are compared shape by shape. A sub-make
 # whose level folder is the change's takes these files as they are.
-ifneq ($(BUILD_DIR),$(ECO_DIR))
+ifeq ($(FINAL_MADE_ELSEWHERE),)
 $(ECO_FINAL_DEF): change-route
 	@mkdir -p $(ECO_FINAL_DIR)
 	@$(STAGE) --name change_splice --stamp $(ECO_DIR)/stamps/change_splice \
@@ -151,10 +151,10 @@ check-change-base:
 
 # The release's layout checks run on the change's layout in a sub-make whose
 # level folder is the change's. The change's final files are taken as they
-# are there, so that the sub-make never starts a layout flow of its own.
-# The floorplan and the chains are release 1.2's, which the change keeps.
-ECO_CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) \
-                 -o $(ECO_FINAL_DEF) -o $(ECO_FINAL_ODB) -o $(ECO_FINAL_GDS) \
+# are there, in that sub-make and in every make below it, so that none
+# starts a layout flow of its own. The floorplan and the chains are
+# release 1.2's, which the change keeps.
+ECO_CHECK_MAKE = $(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) FINAL_MADE_ELSEWHERE=1 \
                  BUILD_DIR=$(ECO_DIR) FLOORPLAN_DEF=$(BUILD_DIR)/2_1_floorplan.def \
                  SCAN_CHAINS=$(BUILD_DIR)/scan_chains.txt DESIGN_FILE=$(ECO_DESIGN)
 ECO_LAYOUT_CHECKS := check-clock-layers check-clock-slew check-vt check-layout-figures check-scan-shift \

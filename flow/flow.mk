@@ -171,12 +171,16 @@ gds: final
 
 # Results read by later targets come from the stages above, so a target
 # that needs the final layout runs them first, each one only when its
-# inputs' contents changed
+# inputs' contents changed. A level folder whose final layout another
+# stage made (FINAL_MADE_ELSEWHERE, as the metal-only change's) takes it
+# as it is, in every sub-make.
+ifeq ($(FINAL_MADE_ELSEWHERE),)
 $(FINAL_DIR)/imd_final.odb $(FINAL_DIR)/imd_final.def &: stage_always
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) final
 
 $(FINAL_DIR)/imd_final.gds: stage_always
 	@$(MAKE) --no-print-directory -f $(firstword $(MAKEFILE_LIST)) gds
+endif
 
 layout_routed_picture: final flow/picture.tcl flow/picture_scale.py
 	@test -n "$(OPENROAD)" || { echo "OPENROAD is not defined"; exit 1; }
