@@ -757,8 +757,9 @@ released, which sign-off's frozen check holds together with the layers
 V5 to Pad.
 
 The change delivers a new netlist, new parasitics, new timing views and a
-new GDS, which the chip takes together (section 10). The LEF view is
-unchanged. The netlist holds one more functional register, the spare flop
+new GDS, which the chip takes together (section 10). The LEF view holds
+the same pins, shapes and obstructions as release 1.2's and lists the
+supply pins first. The netlist holds one more functional register, the spare flop
 ``spare_r4_c02_sdf_1``, which stores ``STATUS[24]``. An equivalence check
 at the chip pairs it with the RTL's ``u_regfile.status_error`` by
 function.

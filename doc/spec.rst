@@ -1136,9 +1136,12 @@ Three choices follow from what the release layout allows:
 The two inverters that drove the read data registers' inputs in release
 1.2 are left in place with their outputs open, and the spare gates take
 their inputs' complements instead, so that each of those paths keeps one
-cell. No net of the change is longer than 30 um except the released
-reset nets that gained a branch. The flag's read path runs through a spare
-``BUFx2`` between the clusters.
+cell. The longest new net, ``eco_error_enable``, runs 30.6 um from a
+NAND2 to the flag's clock gate, and the released nets that gained a
+branch run up to 54.6 um with their own drivers (the reset and its
+complement, and a write data buffer). The flag's read path runs through a
+spare ``BUFx2`` between the clusters, and the far loads of the pending
+term through another.
 
 10.5 Measured Timing of the Change
 ----------------------------------

@@ -227,3 +227,23 @@ layout_change_picture: change flow/picture.tcl flow/picture_change.py
 	$(PYTHON) flow/picture_change.py --def $(ECO_FINAL_DEF) --nets $(ECO_NETS) \
 	  --connections $(ECO_CONNECTIONS) --factor 1 --crop $(CHANGE_CROP_UM) \
 	  $(ECO_DIR)/layout_change_full.png $(CHANGE_PICTURE_CROP)
+
+# ----------------------------------------------------------------------------
+# Sign-off DRC on every window that the change's nets cross
+# ----------------------------------------------------------------------------
+# Sign-off's DRC runs on a draw of the die's windows. The whole run's draw
+# and these seeds' draws, chosen because their windows cover the rest of
+# the change, must together hold every window with a wire of the change.
+ECO_DRC_SEEDS := 24 14 26 22
+ECO_DRC_DRAWS  = run=build/signoff/imd-r13/drc $(foreach seed,$(ECO_DRC_SEEDS),seed$(seed)=build/drc_r13_seed$(seed)/drc)
+
+.PHONY: drc-seeds drc-windows
+drc-seeds: change-layout
+	@for seed in $(ECO_DRC_SEEDS); do \
+	  signoff run $(ECO_SIGNOFF_CONFIG) --only drc --seed $$seed --out build/drc_r13_seed$$seed -j $(SIGNOFF_CORES) || exit 1; \
+	done
+
+drc-windows:
+	@mkdir -p $(ECO_DIR)/reports
+	$(or $(PYTHON_EXE),python3) eco/drc_windows.py --def $(ECO_FINAL_DEF) --nets $(ECO_NETS) \
+	  $(addprefix --draw ,$(ECO_DRC_DRAWS)) --report $(ECO_DIR)/reports/drc_windows.txt

@@ -8,7 +8,8 @@ power and coherent I and Q sums into 64 time bins per band in ping-pong
 SRAM pairs, read over an APB register ring. A 256-bit transmit bus crosses
 the block in two register stages on its own clock. The block is the level
 `imd` (top module `imd_top`), implemented flat on ASAP7 at 1.1 GHz under a
-long-life grade, with nine 256x64 SRAMs.
+long-life grade, with nine 256x64 SRAMs. Release 1.3 changes its register
+file in the metal layers alone, on release 1.2's base layers.
 
 ![Routed layout](doc/layout.png)
 
@@ -24,6 +25,7 @@ whose figure rests on the abstract view.
 | 1.0 | e9c0a60 (signed off at b2b4736) | 09, 10 | SIGNOFF PASS | +21.6 ps | +8.6 ps | 55.7 mW | 110.5 mW | 0.95 % |
 | 1.1 | dafbdbd (layout of b1e535f) | 12, 13 | SIGNOFF PASS (run 13) | +39.7 ps | +11.0 ps | 42.59 mW | 97.37 mW | 0.98 % |
 | 1.2 | be3c35e | 20 | SIGNOFF PASS | +32.4 ps | +10.9 ps | 43.37 mW | 98.15 mW | 0.90 % |
+| 1.3 candidate | b856c5f, not released | 21, 22 | SIGNOFF PASS (run 22, no release run yet) | +32.4 ps | +10.9 ps | 43.37 mW | 98.15 mW | 0.90 % |
 
 Release 1.1 recovers power by gating each unit's clock at the rate at
 which its registers load (datasheet section 8). Release 1.2 adds 71
@@ -38,6 +40,24 @@ um. The second picture frames the clusters.
 ![Spare clusters](doc/layout_spares.png)
 
 ## Status
+
+Release 1.3 is **not yet released**. Its change, the access error flag
+`STATUS[24]` and the `REVISION` register at 0x0020 (datasheet section 10,
+interface section 4), is made by `make change` on release 1.2's final
+database, rebuilt by make with its recorded SHA-256, with 27 spares of
+four clusters and new wiring on M2 to M5 and V1 to V4 only. Its own
+sign-off configuration passed a whole run in the working tree of b856c5f (run 22):
+SIGNOFF PASS with 30 checks passed, the frozen table included (no cell
+added, removed, moved or resized, 53 nets rerouted, V5 to Pad
+unchanged), and its 13 own checks passed. The run wrote release 1.3's
+figures to the record. The mask change list shows changes on M2 to M5
+and V1 to V4 only. Not done yet: the release run from a clean clone with
+both configurations whole and `--release` (which also plants the four
+layout faults of the change), its hand-off read-back, the second clean
+build of the change's final DEF, and sign-off DRC on four of the fifteen
+windows that the changed nets cross (run 22 record).
+
+### Release 1.2
 
 Release 1.2 is **signed off** at commit be3c35e. A clean clone of it,
 with an empty build folder and an empty home folder, ran `make gds`,
