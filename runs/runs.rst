@@ -31,6 +31,7 @@ Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (
 19     checks on mended layout   855eec8         +32.4        0           +10.9       0           n/a         n/a
 20     1.2 sign-off, PASS        be3c35e         +32.4        0           +10.9 (FF)  0           0           21,677
 21     1.3 change, checks        81b0f9a         +28.4 flow   0           +10.0 flow  0           n/a         21,677
+22     1.3 sign-off, PASS        b856c5f         +32.4        0           +10.9 (FF)  0           0           21,677
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 
 Records, each under its own title:
@@ -56,3 +57,4 @@ Records, each under its own title:
 - Run 19: Scan Control Trees and Chain Check
 - Run 20: Whole Release 1.2 Sign-Off
 - Run 21: Release 1.3 Change on Spare Cells
+- Run 22: Whole Sign-Off of the Release 1.3 Candidate

@@ -39,6 +39,14 @@ um. The second picture frames the clusters.
 
 ![Spare clusters](doc/layout_spares.png)
 
+Release 1.3 adds an access error flag and a revision register to the
+register file by reconnecting 27 of those spares in the metal layers
+alone (datasheet section 10). The third picture draws its changed nets in
+yellow over the dimmed block, with the used spares framed, around the
+register file.
+
+![Release 1.3 change](doc/layout_change_detail.png)
+
 ## Status
 
 Release 1.3 is **not yet released**. Its change, the access error flag
@@ -51,11 +59,14 @@ SIGNOFF PASS with 30 checks passed, the frozen table included (no cell
 added, removed, moved or resized, 53 nets rerouted, V5 to Pad
 unchanged), and its 13 own checks passed. The run wrote release 1.3's
 figures to the record. The mask change list shows changes on M2 to M5
-and V1 to V4 only. Not done yet: the release run from a clean clone with
-both configurations whole and `--release` (which also plants the four
-layout faults of the change), its hand-off read-back, the second clean
-build of the change's final DEF, and sign-off DRC on four of the fifteen
-windows that the changed nets cross (run 22 record).
+and V1 to V4 only, sign-off's DRC ran with no violation on every one of
+the 15 windows that the changed nets cross (the run's draw and four seed
+draws), and the change's hand-off views read back within 3.8 ps. Not
+done yet: the release run from a clean clone at one commit with both
+configurations whole and `--release`, which also plants the four layout
+faults of the change (seen failing by hand, run 21), and its second
+clean build of the change's final DEF. Release 1.2's configuration was
+not run again; its database is the one that run 20 signed off.
 
 ### Release 1.2
 
@@ -70,9 +81,10 @@ spares as planned, reach at most 23.5 um), and the hand-off views read
 back within 3.8 ps for all 4,332 figures. A second clean clone of the
 same commit built the same final DEF: SHA-256
 fc780dec100687ff3c46b0e6635f90f4dd475c63d14d73b6cde33d5f82ba7648 for
-both. The pictures are those of run 20's layout. Commits after be3c35e
-change documents only; `make check` passed in the release clone, and
-the CI script on a clean clone of 84bf351 with an empty home folder.
+both. The first two pictures are those of run 20's layout. Commits after
+be3c35e leave release 1.2's RTL, constraints, layout scripts and settings
+as they are; `make check` passed in the release clone, and the CI script
+on a clean clone of 84bf351 with an empty home folder.
 Release 1.1 (dafbdbd) stays buildable from its commit. Nothing stands in [signoff/pending](signoff/pending).
 
 The release candidate before it, b850af4 (run 18), failed the electrical
@@ -82,9 +94,31 @@ floorplan check's chain rules and the planted clock fault (run 19).
 
 Open and weak points, each with its record:
 
-- No metal-only change has been made on the release database yet, and
-  the spare check has no list of used spares. The first change must add
-  one (datasheet section 9.6).
+- Release 1.3 uses 27 spares next to the register file, so the free
+  NAND2, AOI22 and OAI22 there now lie up to 44.6 um from a cell, over
+  the 25 um of release 1.2's plan (integration notes, section 16.3).
+- The register file's configuration enable net and its error net are
+  routed on M6 and M7, which a metal-only change on M1 to M5 must not
+  touch, so release 1.3 builds a copy of the enable's three terms for the
+  flag's gate and removes the error answer of a read of 0x0020 at
+  `err_hold` alone. The flag register had to be the spare flop that
+  follows a lockup latch in its chain, because with an unclocked spare
+  flop ahead of it the equivalence check left that spare undecided
+  (run 21).
+- The register comparison with release 1.2 assumes that the pending
+  access is neither a read of `STATUS` nor an access to 0x0020, which
+  hides every effect of those accesses: a planted fault that puts the
+  flag on bit 23 proves equal there and is caught by the lockstep
+  comparison alone. The lockstep comparison catches an error answer
+  missing at 0x0024 only because its random runs were given 0x001C and
+  0x0024 to access.
+- The patched bench holds twelve runs, the most that it takes, and its
+  expected flag is tracked only through its own access tasks.
+- The two inverters that fed the read data registers' bits 0 and 24 in
+  release 1.2 are left in release 1.3's layout with open outputs.
+- The bus budgets of integration notes section 5 were measured again on
+  release 1.2's layout (run 21); the views' extraction and the checks'
+  extraction differ by up to 15 ps on them.
 - The spares cost 0.78 mW of logic power (43.37 mW against 42.59 mW in
   release 1.1 and the 44 mW target), 0.61 mW of it in the spare taps'
   leaf trees and the 71 spare gates' clock pins (run 20). The density of
@@ -99,8 +133,6 @@ Open and weak points, each with its record:
   behind the spare flops went untimed (run 16). The spare pairs end the
   chains, so that no spare flop feeds a register's scan input, which the
   equivalence check could not decide.
-- The bus budgets left to the neighbours (integration notes, section 5)
-  are release 1.1's figures and were not measured again on release 1.2.
 - Mutants that widen a gate's enable change no port output and no
   register value. The gate duty check reads one workload and lets each
   gate open in half a point more than its measured duty, and it cannot
@@ -117,6 +149,31 @@ Open and weak points, each with its record:
   difference that only an unknown power-up value would show.
 - DRC samples windows of the layout, as in release 1.0, and neither
   sign-off nor the views count two gate inputs switching together.
+
+## Release 1.3 candidate targets
+
+The table gives release 1.3's own targets against run 22 and the checks
+after it, on the change's final DEF (SHA-256 7c8230eb...c6ad45ff).
+Release 1.2's targets below hold for release 1.3 with the same figures,
+except where this table says otherwise.
+
+| Target | Limit | Release 1.3 candidate | Run |
+|---|---|---|---|
+| Base layers, against release 1.2's final DEF | no cell added, removed, moved or resized | 0, 0, 0, 0 | 22 |
+| Layers V5 to Pad, ports, clock tree, pins, outline | unchanged | unchanged (frozen 16 of 16) | 22 |
+| Supply nets, shape by shape | unchanged | 3,478,282 shapes equal | own check, 22 |
+| Mask change list | M1 to M5 and V1 to V4 only | M2 to M5, V1 to V4 | own check, 22 |
+| Nets rerouted | the patch's only | 53, every other net byte for byte as released | 21, 22 |
+| Start DEF | release 1.2's SHA-256 | fc780dec...7ba648 | own check, 22 |
+| Patch's own paths, setup at SS and hold at FF | positive | +86.0 ps and +25.2 ps at worst (flow's timer) | 21 |
+| Equivalence with the patched RTL's netlist | equal | 6 of 6 items | 22 |
+| Against release 1.2, registers and ports | only the specified differences | 16,809 points proved, 15 of 15 lockstep runs | own check, 22 |
+| Spares used, as listed | every pin as listed | 27 of 1,491 in 4 clusters | own check, 22 |
+| DRC on every window that the change crosses | 0 | 0 in 15 of 15 (five draws) | 22 |
+| Bench, mutants, coverage on the patched copy | pass, 26 of 30 and 14 of 20 | 12 runs, 29 of 30 and 19 of 20, 100 % of lines | 22 |
+| Hand-off views against flat timing | 5 ps | 4,332 of 4,332 within 3.8 ps | 22 |
+| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 30 checks, without `--release` | 22 |
+| Final DEF rebuilt from the commit | same checksum | not yet built twice | none |
 
 ## Release 1.2 targets
 
