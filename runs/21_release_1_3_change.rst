@@ -31,29 +31,28 @@ moved and 50 nets rerouted, the two removed nets among them.
 Three versions of the mapping failed before this one, each found by a
 check:
 
-============================  ==========================================  =========================================
-Version                       Finding                                     Fix
-============================  ==========================================  =========================================
-error term at its inverter    setup at SS -24.7 ps into ``rdata_hold[24]``  the error term stays as released; the
-                              through the spare XNOR2 on the released     read of 0x0020 is removed at
-                              error path, and the pending flop's output   ``err_hold``'s AND term, and read bits
-                              at 132 ps transition                        0 and 24 take the complements of the
-                                                                          released next states; a spare buffer
-                                                                          takes the far pending loads
-flag register stores ~flag    equivalence: ``spare_r5_c03_sdf_0`` and     the register stores the flag and each
-                              ``rdata_hold[24]`` differ                   reader inverts its QN
-flag in ``spare_r5_c03``      equivalence: 1 of 16,105 registers          the flag moves to ``spare_r4_c02_sdf_1``,
-                              undecided, ``spare_r4_c02_sdf_0``, the      which follows a lockup latch; its gate's
-                              unclocked spare ahead of the flag in its    enable net has no wire above M5
+============================  ============================================  ============================================
+Version                       Finding                                       Fix
+============================  ============================================  ============================================
+error term at its inverter    setup at SS -24.7 ps into ``rdata_hold[24]``  the error term stays as released, the read
+                              through the spare XNOR2 on the released       of 0x0020 is removed at the AND term of
+                              error path, and the pending flop's output at  ``err_hold``, read bits 0 and 24 take the
+                              132 ps transition                             complements of the released next states, and
+                                                                            a spare buffer takes the far pending loads
+flag register stores ~flag    equivalence: ``spare_r5_c03_sdf_0`` and       the register stores the flag and each reader
+                              ``rdata_hold[24]`` differ                     inverts its QN
+flag in ``spare_r5_c03``      equivalence: 1 of 16,105 registers            the flag moves to ``spare_r4_c02_sdf_1``,
+                              undecided, ``spare_r4_c02_sdf_0``, the        which follows a lockup latch, and its gate's
+                              unclocked spare ahead of the flag in its      enable net has no wire above M5
                               chain
-============================  ==========================================  =========================================
+============================  ============================================  ============================================
 
 The configuration gate's enable net and the released error net have
 wires on M6 and M7, and the spare gates of clusters ``spare_r5_c04`` and
 ``spare_r5_c05`` share a scan enable net with wires on M6 and M7. The
 change stage stops on a touched net with a wire above M5, so the mapping
 takes a copy of the enable's three terms, leaves the error net as it is,
-and uses no gate of those two clusters. With the last version the
+and uses the clock gate of neither of those two clusters. With the last version the
 equivalence check passed:
 
 .. code-block:: text

@@ -22,19 +22,19 @@ checks. The final DEF of the change has SHA-256
 The figures equal release 1.2's of run 20 within their last digit, as a
 change of 27 spares in the register file should leave them.
 
-==================================  ===================  ===================
+==================================  ====================  ====================
 Figure                              Release 1.2 (run 20)  Release 1.3 (run 22)
-==================================  ===================  ===================
-setup at SS, hold at FF             +32.4 ps, +10.9 ps   +32.4 ps, +10.9 ps
-power on the workload at TT         98.15 mW             98.15 mW
-logic power (target 44 mW)          43.37 mW             43.37 mW
-IR drop at TT                       0.90 %               0.90 %
-DRC violations, stock markers       0, 50,028            0, 50,026
-LVS                                 clean, 115,189 nets  clean, 115,212 nets
-synthesized cells (sign-off count)  75,190               75,334
-mutants caught                      29 of 30, 19 of 20   29 of 30, 19 of 20
-RTL match on random cycles          1,132 of 49,213      1,133 of 49,216
-==================================  ===================  ===================
+==================================  ====================  ====================
+setup at SS, hold at FF             +32.4 ps, +10.9 ps    +32.4 ps, +10.9 ps
+power on the workload at TT         98.15 mW              98.15 mW
+logic power (target 44 mW)          43.37 mW              43.37 mW
+IR drop at TT                       0.90 %                0.90 %
+DRC violations, stock markers       0, 50,028             0, 50,026
+LVS                                 clean, 115,189 nets   clean, 115,212 nets
+synthesized cells (sign-off count)  75,190                75,334
+mutants caught                      29 of 30, 19 of 20    29 of 30, 19 of 20
+RTL match on random cycles          1,132 of 49,213       1,133 of 49,216
+==================================  ====================  ====================
 
 The frozen check's figures are 0 cells added, removed, resized and moved
 and 53 nets rerouted, with the ports, the clock tree, the base layers,
