@@ -47,13 +47,13 @@ flag in ``spare_r5_c03``      equivalence: 1 of 16,105 registers            the 
                               chain
 ============================  ============================================  ============================================
 
-The configuration gate's enable net and the released error net have
-wires on M6 and M7, and the spare gates of clusters ``spare_r5_c04`` and
+The configuration gate's enable net and the released error net have wires
+on M6 and M7, and the spare gates of clusters ``spare_r5_c04`` and
 ``spare_r5_c05`` share a scan enable net with wires on M6 and M7. The
 change stage stops on a touched net with a wire above M5, so the mapping
 takes a copy of the enable's three terms, leaves the error net as it is,
-and uses the clock gate of neither of those two clusters. With the last version the
-equivalence check passed:
+and uses the clock gate of neither of those two clusters. With the last
+version the equivalence check passed:
 
 .. code-block:: text
 
