@@ -15,23 +15,26 @@ ECO_SYNTH        := $(ECO_DIR)/synth/imd_synth.v
 # ----------------------------------------------------------------------------
 # Patched copies
 # ----------------------------------------------------------------------------
-# The copies are written to a fresh folder and moved in only where their
-# content changed, so later steps see changes by content alone.
+# The copies are written to a fresh folder of this call's own, since two
+# targets may ask for them at once, and moved in only where their content
+# changed, so later steps see changes by content alone.
 .PHONY: eco-sources
 eco-sources:
-	@rm -rf $(ECO_DIR)/src.new
-	@mkdir -p $(ECO_DIR)/src.new
-	@cp -r rtl tb $(ECO_DIR)/src.new/
-	@for patch in $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES); do \
-	  patch -s -p1 -d $(ECO_DIR)/src.new --no-backup-if-mismatch < $$patch \
-	    || { echo "eco-sources: $$patch does not apply"; exit 1; }; \
-	done
 	@mkdir -p $(ECO_SRC)
-	@cd $(ECO_DIR)/src.new && find . -type f | while read -r file; do \
-	  mkdir -p "../src/$$(dirname $$file)"; \
-	  cmp -s "$$file" "../src/$$file" || cp "$$file" "../src/$$file"; \
-	done
-	@rm -rf $(ECO_DIR)/src.new
+	@fresh=$$(mktemp -d $(ECO_DIR)/src.new.XXXXXX) && \
+	cp -r rtl tb $$fresh/ && \
+	for patch in $(ECO_RTL_PATCHES) $(ECO_TB_PATCHES); do \
+	  patch -s -p1 -d $$fresh --no-backup-if-mismatch < $$patch \
+	    || { echo "eco-sources: $$patch does not apply"; rm -rf $$fresh; exit 1; }; \
+	done && \
+	( cd $$fresh && find . -type f | while read -r file; do \
+	    mkdir -p "$(CURDIR)/$(ECO_SRC)/$$(dirname $$file)"; \
+	    if ! cmp -s "$$file" "$(CURDIR)/$(ECO_SRC)/$$file"; then \
+	      cp "$$file" "$(CURDIR)/$(ECO_SRC)/$$file.tmp.$$$$" && \
+	      mv -f "$(CURDIR)/$(ECO_SRC)/$$file.tmp.$$$$" "$(CURDIR)/$(ECO_SRC)/$$file" || exit 1; \
+	    fi; \
+	  done ) && \
+	rm -rf $$fresh || { rm -rf $$fresh; echo "eco-sources: FAIL, copies not written"; exit 1; }
 	@echo "eco-sources: $(words $(ECO_RTL_PATCHES)) RTL and $(words $(ECO_TB_PATCHES)) bench patches applied in $(ECO_SRC)"
 
 # ----------------------------------------------------------------------------
