@@ -191,7 +191,7 @@ ECO_SIGNOFF_CONFIG := signoff/imd_r13.toml
 .PHONY: change-layout signoff-r13
 change-layout: eco-synth change change-gds change-reports
 
-signoff-r13: change-layout
+signoff-r13: change-layout gds
 	@status=0; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-own-r13 || status=1; \
@@ -201,9 +201,10 @@ signoff-r13: change-layout
 # Hand-off of the change
 # ----------------------------------------------------------------------------
 # The views, the clock wire report and their read-back come from the
-# change's final database as for the release, then the mask change list.
+# change's final database as for the release, then the mask change list,
+# which compares the change's GDS with the release's.
 .PHONY: handoff-r13
-handoff-r13: change-layout
+handoff-r13: change-layout gds
 	$(ECO_CHECK_MAKE) handoff_views
 	$(ECO_CHECK_MAKE) handoff_readback
 	$(MAKE) --no-print-directory mask-changes
