@@ -32,6 +32,7 @@ Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (
 20     1.2 sign-off, PASS        be3c35e         +32.4        0           +10.9 (FF)  0           0           21,677
 21     1.3 change, checks        81b0f9a         +28.4 flow   0           +10.0 flow  0           n/a         21,677
 22     1.3 sign-off, PASS        b856c5f         +32.4        0           +10.9 (FF)  0           0           21,677
+23     1.3 release sign-off      4ce0a52         +32.4        0           +10.9 (FF)  0           0           21,677
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 
 Records, each under its own title:
@@ -58,3 +59,4 @@ Records, each under its own title:
 - Run 20: Whole Release 1.2 Sign-Off
 - Run 21: Release 1.3 Change on Spare Cells
 - Run 22: Whole Sign-Off of the Release 1.3 Candidate
+- Run 23: Release Sign-Off of Release 1.3's Configuration

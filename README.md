@@ -25,7 +25,7 @@ whose figure rests on the abstract view.
 | 1.0 | e9c0a60 (signed off at b2b4736) | 09, 10 | SIGNOFF PASS | +21.6 ps | +8.6 ps | 55.7 mW | 110.5 mW | 0.95 % |
 | 1.1 | dafbdbd (layout of b1e535f) | 12, 13 | SIGNOFF PASS (run 13) | +39.7 ps | +11.0 ps | 42.59 mW | 97.37 mW | 0.98 % |
 | 1.2 | be3c35e | 20 | SIGNOFF PASS | +32.4 ps | +10.9 ps | 43.37 mW | 98.15 mW | 0.90 % |
-| 1.3 candidate | b856c5f, not released | 21, 22 | SIGNOFF PASS (run 22, no release run yet) | +32.4 ps | +10.9 ps | 43.37 mW | 98.15 mW | 0.90 % |
+| 1.3 candidate | 4ce0a52, not released | 21 to 23 | SIGNOFF PASS with `--release` (run 23); release 1.2's configuration not run again | +32.4 ps | +10.9 ps | 43.37 mW | 98.15 mW | 0.90 % |
 
 Release 1.1 recovers power by gating each unit's clock at the rate at
 which its registers load (datasheet section 8). Release 1.2 adds 71
@@ -53,20 +53,23 @@ Release 1.3 is **not yet released**. Its change, the access error flag
 `STATUS[24]` and the `REVISION` register at 0x0020 (datasheet section 10,
 interface section 4), is made by `make change` on release 1.2's final
 database, rebuilt by make with its recorded SHA-256, with 27 spares of
-four clusters and new wiring on M2 to M5 and V1 to V4 only. Its own
-sign-off configuration passed a whole run in the working tree of b856c5f (run 22):
-SIGNOFF PASS with 30 checks passed, the frozen table included (no cell
-added, removed, moved or resized, 53 nets rerouted, V5 to Pad
-unchanged), and its 13 own checks passed. The run wrote release 1.3's
-figures to the record. The mask change list shows changes on M2 to M5
-and V1 to V4 only, sign-off's DRC ran with no violation on every one of
-the 15 windows that the changed nets cross (the run's draw and four seed
-draws), and the change's hand-off views read back within 3.8 ps. Not
-done yet: the release run from a clean clone at one commit with both
-configurations whole and `--release`, which also plants the four layout
-faults of the change (seen failing by hand, run 21), and its second
-clean build of the change's final DEF. Release 1.2's configuration was
-not run again; its database is the one that run 20 signed off.
+four clusters and new wiring on M2 to M5 and V1 to V4 only. Two clean
+clones of 4ce0a52 with empty build and home folders built the same final
+DEFs: release 1.2's with its own SHA-256 fc780dec...7ba648, and release
+1.3's with 7c8230eb497f82f0e47e2ab3efc04eb1d522c5151f28297a6e00d85cd6ad45ff.
+In the first clone release 1.3's configuration ran whole with
+`--release` (run 23): SIGNOFF PASS with 31 checks passed, the frozen
+table (no cell added, removed, moved or resized, 53 nets rerouted, V5 to
+Pad unchanged), the record of run 22 (20 of 20) and the change's six
+planted faults included, and the change's hand-off views read back within
+3.8 ps. The mask change list shows changes on M2 to M5 and V1 to V4 only,
+and sign-off's DRC ran with no violation on every one of the 15 windows
+that the changed nets cross, over the run's draw and four seed draws (run
+22). Not done: release 1.2's configuration was not run whole at 4ce0a52,
+so the release run with both configurations is still to be made; its
+database is the one that run 20 signed off. The change's own checks
+passed 13 of 13 and `make check` 11 of 11 in the same clone, and the CI
+script passed on a clean clone of 81f3e2b with an empty home folder.
 
 ### Release 1.2
 
@@ -152,8 +155,9 @@ Open and weak points, each with its record:
 
 ## Release 1.3 candidate targets
 
-The table gives release 1.3's own targets against run 22 and the checks
-after it, on the change's final DEF (SHA-256 7c8230eb...c6ad45ff).
+The table gives release 1.3's own targets against runs 22 and 23 and
+the checks after them, on the change's final DEF (SHA-256
+7c8230eb...c6ad45ff).
 Release 1.2's targets below hold for release 1.3 with the same figures,
 except where this table says otherwise.
 
@@ -172,8 +176,9 @@ except where this table says otherwise.
 | DRC on every window that the change crosses | 0 | 0 in 15 of 15 (five draws) | 22 |
 | Bench, mutants, coverage on the patched copy | pass, 26 of 30 and 14 of 20 | 12 runs, 29 of 30 and 19 of 20, 100 % of lines | 22 |
 | Hand-off views against flat timing | 5 ps | 4,332 of 4,332 within 3.8 ps | 22 |
-| Sign-off command, whole run | SIGNOFF PASS | SIGNOFF PASS, 30 checks, without `--release` | 22 |
-| Final DEF rebuilt from the commit | same checksum | not yet built twice | none |
+| Sign-off command, whole run with --release | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record 20 of 20, faults 6 of 6 | 23 |
+| Final DEF rebuilt from the commit | same checksum | two clean builds of 4ce0a52 equal (7c8230eb...c6ad45ff) | 23 |
+| Release 1.2's final DEF rebuilt at the change's commit | its own checksum | fc780dec...7ba648 in both clean builds | 23 |
 
 ## Release 1.2 targets
 
