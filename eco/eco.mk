@@ -134,6 +134,26 @@ change-reports: change
 	@$(call CHANGE_REPORT,shift_fast,REPORT_MODE=shift SDC_FILES=$(abspath $(SHIFT_SDC)) IMD_CORNER_ROLE=fast)
 	@grep -h "worst slack" $(ECO_LOGS)/change_report_*.log
 
+# The patch's own paths in the flow's timer, setup at SS with the grade and
+# hold at FF: on the change's layout every pin of eco/patch_endpoints.txt
+# must be timed with positive slack, and the same pins on release 1.2's
+# layout give the figures that the patch started from.
+PATCH_ENDPOINTS  := eco/patch_endpoints.txt
+CHANGE_PATHS_DIR := $(ECO_DIR)/reports
+CHANGE_PATHS = sh -c '$(CHANGE_ENV) STAGE_DIR=$(abspath $(ECO_DIR)) STAGE_INPUT=$(abspath $(1)) STAGE_THREADS=4 \
+	    IMD_CORNER_ROLE=$(2) CHANGE_ENDPOINTS=$(abspath $(PATCH_ENDPOINTS)) CHANGE_PATHS_OUT=$(abspath $(3)).txt \
+	    CHANGE_PATHS_STRICT=$(4) $(PNR) flow/change_paths.tcl > $(3).log 2>&1 \
+	    || { tail -n 20 $(3).log; exit 1; }; grep "^change paths:" $(3).log'
+
+.PHONY: change-paths
+change-paths: change
+	@mkdir -p $(CHANGE_PATHS_DIR)
+	@$(call CHANGE_PATHS,$(ECO_FINAL_ODB),slow,$(CHANGE_PATHS_DIR)/patch_paths_slow,1)
+	@$(call CHANGE_PATHS,$(ECO_FINAL_ODB),fast,$(CHANGE_PATHS_DIR)/patch_paths_fast,1)
+	@$(call CHANGE_PATHS,$(BASE_ODB),slow,$(CHANGE_PATHS_DIR)/base_paths_slow,0)
+	@$(call CHANGE_PATHS,$(BASE_ODB),fast,$(CHANGE_PATHS_DIR)/base_paths_fast,0)
+	@cat $(foreach kind,patch base,$(foreach corner,slow fast,$(CHANGE_PATHS_DIR)/$(kind)_paths_$(corner).txt))
+
 change-gds: change
 	@$(STAGE) --name change_gds --stamp $(ECO_DIR)/stamps/change_gds \
 	  --inputs flow/gds.py $(ECO_FINAL_DEF) $(PLATFORM_DIR)/KLayout/asap7.lyt \
