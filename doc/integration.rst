@@ -808,7 +808,8 @@ a function of the register file in the capture cycle.
 
 The layers that differ between the GDS of release 1.2 and that of
 release 1.3 come from a flat comparison of every layer and datatype of
-the two files (``make mask-changes``, run 22). Only the layers below
+the two files (``make mask-changes``, run 22, and the same in the
+release run, run 24). Only the layers below
 changed, so a respin of release 1.2's base takes new masks for them
 alone. M1 and every layer from V5 up are unchanged.
 
@@ -825,7 +826,9 @@ V4     0.076                132
 M5     4.807                64
 =====  ===================  ========
 
-The figures of sections 3 to 14 hold for release 1.3 as well. Its whole
-sign-off run (run 22) gave the same setup and hold slack, power, IR drop,
-clock transition and scan chains as release 1.2's, and its hand-off views
-read back within 3.8 ps of flat timing.
+The figures of sections 3 to 14 hold for release 1.3 as well. Its
+release run (run 24, commit 840f6a6) signed off both configurations with
+``--release``: release 1.3's on the change's database and release 1.2's
+on its own, at the same commit. The two gave the same setup and hold
+slack, power, IR drop, clock transition and scan chains, and the hand-off
+views of both read back within 3.8 ps of flat timing.

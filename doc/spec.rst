@@ -1147,7 +1147,8 @@ term through another.
 ----------------------------------
 
 The change's layout was timed by the flow's timer with its extracted
-parasitics, at SS with the grade for setup and at FF for hold (run 21).
+parasitics, at SS with the grade for setup and at FF for hold (run 21;
+``make change-paths`` gave the same figures in the release run, run 24).
 The worst setup and hold of the block are those of release 1.2, and the
 patch's own paths are these.
 

@@ -33,6 +33,7 @@ Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (
 21     1.3 change, checks        81b0f9a         +28.4 flow   0           +10.0 flow  0           n/a         21,677
 22     1.3 sign-off, PASS        b856c5f         +32.4        0           +10.9 (FF)  0           0           21,677
 23     1.3 release sign-off      4ce0a52         +32.4        0           +10.9 (FF)  0           0           21,677
+24     1.3 release run, PASS     840f6a6         +32.4        0           +10.9 (FF)  0           0           21,677
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 
 Records, each under its own title:
@@ -60,3 +61,4 @@ Records, each under its own title:
 - Run 21: Release 1.3 Change on Spare Cells
 - Run 22: Whole Sign-Off of the Release 1.3 Candidate
 - Run 23: Release Sign-Off of Release 1.3's Configuration
+- Run 24: Release 1.3 Run

@@ -25,7 +25,7 @@ whose figure rests on the abstract view.
 | 1.0 | e9c0a60 (signed off at b2b4736) | 09, 10 | SIGNOFF PASS | +21.6 ps | +8.6 ps | 55.7 mW | 110.5 mW | 0.95 % |
 | 1.1 | dafbdbd (layout of b1e535f) | 12, 13 | SIGNOFF PASS (run 13) | +39.7 ps | +11.0 ps | 42.59 mW | 97.37 mW | 0.98 % |
 | 1.2 | be3c35e | 20 | SIGNOFF PASS | +32.4 ps | +10.9 ps | 43.37 mW | 98.15 mW | 0.90 % |
-| 1.3 candidate | 4ce0a52, not released | 21 to 23 | SIGNOFF PASS with `--release` (run 23); release 1.2's configuration not run again | +32.4 ps | +10.9 ps | 43.37 mW | 98.15 mW | 0.90 % |
+| 1.3 | 840f6a6 | 21 to 24 | SIGNOFF PASS with `--release` (run 24), both configurations | +32.4 ps | +10.9 ps | 43.37 mW | 98.15 mW | 0.90 % |
 
 Release 1.1 recovers power by gating each unit's clock at the rate at
 which its registers load (datasheet section 8). Release 1.2 adds 71
@@ -43,33 +43,40 @@ Release 1.3 adds an access error flag and a revision register to the
 register file by reconnecting 27 of those spares in the metal layers
 alone (datasheet section 10). The third picture draws its changed nets in
 yellow over the dimmed block, with the used spares framed, around the
-register file.
+register file; run 24 drew it again byte for byte.
 
 ![Release 1.3 change](doc/layout_change_detail.png)
 
 ## Status
 
-Release 1.3 is **not yet released**. Its change, the access error flag
-`STATUS[24]` and the `REVISION` register at 0x0020 (datasheet section 10,
-interface section 4), is made by `make change` on release 1.2's final
-database, rebuilt by make with its recorded SHA-256, with 27 spares of
-four clusters and new wiring on M2 to M5 and V1 to V4 only. Two clean
-clones of 4ce0a52 with empty build and home folders built the same final
-DEFs: release 1.2's with its own SHA-256 fc780dec...7ba648, and release
-1.3's with 7c8230eb497f82f0e47e2ab3efc04eb1d522c5151f28297a6e00d85cd6ad45ff.
-In the first clone release 1.3's configuration ran whole with
-`--release` (run 23): SIGNOFF PASS with 31 checks passed, the frozen
-table (no cell added, removed, moved or resized, 53 nets rerouted, V5 to
-Pad unchanged), the record of run 22 (20 of 20) and the change's six
-planted faults included, and the change's hand-off views read back within
-3.8 ps. The mask change list shows changes on M2 to M5 and V1 to V4 only,
-and sign-off's DRC ran with no violation on every one of the 15 windows
-that the changed nets cross, over the run's draw and four seed draws (run
-22). Not done: release 1.2's configuration was not run whole at 4ce0a52,
-so the release run with both configurations is still to be made; its
-database is the one that run 20 signed off. The change's own checks
-passed 13 of 13 and `make check` 11 of 11 in the same clone, and the CI
-script passed on a clean clone of 81f3e2b with an empty home folder.
+Release 1.3 is **signed off** at commit 840f6a6 (run 24). Its change, the
+access error flag `STATUS[24]` and the `REVISION` register at 0x0020
+(datasheet section 10, interface section 4), is made by `make change` on
+release 1.2's final database, rebuilt by make with its recorded SHA-256,
+with 27 spares of four clusters and new wiring on M2 to M5 and V1 to V4
+only. Two clean clones of 840f6a6 with empty build and home folders built
+the same final DEFs: release 1.2's with its own SHA-256
+fc780dec100687ff3c46b0e6635f90f4dd475c63d14d73b6cde33d5f82ba7648, and
+release 1.3's with
+7c8230eb497f82f0e47e2ab3efc04eb1d522c5151f28297a6e00d85cd6ad45ff. In the
+first clone `make signoff SIGNOFF_FLAGS=--release` ran both
+configurations whole. Release 1.2's (`signoff/imd.toml`) gave SIGNOFF
+PASS with 30 checks passed, the record 20 of 20 and faults 13 of 13, and
+its own checks passed 10 of 10. Release 1.3's (`signoff/imd_r13.toml`)
+gave SIGNOFF PASS with 31 checks passed, the frozen table 16 of 16 (no
+cell added, removed, moved or resized, 53 nets rerouted, V5 to Pad
+unchanged), the record 20 of 20 and the change's six planted faults, and
+its own checks passed 13 of 13. `make handoff` read both releases' views
+back within 3.8 ps, and its mask change list shows changes on M2 to M5
+and V1 to V4 only. Sign-off's DRC ran with no violation on every one of
+the 15 windows that the changed nets cross, over run 24's release draw
+and the four seed draws of run 22 on the same final DEF. The patch's own paths
+have at worst +86.0 ps of setup at SS and +25.2 ps of hold at FF in the
+flow's timer (`make change-paths`). `make check` passed 11 of 11 in the
+same clone. Commits after 840f6a6 add the patch path target and
+documents, and leave the RTL, the patches, the constraints, the layout
+stages and their settings as they are. Nothing stands in
+[signoff/pending](signoff/pending).
 
 ### Release 1.2
 
@@ -84,7 +91,9 @@ spares as planned, reach at most 23.5 um), and the hand-off views read
 back within 3.8 ps for all 4,332 figures. A second clean clone of the
 same commit built the same final DEF: SHA-256
 fc780dec100687ff3c46b0e6635f90f4dd475c63d14d73b6cde33d5f82ba7648 for
-both. The first two pictures are those of run 20's layout. Commits after
+both. Release 1.2's configuration passed again with `--release` at
+release 1.3's commit 840f6a6 (run 24). The first two pictures are those
+of run 20's layout. Commits after
 be3c35e leave release 1.2's RTL, constraints, layout scripts and settings
 as they are; `make check` passed in the release clone, and the CI script
 on a clean clone of 84bf351 with an empty home folder.
@@ -96,6 +105,10 @@ commits 855eec8, f32ddab and 579eb20 mended the scan control trees, the
 floorplan check's chain rules and the planted clock fault (run 19).
 
 Open and weak points, each with its record:
+
+- The four seed draws that cover the DRC windows of the change which the
+  release draw misses ran in the working build on the same final DEF
+  (run 22), not again at the release commit (run 24).
 
 - Release 1.3 uses 27 spares next to the register file, so the free
   NAND2, AOI22 and OAI22 there now lie up to 44.6 um from a cell, over
@@ -153,32 +166,33 @@ Open and weak points, each with its record:
 - DRC samples windows of the layout, as in release 1.0, and neither
   sign-off nor the views count two gate inputs switching together.
 
-## Release 1.3 candidate targets
+## Release 1.3 targets
 
-The table gives release 1.3's own targets against runs 22 and 23 and
-the checks after them, on the change's final DEF (SHA-256
+The table gives release 1.3's own targets against its release run (run
+24) and the runs before it on the same final DEF (SHA-256
 7c8230eb...c6ad45ff).
 Release 1.2's targets below hold for release 1.3 with the same figures,
 except where this table says otherwise.
 
-| Target | Limit | Release 1.3 candidate | Run |
+| Target | Limit | Release 1.3 | Run |
 |---|---|---|---|
-| Base layers, against release 1.2's final DEF | no cell added, removed, moved or resized | 0, 0, 0, 0 | 22 |
-| Layers V5 to Pad, ports, clock tree, pins, outline | unchanged | unchanged (frozen 16 of 16) | 22 |
-| Supply nets, shape by shape | unchanged | 3,478,282 shapes equal | own check, 22 |
-| Mask change list | M1 to M5 and V1 to V4 only | M2 to M5, V1 to V4 | own check, 22 |
-| Nets rerouted | the patch's only | 53, every other net byte for byte as released | 21, 22 |
-| Start DEF | release 1.2's SHA-256 | fc780dec...7ba648 | own check, 22 |
-| Patch's own paths, setup at SS and hold at FF | positive | +86.0 ps and +25.2 ps at worst (flow's timer) | 21 |
-| Equivalence with the patched RTL's netlist | equal | 6 of 6 items | 22 |
-| Against release 1.2, registers and ports | only the specified differences | 16,809 points proved, 15 of 15 lockstep runs | own check, 22 |
-| Spares used, as listed | every pin as listed | 27 of 1,491 in 4 clusters | own check, 22 |
-| DRC on every window that the change crosses | 0 | 0 in 15 of 15 (five draws) | 22 |
-| Bench, mutants, coverage on the patched copy | pass, 26 of 30 and 14 of 20 | 12 runs, 29 of 30 and 19 of 20, 100 % of lines | 22 |
-| Hand-off views against flat timing | 5 ps | 4,332 of 4,332 within 3.8 ps | 22 |
-| Sign-off command, whole run with --release | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record 20 of 20, faults 6 of 6 | 23 |
-| Final DEF rebuilt from the commit | same checksum | two clean builds of 4ce0a52 equal (7c8230eb...c6ad45ff) | 23 |
-| Release 1.2's final DEF rebuilt at the change's commit | its own checksum | fc780dec...7ba648 in both clean builds | 23 |
+| Base layers, against release 1.2's final DEF | no cell added, removed, moved or resized | 0, 0, 0, 0 | 24 |
+| Layers V5 to Pad, ports, clock tree, pins, outline | unchanged | unchanged (frozen 16 of 16) | 24 |
+| Supply nets, shape by shape | unchanged | 3,478,282 shapes equal | own check, 24 |
+| Mask change list | M1 to M5 and V1 to V4 only | M2 to M5, V1 to V4 | own check, 24 |
+| Nets rerouted | the patch's only | 53, every other net byte for byte as released | 21, 24 |
+| Start DEF | release 1.2's SHA-256 | fc780dec...7ba648 | own check, 24 |
+| Patch's own paths, setup at SS and hold at FF | positive | +86.0 ps and +25.2 ps at worst, 6 of 6 pins (flow's timer, `make change-paths`) | 21, 24 |
+| Equivalence with the patched RTL's netlist | equal | 6 of 6 items | 24 |
+| Against release 1.2, registers and ports | only the specified differences | 16,809 points proved, 15 of 15 lockstep runs | own check, 24 |
+| Spares used, as listed | every pin as listed | 27 of 1,491 in 4 clusters | own check, 24 |
+| DRC on every window that the change crosses | 0 | 0 in 15 of 15 (the release draw and four seed draws) | 22, 24 |
+| Bench, mutants, coverage on the patched copy | pass, 26 of 30 and 14 of 20 | 12 runs, 29 of 30 and 19 of 20, 100 % of lines | 24 |
+| Hand-off views against flat timing | 5 ps | 4,332 of 4,332 within 3.8 ps | 24 |
+| Sign-off command, whole run with --release | SIGNOFF PASS | SIGNOFF PASS, 31 checks, record 20 of 20, faults 6 of 6 | 24 |
+| Final DEF rebuilt from the commit | same checksum | two clean builds of 840f6a6 equal (7c8230eb...c6ad45ff) | 24 |
+| Release 1.2's final DEF rebuilt at the change's commit | its own checksum | fc780dec...7ba648 in both clean builds | 24 |
+| Release 1.2's configuration at the change's commit | SIGNOFF PASS with --release | SIGNOFF PASS, 30 checks, record 20 of 20, faults 13 of 13, own checks 10 of 10 | 24 |
 
 ## Release 1.2 targets
 
@@ -278,8 +292,10 @@ own checks of the change add the base checksum, the supply net
 comparison, `make formal-compare-r13` and `make lockstep-r13` against
 release 1.2, `make check-spares-r13` with the list of used spares and
 `make mask-changes`, the layer-by-layer comparison of the two GDS files.
-`make handoff` writes release 1.3's views and mask change list after
-release 1.2's, and `make layout_change_picture` draws the changed nets over
+`make change-paths` lists the patch's own paths in the flow's timer at SS
+and FF, on the change's layout and at the same pins on release 1.2's, and
+fails unless each is timed with positive slack. `make handoff` writes
+release 1.3's views and mask change list after release 1.2's, and `make layout_change_picture` draws the changed nets over
 the block. The patches of `eco/` are applied by `make eco-sources` to
 copies of the RTL and testbench, which stay as released.
 
