@@ -1,6 +1,6 @@
-==============================================
+===============================================
 Run 15: Whole Sign-Off With the Gate Duty Check
-==============================================
+===============================================
 
 Run 15 is a whole ``make signoff SIGNOFF_FLAGS=--release`` on a clean
 clone of commit d8c4e83, with an empty build folder and an empty home
