@@ -73,7 +73,8 @@ the 15 windows that the changed nets cross, over run 24's release draw
 and the four seed draws of run 22 on the same final DEF. The patch's own paths
 have at worst +86.0 ps of setup at SS and +25.2 ps of hold at FF in the
 flow's timer (`make change-paths`). `make check` passed 11 of 11 in the
-same clone. Commits after 840f6a6 add the patch path target and
+same clone, and the CI script on a clean clone of de0885f with an empty
+home folder. Commits after 840f6a6 add the patch path target and
 documents, and leave the RTL, the patches, the constraints, the layout
 stages and their settings as they are. Nothing stands in
 [signoff/pending](signoff/pending).
