@@ -1,0 +1,84 @@
+{
+  "top": "imd4_top",
+  "files": [
+    "rtl/imd_pkg.sv",
+    "rtl/imd4_pkg.sv",
+    "rtl/imd_cic.sv",
+    "rtl/imd_clock_gate.sv",
+    "rtl/imd_coef_rom.sv",
+    "rtl/imd_det_log2.sv",
+    "rtl/imd_detector.sv",
+    "rtl/imd_fifo.sv",
+    "rtl/imd_lane.sv",
+    "rtl/imd_mac.sv",
+    "rtl/imd_mac_datapath.sv",
+    "rtl/imd_mac_sequencer.sv",
+    "rtl/imd_mixer.sv",
+    "rtl/imd_mult.sv",
+    "rtl/imd_nco.sv",
+    "rtl/imd_nco_rom.sv",
+    "rtl/imd_sram_256x64.sv",
+    "rtl/imd4_lane.sv",
+    "rtl/imd_bus.sv",
+    "rtl/imd_reset_sync.sv",
+    "rtl/imd_ring_node.sv",
+    "rtl/imd_scan_out.sv",
+    "rtl/imd_seq.sv",
+    "rtl/imd_sync.sv",
+    "rtl/imd4_bcast.sv",
+    "rtl/imd4_revision.sv",
+    "rtl/imd4_lane_config.sv",
+    "rtl/imd4_regfile.sv",
+    "rtl/imd4_top.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {
+      "port": "core_clk",
+      "period_ns": 0.909,
+      "target_ns": 0.909
+    },
+    {
+      "port": "bus_clk",
+      "period_ns": 1.01725,
+      "target_ns": 1.01725
+    },
+    {
+      "port": "ring_clk",
+      "period_ns": 10.0,
+      "target_ns": 10.0
+    }
+  ],
+  "reset": {
+    "port": "core_rst_n",
+    "active": "low",
+    "sync": false
+  },
+  "more_resets": [
+    {
+      "port": "ring_rst_n",
+      "active": "low",
+      "sync": false
+    }
+  ],
+  "spec": "doc/spec.rst",
+  "model": "model/imd_model.py",
+  "macros": [
+    "fakeram_256x64"
+  ],
+  "platform": "asap7",
+  "flow": {
+    "config": "flow/imd4/top.mk",
+    "sdc": [
+      "constraints/imd4_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_band_msps",
+    "claimed": null
+  },
+  "lineage": {
+    "kind": "own",
+    "documents": []
+  }
+}
