@@ -1166,3 +1166,506 @@ flag gate enable                       +254.5               +72.4
 On release 1.2's layout the first two endpoints have +148.3 and +172.3 ps
 of setup, so the change costs them 58 and 86 ps. The sign-off figures of
 the change are those of its run record.
+
+11 Four-Lane Derivative (Release 2.0)
+=====================================
+
+Release 2.0 is a second product built from the same sources. It adds a
+fourth order lane, lane 3, which serves IM9, so it holds twelve SRAMs,
+three to a lane, on an outline of its own. It is a new base, and every
+mask is new. It carries the function of release 1.3, spare cells as in
+section 9, and a revision field that a change of the metal layers alone
+can set, so that its own later changes can be metal-only. The three-lane
+product stays as released (section 13.6).
+
+Flat, the derivative would place about 145,000 cells, because four lanes
+synthesize to 1.31 times three (run 01) and release 1.3 places 110,961.
+A whole sign-off run of an ASAP7 block near 150,000 cells needs more than
+the 48 GB of the build machines, and a check that cannot run fails. The
+four lanes are identical, so the lane is hardened once as a block of its
+own and placed four times, and the top level holds the shared logic. The
+figures of sections 11 to 13 that rest on the lane's first synthesis and
+on the top's planned size are estimates until the top is synthesized.
+
+11.1 Levels
+-----------
+
+The derivative has two sign-off levels, each with its own configuration
+and its own locked limits.
+
+==============  ==============  ==========================================  ==============================
+Level           Top module      Contents                                    Configuration
+==============  ==============  ==========================================  ==============================
+``imd4``        ``imd4_top``    sequencer, broadcast, frame timer stage,    ``signoff/imd4.toml``, with
+                                register file with the revision cells,      ``signoff/imd4.limits.toml``
+                                ring node, bus stages, reset
+                                synchronizers, scan outputs, four
+                                ``imd4_lane`` instances
+``imd4_lane``   ``imd4_lane``   one ``imd_lane`` with its three SRAMs and   ``signoff/imd4_lane.toml``,
+                                clock gates, and the lane's scan ports      with
+                                                                            ``signoff/imd4_lane.limits.toml``
+==============  ==============  ==========================================  ==============================
+
+``imd4_lane`` wraps ``imd_lane``. It names the clock port ``core_clk``
+and adds two scan chains (``scan_in[1:0]`` and ``scan_out[1:0]``), and its
+other ports keep the names of ``imd_lane``. The top instantiates it four
+times as ``g_lane[k].u_lane`` with no parameter override. Nothing in a
+lane depends on its order, which lives only in the frequency words that
+software writes. The top's clocks, modes, resets, ports, budgets, edges,
+drivers and loads are those of sections 2 and 6 and of Fellhorn-IMD
+Intermodulation Detector Bank: Interface, section 2.
+
+``NUM_LANES`` = 4 comes from the derivative's own package, top and
+register file, which its own design files list (``designs/imd4.json``
+and ``designs/imd4_lane.json``). No file that the three-lane builds read
+is edited for it (section 13.6).
+
+11.2 Function
+-------------
+
+The derivative performs the function of release 1.3 in four lanes. Lane
+k serves order 2k+3, and lane 3 is built, clocked, gated and read like
+lanes 0 to 2. The broadcast keeps its two register stages and gains
+none, so every lane keeps release 1.3's latency from the RX ports to its
+bins, and the bin and frame timing of lanes 0 to 2 is that of release
+1.3. The register map is release 1.3's at four lanes, with lane 3's
+registers at the addresses that the three-lane map keeps free for them,
+``ID`` at 0x494D_4404 and ``REVISION`` at 0x0000_0000 (Fellhorn-IMD
+Intermodulation Detector Bank: Interface, section 9).
+
+Each bit of ``REVISION`` comes from a revision cell, a tie-high and a
+tie-low cell side by side beside the register file's read multiplexer,
+with the bit's net on one of the two through M1 and M2 only. A later
+metal change sets a new revision by moving those connections. The
+revision cells stand behind a wrapper like the clock gates, synthesis
+keeps them, every repair step leaves them alone, and the read
+multiplexer takes their outputs as signals, so that synthesis cannot
+fold the constants into the logic behind them.
+
+The rates of section 1.1 hold per lane. The sequencer's load is
+unchanged, and each lane's MAC SRAM port is busy 66 % of the time.
+
+11.3 IM9 Frequency Plan
+-----------------------
+
+For a tone pair f1 < f2 with spacing D = f2 - f1, given relative to the
+band's centre, the product of order 2k+3 lies at f1 - (k+1) D and
+f2 + (k+1) D, so IM9 lies at f1 - 4D and f2 + 4D. Lane k's NCO of band b
+is set to one of the two, with FREQ = round(f x 2^32 / 122.88 MHz)
+modulo 2^32, which moves it to zero frequency (Fellhorn-IMD
+Intermodulation Detector Bank: Interface, section 4.2).
+The other tones and products then stand at whole multiples of D from zero.
+
+After the CIC and both FIR stages the chain passes a band of 1.2 MHz on
+either side of zero with 0.071 dB of ripple (section 3.5). The chain's
+magnitude response, computed from the model's filter tables, is 0.1 dB
+down at 1.23 MHz and 3 dB down at 1.58 MHz. From 2.64 MHz to the band's
+edge at 61.44 MHz it rejects every frequency by at least 40.1 dB. The
+weakest points are the CIC's alias lobes beside the multiples of
+15.36 MHz, where nothing else of the chain rejects. The rejection is
+below 60 dB only in the windows 13.15 to 14.90, 15.85 to 17.49, 28.75 to
+29.86, 31.62 to 32.64, 44.28 to 44.95, 47.24 to 47.84 and 59.74 to
+60.19 MHz from zero.
+
+IM9 is measured when both conditions below hold. The table gives each
+condition with its formula and, for a pair placed symmetrically about
+the band's centre (f1 = -D/2), the spacing at which it binds.
+
+===============================================  ==========================================  ====================
+Condition                                        Formula                                     Spacing, symmetric
+===============================================  ==========================================  ====================
+IM9 and its passband inside the band's samples   abs(f1 - 4D) + 1.2 MHz <= 61.44 MHz, and    D <= 13.39 MHz
+                                                 the same for f2 + 4D
+the tones and the products of orders 3 to 9 in   every offset m D, m = 1 to 9, taken          open
+the chain's stopband at a stated rejection R     modulo 122.88 MHz, at least 2.64 MHz from
+                                                 zero and outside the windows where the
+                                                 rejection is below R
+===============================================  ==========================================  ====================
+
+The open entry is computed with the model once the rejection R that the
+analyzer needs is fixed, and it gives the ranges of D, per band, for
+which IM9 is measured. The upper bound follows from the first row alone.
+The figures above and in the table below were computed by running the
+model's responses over its filter tables (``model/gen_tables.py``).
+
+The testbench's stimulus places its pairs symmetrically with a spacing of
+(5 + b) MHz in band b, and sets the lower product on even bands and the
+upper one on odd bands. Lane 3's frequencies and words for that stimulus,
+and the weakest rejection that the chain gives any other tone or product,
+are these.
+
+======  =============  ==================  =============  ===========================
+Band    Spacing D      IM9 frequency       FREQ[3][b]     Weakest rejection, product
+======  =============  ==================  =============  ===========================
+0       5 MHz          -22.5 MHz           0xD120_0000    60.8 dB, upper IM9 at 9D
+1       6 MHz          +27.0 MHz           0x3840_0000    63.1 dB, tone f1 at 5D
+2       7 MHz          -31.5 MHz           0xBE60_0000    40.7 dB, lower IM5 at 2D
+3       8 MHz          +36.0 MHz           0x4B00_0000    54.2 dB, tone f2 at 4D
+======  =============  ==================  =============  ===========================
+
+11.4 Partition and the Lane's Ports
+-----------------------------------
+
+The lane's view closes M1 to M7 over its whole outline, so every signal
+between a lane and the top runs in the top's channels and bands. The
+configuration enters each lane at its north edge from its own registers
+directly above it, the readout leaves there for the register file, and
+the broadcast sample, the frame signals, the reset and the scan wiring
+enter at its south edge. The lane's ports are listed below. Every port
+is on ``core_clk`` in ``func`` and on ``scan_clk``, on the same port, in
+``shift``.
+
+=========================  =====  ===  =====  ============  ====================
+Port                       Width  Dir  Edge   Clock         Budget
+=========================  =====  ===  =====  ============  ====================
+``core_clk``               1      in   north  itself        none
+``freq``                   128    in   north  core_clk      input, north
+``shift``                  4      in   north  core_clk      input, north
+``lane_en``                1      in   north  core_clk      input, north
+``rd_req``                 1      in   north  core_clk      input, north
+``rd_entry``               8      in   north  core_clk      input, north
+``rd_ack``                 1      out  north  core_clk      output, north
+``rd_data``                64     out  north  core_clk      output, north
+``ev_saturate``            1      out  north  core_clk      output, north
+``ev_queue_overflow``      1      out  north  core_clk      output, north
+``discard_count``          16     out  north  core_clk      output, north
+``smp_valid``              1      in   south  core_clk      input, south
+``smp_band``               2      in   south  core_clk      input, south
+``smp_i``                  14     in   south  core_clk      input, south
+``smp_q``                  14     in   south  core_clk      input, south
+``frame_start``            1      in   south  core_clk      input, south
+``bin_strobe``             1      in   south  core_clk      input, south
+``bin``                    6      in   south  core_clk      input, south
+``rst_n``                  1      in   south  core_clk      input, south
+``scan_en``                1      in   south  scan_clk      input, south
+``scan_in``                2      in   south  scan_clk      input, south, shift
+``scan_out``               2      out  south  scan_clk      output, south, shift
+=========================  =====  ===  =====  ============  ====================
+
+The north edge has 225 signal pins and the clock, and the south edge 45,
+all on M5 and M7. ``rst_n`` is the top's synchronized core reset, which
+the lane uses synchronously, so it is timed like data.
+
+The numbers of the budget column are those of the lane's constraints.
+They are derived from the top's floorplan by the rule below, counted like
+the block's own budgets from the mean clock arrival at the lane's
+registers. Every path across the boundary runs from a register on one
+side to a register on the other, and the two sides share the 630 ps of
+derated logic and wire that section 5 leaves to a path between regions.
+
+==============  ================================================================
+Budget          Derivation
+==============  ================================================================
+input, north    clock to output of the top's register (95 ps derated), plus the
+                derated wire and repeaters from it to the pin through the north
+                channel, plus the top's clock arrival at that register less the
+                lane's mean arrival
+input, south    the same through the south channel, from the broadcast's second
+                stage, the frame stage, the reset synchronizer or the scan
+                lockup latch
+output, north   the derated wire and repeaters from the pin to the top's
+                register, plus its setup (30 ps), less the top's clock arrival
+                at that register against the lane's mean arrival
+output, south   the same into the top's scan output stage
+shift           the rule applied at the 10 ns of ``scan_clk``, in ``shift``
+                only, as the block's scan ports are
+==============  ================================================================
+
+The lane's first synthesis took 300 ps on every port. The numbers of the
+rule follow from the top's first placement, and the lane is hardened
+with them.
+
+12 Four-Lane Floorplan
+======================
+
+The outline follows the rule of section 6 for the whole block: a 2:1
+rectangle, long side east-west, whose core the standard cells of both
+levels' scan netlists and the twelve SRAMs fill to 50 %. The four lane
+blocks stand in a row in R0, lane 0 (IM3) in the west and lane 3 (IM9)
+in the east. Each is a column with its detector pair at the north edge
+and its MAC SRAM at the south edge, with their pins facing west into a
+channel of about 6 um. Sizes are in um, on ASAP7 rows of 0.27 um and
+sites of 0.054 um, with core coordinates from the core's lower left
+corner.
+
+12.1 Size
+---------
+
+The lane's first synthesis gives the figures below, and the whole core
+follows from them.
+
+=======================================  ===============  ==================================================
+Quantity                                 Value            Derivation
+=======================================  ===============  ==================================================
+lane cells and flops                     20,827, 4,541    first synthesis of ``imd4_lane``
+lane area before the scan swap           5,162.4 um2      of which 3 SRAMs of 702.24 um2
+scan swap                                331.0 um2        4,541 flops x 0.0729 um2 (DFFHQNx1 0.2916 to
+                                                          SDFHx1 0.3645)
+lane scan netlist                        5,493.4 um2      3,386.7 um2 of cells and 2,106.7 um2 of SRAMs
+four lanes                               21,973.6 um2     4 x 5,493.4
+top's own scan netlist                   about 1,380 um2  the top's planned 8,300 cells (section 13.5)
+whole block at 50 %                      46,707 um2       2 x (21,973.6 + 1,380)
+2:1 core at 50 %                         305.6 x 152.8    the square root of 46,707 / 2, and twice it
+chosen core                              307.80 x 153.90  5,700 sites x 570 rows, 49.3 % full
+die                                      313.20 x 156.60  margins of 2.70 in x and 1.35 in y, as released
+=======================================  ===============  ==================================================
+
+The chosen core is the smallest that holds the lanes at the M9 strap
+pitch (section 12.4) and the channels as whole rows, so it starts a
+little under 50 %. Outside the lanes the top's cells fill about 15 % of
+the area, because its channels hold mainly wiring. The outline is frozen
+at the derivative's RTL freeze, when the locked limits of ``imd4`` gain
+a goal on the die area (49,047 um2).
+
+12.2 Channels
+-------------
+
+Wires along a channel run on the horizontal layers M4 (pitch 0.048 um,
+20.8 tracks a um) and M6 (pitch 0.064 um, 15.6 tracks a um), 36.5
+tracks a um together, since M2 is left to the cells. A channel is sized
+from its wire count at its busiest cut, with its clock trunks, at no more
+than 70 % of those tracks (25.5 a um).
+
+The north channel holds the ring node, the register file with the
+revision cells, and each lane's configuration registers (its ``FREQ``
+words, ``SHIFT`` and enable bit) in a region directly above that lane, so
+that the 128 frequency bits enter the lane from above and only the
+shared write data and strobes and the read-back run along the channel.
+Its busiest cut lies beside the register file near the middle of the die,
+and carries the read-back of the two lanes on that side and the shared
+wiring.
+
+======================================================  =====
+North channel wires at the busiest cut                  Count
+======================================================  =====
+entry read data, two lanes                              128
+configuration read-back, two lanes                      64
+discard counts, two lanes                               32
+read request, acknowledge and event flags, two lanes    8
+shared write data, entry address and strobes            52
+core clock trunk, M6 tracks                             4
+Total                                                   288
+======================================================  =====
+
+288 wires need 288 / 25.5 = 11.3 um, and the channel takes 11.61 um
+(43 rows), core y 142.29 to 153.90.
+
+The south channel holds the broadcast's second stage and carries the
+frame, reset and scan wiring. Its busiest cut lies east of the west band,
+where every lane's copy of the sample still runs.
+
+======================================================  =====
+South channel wires at the busiest cut                  Count
+======================================================  =====
+sample copies, four lanes of 31 bits (valid, band 2,    124
+I 14, Q 14)
+frame start, bin strobe and bin                         8
+reset and scan enable                                   2
+scan chains into and out of the lanes                   16
+Total                                                   150
+======================================================  =====
+
+150 wires need 150 / 25.5 = 5.9 um, and the channel takes 6.48 um
+(24 rows), core y 0 to 6.48. The row count is even, so the lane's bottom
+ground rail meets a ground rail edge of the top.
+
+12.3 Lane Outline
+-----------------
+
+The lane takes the height that the channels leave, 153.90 - 11.61 -
+6.48 = 135.81 um (503 rows), and the width of its pitch less one gap,
+75.60 - 5.40 = 70.20 um (1,300 sites). Its core is its die, 9,533.9 um2,
+and its scan netlist starts at 5,493.4 / 9,533.9 = 57.6 %, under the
+ceiling of 58 %. The outline is fixed before the lane is hardened.
+
+12.4 Placement of the Lanes and Bands
+-------------------------------------
+
+The lanes stand at a pitch of 75.60 um, which is 14 times the 5.40 um
+pitch of the M9 straps of each supply net, so one M9 grid of the top
+lands on the M9 pins of every lane. The regions of the core are these.
+
+====================  ============================  ================  ===============================================
+Region                Core x                        Core y            Contents
+====================  ============================  ================  ===============================================
+west band             0 to 8.10                     0 to 153.90       RX and frame input registers, sequencer, core
+                                                                      reset synchronizer, first bus stage, first
+                                                                      broadcast stage
+lane k, k = 0 to 3    8.10 + 75.60 k, 70.20 wide    6.48 to 142.29    ``g_lane[k].u_lane`` in R0, at die x
+                                                                      10.80 + 75.60 k and die y 7.83
+gaps                  78.30, 153.90 and 229.50,     6.48 to 142.29    bus repeaters
+                      5.40 wide
+east band             305.10 to 307.80              0 to 153.90       second bus stage
+north channel         8.10 to 305.10                142.29 to 153.90  ring node, register file, revision cells, each
+                                                                      lane's configuration registers
+south channel         8.10 to 305.10                0 to 6.48         broadcast second stage, frame, reset and scan
+                                                                      wiring
+====================  ============================  ================  ===============================================
+
+The transmit bus runs over the lanes from the start. Its 257 wires take
+a band of 23.5 um at 70 % of the M6 tracks (257 / 10.9), which every lane
+keeps free of its own M6 wiring at lane y 8 to 32, over its MAC SRAM.
+The top's bus repeaters stand in the gaps and bands at that height. The
+top's pins on the west and east edges use M4 and M6, and those on the
+north and south edges M5 and M7, as released.
+
+12.5 Clocks
+-----------
+
+The clock trunks are on M6 and M7 at both levels. The top's core clock
+trunk runs along the north channel to each lane's clock pin, and the
+lane's trunk runs down the middle of its column. The top balances its
+own registers against the lanes' insertion delay, taken from the lane's
+timing views, so that the broadcast, configuration and readout paths
+across the boundary see only a small skew. The lane's timing views are
+written with ``scan_en`` free, so that one view per corner holds the
+arcs of both modes and the top times the paths into the lanes'
+``scan_in`` pins in ``shift``.
+
+12.6 Power Grid and IR Drop
+---------------------------
+
+Signals use M1 to M7 at both levels. The lane's grid follows the
+released recipe (Fellhorn-IMD Intermodulation Detector Bank: Integration
+Notes, section 7), with straps on M8 and M9 and via stacks down to the
+rails and the SRAMs' supply pins, and its M9 straps are its supply pins.
+The top's M9 straps run across the whole die at the same pitch, over the
+lanes' M9 pins, and its M8 straps run in the channels, bands and gaps.
+
+The static IR drop limit of 2 % per rail, with every SRAM at 3 mW, is
+shared between the levels, because their drops add. The shares are
+these.
+
+=====================================  ============  ===============================================
+Drop                                   Limit         Where it is judged
+=====================================  ============  ===============================================
+lane, fed at its supply pins           1.2 %         at every cell of the lane
+top, at its own cells and lane pins    0.8 %         at every cell of the top and every lane pin
+top's grid as designed                 about 0.6 %   at the top's own cells, on the workload
+sum at a lane cell                     2.0 %         the top's drop at the lane's pins plus the
+                                                     lane's own drop
+=====================================  ============  ===============================================
+
+The lanes draw their current through the top's straps directly above
+them, so the top's drop at a lane pin is small, and its worst point lies
+among its own cells. The released grid had its worst drop at a repair
+buffer in the bus repeater band (0.98 % in release 1.1, 0.90 % in release
+1.2), over the top's share. The top's grid in its channels, bands and
+gaps is therefore designed for about 0.6 % at its own cells, with denser
+stacks where the bus repeaters and the sequencer stand, and judged on
+the workload at the first placed top. A script of the project adds the
+top's drop at each lane's pins to that lane's own drop and fails where
+the sum exceeds 2 %.
+
+13 Four-Lane Test, Power and Sign-Off
+=====================================
+
+13.1 Scan
+---------
+
+Each of the top's eight chains runs through the top's own flops and then
+through one lane chain, chains 2k and 2k+1 through lane k, with a lockup
+latch where a chain passes from one clock tree to another. At the first
+synthesis four lanes had 21,563 flops (run 01), 4,541 of them in each
+lane, so a chain holds about 425 of the top's flops and about 2,270 of
+its lane's, about 2,700 in all, with the spare flops of section 13.2 on
+top. The rules of section 7 apply at each level.
+
+13.2 Spares
+-----------
+
+The spares follow section 9 as built: the cluster mix of section 9.1,
+the connections of section 9.3 with the enable and test enable of every
+spare gate on ``scan_en``, a spare tap beside the register tap, and the
+spare pairs at the chain ends. Each lane has its own grid of clusters,
+and the top has one in its channels, bands and gaps. At both levels the
+reach of every function is at most 25 um from every placed cell, the
+register file's neighbourhood included. A lane is placed four times, so
+a metal change inside a lane changes all four alike.
+
+13.3 Verification
+-----------------
+
+The derivative's testbench is the released testbench with release 1.3's
+patch and a patch of its own, applied to a copy. It takes the lane count,
+the ``LANE_EN`` and ``STATUS`` masks, the use of 0x001C, ``REVISION`` and
+its case folder from the package. Its cases come from the case generator
+with the lane count as an argument, into a folder of their own, and its
+gate duty bounds are its own. Lane 3 is exercised like the others. The
+workload's ``FIGURE band_msps`` is the lowest of the sixteen lane and
+band rates, and a case reads a whole readout of all four lanes in frames
+of the minimum length of 165 us (Fellhorn-IMD Intermodulation Detector
+Bank: Interface, section 9.5). The lane block
+is tested where it stands, by the top's testbench, and mutants and
+coverage run on it.
+
+The project's own checks run on the derivative at both levels: starting
+utilization, Vt mix, clock transition at every tree pin, clock wire by
+layer, skew and insertion delay, the scan shift simulation, the
+four-state reset simulation and the spare check. The flat timing of the
+two levels runs from their netlists and parasitics, in both modes.
+
+The derivative's comparison with release 1.3's RTL accepts only the
+specified differences, by constraint rather than by dropping compare
+points: the low byte of ``ID``, ``REVISION``, and every register, flag,
+enable and entry window of lane 3. Lanes 0 to 2 must give release 1.3's
+answers with lane 3 enabled and disabled.
+
+13.4 Power
+----------
+
+The derivative keeps the clock gating of section 8. The logic power of
+the whole block (both levels, SRAMs apart) at TT on the workload must be
+at most 58.6 mW, release 1.1's 44 mW for three lanes scaled by 4/3. The
+SRAMs' figure rests on the abstract view and is an estimate.
+
+13.5 Limits and Sign-Off
+------------------------
+
+The planned sizes come from run 01. Three lanes counted 74,981 cells and
+four 98,151, so each lane with its registers, broadcast copies and
+readout slice adds 23,170 cells and the rest is 5,471. About 700 of each
+lane's share stand in the top, which gives about 22,500 cells for the
+lane block and about 8,300 for the top. The cell setting of each level is
+twice its planned size, and the size check allows 1.5 times the setting.
+The locked limits differ from those of ``imd`` as follows.
+
+==============  =========  ======  ==============================================
+Level           Cells      IR      Other limits
+==============  =========  ======  ==============================================
+``imd4``        16,600     0.8 %   those of ``imd``, with the die area at RTL
+                                   freeze
+``imd4_lane``   45,000     1.2 %   ``core_clk`` in ``func`` and ``scan_clk`` in
+                                   ``shift``, the transition limits, the
+                                   routing and supply layers of ``imd`` (M7 and
+                                   M9)
+==============  =========  ======  ==============================================
+
+Release 2.0 is signed off by whole ``--release`` runs of
+``signoff/imd4_lane.toml`` and then ``signoff/imd4.toml``, with the flat
+timing and the IR sum passing and the three-lane releases still
+rebuilding to their checksums.
+
+13.6 The Three-Lane Releases
+----------------------------
+
+The three-lane level ``imd`` stays as released, so that a metal change on
+release 1.2 or release 1.3 stays possible. At every later commit both
+rebuild to their recorded final DEF checksums (SHA-256).
+
+=============  ================================================================
+Release        Final DEF, SHA-256
+=============  ================================================================
+1.2            fc780dec100687ff3c46b0e6635f90f4dd475c63d14d73b6cde33d5f82ba7648
+1.3            7c8230eb497f82f0e47e2ab3efc04eb1d522c5151f28297a6e00d85cd6ad45ff
+=============  ================================================================
+
+The synthesized names of release 1.2's netlist change with almost any
+edit of its sources, and a changed name changes its DEF and stops release
+1.3's checksum guard. The three-lane RTL, testbench, cases, duty bounds,
+constraints, synthesis script, layout scripts and settings therefore stay
+byte for byte as released, and a stage that the derivative needs changed
+gets a file of its own. ``make check`` runs the three-lane testbenches
+and compares the SHA-256 of every file that the three-lane builds read
+with a committed list taken at release 1.3's commit, 840f6a6, and fails
+on any difference.
