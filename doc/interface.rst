@@ -627,3 +627,172 @@ In simulation, the RTL's assertion on the MAC queue stops the run with an
 error at the first dropped output. A test that breaks the contract on
 purpose turns assertions off (``$assertoff``) until the queues have
 drained, and on again before its next checks.
+
+9 Four-Lane Derivative (Release 2.0)
+====================================
+
+Release 2.0 is the four-lane derivative, top module ``imd4_top``, with a
+fourth order lane, lane 3, for IM9. Its ports are those of section 2,
+with the same names, widths, clocks, budgets, edges, drivers and loads,
+745 signal pins in all. Sections 1 to 8 hold for release 2.0 with lane l
+from 0 to 3, except where this section says otherwise. Release 2.0
+carries the function of release 1.3, the access error flag
+``STATUS[24]`` and the ``REVISION`` register included.
+
+9.1 Register Map
+----------------
+
+The register map at four lanes is listed below, with lane l from 0 to 3,
+band b from 0 to 3 and entry e from 0 to 255. Bits not listed read as
+zero and are ignored on a write, and the reset values are those after a
+core reset.
+
+=========================  ====================  ======  ==============  ===================================================
+Address                    Name                  Access  Reset           Fields
+=========================  ====================  ======  ==============  ===================================================
+0x0000                     ``ID``                RO      0x494D_4404     [31:0] identification, low byte ``NUM_LANES``
+0x0004                     ``LANE_EN``           RW      0               [3:0] enable of lane l in bit l
+0x0008                     ``FRAME_COUNT``       RO      0               [15:0] frame starts since the core reset, wraps
+0x000C                     ``STATUS``            W1C     0               [3:0] FIFO overflow of band b in bit b,
+                                                                         [11:8] saturation of lane l in bit 8+l,
+                                                                         [19:16] queue overflow of lane l in bit 16+l,
+                                                                         [24] access error
+0x0010 + 4l                ``DISCARD_COUNT[l]``  RO      0               [15:0] updates discarded before the first frame
+                                                                         start, saturating at 65535
+0x0020                     ``REVISION``          RO      0x0000_0000     [7:0] metal revision within the base
+0x0100 + 0x40l             ``SHIFT[l]``          RW      0               [3:0] right shift of the coherent sums
+0x0110 + 0x40l + 4b        ``FREQ[l][b]``        RW      0               [31:0] NCO frequency word of lane l, band b
+0x1000 (l+1) + 8e          ``ENTRY_LO[l][e]``    RO      0               [31:0] entry bits 31 to 0, captures bits 63 to 32
+0x1000 (l+1) + 8e + 4      ``ENTRY_HI[l][e]``    RO      0               [31:0] the captured high word
+=========================  ====================  ======  ==============  ===================================================
+
+Lane 3's registers, which the three-lane map leaves unmapped, stand at
+these addresses.
+
+=======================  ==============================  ==========================================
+Register                 Address                         Fields
+=======================  ==============================  ==========================================
+``LANE_EN[3]``           0x0004                          bit 3
+``STATUS``               0x000C                          bit 11 (saturation), bit 19 (queue
+                                                         overflow)
+``DISCARD_COUNT[3]``     0x001C                          [15:0]
+``SHIFT[3]``             0x01C0                          [3:0]
+``FREQ[3][b]``           0x01D0 + 4b                     [31:0]
+``ENTRY_LO[3][e]``       0x4000 + 8e                     [31:0], entries at 0x4000 to 0x47FF
+``ENTRY_HI[3][e]``       0x4000 + 8e + 4                 [31:0]
+=======================  ==============================  ==========================================
+
+Every address not named above answers with ``ring_pslverr``, and a write
+to a read-only register does too, as in section 3.4. Each such access
+sets ``STATUS[24]``. The unmapped ranges are these.
+
+====================================================  ================================================
+Unmapped addresses                                    Where
+====================================================  ================================================
+0x0024 to 0x00FF                                      between ``REVISION`` and ``SHIFT[0]``
+0x0104 + 0x40l to 0x010F + 0x40l                      between ``SHIFT[l]`` and ``FREQ[l][0]``
+0x0120 + 0x40l to 0x013F + 0x40l                      after ``FREQ[l][3]``
+0x0200 to 0x0FFF                                      below the entry windows
+0x1800 + 0x1000 l to 0x1FFF + 0x1000 l                upper half of each lane's entry window, 0x4800 to
+                                                      0x4FFF for lane 3
+0x5000 to 0xFFFF                                      above the last entry window
+every address with ``ring_paddr[1:0]`` not zero       unaligned
+====================================================  ================================================
+
+``ID`` reads 0x494D_4404, the ASCII code of "IMD" and ``NUM_LANES`` = 4.
+``LANE_EN`` has four enable bits, each taking effect as in section 6.
+Lane 3's ``STATUS`` bits, ``DISCARD_COUNT[3]``, ``SHIFT[3]``,
+``FREQ[3][b]`` and entries behave as those of the other lanes (section
+4.2), and ``ENTRY_HI`` at any of the four windows returns the one
+captured high word.
+
+9.2 Revision
+------------
+
+``REVISION`` gives in bits 7 to 0 the metal revision of the layout within
+the base that ``ID`` identifies, and bits 31 to 8 read as zero. It reads
+0x0000_0000 at release 2.0. Each bit comes from a revision cell whose
+output a connection in the metal layers sets, so that no register holds
+it and no reset or write changes it. A metal-only change of the
+derivative moves the connections of the bits that change, and its
+layout then answers with its own revision, 1 for the first such change.
+A new base starts again at 0 and is told apart by ``ID``. A write to
+``REVISION`` answers with ``ring_pslverr`` and sets ``STATUS[24]``, and
+0x0021 to 0x0023 are unaligned, as in release 1.3.
+
+9.3 Products Seen by Software
+-----------------------------
+
+The two products and their releases answer the accesses below
+differently.
+
+===================================  ======================  ======================  ======================
+Access                               Release 1.2             Release 1.3             Release 2.0
+===================================  ======================  ======================  ======================
+read of ``ID``                       0x494D_4403             0x494D_4403             0x494D_4404
+read of 0x0020                       ``ring_pslverr``,       OKAY, 0x0000_0001       OKAY, 0x0000_0000
+                                     data zero
+``STATUS[24]``                       reads zero, no effect   access error flag       access error flag
+access to 0x001C                     ``ring_pslverr``        ``ring_pslverr``        ``DISCARD_COUNT[3]``
+lane 3's registers and window        ``ring_pslverr``        ``ring_pslverr``        mapped (section 9.1)
+===================================  ======================  ======================  ======================
+
+A driver takes ``STATUS[24]`` to be present wherever a read of
+``REVISION`` answers OKAY, in both products, and takes the metal
+revision from bits 7 to 0 of that answer, counted within the base that
+``ID`` identifies. An error answer means release 1.2, which has no flag.
+The rule of section 4.4, which uses the flag only from revision 1 on,
+gives the same result on the three-lane product, but it would miss the
+flag of release 2.0, which answers 0 with OKAY. A driver that serves
+both products therefore uses the rule of this section. The ``REVISION``
+read sets ``STATUS[24]`` in no release.
+
+9.4 Minimum Frame
+-----------------
+
+A whole readout of one bank of all four lanes takes 2,048 entry reads
+(256 entries of two words in each lane) and the two ``FRAME_COUNT``
+reads of section 4.3, 2,050 reads in all. Its length depends on the pace
+of the reads, as the table shows.
+
+====================================================  ====================================  ==========
+Pace                                                  Reads                                 Readout
+====================================================  ====================================  ==========
+back to back                                          2,050 of 60 ns                        123.0 us
+every ``ENTRY_LO`` with its fifth wait state          1,024 of 70 ns and 1,026 of 60 ns     133.2 us
+one read every 80 ns                                  2,050 of 80 ns                        164.0 us
+====================================================  ====================================  ==========
+
+A frame must therefore last at least 165 us for a whole readout of
+release 2.0, in place of the 125 us of section 7. In shorter frames a
+readout paced at 80 ns always spans a frame start, the second
+``FRAME_COUNT`` read differs from the first, and no readout completes. A
+readout in 165 us leaves 80.5 ns a read, so a master may put up to two
+idle ring cycles after a read of 60 ns and one after a read of 70 ns.
+
+9.5 Changes at Four Lanes
+-------------------------
+
+Where the text of sections 1 to 8 is written for three lanes, release
+2.0 reads it as the table gives.
+
+=========  =====================================  =======================================================
+Section    Three-lane text                        Release 2.0
+=========  =====================================  =======================================================
+1          tables for ``NUM_LANES`` = 3           ``NUM_LANES`` = 4, with the same ports and 745 pins
+2.6        eight chains                           each chain runs through the top's flops and then
+                                                  through one lane, chains 2k and 2k+1 through lane k,
+                                                  with the same ``scan_in`` and ``scan_out`` pins
+3.3        access times                           unchanged, because the register file, the ring node
+                                                  and the lanes keep their logic
+4.1, 4.2   map and fields with l from 0 to 2      section 9.1
+4.4        releases 1.2 and 1.3                   section 9.3
+5          timing of effects                      unchanged for every lane, lane 3 included, so an idle
+                                                  lane's update starts in cycle t+68
+6          reads of two lanes                     reads of any two of the four lanes, serialized alike
+7          frame length at least 125 us, and      frame length at least 165 us, and a readout of 2,048
+           a readout of 1,536 reads               entry reads (section 9.4)
+8.2        queue overflow in ``STATUS[18:16]``    queue overflow in ``STATUS[19:16]``
+=========  =====================================  =======================================================
+
+Every other rule of section 7 holds for release 2.0 as written.
