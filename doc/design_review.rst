@@ -636,3 +636,179 @@ the frozen, equivalence and RTL checks. The findings are listed below.
        stops on a difference.
      - The supply net comparison's planted fault, a VDD via on V2 moved
        by one track.
+
+7 Review of the Four-Lane Derivative
+====================================
+
+The four-lane derivative (datasheet sections 11 to 13) was reviewed
+before its design work, against the requirements, its first description
+as one flat level, the earlier findings, the datasheet, the interface,
+the run records of the first synthesis and of release 1.3, the RTL, the
+testbench and the release 1.3 patches. After D3 the derivative became
+two levels, and that form was reviewed again (D7 to D12). Where the
+covering test or run has not yet been made, the last column says so.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 4 30 8 30 28
+
+   * - No.
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - D1
+     - Compiled at four lanes, the released testbench masks ``LANE_EN``
+       with 0x7 and ``STATUS`` without bits 11 and 19, expects an error
+       at 0x001C, ``REVISION`` 1 and ``ID`` 0x494D_4403, and loads
+       three-lane cases, so lane 3 is never enabled and
+       ``FIGURE band_msps`` reads 0. Mending it in place edits the
+       testbench, case generator, cases and duty bounds that releases
+       1.2 and 1.3 are signed off with, which their DEF checksums do not
+       see.
+     - serious
+     - The derivative's testbench is a patch on a copy after release
+       1.3's, taking the lane count, masks, 0x001C, ``REVISION`` and its
+       case folder from the package. Its cases come from the generator
+       with the lane count as an argument, into a folder of their own,
+       and its duty bounds are its own. The three-lane files stay byte
+       for byte, and ``make check`` still runs their testbenches.
+     - Planned: the derivative's testbench in CI beside the three-lane
+       testbenches, and the SHA-256 comparison of the three-lane files
+       at every commit (D12).
+   * - D2
+     - A whole readout at four lanes is 2,050 reads, 123 us back to
+       back and 164 us at 80 ns a read. In frames of 130 us every
+       readout paced at 80 ns spans a frame start, the second
+       ``FRAME_COUNT`` read differs, and no readout completes.
+     - serious
+     - The derivative's minimum frame for a whole readout is 165 us,
+       with a testbench case at that length.
+     - Interface section 9.4 gives the rule. Planned: the derivative
+       testbench's minimum-frame case.
+   * - D3
+     - Four lanes synthesize to 1.31 times three, so a flat derivative
+       would place about 145,000 cells. A whole ASAP7 sign-off run near
+       150,000 cells needs more than the 48 GB of the build machines,
+       and a check that cannot run fails, so release 2.0 could not be
+       signed off.
+     - serious
+     - The lane is hardened once as level ``imd4_lane`` and placed four
+       times in the top level ``imd4``, each with its own configuration
+       and locked limits, and each cell setting is twice that level's
+       planned size.
+     - Planned: the whole sign-off runs of both levels in the first
+       full pass, with their peak memory recorded.
+   * - D4
+     - The released interface lets a driver use ``STATUS[24]`` only
+       from revision 1 on and takes 0 as release 1.2. The derivative
+       answers 0 with OKAY, so a driver never uses its flag, and would
+       start to after its first metal change.
+     - moderate
+     - The flag is present wherever a read of ``REVISION`` answers
+       OKAY, and the revision counts metal changes within the base that
+       ``ID`` identifies.
+     - Interface section 9.3 gives the rule. Planned: the derivative
+       testbench's ``REVISION`` and ``STATUS[24]`` cases.
+   * - D5
+     - The spare text still tied the spare gate's enable low and let a
+       change tie it high. The sign-off timer takes a constant-low
+       enable as a closed gate, so the spare flops lose their shift
+       clock, and tying high was finding E1. A derivative built to that
+       text fails shift timing.
+     - moderate
+     - The spares are described as built (enable and test enable on
+       ``scan_en``, a spare tap beside the register tap, spare pairs at
+       the chain ends), and the derivative follows that description.
+     - Datasheet sections 9.3 and 13.2. Planned: the derivative's spare
+       check and shift-mode timing in its first sign-off runs.
+   * - D6
+     - An added broadcast stage for the far lane, with the bin index and
+       strobe delayed alike or not, moves the update and frame timing of
+       lanes 0 to 2 by a cycle, and the comparison with release 1.3
+       fails on any strobe during traffic.
+     - moderate
+     - The broadcast keeps its two stages and gains none. The stages are
+       placed along the way to split the span.
+     - Planned: the comparison with release 1.3's RTL, with lane 3
+       enabled and disabled.
+   * - D7
+     - The lane's view closes M1 to M7, so every signal between the
+       lanes and the top runs in a channel. With a central register file
+       the north channel carries about 450 wires, about 18 um at 70 % of
+       the M4 and M6 tracks, the south channel with the bus about 15 um
+       more, and the lanes then start at about 64 %. The overflow would
+       first show at the top's first global route, after the lane
+       outline is fixed.
+     - serious
+     - Each lane's configuration registers stand in the north channel
+       above their lane, the bus runs over the lanes on M6 tracks that
+       each lane keeps free, with its repeaters in gaps between the
+       lanes, each channel is sized from its wire count at its busiest
+       cut at no more than 70 % of the tracks with its clock trunks, and
+       the lane outline follows from that at 58 % or less before
+       hardening.
+     - Datasheet section 12 derives the channels (288 wires in 11.61
+       um, 150 wires in 6.48 um) and the lane at 57.6 %. Planned: the
+       top's first global route.
+   * - D8
+     - The lanes draw their current through the top's straps directly
+       above their supply pins, so the top's drop at a lane pin is
+       small and its worst point lies among its own cells. The released
+       grid dropped most at a repair buffer in the bus repeater band
+       (0.98 % in release 1.1, 0.90 % in release 1.2), over the top's
+       0.8 %.
+     - serious
+     - The top's grid in its channels, bands and gaps is designed for
+       about 0.6 % at its own cells, with denser stacks at the bus
+       repeaters and the sequencer, and judged on the workload at the
+       first placed top. A script of the project adds the top's drop at
+       each lane's pins to that lane's own.
+     - Datasheet section 12.6. Planned: the IR checks of both levels
+       and the project's sum in the first full pass.
+   * - D9
+     - M8 runs east-west like the M2 rails and the SRAMs' supply bars,
+       so a lane grid without M9 joins each M8 strap only to the rail
+       beneath it, and the other rails reach no supply pin. The draft
+       lane limits also named M8 as the top supply layer.
+     - moderate
+     - The lane's grid follows the released recipe on M8 and M9 with its
+       M9 straps as its supply pins, the top's M9 straps run over them
+       at the same pitch, and the lane's limits name M9.
+     - The lane's locked limits name M9. Planned: the lane's grid and
+       IR checks in its first sign-off run.
+   * - D10
+     - The top takes one timing view of the lane per corner for both
+       modes. A view written with ``scan_en`` held at 0 has no check at
+       the lane's ``scan_in`` pins, so the top's shift mode leaves the
+       paths from its lockup latches into the lanes untimed.
+     - moderate
+     - The lane's timing views are written with ``scan_en`` free, so
+       that they hold the arcs of both modes.
+     - Planned: the top's shift-mode timing and the flat timing of both
+       levels in shift.
+   * - D11
+     - Run 01 gives 23,170 cells a lane, its registers, broadcast
+       copies and readout slice in the shared logic included, and
+       5,471 for the rest. About 700 of each lane's share stand in the
+       top, so the top is about 8,300 cells and the lane block about
+       22,500, not the 6,200 and 23,200 first estimated.
+     - moderate
+     - Each cell setting is twice the corrected size, 16,600 for the
+       top and 45,000 for the lane block.
+     - The locked limits carry both settings, and the lane's first
+       synthesis counted 20,827 cells (datasheet section 12.1).
+       Planned: the size check of both levels at their first synthesis.
+   * - D12
+     - A hierarchical flow edits the floorplan, grid, tree, scan and
+       settings scripts and the synthesis script that release 1.2 is
+       built with. A change that moves release 1.2's DEF shows only at
+       the next full rebuild outside CI, and stops release 1.3's
+       checksum guard.
+     - moderate
+     - A stage script that the derivative needs changed is a file of
+       its own, and ``make check`` compares the SHA-256 of every file
+       that the three-lane builds read with a committed list taken at
+       release 1.3's commit.
+     - Planned: that comparison in CI, seen failing once on a changed
+       file.
