@@ -1269,24 +1269,26 @@ below 60 dB only in the windows 13.15 to 14.90, 15.85 to 17.49, 28.75 to
 
 IM9 is measured when both conditions below hold. The table gives each
 condition with its formula and, for a pair placed symmetrically about
-the band's centre (f1 = -D/2), the spacing at which it binds.
+the band's centre (f1 = -D/2), the spacings at which it holds.
 
 ===============================================  ==========================================  ====================
 Condition                                        Formula                                     Spacing, symmetric
 ===============================================  ==========================================  ====================
-IM9 and its passband inside the band's samples   abs(f1 - 4D) + 1.2 MHz <= 61.44 MHz, and    D <= 13.39 MHz
+IM9 and its passband inside the band's samples   abs(f1 - 4D) + 1.2 MHz <= 61.44 MHz, and    D <= 13.387 MHz
                                                  the same for f2 + 4D
-the tones and the products of orders 3 to 9 in   every offset m D, m = 1 to 9, taken          open
-the chain's stopband at a stated rejection R     modulo 122.88 MHz, at least 2.64 MHz from
-                                                 zero and outside the windows where the
-                                                 rejection is below R
+the neighbouring products (orders 7 and 11),     chain gain at an offset of D at most        2.587 to 5.267,
+one spacing from each IM9 product, rejected      -80 dB                                      6.294 to 9.162 and
+by at least 80 dB                                                                            9.949 to 12.930 MHz
 ===============================================  ==========================================  ====================
 
-The open entry is computed with the model once the rejection R that the
-analyzer needs is fixed, and it gives the ranges of D, per band, for
-which IM9 is measured. The upper bound follows from the first row alone.
-The figures above and in the table below were computed by running the
-model's responses over its filter tables (``model/gen_tables.py``).
+IM9 is therefore measured at spacings from 2.587 to 12.930 MHz, outside
+the two gaps where the neighbours fall on a transition or alias lobe of
+the chain. At a rejection of 60 dB the neighbour condition holds from
+2.491 to 13.153 MHz. The spacings of the table are those that
+``model/im_plan.py`` prints from the model's filter tables. The chain's
+figures above and the weakest rejections in the table below were
+computed from the same responses over all tones and products of orders 3
+to 9.
 
 The testbench's stimulus places its pairs symmetrically with a spacing of
 (5 + b) MHz in band b, and sets the lower product on even bands and the
@@ -1303,6 +1305,10 @@ Band    Spacing D      IM9 frequency       FREQ[3][b]     Weakest rejection, pro
 3       8 MHz          +36.0 MHz           0x4B00_0000    54.2 dB, tone f2 at 4D
 ======  =============  ==================  =============  ===========================
 
+Band 1's spacing of 6 MHz lies in the first gap, where its neighbours are
+64.4 dB down. The testbench compares the entries with the model, not
+with a rejection, so the stimulus serves all the same.
+
 11.4 Partition and the Lane's Ports
 -----------------------------------
 
@@ -1315,65 +1321,67 @@ enter at its south edge. The lane's ports are listed below. Every port
 is on ``core_clk`` in ``func`` and on ``scan_clk``, on the same port, in
 ``shift``.
 
-=========================  =====  ===  =====  ============  ====================
+=========================  =====  ===  =====  ============  ======================
 Port                       Width  Dir  Edge   Clock         Budget
-=========================  =====  ===  =====  ============  ====================
+=========================  =====  ===  =====  ============  ======================
 ``core_clk``               1      in   north  itself        none
-``freq``                   128    in   north  core_clk      input, north
-``shift``                  4      in   north  core_clk      input, north
-``lane_en``                1      in   north  core_clk      input, north
-``rd_req``                 1      in   north  core_clk      input, north
-``rd_entry``               8      in   north  core_clk      input, north
-``rd_ack``                 1      out  north  core_clk      output, north
-``rd_data``                64     out  north  core_clk      output, north
-``ev_saturate``            1      out  north  core_clk      output, north
-``ev_queue_overflow``      1      out  north  core_clk      output, north
-``discard_count``          16     out  north  core_clk      output, north
-``smp_valid``              1      in   south  core_clk      input, south
-``smp_band``               2      in   south  core_clk      input, south
-``smp_i``                  14     in   south  core_clk      input, south
-``smp_q``                  14     in   south  core_clk      input, south
-``frame_start``            1      in   south  core_clk      input, south
-``bin_strobe``             1      in   south  core_clk      input, south
-``bin``                    6      in   south  core_clk      input, south
-``rst_n``                  1      in   south  core_clk      input, south
-``scan_en``                1      in   south  scan_clk      input, south
-``scan_in``                2      in   south  scan_clk      input, south, shift
-``scan_out``               2      out  south  scan_clk      output, south, shift
-=========================  =====  ===  =====  ============  ====================
+``freq``                   128    in   north  core_clk      input 280 ps
+``shift``                  4      in   north  core_clk      input 280 ps
+``lane_en``                1      in   north  core_clk      input 280 ps
+``rd_req``                 1      in   north  core_clk      input 280 ps
+``rd_entry``               8      in   north  core_clk      input 280 ps
+``rd_ack``                 1      out  north  core_clk      output 210 ps
+``rd_data``                64     out  north  core_clk      output 210 ps
+``ev_saturate``            1      out  north  core_clk      output 210 ps
+``ev_queue_overflow``      1      out  north  core_clk      output 210 ps
+``discard_count``          16     out  north  core_clk      output 210 ps
+``smp_valid``              1      in   south  core_clk      input 200 ps
+``smp_band``               2      in   south  core_clk      input 200 ps
+``smp_i``                  14     in   south  core_clk      input 200 ps
+``smp_q``                  14     in   south  core_clk      input 200 ps
+``frame_start``            1      in   south  core_clk      input 200 ps
+``bin_strobe``             1      in   south  core_clk      input 200 ps
+``bin``                    6      in   south  core_clk      input 200 ps
+``rst_n``                  1      in   south  core_clk      input 200 ps
+``scan_en``                1      in   south  scan_clk      0 in func
+``scan_in``                2      in   south  scan_clk      909 ps bound in func
+``scan_out``               2      out  south  scan_clk      909 ps bound in func
+=========================  =====  ===  =====  ============  ======================
 
 The north edge has 225 signal pins and the clock, and the south edge 45,
 all on M5 and M7. ``rst_n`` is the top's synchronized core reset, which
 the lane uses synchronously, so it is timed like data.
 
-The numbers of the budget column are those of the lane's constraints.
-They are derived from the top's floorplan by the rule below, counted like
-the block's own budgets from the mean clock arrival at the lane's
-registers. Every path across the boundary runs from a register on one
-side to a register on the other, and the two sides share the 630 ps of
-derated logic and wire that section 5 leaves to a path between regions.
+The budgets are those of the lane's functional constraints
+(``constraints/imd4_lane_func.sdc``), counted like the block's own
+budgets from the mean clock arrival at the lane's registers. Every port
+but the scan ports meets a register of the top in one of its two
+channels, and a budget is the part of the period spent outside the lane.
+It is made up of the terms below, at SS with the derate.
 
-==============  ================================================================
-Budget          Derivation
-==============  ================================================================
-input, north    clock to output of the top's register (95 ps derated), plus the
-                derated wire and repeaters from it to the pin through the north
-                channel, plus the top's clock arrival at that register less the
-                lane's mean arrival
-input, south    the same through the south channel, from the broadcast's second
-                stage, the frame stage, the reset synchronizer or the scan
-                lockup latch
-output, north   the derated wire and repeaters from the pin to the top's
-                register, plus its setup (30 ps), less the top's clock arrival
-                at that register against the lane's mean arrival
-output, south   the same into the top's scan output stage
-shift           the rule applied at the 10 ns of ``scan_clk``, in ``shift``
-                only, as the block's scan ports are
-==============  ================================================================
+=================================================================  ======
+Term                                                               ps
+=================================================================  ======
+top register, clock to output                                      95
+skew and derate between the top's and the lane's clocks            30
+top register, setup                                                30
+north channel wire with repeaters, to the register file near the   150
+middle of the die (146 um at most)
+south channel wire from the broadcast, frame and reset stages      75
+below the lane (75 um at most)
+=================================================================  ======
 
-The lane's first synthesis took 300 ps on every port. The numbers of the
-rule follow from the top's first placement, and the lane is hardened
-with them.
+A north input takes 95 + 150 + 30 = 275 ps, set at 280 ps, a north
+output 150 + 30 + 30 = 210 ps, and a south input 95 + 75 + 30 = 200 ps,
+each with a minimum of 0. The lane keeps the rest of the period less the
+27 ps of setup uncertainty: 602 ps behind a north input, 672 ps ahead of
+a north output and 682 ps behind a south input. In ``func`` the scan
+enable is held at 0, and ``scan_in`` and ``scan_out`` are bounded to one
+period with no hold check, like the block's own scan ports (Fellhorn-IMD
+Intermodulation Detector Bank: Interface, section 2.6). Their budgets in
+``shift`` come from the lane's shift constraints. The lane's timing views
+are written from the functional constraints without the scan enable's
+case analysis, so that they keep the arcs of both modes (section 12.5).
 
 12 Four-Lane Floorplan
 ======================
