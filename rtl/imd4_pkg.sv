@@ -6,7 +6,6 @@ package imd4_pkg;
   // Bank shape
   localparam int NUM_LANES   = 4;
   localparam int NUM_BANDS   = imd_pkg::NUM_BANDS;
-  localparam int BINS        = imd_pkg::BINS;
 
   // Sample and entry widths
   localparam int RX_W        = imd_pkg::RX_W;
