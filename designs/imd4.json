@@ -61,6 +61,32 @@
       "sync": false
     }
   ],
+  "bench": {
+    "top": "imd_tb",
+    "files": [
+      "build/imd4/src/tb/imd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases4"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=burst",
+      "+test=swap",
+      "+test=lane_enable",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=close_frames",
+      "+test=full_bin",
+      "+test=overload",
+      "+test=access_error",
+      "+test=frame_readout"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/imd_model.py",
   "macros": [
