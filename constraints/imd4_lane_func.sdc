@@ -44,13 +44,15 @@ set_load 4.0 [all_outputs]
 #   north input   95 + 150 + 30         = 275, taken as 280
 #   north output  150 + 30 + 30         = 210
 #   south input   95 + 75 + 30          = 200
+#   south output  75 + 30 + 30          = 135
 #
 # The lane keeps the rest of the period less the 27 ps of uncertainty:
-# 602 ps behind a north input, 672 ps ahead of a north output and 682 ps
-# behind a south input.
+# 602 ps behind a north input, 672 ps ahead of a north output, 682 ps
+# behind a south input and 747 ps ahead of a south output.
 set north_input  280.0
 set north_output 210.0
 set south_input  200.0
+set south_output 135.0
 
 set core_outside [at_mean_arrival core_clk]
 
@@ -76,17 +78,20 @@ set_input_delay {*}$core_outside -min 0.0          $south_in_ports
 # ----------------------------------------------------------------------------
 # Scan ports in functional mode
 # ----------------------------------------------------------------------------
-# scan_in reaches only scan-data pins, whose setup arcs do not depend on
-# scan_en, and carries no data while scan_en is 0. scan_out is the last
-# flop of its chain and feeds only a scan-data pin or a gated scan output
-# of the top. Both are bounded by one period like an asynchronous input,
-# with no hold check, and the shift budgets apply in shift mode alone.
-set scan_in_ports  [get_ports {scan_in[*]}]
+# scan_out is the last flop of its chain and meets a top register's scan
+# input or a lockup latch in the south channel, whose setup arc does not
+# depend on scan_en, so it takes the south output budget.
 set scan_out_ports [get_ports {scan_out[*]}]
+set_output_delay {*}$core_outside -max $south_output $scan_out_ports
+set_output_delay {*}$core_outside -min 0.0           $scan_out_ports
+
+# scan_in reaches only scan-data pins, whose setup arcs do not depend on
+# scan_en, and carries no data while scan_en is 0. It is bounded by one
+# period like an asynchronous input, with no hold check, and the shift
+# budget applies in shift mode alone.
+set scan_in_ports [get_ports {scan_in[*]}]
 set_max_delay 909.0 -ignore_clock_latency -from $scan_in_ports
 set_false_path -hold -from $scan_in_ports
-set_max_delay 909.0 -ignore_clock_latency -to $scan_out_ports
-set_false_path -hold -to $scan_out_ports
 
 # ----------------------------------------------------------------------------
 # Grade

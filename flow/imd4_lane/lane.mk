@@ -127,3 +127,87 @@ $(LANE_EARLY)/$(LANE_TOP).lef: $(LANE_BUILD)/abstract/early.lef $(LANE_FLOW)/lan
 	$(call lane_lef,$<,$@,$(LANE_EARLY)/$(LANE_TOP)_pins.txt,$(LANE_BUILD)/2_3_pdn.def)
 
 imd4-lane-early-lef: $(LANE_EARLY)/$(LANE_TOP).lef
+
+# ----------------------------------------------------------------------------
+# Placement
+# ----------------------------------------------------------------------------
+$(LANE_BUILD)/3_1_gplace.odb: $(LANE_BUILD)/2_3_pdn.odb stage_always
+	$(call lane_stage,3_1_gplace,$(LANE_FLOW)/gplace.tcl,$<,$(LANE_FLOW)/scan_stitch.tcl $(LANE_FLOORPLAN)/outline.tcl,$@ $(LANE_BUILD)/scan_chains.txt,)
+
+$(LANE_BUILD)/3_2_dplace.odb: $(LANE_BUILD)/3_1_gplace.odb stage_always
+	$(call lane_stage,3_2_dplace,$(LANE_FLOW)/dplace.tcl,$<,,$@ $(LANE_BUILD)/3_2_dplace.def,)
+
+$(LANE_BUILD)/3_2_dplace.def: $(LANE_BUILD)/3_2_dplace.odb ;
+
+.PHONY: imd4-lane-place
+imd4-lane-place: $(LANE_BUILD)/3_2_dplace.odb
+
+# ----------------------------------------------------------------------------
+# Clock tree, hold, routing and repair
+# ----------------------------------------------------------------------------
+LANE_POST_TREE  := CLOCK_TREE_BUILT=1
+LANE_BOTH_MODES  = $(LANE_POST_TREE) IMD_CORNER_ROLE=fast SHIFT_SDC_FILES=$(abspath $(LANE_SHIFT_SDC))
+
+$(LANE_BUILD)/4_1_cts.odb: $(LANE_BUILD)/3_2_dplace.odb stage_always
+	$(call lane_stage,4_1_cts,$(LANE_FLOW)/cts.tcl,$<,$(LANE_FLOORPLAN)/outline.tcl,$@,)
+
+# Hold is repaired in the functional and the shift mode at once
+$(LANE_BUILD)/4_2_hold.odb: $(LANE_BUILD)/4_1_cts.odb stage_always
+	$(call lane_stage,4_2_hold,flow/hold.tcl,$<,$(LANE_FLOW)/scenes.tcl flow/scenes.tcl $(LANE_SHIFT_SDC),$@,$(LANE_BOTH_MODES))
+
+$(LANE_BUILD)/5_1_groute.odb: $(LANE_BUILD)/4_2_hold.odb stage_always
+	$(call lane_stage,5_1_groute,flow/groute.tcl,$<,,$@ $(LANE_BUILD)/5_1_groute.guide,$(LANE_POST_TREE))
+	@$(LANE_PYTHON) flow/stage_report.py --judge-groute $(LANE_BUILD)/reports/5_1_groute.txt
+
+$(LANE_BUILD)/5_2_droute.odb: $(LANE_BUILD)/5_1_groute.odb stage_always
+	$(call lane_stage,5_2_droute,flow/droute.tcl,$<,$(LANE_BUILD)/5_1_groute.guide,$@,$(LANE_POST_TREE))
+
+# Repair on extracted wires in both modes at both corners, then an
+# incremental route of what it changed
+$(LANE_BUILD)/5_3_eco.odb: $(LANE_BUILD)/5_2_droute.odb stage_always
+	$(call lane_stage,5_3_eco,flow/eco.tcl,$<,$(LANE_FLOW)/scenes.tcl flow/scenes.tcl $(LANE_SHIFT_SDC) $(LANE_BUILD)/5_1_groute.guide,$@,$(LANE_BOTH_MODES))
+
+.PHONY: imd4-lane-cts imd4-lane-route imd4-lane-final imd4-lane-gds
+imd4-lane-cts: $(LANE_BUILD)/4_2_hold.odb
+imd4-lane-route: $(LANE_BUILD)/5_3_eco.odb
+
+# ----------------------------------------------------------------------------
+# Final database and reports
+# ----------------------------------------------------------------------------
+LANE_FINAL_DB   := $(LANE_FINAL)/$(LANE_TOP)_final.odb
+LANE_FINAL_DEF  := $(LANE_FINAL)/$(LANE_TOP)_final.def
+LANE_FINAL_GDS  := $(LANE_FINAL)/$(LANE_TOP)_final.gds
+LANE_SHIFT_ENV   = $(LANE_POST_TREE) REPORT_MODE=shift SDC_FILES=$(abspath $(LANE_SHIFT_SDC))
+
+$(LANE_FINAL_DB) $(LANE_FINAL_DEF) &: $(LANE_BUILD)/5_3_eco.odb stage_always
+	$(call lane_stage,6_final,$(LANE_FLOW)/final.tcl,$(LANE_BUILD)/5_3_eco.odb,,$(LANE_FINAL_DB) $(LANE_FINAL_DEF),$(LANE_POST_TREE))
+
+imd4-lane-final: $(LANE_FINAL_DB)
+	$(call lane_stage,6_report_slow,flow/final_report.tcl,$(LANE_FINAL_DB),,$(LANE_LOGS)/6_report_slow.log,$(LANE_POST_TREE))
+	$(call lane_stage,6_report_fast,flow/final_report.tcl,$(LANE_FINAL_DB),,$(LANE_LOGS)/6_report_fast.log,$(LANE_POST_TREE) IMD_CORNER_ROLE=fast)
+	$(call lane_stage,6_report_shift_slow,flow/final_report.tcl,$(LANE_FINAL_DB),$(LANE_SHIFT_SDC),$(LANE_LOGS)/6_report_shift_slow.log,$(LANE_SHIFT_ENV))
+	$(call lane_stage,6_report_shift_fast,flow/final_report.tcl,$(LANE_FINAL_DB),$(LANE_SHIFT_SDC),$(LANE_LOGS)/6_report_shift_fast.log,$(LANE_SHIFT_ENV) IMD_CORNER_ROLE=fast)
+
+# The GDS holds the cells as instances of the kit's layouts
+$(LANE_FINAL_GDS): $(LANE_FINAL_DEF) stage_always
+	@$(STAGE) --name lane_gds --stamp $(LANE_STAMPS)/gds \
+	  --inputs flow/gds.py $(LANE_FINAL_DEF) $(PLATFORM_DIR)/KLayout/asap7.lyt \
+	  --outputs $@ -- \
+	  $(KLAYOUT) -zz -r flow/gds.py -rd def=$(LANE_FINAL_DEF) -rd platform=$(PLATFORM_DIR) -rd out=$@
+
+imd4-lane-gds: $(LANE_FINAL_GDS)
+
+# ----------------------------------------------------------------------------
+# Early timing views from the placed lane
+# ----------------------------------------------------------------------------
+LANE_VIEW_SDC   := $(LANE_BUILD)/views_work/$(LANE_TOP)_views.sdc
+LANE_VIEW_HOOK   = $(if $(VIEW_TIMER_HOOK),VIEW_TIMER_HOOK=$(abspath $(VIEW_TIMER_HOOK)))
+
+$(LANE_VIEW_SDC): $(LANE_FUNC_SDC) $(LANE_FLOW)/view_sdc.py
+	$(LANE_PYTHON) $(LANE_FLOW)/view_sdc.py --sdc $< --out $@
+
+$(LANE_EARLY)/$(LANE_TOP)_%.lib: $(LANE_BUILD)/3_2_dplace.odb $(LANE_VIEW_SDC) $(LANE_FLOW)/views.tcl stage_always
+	$(call lane_stage,early_view_$*,$(LANE_FLOW)/views.tcl,$<,$(LANE_VIEW_SDC) $(VIEW_TIMER_HOOK),$@,$(LANE_VIEW_HOOK) VIEW_PLACED=1 VIEW_DIR=$(abspath $(LANE_EARLY)) IMD_CORNER_ROLE=$* SDC_FILES=$(abspath $(LANE_VIEW_SDC)))
+
+.PHONY: imd4-lane-early-views
+imd4-lane-early-views: $(LANE_EARLY)/$(LANE_TOP).lef $(LANE_EARLY)/$(LANE_TOP)_slow.lib $(LANE_EARLY)/$(LANE_TOP)_fast.lib
