@@ -36,6 +36,7 @@ RESET_PORTS    := core_rst_n ring_rst_n
 # Tools and layout stages
 # ----------------------------------------------------------------------------
 include tools/tools.mk
+include tools/imd4.mk
 
 IMD_BUILD      := $(BUILD_DIR)
 FLOW_NETLIST   := $(SYNTH_NETLIST)
@@ -64,6 +65,12 @@ include eco/compare.mk
 include eco/spares.mk
 include eco/bench.mk
 include eco/handoff.mk
+
+# The four-lane derivative, levels imd4 and imd4_lane, and the guard that
+# holds the three-lane releases' files as released
+include scripts/released_files.mk
+include tests/imd4/bench.mk
+include tests/imd4_compare/compare.mk
 
 .DEFAULT_GOAL := check
 
@@ -95,8 +102,8 @@ TABLES_DIR := $(CI_DIR)/tables
 GENERATED  := rtl/imd_nco_rom.sv rtl/imd_coef_rom.sv model/imd_tables.py
 
 .PHONY: check check-model check-lint check-tables check-bench check-early check-floorplan check-spares-placed
-CHECK_STEPS := check-model check-lint check-tables check-bench check-bench-r13 gate-duty flow-ci equiv check-early \
-               check-floorplan check-spares-placed
+CHECK_STEPS := check-released-files check-model check-lint check-tables check-bench check-bench-r13 gate-duty flow-ci equiv \
+               check-early check-floorplan check-spares-placed imd4-lint imd4-cases check-bench-imd4 check-compare-imd4
 
 check: $(CHECK_STEPS)
 	@echo "check: $(words $(CHECK_STEPS)) passed, 0 failed"
