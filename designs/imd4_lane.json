@@ -32,6 +32,45 @@
     "active": "low",
     "sync": true
   },
+  "bench": {
+    "top": "imd_tb",
+    "files": [
+      "rtl/imd4_pkg.sv",
+      "rtl/imd_bus.sv",
+      "rtl/imd_reset_sync.sv",
+      "rtl/imd_ring_node.sv",
+      "rtl/imd_scan_out.sv",
+      "rtl/imd_seq.sv",
+      "rtl/imd_sync.sv",
+      "rtl/imd4_bcast.sv",
+      "rtl/imd4_revision.sv",
+      "rtl/imd4_lane_config.sv",
+      "rtl/imd4_regfile.sv",
+      "rtl/imd4_top.sv",
+      "build/imd4/src/tb/imd_tb.sv"
+    ],
+    "inc": [],
+    "data": [
+      "tests/cases4"
+    ],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "instance": "dut.g_lane[0].u_lane",
+    "plusargs": [
+      "+test=workload",
+      "+test=registers",
+      "+test=burst",
+      "+test=swap",
+      "+test=lane_enable",
+      "+test=resets +seed=1",
+      "+test=resets +seed=2",
+      "+test=close_frames",
+      "+test=full_bin",
+      "+test=overload",
+      "+test=access_error",
+      "+test=frame_readout"
+    ]
+  },
   "spec": "doc/spec.rst",
   "model": "model/imd_model.py",
   "macros": [
