@@ -93,12 +93,16 @@ set north_bottom $core_ury
 foreach inst [$block getInsts] {
   if {[[$inst getMaster] isBlock]} {
     set box [$inst getBBox]
-    if {[$box yMax] >= [um $core_ury] - 1} {
+    if {[$box yMax] >= [um [expr {$core_ury - 1.0}]]} {
       set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
     }
   }
 }
 set root_y [expr {$north_bottom - $macro_halo - 1.0}]
+
+# A tap whose registers centre in the bus band stands just above it, since
+# its net may not take M6 there
+lassign $bus_band band_low band_high
 
 proc tree_group {iterm} {
   set inst [$iterm getInst]
@@ -154,6 +158,9 @@ foreach half {north south} {
   }
   set pins [dict get $groups $half]
   lassign [centre $pins] tap_x tap_y
+  if {$tap_y > $core_lly + $band_low - 1.0 && $tap_y < $core_lly + $band_high + 1.0} {
+    set tap_y [expr {$core_lly + $band_high + 1.0}]
+  }
   set tap [trunk_buffer clk_core_tap_$half $branch_cell $tap_x $tap_y $station]
   hang_on $pins $tap
   lappend core_taps $tap
@@ -208,6 +215,38 @@ set_cts_config -sink_clustering_size $tree_cluster_size -sink_clustering_max_dia
 clock_tree_synthesis -clk_nets [lmap net $tap_nets {$net getName}] \
   -buf_list $tree_cells -root_buf $branch_cell \
   -max_slew $tree_max_slew -max_skew $tree_max_skew -apply_ndr none
+
+# ----------------------------------------------------------------------------
+# Tree buffers out of the bus band
+# ----------------------------------------------------------------------------
+# Every clock net above the last buffer level must run on M6 and M7, and M6
+# is closed over the band. The builder puts buffers at the middle of their
+# sinks, so a buffer that stands in the band is moved to the nearer band
+# edge, where its input net arrives on M6 or drops on M7. Only the leaf
+# nets, which may take any layer, then reach into the band.
+set band_y0 [um [expr {$core_lly + $band_low}]]
+set band_y1 [um [expr {$core_lly + $band_high}]]
+set band_moves 0
+foreach inst [$block getInsts] {
+  set output [$inst findITerm Y]
+  if {$output eq "NULL" || [$output getNet] eq "NULL" || [[$output getNet] getSigType] ne "CLOCK"} {
+    continue
+  }
+  set box [$inst getBBox]
+  if {[$box yMax] <= $band_y0 || [$box yMin] >= $band_y1} {
+    continue
+  }
+  set height [expr {[$box yMax] - [$box yMin]}]
+  if {([$box yMin] + [$box yMax]) / 2 > ($band_y0 + $band_y1) / 2} {
+    set y $band_y1
+  } else {
+    set y [expr {$band_y0 - $height}]
+  }
+  $inst setLocation [$box xMin] $y
+  incr band_moves
+}
+puts "clock buffers: $band_moves moved out of the bus band"
+detailed_placement
 
 # ----------------------------------------------------------------------------
 # Tap latencies evened out

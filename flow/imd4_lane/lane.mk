@@ -211,3 +211,59 @@ $(LANE_EARLY)/$(LANE_TOP)_%.lib: $(LANE_BUILD)/3_2_dplace.odb $(LANE_VIEW_SDC) $
 
 .PHONY: imd4-lane-early-views
 imd4-lane-early-views: $(LANE_EARLY)/$(LANE_TOP).lef $(LANE_EARLY)/$(LANE_TOP)_slow.lib $(LANE_EARLY)/$(LANE_TOP)_fast.lib
+
+# ----------------------------------------------------------------------------
+# Clock wire by layer
+# ----------------------------------------------------------------------------
+LANE_CLOCK_WIRE := $(LANE_BUILD)/reports/6_clock_wire.txt
+
+.PHONY: imd4-lane-clock-report
+imd4-lane-clock-report: $(LANE_FINAL_DEF)
+	@mkdir -p $(dir $(LANE_CLOCK_WIRE))
+	@status=0; \
+	$(STAGE) --name lane_clock_wire --stamp $(LANE_STAMPS)/clock_wire \
+	  --inputs scripts/clock_layers.py $(LANE_FINAL_DEF) --option core_clk --outputs $(LANE_CLOCK_WIRE) -- \
+	  sh -c '$(OPENROAD) -python -exit -no_splash scripts/clock_layers.py \
+	    --lef $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef $(LANE_LEFS) --def $(LANE_FINAL_DEF) \
+	    --clocks core_clk --report $(LANE_CLOCK_WIRE) > $(LANE_LOGS)/6_clock_wire.log 2>&1' || status=1; \
+	if [ -f $(LANE_CLOCK_WIRE) ] && tail -n 1 $(LANE_CLOCK_WIRE) | grep -q "^clock layers: "; then \
+	  sed -n '/^== summary ==/,/^$$/p' $(LANE_CLOCK_WIRE); tail -n 1 $(LANE_CLOCK_WIRE); \
+	  tail -n 1 $(LANE_CLOCK_WIRE) | grep -q "^clock layers: PASS" || status=1; \
+	else \
+	  tail -n 5 $(LANE_LOGS)/6_clock_wire.log; echo "clock layers: FAIL, no report from $(LANE_FINAL_DEF)"; status=1; \
+	fi; \
+	exit $$status
+
+# ----------------------------------------------------------------------------
+# Hand-off views of the routed lane
+# ----------------------------------------------------------------------------
+# Each corner's parasitics and timing view are written in a session of
+# their own, from the view constraints.
+LANE_CORNERS    := slow typical fast
+LANE_VIEW_FILES := $(LANE_VIEWS)/$(LANE_TOP).lef $(LANE_VIEWS)/$(LANE_TOP).gds \
+                   $(LANE_VIEWS)/$(LANE_TOP).v $(LANE_VIEWS)/$(LANE_TOP)_pg.v \
+                   $(foreach corner,$(LANE_CORNERS),$(LANE_VIEWS)/$(LANE_TOP)_$(corner).lib $(LANE_VIEWS)/$(LANE_TOP)_$(corner).spef)
+
+$(LANE_BUILD)/abstract/final.lef: $(LANE_FINAL_DB) stage_always
+	$(call lane_stage,abstract_final,$(LANE_FLOW)/abstract.tcl,$(LANE_FINAL_DB),,$@,$(LANE_POST_TREE) ABSTRACT_OUT=$(abspath $@))
+
+$(LANE_VIEWS)/$(LANE_TOP).lef: $(LANE_BUILD)/abstract/final.lef $(LANE_FINAL_DEF) $(LANE_FLOW)/lane_lef.py flow/handoff_lef.py
+	@mkdir -p $(dir $@)
+	$(call lane_lef,$<,$@,$(LANE_VIEWS)/$(LANE_TOP)_pins.txt,$(LANE_FINAL_DEF))
+
+$(LANE_VIEWS)/$(LANE_TOP).gds: $(LANE_FINAL_GDS)
+	@mkdir -p $(dir $@)
+	cp $< $@.tmp
+	mv $@.tmp $@
+
+$(LANE_VIEWS)/$(LANE_TOP).v $(LANE_VIEWS)/$(LANE_TOP)_pg.v &: $(LANE_FINAL_DB) stage_always
+	$(call lane_stage,netlists,$(LANE_FLOW)/netlists.tcl,$(LANE_FINAL_DB),,$(LANE_VIEWS)/$(LANE_TOP).v $(LANE_VIEWS)/$(LANE_TOP)_pg.v,$(LANE_POST_TREE) VIEW_DIR=$(abspath $(LANE_VIEWS)))
+
+$(LANE_VIEWS)/$(LANE_TOP)_%.lib: $(LANE_FINAL_DB) $(LANE_VIEW_SDC) $(LANE_FLOW)/views.tcl stage_always
+	$(call lane_stage,view_$*,$(LANE_FLOW)/views.tcl,$(LANE_FINAL_DB),$(LANE_VIEW_SDC) $(VIEW_TIMER_HOOK),$@ $(LANE_VIEWS)/$(LANE_TOP)_$*.spef,$(LANE_POST_TREE) $(LANE_VIEW_HOOK) VIEW_DIR=$(abspath $(LANE_VIEWS)) IMD_CORNER_ROLE=$* SDC_FILES=$(abspath $(LANE_VIEW_SDC)))
+
+$(LANE_VIEWS)/$(LANE_TOP)_%.spef: $(LANE_VIEWS)/$(LANE_TOP)_%.lib ;
+
+.PHONY: imd4-lane-views
+imd4-lane-views: $(LANE_VIEW_FILES)
+	@ls -l $(LANE_VIEW_FILES)

@@ -70,8 +70,9 @@ set tap_distance        20
 # ----------------------------------------------------------------------------
 # Spare cells
 # ----------------------------------------------------------------------------
-# Grid rows above the core's lower edge and the cluster pitch along them
-set spare_rows          {10.0 32.0 54.0 76.0 98.0 120.0}
+# Grid rows above the core's lower edge and the cluster pitch along them.
+# Spare flops and gates are clock sinks, so no row lies in the bus band.
+set spare_rows          {4.0 36.0 56.0 77.0 98.0 120.0}
 set spare_pitch         23.4
 set spare_reach         25.0
 set spare_allowance     3.0
