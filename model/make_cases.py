@@ -76,8 +76,17 @@ def im_frequency(lane, band):
     return sign * order / 2.0 * spacing
 
 
+# The three-lane frequency words are exact binary fractions of the sample
+# rate, so their low 20 bits are zero, and the NCO's low phase part, its
+# carry and most of its fine index never change. The four-lane cases tune
+# every NCO a little above its product to use them.
+TUNING_OFFSET_HZ = {3: 0.0, 4: 37.0}
+
+
 def lane_freqs():
-    return [[freq_word(im_frequency(lane, band)) for band in range(NUM_BANDS)] for lane in range(NUM_LANES)]
+    offset = TUNING_OFFSET_HZ[NUM_LANES]
+    return [[freq_word(im_frequency(lane, band) + offset) for band in range(NUM_BANDS)]
+            for lane in range(NUM_LANES)]
 
 
 def make_stimulus():
