@@ -250,6 +250,11 @@ IMD4_FLAT           = $(IMD4_TOP_CHECKS)/flat
 IMD4_FLAT_SOURCE   ?= own
 IMD4_LANE_RUN      ?= build/signoff/imd4_lane
 IMD4_TOP_RUN       ?= build/signoff/imd4
+
+# IMD4_FLAT_TOP_SPEF=none runs the flat sessions on a top without wires,
+# as a dry run that every check then fails for want of parasitics
+IMD4_FLAT_TOP_SPEF ?=
+
 ifeq ($(IMD4_FLAT_SOURCE),signoff)
 IMD4_FLAT_LANE_NETLIST = $(IMD4_LANE_RUN)/layout/final.v
 IMD4_FLAT_TOP_NETLIST  = $(IMD4_TOP_RUN)/layout/final.v
@@ -258,15 +263,16 @@ IMD4_FLAT_PREPARE     :=
 else
 IMD4_FLAT_LANE_NETLIST = $(IMD4_LANE_NETLIST)
 IMD4_FLAT_TOP_NETLIST  = $(IMD4_TOP_NETLIST)
-imd4_flat_spef         = $(if $(filter lane,$(1)),$(IMD4_LANE_SPEF),$(IMD4_TOP_SPEF))
-IMD4_FLAT_PREPARE     := imd4-lane-netlist imd4-lane-parasitics imd4-top-netlist imd4-top-parasitics
+imd4_flat_spef         = $(if $(filter lane,$(1)),$(IMD4_LANE_SPEF),$(or $(IMD4_FLAT_TOP_SPEF),$(IMD4_TOP_SPEF)))
+IMD4_FLAT_PREPARE     := imd4-lane-netlist imd4-lane-parasitics imd4-top-netlist \
+                         $(if $(IMD4_FLAT_TOP_SPEF),,imd4-top-parasitics)
 endif
 
 imd4-flat-inputs: $(IMD4_FLAT_PREPARE)
 
 # Every input of a flat session, so that a session runs again when one changed
 IMD4_FLAT_FILES = $(IMD4_FLAT_LANE_NETLIST) $(IMD4_FLAT_TOP_NETLIST) \
-	  $(foreach level,lane top,$(foreach corner,slow fast,$(call imd4_flat_spef,$(level),$(corner)))) \
+	  $(filter-out none,$(foreach level,lane top,$(foreach corner,slow fast,$(call imd4_flat_spef,$(level),$(corner))))) \
 	  $(IMD4_TOP_FUNC_SDC) $(IMD4_TOP_SHIFT_SDC) $(IMD4_LANE_FUNC_SDC) $(IMD4_LANE_SHIFT_SDC) \
 	  $(GRADE_TCL) scripts/flat_load.tcl
 
@@ -362,23 +368,24 @@ imd4-duty:
 # ----------------------------------------------------------------------------
 # Spares of the top
 # ----------------------------------------------------------------------------
-# The top's settings hold its core's corner, so they serve as its outline.
-# Its site report becomes the site list, its chain list loses the lane
-# ports of each lane line, and the density rule takes the north channel
-# (register file and ring node) where the settings give no area.
+# The top's outline is its core's corner from its settings, its site
+# report becomes the site list, its chain list loses the lane ports of
+# each lane line, and the density rule takes the north channel (register
+# file and ring node) where the settings give no area.
 IMD4_TOP_SPARE_KEYS ?= 'spare_sparse_area {0.0 142.29 307.80 153.90}'
 IMD4_TOP_SPARES      = $(IMD4_TOP_CHECKS)/spares
 IMD4_TOP_SITE_LIST  ?= $(IMD4_TOP_LAYOUT)/floorplan/spare_sites.txt
 
 imd4-top-spares: imd4-top-layout
 	$(call imd4_spare_settings,$(IMD4_TOP_SETTINGS),$(IMD4_TOP_SPARE_KEYS),$(IMD4_TOP_SPARES)/settings.tcl)
+	@grep -E '^set (core_llx|core_lly) ' $(IMD4_TOP_SETTINGS) > $(IMD4_TOP_SPARES)/outline.tcl
 	@test -f $(IMD4_TOP_SITE_LIST) || { echo "spare check: FAIL, missing site list $(IMD4_TOP_SITE_LIST)"; exit 1; }
 	@awk 'BEGIN { print "set spare_clusters {" } NF >= 3 { print "  " $$1 " " $$2 " " $$3 } END { print "}" }' \
 	  $(IMD4_TOP_SITE_LIST) > $(IMD4_TOP_SPARES)/sites.tcl
 	@test -f $(IMD4_TOP_CHAINS) || { echo "spare check: FAIL, missing chain list $(IMD4_TOP_CHAINS)"; exit 1; }
 	@awk 'NF == 7 { $$0 = $$1 " " $$2 " " $$3 " " $$4 " " $$5 } { print }' $(IMD4_TOP_CHAINS) > $(IMD4_TOP_SPARES)/chains.txt
 	@python3 scripts/spare_check.py --def $(IMD4_TOP_COPY) --reference-def $(IMD4_TOP_INSERTED) \
-	  --sites $(IMD4_TOP_SPARES)/sites.tcl --settings $(IMD4_TOP_SPARES)/settings.tcl --outline $(IMD4_TOP_SETTINGS) \
+	  --sites $(IMD4_TOP_SPARES)/sites.tcl --settings $(IMD4_TOP_SPARES)/settings.tcl --outline $(IMD4_TOP_SPARES)/outline.tcl \
 	  --chains $(IMD4_TOP_SPARES)/chains.txt --lef $(FLOW_LEFS) $(IMD4_LANE_LEF) --clock core_clk \
 	  --clock-taps '$(IMD4_TOP_TAPS)' --report $(IMD4_TOP_CHECKS)/reports/spares.txt
 
