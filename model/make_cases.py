@@ -835,6 +835,45 @@ def case_overload():
     return len(lines)
 
 
+# A square wave of full-scale I and Q in phase at 1.007 MHz (half period 61
+# band samples), with every NCO at zero frequency. Its fundamental leaves
+# the chain at about 20,900 a component, so the powers set bits 29 and 28,
+# which the tone stimulus never reaches. Only the four-lane bench has it.
+SQUARE_HALF    = 61
+SQUARE_SAMPLES = 3904
+
+
+def square_sample(index):
+    value = 8191 if (index // SQUARE_HALF) % 2 == 0 else -8191
+    return value, value
+
+
+def case_full_scale():
+    bench = Bench()
+    bench.configure(LANES)
+    for lane in range(NUM_LANES):
+        for band in range(NUM_BANDS):
+            bench.lanes[lane].set_freq(band, 0)
+            bench.freq[lane][band] = 0
+    bench.strobe(0)
+    outputs = [[[] for _ in range(NUM_BANDS)] for _ in range(NUM_LANES)]
+    for index in range(SQUARE_SAMPLES):
+        for band in range(NUM_BANDS):
+            bench.process(band, *square_sample(index), outputs)
+    for lane in range(NUM_LANES):
+        for band in range(NUM_BANDS):
+            powers = [fi * fi + fq * fq for fi, fq in outputs[lane][band]]
+            top = sum(1 for power in powers if power >> 29 and (power >> 28) & 1)
+            assert top > 0, (lane, band)
+    bench.strobe(0)
+    bench.entries([0])
+    bench.status()
+    bench.barrier()
+    assert bench.saturate_flags == 0
+    write_records("full_scale", bench)
+    return top, len(powers)
+
+
 def write_config():
     words = [FREQS[lane][band] for lane in range(NUM_LANES) for band in range(NUM_BANDS)]
     words += SHIFTS + [0] + SHORT_SHIFTS
@@ -873,6 +912,9 @@ def main():
     case_close_frames()
     case_full_bin()
     print(f"overload: pattern length {case_overload()}")
+    if NUM_LANES == 4:
+        top, count = case_full_scale()
+        print(f"full scale: {top} of {count} updates a band with bits 29 and 28 of the power set")
 
 
 if __name__ == "__main__":
