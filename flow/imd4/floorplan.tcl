@@ -22,6 +22,29 @@ set_routing_layers -signal $signal_layers -clock $clock_layers
 # ----------------------------------------------------------------------------
 # Every lane stands upright at its planned place, on the row and site grid,
 # so that its rails and M9 straps meet the top's.
+# Least move of a lane that puts its pins on the top's tracks of the
+# named layers, whose lane tracks start where the top's do
+proc lane_trim {x} {
+  set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
+  set step [expr {round($::lane_trim_step * $dbu)}]
+  set place [expr {round($x * $dbu)}]
+  foreach shift {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7} {
+    set moved [expr {$place + $shift * $step}]
+    set fits 1
+    foreach layer $::lane_track_layers {
+      set grid [[ord::get_db_block] findTrackGrid [[ord::get_db_tech] findLayer $layer]]
+      set pitch [lindex [$grid getGridPatternX 0] 2]
+      if {$moved % $pitch != 0} {
+        set fits 0
+      }
+    }
+    if {$fits} {
+      return [expr {double($shift * $step) / $dbu}]
+    }
+  }
+  error "no lane move within seven steps puts x $x um on the tracks of $::lane_track_layers"
+}
+
 set keepouts {}
 set lane_report [open $stage_dir/floorplan/lanes.txt w]
 set lane_index 0
@@ -33,6 +56,9 @@ foreach inst [lane_instances] {
     error "lane abstract is [format %.3f $width] x [format %.3f $height] um, planned $lane_width x $lane_height"
   }
   set x [expr {$lane_x0 + $lane_index * $lane_pitch}]
+  set trim [lane_trim $x]
+  set x [expr {$x + $trim}]
+  puts [format "lane %d: x %.3f um, %+.3f um off its planned place" $lane_index $x $trim]
   foreach {value step name} [list [expr {$x - $core_llx}] $site_width x [expr {$lane_y - $core_lly}] $row_height y] {
     if {abs($value / $step - round($value / $step)) > 1e-6} {
       error "lane $lane_index $name offset $value um is off the $step um grid"

@@ -111,9 +111,17 @@ proc region_box {name {lane ""}} {
         [expr {$centre + $below_width / 2.0}] $south_y1]
     }
     gap {
+      # As tall as the bus band, or as the repeaters need at a few to a row
+      # in a narrower gap
       set west [lindex $lane_boxes $lane]
       set east [lindex $lane_boxes [expr {$lane + 1}]]
-      return [list [lindex $west 2] [expr {$bus_low - 2.0}] [lindex $east 0] [expr {$bus_high + 2.0}]]
+      set master [[ord::get_db] findMaster $::bus_repeater_cell]
+      set cell_width [expr {double([$master getWidth]) / $::dbu}]
+      set per_row [expr {int(([lindex $east 0] - [lindex $west 2] - 2 * $::site_width * 2) / $cell_width)}]
+      set rows [expr {int(ceil(double($::bus_bits) / max(1, $per_row)))}]
+      set height [expr {max($bus_high - $bus_low + 4.0, 1.4 * $rows * $::row_height)}]
+      set middle [expr {($bus_low + $bus_high) / 2.0}]
+      return [list [lindex $west 2] [expr {$middle - $height / 2.0}] [lindex $east 0] [expr {$middle + $height / 2.0}]]
     }
   }
   error "unknown region $name"
@@ -165,6 +173,12 @@ foreach bterm [$block getBTerms] {
   if {[regexp {^txb_in_(data\[[0-9]+\]|valid)$} [$bterm getName] -> bit]} {
     set box [[lindex [$bterm getBPins] 0] getBBox]
     dict set entry_y $bit [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]
+  }
+}
+set bus_bits 0
+foreach inst [$block getInsts] {
+  if {[regexp $bus_stage2_pattern [string map {\\ {}} [$inst getName]]] && [$inst findITerm D] ne "NULL"} {
+    incr bus_bits
   }
 }
 set gap_count [expr {[llength $lanes] - 1}]

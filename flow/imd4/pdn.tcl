@@ -53,10 +53,38 @@ if {abs($lane_strap_width - $strap_width) > 1e-3} {
   error "lane M9 straps are $lane_strap_width um wide, the top's $strap_width um"
 }
 # The grid generator takes the offset to the centre of the first power
-# strap from the die's edge.
-set offset_dbu [expr {(($first_x0 + $first_x1) / 2 % $step + $step) % $step}]
-set m9_offset  [expr {double($offset_dbu) / $dbu}]
-puts [format "power grid: M9 offset %.3f um, from the lane straps" $m9_offset]
+# strap from the die's edge. Lanes moved onto the M7 tracks sit off the
+# strap pitch by up to two trim steps, so the top takes the phase of the
+# lane that lies nearest to all others.
+set phases {}
+foreach inst $lanes {
+  set lowest ""
+  foreach strap [dict get $lane_straps VDD] {
+    lassign $strap x0 x1 name
+    if {$name eq [$inst getName] && ($lowest eq "" || $x0 < [lindex $lowest 0])} {
+      set lowest [list $x0 $x1]
+    }
+  }
+  lassign $lowest x0 x1
+  lappend phases [expr {(($x0 + $x1) / 2 % $step + $step) % $step}]
+}
+proc phase_distance {a b step} {
+  set difference [expr {abs($a - $b) % $step}]
+  return [expr {min($difference, $step - $difference)}]
+}
+set offset_dbu ""
+foreach candidate $phases {
+  set worst 0
+  foreach phase $phases {
+    set worst [expr {max($worst, [phase_distance $candidate $phase $step])}]
+  }
+  if {$offset_dbu eq "" || $worst < $offset_worst} {
+    set offset_dbu $candidate
+    set offset_worst $worst
+  }
+}
+set m9_offset [expr {double($offset_dbu) / $dbu}]
+puts [format "power grid: M9 offset %.3f um, lane straps up to %.3f um off it" $m9_offset [expr {double($offset_worst) / $dbu}]]
 
 # ----------------------------------------------------------------------------
 # Core grid
@@ -94,31 +122,6 @@ proc over_rail {from to y} {
   return 0
 }
 
-# The generator stops its straps about 2 um off the lanes, and puts
-# narrower ones into the gaps between them. Every strap place from the
-# first lane's west edge to the last one's east edge therefore gets a
-# strap of its net over the whole core height. It lies on the lane's pin
-# or on the gap's narrow strap and joins the pieces in the channels.
-set m9_layer [[ord::get_db_tech] findLayer M9]
-set strap_dbu [expr {round($strap_width * $dbu)}]
-set bridge_x0 [[lindex $lanes 0] getBBox]
-set bridge_x0 [$bridge_x0 xMin]
-set bridge_x1 [[[lindex $lanes end] getBBox] xMax]
-set bridges 0
-foreach net_name {VDD VSS} first [list $offset_dbu [expr {$offset_dbu + $step / 2}]] {
-  set swire [lindex [[$block findNet $net_name] getSWires] 0]
-  for {set centre $first} {$centre < [$core_box xMax]} {incr centre $step} {
-    set x0 [expr {$centre - $strap_dbu / 2}]
-    set x1 [expr {$x0 + $strap_dbu}]
-    if {$x0 < $bridge_x0 || $x1 > $bridge_x1} {
-      continue
-    }
-    odb::dbSBox_create $swire $m9_layer $x0 [$core_box yMin] $x1 [$core_box yMax] STRIPE
-    incr bridges
-  }
-}
-puts "power grid: $bridges M9 straps over the lanes and gaps"
-
 # The east band has no strap place of its own. The generator puts a
 # narrow strap of each net there, which stops short of the channels, and
 # a wide power strap piece in each channel, which the narrow ground strap
@@ -126,6 +129,8 @@ puts "power grid: $bridges M9 straps over the lanes and gaps"
 # with their stacks, each narrow strap is drawn on over the whole core
 # height, and its stack to a rail is repeated on every rail of its net in
 # the channel rows beneath it.
+set m9_layer [[ord::get_db_tech] findLayer M9]
+set strap_dbu [expr {round($strap_width * $dbu)}]
 set east_x0  [[[lindex $lanes end] getBBox] xMax]
 set lane_y0  [[[lindex $lanes 0] getBBox] yMin]
 set lane_y1  [[[lindex $lanes 0] getBBox] yMax]
@@ -189,6 +194,127 @@ foreach strap $narrow {
   }
 }
 puts "power grid: $removed channel shapes east of the lanes taken out, [llength $narrow] east band straps drawn on"
+
+# The generator stops its straps about 2 um off the lanes, in the channels
+# above and below them and in the gaps, where it puts narrower straps. In
+# the halo strips between, every lane pin gets a strap of its net from
+# strip to strip, and the channel pieces and gap straps are drawn on into
+# the strips, where each meets a shape of its own net.
+set halo_dbu    [expr {round($lane_halo_y * $dbu)}]
+set lane_y0     [[[lindex $lanes 0] getBBox] yMin]
+set lane_y1     [[[lindex $lanes 0] getBBox] yMax]
+set join_reach  [expr {$halo_dbu - round(0.36 * $dbu)}]
+set stop_gap    [expr {round(0.5 * $dbu)}]
+set low_join    [expr {$lane_y0 - $join_reach}]
+set low_stop    [expr {$lane_y0 - $stop_gap}]
+set high_join   [expr {$lane_y1 + $join_reach}]
+set high_stop   [expr {$lane_y1 + $stop_gap}]
+set west_x0     [expr {[[[lindex $lanes 0] getBBox] xMin] - round($lane_halo_x * $dbu)}]
+
+set bridges 0
+dict for {net_name straps} $lane_straps {
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  foreach strap $straps {
+    lassign $strap x0 x1
+    odb::dbSBox_create $swire $m9_layer $x0 $low_join $x1 $high_join STRIPE
+    incr bridges
+  }
+}
+set joins 0
+set inner {}
+foreach net_name {VDD VSS} {
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  set pieces {}
+  foreach sbox [$swire getWires] {
+    if {[$sbox isVia] || [$sbox getTechLayer] eq "NULL" || [[$sbox getTechLayer] getName] ne "M9"} {
+      continue
+    }
+    if {[$sbox xMin] < $west_x0 || [$sbox xMax] > $east_x0} {
+      continue
+    }
+    lappend pieces [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+  }
+  foreach piece $pieces {
+    lassign $piece x0 y0 x1 y1
+    set spans {}
+    if {$y1 >= $low_join - $halo_dbu && $y1 < $low_stop} {
+      lappend spans [list $y1 $low_stop]
+    }
+    if {$y0 > $high_stop && $y0 <= $high_join + $halo_dbu} {
+      lappend spans [list $high_stop $y0]
+    }
+    if {$y0 > $low_join && $y0 <= $lane_y0 + $halo_dbu && $y1 > $lane_y0 + $halo_dbu} {
+      lappend spans [list $low_join $y0]
+      lappend inner [list $net_name $x0 $x1 $low_join $low_stop]
+    }
+    if {$y1 < $high_join && $y1 >= $lane_y1 - $halo_dbu && $y0 < $lane_y1 - $halo_dbu} {
+      lappend spans [list $y1 $high_join]
+      lappend inner [list $net_name $x0 $x1 $high_stop $high_join]
+    }
+    foreach span $spans {
+      lassign $span from to
+      odb::dbSBox_create $swire $m9_layer $x0 $from $x1 $to STRIPE
+      incr joins
+    }
+  }
+}
+
+# A gap strap whose x meets no channel piece of its net gets a short
+# crosspiece in the strip to the nearest one
+set crosspieces 0
+foreach end $inner {
+  lassign $end net_name x0 x1 from to
+  set swire [lindex [[$block findNet $net_name] getSWires] 0]
+  set nearest ""
+  foreach sbox [$swire getWires] {
+    if {[$sbox isVia] || [$sbox getTechLayer] eq "NULL" || [[$sbox getTechLayer] getName] ne "M9"} {
+      continue
+    }
+    if {[$sbox yMax] <= $from || [$sbox yMin] >= $to || ([$sbox xMin] == $x0 && [$sbox xMax] == $x1)} {
+      continue
+    }
+    if {[$sbox xMin] < $x1 && $x0 < [$sbox xMax]} {
+      set nearest ""
+      break
+    }
+    set distance [expr {[$sbox xMin] >= $x1 ? [$sbox xMin] - $x1 : $x0 - [$sbox xMax]}]
+    if {$nearest eq "" || $distance < [lindex $nearest 0]} {
+      set nearest [list $distance [$sbox xMin] [$sbox xMax]]
+    }
+  }
+  if {$nearest ne ""} {
+    lassign $nearest - nx0 nx1
+    odb::dbSBox_create $swire $m9_layer [expr {min($x0, $nx0)}] $from [expr {max($x1, $nx1)}] $to STRIPE
+    incr crosspieces
+  }
+}
+puts "power grid: $crosspieces crosspieces from gap straps to channel pieces"
+puts "power grid: $bridges M9 straps over the lanes, $joins pieces drawn on into the halo strips"
+
+# No shape of one supply net may touch one of the other on M9
+set m9_boxes [dict create VDD {} VSS {}]
+foreach net_name {VDD VSS} {
+  foreach sbox [[lindex [[$block findNet $net_name] getSWires] 0] getWires] {
+    if {![$sbox isVia] && [$sbox getTechLayer] ne "NULL" && [[$sbox getTechLayer] getName] eq "M9"} {
+      dict lappend m9_boxes $net_name [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+    }
+  }
+}
+set spacing [expr {round(0.04 * $dbu)}]
+set touching 0
+foreach a [dict get $m9_boxes VDD] {
+  lassign $a ax0 ay0 ax1 ay1
+  foreach b [dict get $m9_boxes VSS] {
+    lassign $b bx0 by0 bx1 by1
+    if {$ax0 < $bx1 + $spacing && $bx0 < $ax1 + $spacing && $ay0 < $by1 + $spacing && $by0 < $ay1 + $spacing} {
+      puts "power grid: VDD $a and VSS $b are closer than the M9 spacing"
+      incr touching
+    }
+  }
+}
+if {$touching > 0} {
+  error "power grid: $touching pairs of VDD and VSS shapes on M9 too close"
+}
 puts "power grid: $east_stacks stacks under the east band straps in the channels"
 
 # Every lane strap must lie under a top strap of its own net

@@ -44,6 +44,13 @@ set lane_pitch          75.600
 set lane_width          70.200
 set lane_height         135.810
 set lane_orient         R0
+# The lane pitch is a multiple of the site, M5 and M9 pitches but not of
+# the M7 pitch, so a lane pin on M7 falls on the top's M7 tracks at one
+# lane only. Each lane then moves by the least multiple of this step (the
+# site and M5 pitches' common multiple) that puts its M7 pins on track,
+# ties to the west. With no layer named, the lanes stand as planned.
+set lane_track_layers   {M7}
+set lane_trim_step      0.432
 set lane_halo_x         0.540
 # The grid generator keeps its straps about 2 um off a lane, so rows that
 # near a lane's north or south edge would get no supply stacks.
@@ -74,8 +81,9 @@ set west_rx_span        {44.0 140.0}
 set west_clock_span     {147.0 150.0}
 set ring_pin_span       {140.0 180.0}
 # The second bus stage fits one flop a row in the east band, so the exit
-# pins spread over the height that the stage takes, in die y
-set east_exit_span      {2.0 100.0}
+# pins spread over the rows that the stage and the band's spares take,
+# in die y
+set east_exit_span      {2.0 84.0}
 
 # ----------------------------------------------------------------------------
 # Taps
@@ -240,5 +248,6 @@ set scan_in_hold_margin 25
 # Routing
 # ----------------------------------------------------------------------------
 set route_layer_adjust  0.25
+set route_allow_congestion 1
 set route_end_iteration 64
 set fill_cells          {FILLER_ASAP7_75t_* FILLERxp5_ASAP7_75t_*}

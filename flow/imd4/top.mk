@@ -119,7 +119,7 @@ $(IMD4_LAYOUT)/4_2_hold.odb: $(IMD4_LAYOUT)/4_1_cts.odb imd4_stage_always
 # Routing
 # ----------------------------------------------------------------------------
 $(IMD4_LAYOUT)/5_1_groute.odb: $(IMD4_LAYOUT)/4_2_hold.odb imd4_stage_always
-	$(call imd4_stage,5_1_groute,flow/groute.tcl,$<,$(IMD4_LANE_LIBS),$@ $(IMD4_LAYOUT)/5_1_groute.guide,$(IMD4_POST_TREE) STAGE_THREADS=$(IMD4_THREADS))
+	$(call imd4_stage,5_1_groute,$(IMD4_FLOW)/groute.tcl,$<,$(IMD4_LANE_LIBS),$@ $(IMD4_LAYOUT)/5_1_groute.guide,$(IMD4_POST_TREE) STAGE_THREADS=$(IMD4_THREADS))
 
 $(IMD4_LAYOUT)/5_2_droute.odb: $(IMD4_LAYOUT)/5_1_groute.odb imd4_stage_always
 	$(call imd4_stage,5_2_droute,flow/droute.tcl,$<,$(IMD4_LAYOUT)/5_1_groute.guide $(IMD4_LANE_LIBS),$@,$(IMD4_POST_TREE) STAGE_THREADS=$(IMD4_ROUTE_THREADS))
