@@ -29,6 +29,15 @@ sdc  = ["constraints/imd4_shift.sdc"]
 name  = "fakeram_256x64"
 model = ["sim/fakeram_256x64.v"]
 
+# The lane is hardened once and placed four times. Its RTL stays among the
+# design's files, and its views are those of its own layout, one timing
+# view a corner.
+[[macro]]
+name = "imd4_lane"
+lef  = "build/imd4_lane/views/imd4_lane.lef"
+gds  = "build/imd4_lane/views/imd4_lane.gds"
+lib  = { slow = "build/imd4_lane/views/imd4_lane_slow.lib", typical = "build/imd4_lane/views/imd4_lane_typical.lib", fast = "build/imd4_lane/views/imd4_lane_fast.lib" }
+
 # ----------------------------------------------------------------------------
 # Scan
 # ----------------------------------------------------------------------------
