@@ -90,7 +90,8 @@
   "spec": "doc/spec.rst",
   "model": "model/imd_model.py",
   "macros": [
-    "fakeram_256x64"
+    "fakeram_256x64",
+    "imd4_lane"
   ],
   "platform": "asap7",
   "flow": {

@@ -77,6 +77,16 @@
     "fakeram_256x64"
   ],
   "platform": "asap7",
+  "flow": {
+    "config": "flow/imd4_lane/lane.mk",
+    "sdc": [
+      "constraints/imd4_lane_func.sdc"
+    ]
+  },
+  "goal": {
+    "figure": "bench_band_msps",
+    "claimed": null
+  },
   "lineage": {
     "kind": "own",
     "documents": []
