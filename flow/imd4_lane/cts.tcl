@@ -80,25 +80,18 @@ foreach inst [$block getInsts] {
 # ----------------------------------------------------------------------------
 # Trunk
 # ----------------------------------------------------------------------------
-# The clock pin stands at the middle of the north edge, over the detector
-# pair. The port's net runs down on M7 over the SRAM to the root buffer
-# just below it, and the root drives a station at the centre of the lane
-# and a gate station beside it. The station drives a north and a south
-# tap, each at the middle of its half's registers, and the gate station
-# the clock gates, which stand in a block east of it, so gated and free
-# registers sit the same number of cells below the root. Spare gates take
-# a tap of their own beside each register tap, so their leaf trees leave
-# the registers' trees as they are.
-set north_bottom $core_ury
-foreach inst [$block getInsts] {
-  if {[[$inst getMaster] isBlock]} {
-    set box [$inst getBBox]
-    if {[$box yMax] >= [um [expr {$core_ury - 1.0}]]} {
-      set north_bottom [expr {min($north_bottom, [$box yMin] / double($dbu))}]
-    }
-  }
-}
-set root_y [expr {$north_bottom - $macro_halo - 1.0}]
+# The clock pin stands on the north edge just west of the detector pair,
+# and the root buffer right below it. The root drives a trunk down to a
+# station at the centre of the lane and a gate station beside it. The
+# station drives a north and a south tap, each at the middle of its half's
+# registers, and the gate station the clock gates, which stand in a block
+# east of it, so gated and free registers sit the same number of cells
+# below the root. Spare gates take a tap of their own beside each register
+# tap, so their leaf trees leave the registers' trees as they are.
+set clock_pin [lindex [[$block findBTerm core_clk] getBPins] 0]
+set pin_box   [$clock_pin getBBox]
+set root_x    [expr {([$pin_box xMin] + [$pin_box xMax]) / 2.0 / $dbu}]
+set root_y    [expr {$core_ury - 1.5 * $row_height}]
 
 # A tap whose registers centre in the bus band stands just above it, since
 # its net may not take M6 there
@@ -149,7 +142,7 @@ proc centre {pins} {
   return [list [expr {$sum_x / [llength $pins]}] [expr {$sum_y / [llength $pins]}]]
 }
 
-set root    [trunk_buffer clk_core_root $trunk_cell $core_mid_x $root_y $core_net]
+set root    [trunk_buffer clk_core_root $trunk_cell $root_x $root_y $core_net]
 set station [trunk_buffer clk_core_station $trunk_cell $core_mid_x $core_mid_y $root]
 set core_taps {}
 foreach half {north south} {

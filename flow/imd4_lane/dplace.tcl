@@ -62,6 +62,13 @@ check_placement -verbose
 report_check_types -max_slew -max_capacitance -max_fanout -violators
 set_case_analysis 0 [get_ports $scan_controls]
 
+# Setup on the legal placement. Timing-driven placement buffers the NCO's
+# band select into a chain of some twenty cells, which legalizing
+# stretched to 70 ps short at SS in one build.
+estimate_parasitics -placement
+repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
+detailed_placement -max_displacement $max_displacement
+
 # The scan control trees are held as built. Timing repair sees their nets
 # as constant and would take their buffers out again. Routing lengthens
 # their wires past the placement's estimate, and no later stage sees

@@ -39,6 +39,40 @@ odb::dbObstruction_create $block [[ord::get_db_tech] findLayer $bus_band_layer] 
 puts "bus band: $bus_band_layer kept free from $band_low to $band_high um"
 
 # ----------------------------------------------------------------------------
+# Edge rows
+# ----------------------------------------------------------------------------
+# The rails on the lane's lower and upper edges get no via stack, since
+# the grid generator leaves the stacks out under the edge pins. Sign-off
+# read 7.4 % of drop on the lower ground rail, so the two edge rows hold
+# no cell that draws current, only taps and fill.
+# The blockages cover the free spans between the fixed taps and end caps.
+set row_step [expr {round($row_height * $dbu)}]
+set edge_y0  [expr {round($core_lly * $dbu)}]
+set edge_y1  [expr {round(($core_lly + $core_height) * $dbu)}]
+set core_x0  [expr {round($core_llx * $dbu)}]
+set core_x1  [expr {round(($core_llx + $core_width) * $dbu)}]
+set edge_blockages 0
+foreach {y0 y1} [list $edge_y0 [expr {$edge_y0 + $row_step}] [expr {$edge_y1 - $row_step}] $edge_y1] {
+  set taken {}
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {[$inst isFixed] && [$box yMin] < $y1 && [$box yMax] > $y0} {
+      lappend taken [list [$box xMin] [$box xMax]]
+    }
+  }
+  set from $core_x0
+  foreach span [concat [lsort -integer -index 0 $taken] [list [list $core_x1 $core_x1]]] {
+    lassign $span x0 x1
+    if {$x0 > $from} {
+      odb::dbBlockage_create $block $from $y0 $x0 $y1
+      incr edge_blockages
+    }
+    set from [expr {max($from, $x1)}]
+  }
+}
+puts "edge rows: $edge_blockages placement blockages"
+
+# ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
 global_placement -timing_driven -density $place_density -random_seed $place_seed

@@ -267,3 +267,15 @@ $(LANE_VIEWS)/$(LANE_TOP)_%.spef: $(LANE_VIEWS)/$(LANE_TOP)_%.lib ;
 .PHONY: imd4-lane-views
 imd4-lane-views: $(LANE_VIEW_FILES)
 	@ls -l $(LANE_VIEW_FILES)
+
+# ----------------------------------------------------------------------------
+# Pictures
+# ----------------------------------------------------------------------------
+LANE_PICTURE_ENV = QT_QPA_PLATFORM=offscreen FLOW_DIR=$(CURDIR)/$(LANE_FLOW) PLATFORM_DIR=$(PLATFORM_DIR)
+
+.PHONY: imd4-lane-pictures
+imd4-lane-pictures: $(LANE_BUILD)/3_2_dplace.def $(LANE_FINAL_DEF)
+	$(LANE_PICTURE_ENV) STAGE_INPUT=$(abspath $(LANE_BUILD))/3_2_dplace.def \
+	  PICTURE=$(abspath $(LANE_BUILD))/layout_placed.png $(OPENROAD) -exit flow/picture.tcl > $(LANE_LOGS)/picture.log 2>&1
+	$(LANE_PICTURE_ENV) STAGE_INPUT=$(abspath $(LANE_FINAL_DEF)) PICTURE_ROUTED=1 \
+	  PICTURE=$(abspath $(LANE_BUILD))/layout_routed.png $(OPENROAD) -exit flow/picture.tcl > $(LANE_LOGS)/picture_routed.log 2>&1

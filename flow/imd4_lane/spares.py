@@ -70,9 +70,12 @@ def main():
     gate_block = 2.0 + 8 * number(settings, "gate_pitch_x")
     keepouts.append((station[0] - box_x, station[1] - box_y, station[0] + gate_block + box_x, station[1] + box_y))
 
-    # The bus band, where no clock sink may stand
+    # The bus band, where no clock sink may stand, and the edge rows, whose
+    # rails have no via stack
     band_low, band_high = (float(value) for value in settings["bus_band"].split())
     keepouts.append((0.0, band_low, width, band_high))
+    keepouts.append((0.0, 0.0, width, row_height))
+    keepouts.append((0.0, height - row_height, width, height))
 
     pieces = {}
     for row_x0, row_y, row_x1 in rows:
