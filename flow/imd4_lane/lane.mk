@@ -279,3 +279,16 @@ imd4-lane-pictures: $(LANE_BUILD)/3_2_dplace.def $(LANE_FINAL_DEF)
 	  PICTURE=$(abspath $(LANE_BUILD))/layout_placed.png $(OPENROAD) -exit flow/picture.tcl > $(LANE_LOGS)/picture.log 2>&1
 	$(LANE_PICTURE_ENV) STAGE_INPUT=$(abspath $(LANE_FINAL_DEF)) PICTURE_ROUTED=1 \
 	  PICTURE=$(abspath $(LANE_BUILD))/layout_routed.png $(OPENROAD) -exit flow/picture.tcl > $(LANE_LOGS)/picture_routed.log 2>&1
+
+# ----------------------------------------------------------------------------
+# Sign-off
+# ----------------------------------------------------------------------------
+LANE_SIGNOFF_CONFIG := signoff/imd4_lane.toml
+LANE_SIGNOFF_CORES  ?= 8
+
+.PHONY: imd4-lane-check-early imd4-lane-signoff
+imd4-lane-check-early: $(LANE_BUILD)/3_2_dplace.def
+	signoff run $(LANE_SIGNOFF_CONFIG) --early $< -j $(LANE_SIGNOFF_CORES)
+
+imd4-lane-signoff: $(LANE_FINAL_GDS) imd4-lane-clock-report
+	signoff run $(LANE_SIGNOFF_CONFIG) -j $(LANE_SIGNOFF_CORES) $(SIGNOFF_FLAGS)
