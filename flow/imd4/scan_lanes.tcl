@@ -6,8 +6,8 @@
 # scan_in[c] through its share of the top's flops, then through a lockup
 # latch on the last flop's clock into lane k's scan_in[j] (k = c / 2,
 # j = c % 2), and from the lane's scan_out[j] into the chain's scan output
-# gate. The lane's registers hang on the macro tree, another tree than the
-# top's registers, so every chain gets a latch there. It stands in the
+# gate. The lane's registers hang on the lane's own tree, another tree than
+# the top's registers, so every chain gets a latch there. It stands in the
 # south channel below the lane's scan pins.
 set db     [ord::get_db]
 set block  [ord::get_db_block]
@@ -93,7 +93,11 @@ for {set chain 0} {$chain < $scan_chain_count} {incr chain} {
   if {$last_flop eq "NULL"} {
     error "chain $chain: last flop [lindex [lindex $lines end] 2] not found"
   }
-  set clock [[$last_flop findITerm CLK] getNet]
+  # The latch takes the core clock, whose tree reaches the south channel,
+  # rather than the last flop's, which is often a spare cluster's gated
+  # clock without a tree of its own. In shift mode both come from the scan
+  # clock, and the latch still opens only in the low phase.
+  set clock [[$block findBTerm core_clk] getNet]
 
   # Lane input: off whatever the RTL tied it to, onto the latch
   set lane_in [lane_pin $lane "scan_in\[$part\]"]

@@ -82,8 +82,8 @@ set west_clock_span     {147.0 150.0}
 set ring_pin_span       {140.0 180.0}
 # The second bus stage fits one flop a row in the east band, so the exit
 # pins spread over the rows that the stage and the band's spares take,
-# in die y
-set east_exit_span      {2.0 84.0}
+# above the south channel, in die y
+set east_exit_span      {8.0 90.0}
 
 # ----------------------------------------------------------------------------
 # Taps
@@ -174,7 +174,7 @@ set lane_chains_per_lane 2
 # ----------------------------------------------------------------------------
 # Global placement
 # ----------------------------------------------------------------------------
-set place_density       0.85
+set place_density       0.75
 set place_seed          1
 # Placement regions: name, instance patterns and place. The placer keeps
 # every other cell out of a region, so each box is only a few rows tall and
