@@ -45,6 +45,7 @@ IMD4_LANE_SITES     ?= $(IMD4_LANE_LAYOUT)/floorplan/spare_sites.tcl
 IMD4_LANE_TAPS      ?= clk_core_spare_*
 IMD4_LANE_FUNC_SDC  ?= constraints/imd4_lane_func.sdc
 IMD4_LANE_SHIFT_SDC ?= constraints/imd4_lane_shift.sdc
+
 # The lane's final views, or its early ones as long as the top is built
 # with those
 IMD4_LANE_VIEWS     ?= build/imd4_lane/views
@@ -65,14 +66,16 @@ IMD4_TOP_FLOORPLAN  ?= $(IMD4_TOP_LAYOUT)/2_1_floorplan.def
 IMD4_TOP_INSERTED   ?= $(IMD4_TOP_LAYOUT)/2_2_pins_taps.def
 IMD4_TOP_CHAINS     ?= $(IMD4_TOP_LAYOUT)/scan_chains.txt
 IMD4_TOP_SETTINGS   ?= flow/imd4/settings.tcl
-IMD4_TOP_OUTLINE    ?= $(IMD4_TOP_LAYOUT)/floorplan/outline.tcl
-IMD4_TOP_SITES      ?= $(IMD4_TOP_LAYOUT)/floorplan/spare_sites.tcl
-IMD4_TOP_TAPS       ?= clk_core_spare_*
+IMD4_TOP_TAPS       ?= clk_core_tap_*_spare
 IMD4_TOP_FUNC_SDC   ?= constraints/imd4_func.sdc
 IMD4_TOP_SHIFT_SDC  ?= constraints/imd4_shift.sdc
 IMD4_DESIGN         ?= designs/imd4.json
 IMD4_TOP_CLOCKS     := core_clk bus_clk ring_clk
 IMD4_WHOLE_UTIL_PCT := 50.0
+
+# Sessions on the top's layout read the lane's abstract beside the kit's
+IMD4_TECH_LEF        = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
+IMD4_TOP_LEFS        = $(IMD4_TECH_LEF) $(FLOW_LEFS) $(IMD4_LANE_LEF)
 
 # Each check reads a copy of the level's layout in its own folder, so that
 # it never starts a layout rule of the level's make include, and a layout
@@ -97,7 +100,8 @@ IMD4_LANE_MAKE = $(IMD4_MAKE) LEVEL=imd4_lane TOP=$(IMD4_LANE_MODULE) BUILD_DIR=
 IMD4_TOP_MAKE  = $(IMD4_MAKE) LEVEL=imd4 TOP=$(IMD4_TOP_MODULE) BUILD_DIR=$(IMD4_TOP_CHECKS) \
                  DESIGN_FILE=$(IMD4_DESIGN) FUNC_SDC=$(IMD4_TOP_FUNC_SDC) SHIFT_SDC=$(IMD4_TOP_SHIFT_SDC) \
                  CLOCK_PORTS="$(IMD4_TOP_CLOCKS)" CHECK_DEF=$(IMD4_TOP_COPY) FLOORPLAN_DEF=$(IMD4_TOP_FLOORPLAN) \
-                 SCAN_CHAINS=$(IMD4_TOP_CHAINS) SCAN_CHAIN_COUNT=8
+                 SCAN_CHAINS=$(IMD4_TOP_CHAINS) SCAN_CHAIN_COUNT=8 \
+                 CHECK_LEFS="$(IMD4_TOP_LEFS)" CLOCK_WIRE_LEFS="$(IMD4_TOP_LEFS)"
 
 # Folders of the released checks within a sub-make of each level
 IMD4_LANE_NAME       = layout_$(basename $(notdir $(IMD4_LANE_DEF)))
@@ -125,11 +129,24 @@ endef
         imd4-lane-layout imd4-top-layout imd4-lane-parasitics imd4-top-parasitics \
         imd4-lane-netlist imd4-top-netlist
 
+# A level's chain list must be older than its final layout, and the top's
+# final layout newer than the lane views that it is built on, whose pins a
+# newer abstract may have moved. The stage runner keeps a file's time
+# where its content came out the same, so a newer file means that the
+# level is being built again. The floorplan files are left out, because
+# the floorplan stage writes them afresh with the same layout. $(1)
+# layout, $(2) files of earlier stages, $(3) check name
+imd4_same_run = @for file in $(2); do \
+	  if [ $$file -nt $(1) ]; then echo "$(3): FAIL, $$file is newer than $(1), which is being built again"; exit 1; fi; \
+	done
+
 imd4-lane-layout:
 	$(call imd4_copy,$(IMD4_LANE_DEF),$(IMD4_LANE_COPY),lane layout)
+	$(call imd4_same_run,$(IMD4_LANE_DEF),$(IMD4_LANE_CHAINS),lane layout)
 
 imd4-top-layout:
 	$(call imd4_copy,$(IMD4_TOP_DEF),$(IMD4_TOP_COPY),top layout)
+	$(call imd4_same_run,$(IMD4_TOP_DEF),$(IMD4_TOP_CHAINS) $(IMD4_LANE_LEF) $(IMD4_LANE_LIB_SLOW) $(IMD4_LANE_LIB_FAST),top layout)
 
 imd4-lane-parasitics: imd4-lane-layout
 	@$(IMD4_CHECK_PIN) $(IMD4_LANE_MAKE) $(IMD4_LANE_SPEF)
@@ -137,11 +154,13 @@ imd4-lane-parasitics: imd4-lane-layout
 imd4-top-parasitics: imd4-top-layout
 	@$(IMD4_CHECK_PIN) $(IMD4_TOP_MAKE) $(IMD4_TOP_SPEF)
 
+# The released netlist rule always writes the netlist again, which would
+# start every flat session again, so it runs only for a newer layout
 imd4-lane-netlist: imd4-lane-layout
-	@$(IMD4_CHECK_PIN) $(IMD4_LANE_MAKE) $(IMD4_LANE_NETLIST)
+	@test $(IMD4_LANE_NETLIST) -nt $(IMD4_LANE_COPY) || $(IMD4_CHECK_PIN) $(IMD4_LANE_MAKE) $(IMD4_LANE_NETLIST)
 
 imd4-top-netlist: imd4-top-layout
-	@$(IMD4_CHECK_PIN) $(IMD4_TOP_MAKE) $(IMD4_TOP_NETLIST)
+	@test $(IMD4_TOP_NETLIST) -nt $(IMD4_TOP_COPY) || $(IMD4_CHECK_PIN) $(IMD4_TOP_MAKE) $(IMD4_TOP_NETLIST)
 
 # ============================================================================
 # Lane level
@@ -198,11 +217,6 @@ imd4-lane-spares: imd4-lane-layout
 # ============================================================================
 # Top level
 # ============================================================================
-# Sessions on the top's layout read the lane's abstract beside the kit's
-IMD4_TECH_LEF      = $(PLATFORM_DIR)/lef/asap7_tech_1x_201209.lef
-IMD4_TOP_LEFS      = $(IMD4_TECH_LEF) $(FLOW_LEFS) $(IMD4_LANE_LEF)
-IMD4_TOP_MAKE     += CHECK_LEFS="$(IMD4_TOP_LEFS)" CLOCK_WIRE_LEFS="$(IMD4_TOP_LEFS)"
-
 IMD4_TOP_OWN := imd4-utilization imd4-vt imd4-clock-layers imd4-clock-slew imd4-clock-figures \
                 imd4-scan-shift imd4-xprop imd4-duty imd4-top-spares
 
