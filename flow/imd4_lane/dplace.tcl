@@ -64,10 +64,18 @@ set_case_analysis 0 [get_ports $scan_controls]
 
 # Setup on the legal placement. Timing-driven placement buffers the NCO's
 # band select into a chain of some twenty cells, which legalizing
-# stretched to 70 ps short at SS in one build.
+# stretched to 70 ps short at SS in one build. The repair sees the scan
+# enable as constant and left its tree at 103 ps of slew, so the
+# electrical repair runs once more behind it with the case analysis
+# lifted.
 estimate_parasitics -placement
 repair_timing -setup -setup_margin $setup_margin -skip_cell_moves
 detailed_placement -max_displacement $max_displacement
+unset_case_analysis [get_ports $scan_controls]
+estimate_parasitics -placement
+repair_design -slew_margin $slew_margin -cap_margin $cap_margin
+detailed_placement -max_displacement $max_displacement
+set_case_analysis 0 [get_ports $scan_controls]
 
 # The scan control trees are held as built. Timing repair sees their nets
 # as constant and would take their buffers out again. Routing lengthens
