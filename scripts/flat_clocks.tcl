@@ -1,7 +1,8 @@
 # ============================================================================
 # flat_clocks.tcl  Clock slew, skew and insertion delay across both levels
 # ============================================================================
-# One session a corner and mode, on the top with every lane linked in.
+# One session a corner and mode, on the top with every lane linked in, in
+# the static timer.
 # FLAT_OUT gets one line a clock tree pin in the released clock slew
 # format. FLAT_FIGURES_OUT, when set, gets the released skew and insertion
 # delay lines, and FLAT_LEVELS_OUT the insertion delay of each level.
@@ -12,25 +13,24 @@ flat_load $name
 set lanes $::flat_lanes
 
 # Kind of a load by its master, as the released clock checks name them
-proc iterm_kind {iterm} {
-  set master [[$iterm getInst] getMaster]
-  set name [$master getName]
-  if {[$master isBlock]} {
+proc pin_kind {pin} {
+  set master [get_property [get_cells -of_objects $pin] ref_name]
+  if {[regexp {^fakeram} $master]} {
     return macro
   }
-  if {[regexp {^ICG} $name]} {
-    return [expr {[[$iterm getMTerm] getName] in {CLK GCLK} ? "gate" : "logic"}]
+  if {[regexp {^ICG} $master]} {
+    return [expr {[get_property $pin lib_pin_name] in {CLK GCLK} ? "gate" : "logic"}]
   }
-  if {[regexp {^(BUF|HB)} $name]} {
+  if {[regexp {^(BUF|HB)} $master]} {
     return buffer
   }
-  if {[regexp {^(INV|CKINV)} $name]} {
+  if {[regexp {^(INV|CKINV)} $master]} {
     return inverter
   }
-  if {[regexp {^(DLL|DHL)} $name]} {
+  if {[regexp {^(DLL|DHL)} $master]} {
     return latch
   }
-  if {[regexp {^(SDF|DFF)} $name]} {
+  if {[regexp {^(SDF|DFF)} $master]} {
     return register
   }
   return logic
@@ -39,38 +39,43 @@ proc iterm_kind {iterm} {
 # ----------------------------------------------------------------------------
 # Clock network from each clock port, through both levels
 # ----------------------------------------------------------------------------
-# The layout database holds every net flat, so a trace runs on into the
-# lanes there, and each pin is then found in the timer by its name. Each
-# entry is {pin kind net clock_port role}.
-set block [ord::get_db_block]
+# A net that enters a lane goes on as the lane's net of the same name as
+# the port, below the lane's pin. Each entry is {pin kind net clock_port
+# role object}.
 set network {}
 set seen [dict create]
 foreach clock [all_clocks] {
   foreach source [get_property $clock sources] {
     set port [get_full_name $source]
-    set bterm [$block findBTerm $port]
-    if {$bterm eq "NULL" || [$bterm getNet] eq "NULL"} {
-      continue
-    }
-    set queue [list [list [$bterm getNet] $port port]]
+    set queue [list [list [get_nets $port] $source port]]
     while {[llength $queue] > 0} {
       lassign [lindex $queue 0] net driver kind
       set queue [lrange $queue 1 end]
-      if {[dict exists $seen [$net getName]]} {
+      set net_name [get_full_name $net]
+      if {[dict exists $seen $net_name]} {
         continue
       }
-      dict set seen [$net getName] 1
-      lappend network [list [get_full_name [flat_pin $driver]] $kind [$net getName] $port driver]
-      foreach iterm [$net getITerms] {
-        if {![$iterm isInputSignal]} {
+      dict set seen $net_name 1
+      if {$driver ne ""} {
+        lappend network [list [get_full_name $driver] $kind $net_name $port driver $driver]
+      }
+      foreach load [get_pins -quiet -of_objects $net -filter "direction == input"] {
+        set load_name [get_full_name $load]
+        if {[get_property $load is_hierarchical]} {
+          set inner [get_nets -quiet $load_name]
+          if {$inner eq ""} {
+            flat_fail $name "no net below the lane pin $load_name"
+          }
+          lappend queue [list $inner "" ""]
           continue
         }
-        set load_kind [iterm_kind $iterm]
-        lappend network [list [get_full_name [flat_pin [$iterm getName]]] $load_kind [$net getName] $port load]
+        set load_kind [pin_kind $load]
+        lappend network [list $load_name $load_kind $net_name $port load $load]
         if {$load_kind in {buffer inverter gate}} {
-          foreach output [[$iterm getInst] getITerms] {
-            if {[$output isOutputSignal] && [$output getNet] ne "NULL"} {
-              lappend queue [list [$output getNet] [$output getName] $load_kind]
+          foreach output [get_pins -of_objects [get_cells -of_objects $load] -filter "direction == output"] {
+            set next [get_nets -quiet -of_objects $output]
+            if {$next ne ""} {
+              lappend queue [list $next $output $load_kind]
             }
           }
         }
@@ -108,7 +113,7 @@ puts $stream "# sdc $::env(FLAT_SDC) role $::env(IMD_CORNER_ROLE)"
 puts $stream "# pin kind net clock_port rise_ps fall_ps"
 foreach entry $network {
   lassign $entry pin kind net port role
-  set timed [flat_pin $pin]
+  set timed [lindex $entry 5]
   puts $stream [format "%s %s %s %s %.2f %.2f" $pin $kind $net $port \
     [get_property $timed slew_max_rise] [get_property $timed slew_max_fall]]
 }

@@ -1,9 +1,10 @@
 # ============================================================================
 # flat_load.tcl  Netlists and parasitics of both derivative levels
 # ============================================================================
-# Sourced by the flat timing and clock scripts. FLAT_SCOPE picks what is
-# loaded: flat (the top with every lane netlist linked in), top (the top
-# with the lanes' timing views) or lane (one lane alone).
+# Sourced by the flat timing and clock scripts, in the static timer alone
+# or in the layout tool. FLAT_SCOPE picks what is loaded: flat (the top
+# with every lane netlist linked in), top (the top with the lanes' timing
+# views) or lane (one lane alone).
 
 proc flat_fail {name text} {
   puts "$name: FAIL, $text"
@@ -86,8 +87,13 @@ proc flat_load {name} {
   }
   flat_files $name [concat $lefs $libs [list $sdc] $netlists [lsearch -all -inline -not -exact $spefs none]]
 
-  foreach lef $lefs {
-    read_lef $lef
+  # The layout tool needs the LEF views and keeps the hierarchy only when
+  # told. The timer alone reads no LEF and always keeps it.
+  set layout_tool [expr {[info commands read_lef] ne ""}]
+  if {$layout_tool} {
+    foreach lef $lefs {
+      read_lef $lef
+    }
   }
   foreach lib $libs {
     read_liberty $lib
@@ -95,7 +101,7 @@ proc flat_load {name} {
   foreach netlist $netlists {
     read_verilog $netlist
   }
-  if {$scope eq "flat"} {
+  if {$scope eq "flat" && $layout_tool} {
     link_design -hier $top
   } else {
     link_design $top
@@ -123,18 +129,6 @@ proc flat_load {name} {
     }
   }
   return $scope
-}
-
-# Timer pin or port of a name from the layout database
-proc flat_pin {name} {
-  set found [get_pins -quiet $name]
-  if {$found eq ""} {
-    set found [get_ports -quiet $name]
-  }
-  if {$found eq ""} {
-    flat_fail "flat load" "the timer has no pin $name"
-  }
-  return $found
 }
 
 # Drivers without parasitics and with part of them, as the timer lists

@@ -300,14 +300,20 @@ imd4_flat_env = FLAT_SCOPE=$(1) IMD_CORNER_ROLE=$(3) FLAT_LANE_COUNT=$(IMD4_LANE
 	  FLAT_LANE_NETLIST=$(IMD4_FLAT_LANE_NETLIST) FLAT_TOP_NETLIST=$(IMD4_FLAT_TOP_NETLIST) \
 	  FLAT_LANE_SPEF=$(call imd4_flat_spef,lane,$(3)) FLAT_TOP_SPEF=$(call imd4_flat_spef,top,$(3))
 
-# One session: $(1) script, $(2) log name, $(3) environment
+# One session: $(1) program, $(2) script, $(3) log name, $(4) environment
 define imd4_flat_session
 	@mkdir -p $(IMD4_FLAT)/logs $(dir $@)
 	@rm -f $@
-	@$(3) $(OPENROAD) -exit -no_init -threads 2 $(1) > $(IMD4_FLAT)/logs/$(2).log 2>&1 || \
-	  { grep -E "FAIL|ERROR|Error" $(IMD4_FLAT)/logs/$(2).log | tail -n 5; \
-	    echo "$(2): FAIL, session stopped, log in $(IMD4_FLAT)/logs/$(2).log"; exit 1; }
+	@$(4) $(1) -exit -no_init -threads 2 $(2) > $(IMD4_FLAT)/logs/$(3).log 2>&1 || \
+	  { grep -E "FAIL|ERROR|Error" $(IMD4_FLAT)/logs/$(3).log | tail -n 5; \
+	    echo "$(3): FAIL, session stopped, log in $(IMD4_FLAT)/logs/$(3).log"; exit 1; }
 endef
+
+# The flat sessions run in the static timer alone. The layout tool, with
+# the hierarchy kept, left the nets across each lane's boundary partly
+# without parasitics (746 drivers on the first routed top, against 3 in
+# the timer alone, on top nets whose wires miss a pin).
+IMD4_TIMER ?= sta -no_splash
 
 # ----------------------------------------------------------------------------
 # Clock transition, skew and insertion delay over both levels
@@ -317,7 +323,7 @@ IMD4_CLOCK_RUNS = $(foreach mode,func shift,$(foreach corner,slow typical fast,$
 imd4_words      = $(subst _, ,$(1))
 
 $(IMD4_FLAT)/clocks/slew_%.txt: $(IMD4_FLAT_FILES) scripts/flat_clocks.tcl
-	$(call imd4_flat_session,scripts/flat_clocks.tcl,clocks_$*,$(call imd4_flat_env,flat,$(word 1,$(call imd4_words,$*)),$(word 2,$(call imd4_words,$*))) \
+	$(call imd4_flat_session,$(IMD4_TIMER),scripts/flat_clocks.tcl,clocks_$*,$(call imd4_flat_env,flat,$(word 1,$(call imd4_words,$*)),$(word 2,$(call imd4_words,$*))) \
 	  FLAT_OUT=$@ $(if $(filter func,$(word 1,$(call imd4_words,$*))),FLAT_FIGURES_OUT=$(IMD4_FLAT)/clocks/figures_$(word 2,$(call imd4_words,$*)).txt \
 	  FLAT_LEVELS_OUT=$(IMD4_FLAT)/clocks/levels_$(word 2,$(call imd4_words,$*)).txt))
 
@@ -414,7 +420,7 @@ IMD4_TIMING_RUNS = $(foreach scope,flat top lane,$(foreach mode,func shift,$(for
 imd4_check_role  = $(if $(filter max,$(1)),slow,fast)
 
 $(IMD4_FLAT)/timing/%.txt: $(IMD4_FLAT_FILES) scripts/flat_timing.tcl $(IMD4_LANE_LIB_SLOW) $(IMD4_LANE_LIB_FAST)
-	$(call imd4_flat_session,scripts/flat_timing.tcl,timing_$*,$(call imd4_flat_env,$(word 1,$(call imd4_words,$*)),$(word 2,$(call imd4_words,$*)),$(call imd4_check_role,$(word 3,$(call imd4_words,$*)))) \
+	$(call imd4_flat_session,$(IMD4_TIMER),scripts/flat_timing.tcl,timing_$*,$(call imd4_flat_env,$(word 1,$(call imd4_words,$*)),$(word 2,$(call imd4_words,$*)),$(call imd4_check_role,$(word 3,$(call imd4_words,$*)))) \
 	  FLAT_CHECK=$(word 3,$(call imd4_words,$*)) FLAT_OUT=$@)
 
 check-flat-imd4: imd4-flat-inputs
