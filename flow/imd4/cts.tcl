@@ -106,16 +106,16 @@ for {set lane 1} {$lane < [llength $lanes]} {incr lane} {
 # Core clock trunk
 # ----------------------------------------------------------------------------
 # The core clock enters on the west edge beside the north channel and runs
-# east along the channel on M6. A station above each lane drives that
-# lane's clock pin through a buffer of its own, a north tap for the top's
-# registers in the channel above the lane, and a drop down the gap west of
-# the lane on M7 to a south tap for the broadcast, frame and scan registers
-# below it. The west station serves the west band, with a tap in each half.
-# Clock gates of the top hang on a gate station beside their station, so
-# gated and free registers stay the same number of cells below the trunk.
-# A lane's registers lie about a lane latency behind its clock pin, so the
-# top's taps are padded later than the lane pins by that much once the
-# leaf trees stand.
+# east along the channel on M6. A hub drives each lane's clock pin through
+# a buffer of its own, and another a station above each lane, which drives
+# a north tap for the top's registers in the channel above the lane and a
+# drop down the gap west of the lane on M7 to a south tap for the
+# broadcast, frame and scan registers below it. The west station serves
+# the west band, with a tap in each half. Clock gates of the top hang on a
+# gate station beside their station, so gated and free registers stay the
+# same number of cells below the trunk. A lane's registers lie about a lane
+# latency behind its clock pin, so the top's taps are padded later than the
+# lane pins by that much once the leaf trees stand.
 set stations [list west $west_x]
 for {set lane 0} {$lane < [llength $lanes]} {incr lane} {
   set box [[lindex $lane_pins $lane] getBBox]
@@ -165,15 +165,20 @@ set core_net    [[$block findBTerm core_clk] getNet]
 set core_groups [group_sinks $core_net core_group]
 set port_box    [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_y      [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
-# The root feeds the west station and a repeater on the way to a pair of
-# hubs in the middle of the channel, one for each half of the die, so that
-# no trunk net spans more than about 110 um.
+# The root feeds the west station and a repeater on the way to three hubs
+# for each half of the die in the middle of the channel, for the stations,
+# the lane pins and the gate stations, so that no trunk net spans more than
+# about 110 um or carries more than two large loads.
 set root [trunk_buffer clk_core_root $hub_cell [expr {$core_llx + 1.0}] $port_y $core_net]
 set hub_x [expr {$die_width / 2.0}]
 set feed [trunk_buffer clk_core_feed $trunk_cell [expr {$hub_x / 2.0}] $core_trunk_y $root]
 set hubs {}
+set lane_hubs {}
+set gate_hubs {}
 foreach side {west east} {
   dict set hubs $side [trunk_buffer clk_core_hub_$side $hub_cell $hub_x $core_trunk_y $feed]
+  dict set lane_hubs $side [trunk_buffer clk_core_lanes_$side $hub_cell $hub_x [expr {$core_trunk_y - 1.0}] $feed]
+  dict set gate_hubs $side [trunk_buffer clk_core_gate_hub_$side $hub_cell $hub_x [expr {$core_trunk_y + 1.0}] $feed]
 }
 
 set core_taps {}
@@ -181,8 +186,11 @@ set lane_taps {}
 foreach {name x} $stations {
   if {$name eq "west"} {
     set source $root
+    set gate_source $root
   } else {
-    set source [dict get $hubs [expr {$x < $hub_x ? "west" : "east"}]]
+    set side [expr {$x < $hub_x ? "west" : "east"}]
+    set source [dict get $hubs $side]
+    set gate_source [dict get $gate_hubs $side]
   }
   set station [trunk_buffer clk_core_station_$name $trunk_cell $x $core_trunk_y $source]
   if {$name eq "west"} {
@@ -192,10 +200,10 @@ foreach {name x} $stations {
     set lane [string range $name 4 end]
     set tap_places [list north [list $x $north_mid] south [list [expr {($x + [lindex $drops $lane]) / 2.0}] $south_mid]]
 
-    # Lane clock pin
+    # Lane clock pin, one cell below the hub, so that the lane's registers
+    # and the top's stand as early as the lane's own tree allows
     set pin [lindex $lane_pins $lane]
-    set box [$pin getBBox]
-    set lane_tap [trunk_buffer clk_core_lane_$lane $lane_clock_cell $x [expr {$north_y0 + 0.5}] $station]
+    set lane_tap [trunk_buffer clk_core_lane_$lane $lane_clock_cell $x [expr {$north_y0 + 0.5}] [dict get $lane_hubs $side]]
     hang_on [list $pin] $lane_tap
     lappend lane_taps $lane_tap
   }
@@ -220,7 +228,7 @@ foreach {name x} $stations {
     }
   }
   if {[dict exists $core_groups gate_$name]} {
-    set gate_feed [trunk_buffer clk_core_gates_$name $trunk_cell [expr {$x + 1.0}] [expr {$core_trunk_y - 2.0}] $source]
+    set gate_feed [trunk_buffer clk_core_gates_$name $trunk_cell [expr {$x + 1.0}] [expr {$core_trunk_y - 2.0}] $gate_source]
     foreach gate_pin [dict get $core_groups gate_$name] {
       hang_on [list $gate_pin] $gate_feed
       lappend core_taps [[[$gate_pin getInst] findITerm GCLK] getNet]
