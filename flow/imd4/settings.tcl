@@ -6,7 +6,6 @@
 # Common
 # ----------------------------------------------------------------------------
 set thread_count        4
-set route_thread_count  8
 set design_top          imd4_top
 set site_name           asap7sc7p5t
 set row_height          0.270
@@ -15,7 +14,6 @@ set vt_flavors          {L R SL}
 set signal_layers       M2-M7
 set clock_layers        M6-M7
 set top_signal_layer    M7
-set supply_layers       {M8 M9}
 set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DLL* DHL* DFF* SDFL* SDF*_SL}
 
 # ----------------------------------------------------------------------------
@@ -60,12 +58,11 @@ set min_row_width       1.080
 # ----------------------------------------------------------------------------
 # Channels and bands
 # ----------------------------------------------------------------------------
-# Die coordinates {x0 y0 x1 y1}. The gaps lie between lanes k and k+1.
+# Die coordinates {x0 y0 x1 y1}
 set west_band           {2.700 1.350 10.800 155.250}
 set east_band           {307.800 1.350 310.500 155.250}
 set north_channel       {2.700 143.640 310.500 155.250}
 set south_channel       {2.700 1.350 310.500 7.830}
-set gap_width           5.400
 # Lane y 8 to 32 above the lane's origin carries the bus on M6
 set bus_band_lane_y     {8.0 32.0}
 
@@ -143,8 +140,6 @@ set m8_width            0.320
 set m8_pitch            2.700
 set m8_ground_row       2
 set m8_power_rows       5
-# Denser M2 to M8 stacks where the bus repeaters and the sequencer stand
-set dense_stack_columns 4
 set m8_resistance       8.4e-3
 set m9_resistance       8.9e-3
 set lane_power          22.0e-3
@@ -222,8 +217,6 @@ set tree_cells          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L 
 set core_trunk_y        149.445
 # The bus trunk runs through the lanes' bus band at this lane height
 set bus_trunk_lane_y    20.0
-set gate_pitch_x        1.5
-set gate_pitch_y        1.08
 set tree_max_slew       28
 set tree_max_skew       25
 set tree_cluster_size   14
@@ -239,7 +232,6 @@ set pad_rounds          16
 set setup_margin        5
 set route_setup_margin  15
 set hold_margin         10
-set eco_hold_floor      5
 set macro_master        imd4_lane
 set macro_hold_margin   30
 set scan_in_hold_margin 25
