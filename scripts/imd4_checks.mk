@@ -300,11 +300,11 @@ imd4_flat_env = FLAT_SCOPE=$(1) IMD_CORNER_ROLE=$(3) FLAT_LANE_COUNT=$(IMD4_LANE
 	  FLAT_LANE_NETLIST=$(IMD4_FLAT_LANE_NETLIST) FLAT_TOP_NETLIST=$(IMD4_FLAT_TOP_NETLIST) \
 	  FLAT_LANE_SPEF=$(call imd4_flat_spef,lane,$(3)) FLAT_TOP_SPEF=$(call imd4_flat_spef,top,$(3))
 
-# One session: $(1) program, $(2) script, $(3) log name, $(4) environment
+# One session: $(1) script, $(2) threads, $(3) log name, $(4) environment
 define imd4_flat_session
 	@mkdir -p $(IMD4_FLAT)/logs $(dir $@)
 	@rm -f $@
-	@$(4) $(1) -exit -no_init -threads 2 $(2) > $(IMD4_FLAT)/logs/$(3).log 2>&1 || \
+	@$(4) $(IMD4_TIMER) -exit -no_init -threads $(2) $(1) > $(IMD4_FLAT)/logs/$(3).log 2>&1 || \
 	  { grep -E "FAIL|ERROR|Error" $(IMD4_FLAT)/logs/$(3).log | tail -n 5; \
 	    echo "$(3): FAIL, session stopped, log in $(IMD4_FLAT)/logs/$(3).log"; exit 1; }
 endef
@@ -323,18 +323,18 @@ IMD4_CLOCK_RUNS = $(foreach mode,func shift,$(foreach corner,slow typical fast,$
 imd4_words      = $(subst _, ,$(1))
 
 $(IMD4_FLAT)/clocks/slew_%.txt: $(IMD4_FLAT_FILES) scripts/flat_clocks.tcl
-	$(call imd4_flat_session,$(IMD4_TIMER),scripts/flat_clocks.tcl,clocks_$*,$(call imd4_flat_env,flat,$(word 1,$(call imd4_words,$*)),$(word 2,$(call imd4_words,$*))) \
+	$(call imd4_flat_session,scripts/flat_clocks.tcl,1,clocks_$*,$(call imd4_flat_env,flat,$(word 1,$(call imd4_words,$*)),$(word 2,$(call imd4_words,$*))) \
 	  FLAT_OUT=$@ $(if $(filter func,$(word 1,$(call imd4_words,$*))),FLAT_FIGURES_OUT=$(IMD4_FLAT)/clocks/figures_$(word 2,$(call imd4_words,$*)).txt \
 	  FLAT_LEVELS_OUT=$(IMD4_FLAT)/clocks/levels_$(word 2,$(call imd4_words,$*)).txt))
 
 imd4-clock-slew: imd4-flat-inputs
-	@$(IMD4_FLAT_PIN) $(IMD4_MAKE) -k -j 2 $(IMD4_CLOCK_RUNS); \
+	@$(IMD4_CHECK_PIN) $(IMD4_MAKE) -k -j 2 $(IMD4_CLOCK_RUNS); \
 	  python3 scripts/clock_slew_report.py --clocks $(IMD4_TOP_CLOCKS) --limit-ps 50 \
 	  $(foreach run,$(IMD4_CLOCK_RUNS),--run $(wordlist 2,3,$(call imd4_words,$(notdir $(basename $(run))))) $(run)) \
 	  --report $(IMD4_TOP_CHECKS)/reports/clock_slew.txt
 
 imd4-clock-figures: imd4-flat-inputs imd4-utilization
-	@$(IMD4_FLAT_PIN) $(IMD4_MAKE) -k -j 2 $(foreach corner,slow typical fast,$(IMD4_FLAT)/clocks/slew_func_$(corner).txt); \
+	@$(IMD4_CHECK_PIN) $(IMD4_MAKE) -k -j 2 $(foreach corner,slow typical fast,$(IMD4_FLAT)/clocks/slew_func_$(corner).txt); \
 	  python3 scripts/layout_figures.py --utilization $(IMD4_WHOLE_UTIL) --target-pct $(IMD4_WHOLE_UTIL_PCT) \
 	  $(foreach corner,slow typical fast,--corner $(corner) $(IMD4_FLAT)/clocks/figures_$(corner).txt) \
 	  --clocks $(IMD4_TOP_CLOCKS) --report $(IMD4_TOP_CHECKS)/reports/layout_figures.txt; status=$$?; \
@@ -420,7 +420,7 @@ IMD4_TIMING_RUNS = $(foreach scope,flat top lane,$(foreach mode,func shift,$(for
 imd4_check_role  = $(if $(filter max,$(1)),slow,fast)
 
 $(IMD4_FLAT)/timing/%.txt: $(IMD4_FLAT_FILES) scripts/flat_timing.tcl $(IMD4_LANE_LIB_SLOW) $(IMD4_LANE_LIB_FAST)
-	$(call imd4_flat_session,$(IMD4_TIMER),scripts/flat_timing.tcl,timing_$*,$(call imd4_flat_env,$(word 1,$(call imd4_words,$*)),$(word 2,$(call imd4_words,$*)),$(call imd4_check_role,$(word 3,$(call imd4_words,$*)))) \
+	$(call imd4_flat_session,scripts/flat_timing.tcl,2,timing_$*,$(call imd4_flat_env,$(word 1,$(call imd4_words,$*)),$(word 2,$(call imd4_words,$*)),$(call imd4_check_role,$(word 3,$(call imd4_words,$*)))) \
 	  FLAT_CHECK=$(word 3,$(call imd4_words,$*)) FLAT_OUT=$@)
 
 check-flat-imd4: imd4-flat-inputs
