@@ -1,5 +1,5 @@
 # ============================================================================
-# flat_timing.tcl  Worst paths by group and level, one corner and mode
+# flat_timing.tcl  Worst paths by path group and level
 # ============================================================================
 # Writes to FLAT_OUT one line a path:
 #   path SET GROUP SLACK_PS START_LEVEL END_LEVEL STARTPOINT ENDPOINT

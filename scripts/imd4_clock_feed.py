@@ -1,5 +1,5 @@
 # ============================================================================
-# imd4_clock_feed.py  Top clock wire into the lanes' clock pins, by layer
+# imd4_clock_feed.py  Top clock wire into the lane clock pins
 # ============================================================================
 # Runs inside the layout tool's Python: openroad -python imd4_clock_feed.py ARGS
 #

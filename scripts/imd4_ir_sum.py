@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# imd4_ir_sum.py  Static drop of each lane: the top's at its pins plus its own
+# imd4_ir_sum.py  Static drop of each lane with the top's
 # ============================================================================
 # Each level's sign-off run solves its own grid with ideal supplies at its
 # supply pins, so the drops add: the top's drop where it feeds a lane, and

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# imd4_spare_check.py  Spare check of a level whose chains end on buffers
+# imd4_spare_check.py  Spare check for chains that end on buffers
 # ============================================================================
 # Takes the arguments of spare_check.py. The lane's chains end on the
 # buffer that drives each scan output, which the released check would
