@@ -107,7 +107,7 @@ for {set lane 1} {$lane < [llength $lanes]} {incr lane} {
 # ----------------------------------------------------------------------------
 # The core clock enters on the west edge beside the north channel and runs
 # east along the channel on M6. A hub drives each lane's clock pin through
-# a buffer of its own, and another a station above each lane, which drives
+# a buffer of its own, and a station above each lane, which drives
 # a north tap for the top's registers in the channel above the lane and a
 # drop down the gap west of the lane on M7 to a south tap for the
 # broadcast, frame and scan registers below it. The west station serves
@@ -165,21 +165,18 @@ set core_net    [[$block findBTerm core_clk] getNet]
 set core_groups [group_sinks $core_net core_group]
 set port_box    [[lindex [[$block findBTerm core_clk] getBPins] 0] getBBox]
 set port_y      [expr {([$port_box yMin] + [$port_box yMax]) / 2.0 / $dbu}]
-# The root feeds the west station and a repeater on the way to three hubs
-# for each half of the die in the middle of the channel, for the stations,
-# the lane pins and the gate stations, so that no trunk net spans more than
-# about 110 um or carries more than two large loads.
+# The root feeds the west station and a repeater in the first gap, which
+# drives the west hub beside it and a second repeater in the middle of the
+# channel on the way to the east hub in the third gap. Each hub drives the
+# stations, lane pins and gate stations of its two lanes, about 38 um to
+# either side, so that no trunk net spans more than about 80 um.
 set root [trunk_buffer clk_core_root $hub_cell [expr {$core_llx + 1.0}] $port_y $core_net]
 set hub_x [expr {$die_width / 2.0}]
-set feed [trunk_buffer clk_core_feed $trunk_cell [expr {$hub_x / 2.0}] $core_trunk_y $root]
-set hubs {}
-set lane_hubs {}
-set gate_hubs {}
-foreach side {west east} {
-  dict set hubs $side [trunk_buffer clk_core_hub_$side $hub_cell $hub_x $core_trunk_y $feed]
-  dict set lane_hubs $side [trunk_buffer clk_core_lanes_$side $hub_cell $hub_x [expr {$core_trunk_y - 1.0}] $feed]
-  dict set gate_hubs $side [trunk_buffer clk_core_gate_hub_$side $hub_cell $hub_x [expr {$core_trunk_y + 1.0}] $feed]
-}
+set feed_west [trunk_buffer clk_core_feed_west $trunk_cell [expr {[lindex $drops 1] - 1.5}] $core_trunk_y $root]
+set feed_east [trunk_buffer clk_core_feed_east $trunk_cell $hub_x $core_trunk_y $feed_west]
+set hubs [dict create \
+  west [trunk_buffer clk_core_hub_west $hub_cell [lindex $drops 1] $core_trunk_y $feed_west] \
+  east [trunk_buffer clk_core_hub_east $hub_cell [lindex $drops end] $core_trunk_y $feed_east]]
 
 set core_taps {}
 set lane_taps {}
@@ -190,7 +187,7 @@ foreach {name x} $stations {
   } else {
     set side [expr {$x < $hub_x ? "west" : "east"}]
     set source [dict get $hubs $side]
-    set gate_source [dict get $gate_hubs $side]
+    set gate_source $source
   }
   set station [trunk_buffer clk_core_station_$name $trunk_cell $x $core_trunk_y $source]
   if {$name eq "west"} {
@@ -203,7 +200,7 @@ foreach {name x} $stations {
     # Lane clock pin, one cell below the hub, so that the lane's registers
     # and the top's stand as early as the lane's own tree allows
     set pin [lindex $lane_pins $lane]
-    set lane_tap [trunk_buffer clk_core_lane_$lane $lane_clock_cell $x [expr {$north_y0 + 0.5}] [dict get $lane_hubs $side]]
+    set lane_tap [trunk_buffer clk_core_lane_$lane $lane_clock_cell $x [expr {$north_y0 + 0.5}] $source]
     hang_on [list $pin] $lane_tap
     lappend lane_taps $lane_tap
   }
