@@ -69,6 +69,8 @@ include eco/handoff.mk
 # The four-lane derivative, levels imd4 and imd4_lane, and the guard that
 # holds the three-lane releases' files as released
 include scripts/released_files.mk
+include flow/imd4_lane/lane.mk
+include flow/imd4/top.mk
 include tests/imd4/bench.mk
 include tests/imd4_compare/compare.mk
 include scripts/imd4_checks.mk
