@@ -51,5 +51,5 @@ imd4-synth:
 # Lint, with the lanes
 # ----------------------------------------------------------------------------
 imd4-lint:
-	@$(MAKE) --no-print-directory lint-rtl TOP=imd4_top LEVEL=imd4 DESIGN_FILE=$(IMD4_DESIGN) \
+	@$(MAKE) --no-print-directory lint-rtl TOP=imd4_top LEVEL=imd4_lint DESIGN_FILE=$(IMD4_DESIGN) \
 	  LINT_CELLS="$(LINT_CELLS) TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L"
