@@ -28,7 +28,11 @@ proc lane_trim {x} {
   set dbu  [[ord::get_db_block] getDbUnitsPerMicron]
   set step [expr {round($::lane_trim_step * $dbu)}]
   set place [expr {round($x * $dbu)}]
-  foreach shift {0 -1 1 -2 2 -3 3 -4 4 -5 5 -6 6 -7 7} {
+  set shifts {0}
+  for {set step_count 1} {$step_count <= $::lane_trim_count} {incr step_count} {
+    lappend shifts -$step_count $step_count
+  }
+  foreach shift $shifts {
     set moved [expr {$place + $shift * $step}]
     set fits 1
     foreach layer $::lane_track_layers {
@@ -42,7 +46,7 @@ proc lane_trim {x} {
       return [expr {double($shift * $step) / $dbu}]
     }
   }
-  error "no lane move within seven steps puts x $x um on the tracks of $::lane_track_layers"
+  error "no lane move within $::lane_trim_count steps puts x $x um on the tracks of $::lane_track_layers"
 }
 
 set keepouts {}

@@ -89,7 +89,12 @@ proc region_box {name {lane ""}} {
   global lane_boxes west_band east_band west_x1 east_x0 south_y1 north_y0 south_channel north_channel
   global bus_low bus_high exit_low exit_high die_width north_middle_width below_width
   global west_edge_width west_rx_span west_clock_span north_split south_pin_x region_height
+  global reset_width
   switch -- $name {
+    south_reset {
+      return [list [lindex $west_band 0] [lindex $south_channel 1] \
+        [expr {[lindex $west_band 0] + $reset_width}] [expr {$south_y1 - $region_height}]]
+    }
     west_edge {
       return [list [lindex $west_band 0] [lindex $west_rx_span 0] \
         [expr {[lindex $west_band 0] + $west_edge_width}] [expr {[lindex $west_clock_span 1] + 4.0}]]

@@ -137,6 +137,7 @@ set lane_y1  [[[lindex $lanes 0] getBBox] yMax]
 set row_step [expr {round($row_height * $dbu)}]
 set narrow {}
 set removed 0
+set kept 0
 foreach net_name {VDD VSS} {
   set swire [lindex [[$block findNet $net_name] getSWires] 0]
   foreach sbox [$swire getWires] {
@@ -153,6 +154,11 @@ foreach net_name {VDD VSS} {
     }
     if {[$sbox dx] < $strap_dbu} {
       lappend narrow [list $net_name [$sbox xMin] [$sbox xMax] [$sbox yMin] [$sbox yMax]]
+    } elseif {[$sbox yMin] <= $lane_y0 && [$sbox yMax] >= $lane_y1} {
+      # A band of 5.4 um has room for a whole strap beside the lanes. It
+      # loses its channel stacks with the pieces and gets them back below.
+      lappend narrow [list $net_name [$sbox xMin] [$sbox xMax] $lane_y0 $lane_y1]
+      incr kept
     } else {
       odb::dbSBox_destroy $sbox
       incr removed
@@ -193,7 +199,7 @@ foreach strap $narrow {
     incr east_stacks
   }
 }
-puts "power grid: $removed channel shapes east of the lanes taken out, [llength $narrow] east band straps drawn on"
+puts "power grid: $removed channel shapes east of the lanes taken out, [llength $narrow] east band straps drawn on, $kept kept whole"
 
 # The generator stops its straps about 2 um off the lanes, in the channels
 # above and below them and in the gaps, where it puts narrower straps. In

@@ -19,14 +19,15 @@ set dont_use_cells      {*x1p*_ASAP7* *xp*_ASAP7* *_ASAP7_75t_R ICG* DLL* DHL* D
 # ----------------------------------------------------------------------------
 # Floorplan
 # ----------------------------------------------------------------------------
-# Die and core as derived for the whole block at 50 % of the core, die
+# Die and core of the second pass, with the east band and the north
+# channel widened for the bus exit stage and the read-back wiring, die
 # coordinates in um
-set die_width           313.200
-set die_height          156.600
+set die_width           318.600
+set die_height          159.300
 set core_llx            2.700
 set core_lly            1.350
-set core_width          307.800
-set core_height         153.900
+set core_width          313.200
+set core_height         156.600
 
 # ----------------------------------------------------------------------------
 # Lanes
@@ -36,7 +37,7 @@ set core_height         153.900
 set lane_master         imd4_lane
 set lane_pattern        {^g_lane[^0-9]*([0-9]+)\]?[./]u_lane$}
 set lane_count          4
-set lane_x0             10.800
+set lane_x0             13.500
 set lane_y              7.830
 set lane_pitch          75.600
 set lane_width          70.200
@@ -44,11 +45,14 @@ set lane_height         135.810
 set lane_orient         R0
 # The lane pitch is a multiple of the site, M5 and M9 pitches but not of
 # the M7 pitch, so a lane pin on M7 falls on the top's M7 tracks at one
-# lane only. Each lane then moves by the least multiple of this step (the
-# site and M5 pitches' common multiple) that puts its M7 pins on track,
-# ties to the west. With no layer named, the lanes stand as planned.
-set lane_track_layers   {M7}
-set lane_trim_step      0.432
+# lane only. Each lane then moves by the least number of sites that puts
+# its M5 and M7 pins on track, ties to the west. From the first lane's x
+# of 13.5 um no multiple of 0.432 um (site and M5 pitch) reaches an M7
+# track, so the search steps by one site over the 32 sites in which the
+# three pitches repeat. With no layer named, the lanes stand as planned.
+set lane_track_layers   {M5 M7}
+set lane_trim_step      0.054
+set lane_trim_count     16
 set lane_halo_x         0.540
 # The grid generator keeps its straps about 2 um off a lane, so rows that
 # near a lane's north or south edge would get no supply stacks.
@@ -59,10 +63,10 @@ set min_row_width       1.080
 # Channels and bands
 # ----------------------------------------------------------------------------
 # Die coordinates {x0 y0 x1 y1}
-set west_band           {2.700 1.350 10.800 155.250}
-set east_band           {307.800 1.350 310.500 155.250}
-set north_channel       {2.700 143.640 310.500 155.250}
-set south_channel       {2.700 1.350 310.500 7.830}
+set west_band           {2.700 1.350 13.500 157.950}
+set east_band           {310.500 1.350 315.900 157.950}
+set north_channel       {2.700 143.640 315.900 157.950}
+set south_channel       {2.700 1.350 315.900 7.830}
 # Lane y 8 to 32 above the lane's origin carries the bus on M6
 set bus_band_lane_y     {8.0 32.0}
 
@@ -75,12 +79,12 @@ set pin_layers_north    {M5 M7}
 set pin_layers_south    {M5 M7}
 # West edge heights of the groups below the bus, in die y
 set west_rx_span        {44.0 140.0}
-set west_clock_span     {147.0 150.0}
-set ring_pin_span       {140.0 180.0}
-# The second bus stage fits one flop a row in the east band, so the exit
-# pins spread over the rows that the stage and the band's spares take,
-# above the south channel, in die y
-set east_exit_span      {8.0 90.0}
+set west_clock_span     {149.0 152.0}
+set ring_pin_span       {142.7 182.7}
+# The second bus stage fits three flops a row in the east band, so the
+# exit pins spread over the rows that the stage needs around the lanes'
+# bus band (die y 15.8 to 39.8), in die y
+set east_exit_span      {10.0 50.0}
 
 # ----------------------------------------------------------------------------
 # Taps
@@ -176,7 +180,8 @@ set place_seed          1
 # only as large as its members need, and the logic between them finds room
 # beside them.
 set place_regions {
-  west      {{^u_seq[./]port_} {^frm_[a-z]+_in} {^u_core_rst_sync[./]}}         west_edge
+  west      {{^u_seq[./]port_} {^frm_[a-z]+_in}}                               west_edge
+  reset     {{^u_core_rst_sync[./]}}                                         south_reset
   bus_entry {{^u_bus[./]stage1_}}                                            bus_west
   bus_exit  {{^u_bus[./]stage2_}}                                            bus_east
   ring      {{^u_ring[./]} {^u_ring_rst_sync[./]} {^u_regfile[./]u_revision[./]}} north_middle
@@ -186,10 +191,15 @@ set lane_regions {
   config    {^u_regfile[./].*g_lane[^0-9]*([0-9]+)\]?[./]}                 above
   stage2    {^u_bcast[./]g_copy[^0-9]*([0-9]+)\]?[./]stage2_}              below
 }
-set west_edge_width     1.620
+set west_edge_width     2.160
 set region_rows         8
 set north_middle_width  40.0
 set below_width         24.0
+# The core reset synchronizer stands in the west band's south corner, in
+# the south channel's bottom rows, where the wire to the lanes' rst_n pins
+# (200 ps budget) starts along the channel. Placed at the lanes' mean pin
+# x it put the sequencer's synchronous reset 130 um away, 380 ps short.
+set reset_width         6.0
 
 # ----------------------------------------------------------------------------
 # Bus repeaters
@@ -214,7 +224,7 @@ set branch_cell         BUFx12f_ASAP7_75t_L
 set lane_clock_cell     BUFx12f_ASAP7_75t_L
 set tree_cells          {BUFx4_ASAP7_75t_L BUFx6f_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12f_ASAP7_75t_L}
 # The core trunk runs along the north channel at this die height
-set core_trunk_y        149.445
+set core_trunk_y        150.795
 # The bus trunk runs through the lanes' bus band at this lane height
 set bus_trunk_lane_y    20.0
 set tree_max_slew       28
