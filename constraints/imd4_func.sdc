@@ -77,6 +77,20 @@ set_max_delay 909.0 -ignore_clock_latency -from $scan_in_ports
 set_false_path -hold -from $scan_in_ports
 
 # ----------------------------------------------------------------------------
+# Lane scan inputs in functional mode
+# ----------------------------------------------------------------------------
+# Each lane's scan_in comes from a lockup latch that opens on the low phase,
+# so in this mode the lane's scan flops would see a half-cycle path. The
+# pins carry no data while scan_en is 0, and the lane's sign-off equivalence
+# check, run with scan_en at 0 against an RTL that does not read scan_in,
+# proves that they have no effect on the lane in this mode. They take the
+# same one-period bound as the scan_in ports and no hold check. Shift mode
+# times them in full.
+set lane_scan_pins [get_pins {g_lane*u_lane/scan_in[*]}]
+set_max_delay 909.0 -ignore_clock_latency -to $lane_scan_pins
+set_false_path -hold -to $lane_scan_pins
+
+# ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
 # Both resets are asserted asynchronously and released by a synchronizer in

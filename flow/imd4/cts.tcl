@@ -276,9 +276,12 @@ set tap_nets [concat {*}[dict values $tap_groups]]
 global_connect
 detailed_placement
 
-# Hand-built trunk nets run up to 150 um, so they get twice the width and
-# spacing, which halves their resistance and the slew at their far ends.
-create_ndr -name clock_trunk -width [list M6:M7 *2] -spacing [list M6:M7 *2]
+# Hand-built trunk nets run up to 150 um, so they get twice the spacing,
+# which takes most of the coupling off their far ends. The rule keeps the
+# default width because M6 and M7 allow no width between 0.032 and
+# 0.16 um, and the router wrote a doubled width back as a tapered default
+# wire without the spacing.
+create_ndr -name clock_trunk -spacing [list M6:M7 *2]
 foreach name $trunk_nets {
   assign_ndr -ndr clock_trunk -net $name
 }
