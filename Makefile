@@ -74,6 +74,7 @@ include flow/imd4/top.mk
 include tests/imd4/bench.mk
 include tests/imd4_compare/compare.mk
 include scripts/imd4_checks.mk
+include scripts/imd4_ci.mk
 
 .DEFAULT_GOAL := check
 
