@@ -149,9 +149,23 @@ module imd4_top
   logic [NUM_LANES-1:0][1:0]               lane_scan_out;
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
+    // Each lane's reset is registered once more below the lane, because the
+    // synchronized reset cannot cross the die to the far lanes and the
+    // lane's own reset tree in one period. Assertion stays asynchronous,
+    // and the lanes leave reset one edge after the rest of the core, before
+    // any sample or frame strobe can reach them.
+    logic lane_rst_n;
+
+    imd4_reset_stage u_rst_stage (
+      .clk       (core_clk),
+      .rst_n_in  (rst_n),
+      .scan_mode (scan_mode),
+      .rst_n_out (lane_rst_n)
+    );
+
     imd4_lane u_lane (
       .core_clk          (core_clk),
-      .rst_n             (rst_n),
+      .rst_n             (lane_rst_n),
       .scan_en           (scan_en),
       .scan_in           (2'b00),
       .scan_out          (lane_scan_out[l]),
