@@ -90,6 +90,17 @@ set lane_scan_pins [get_pins {g_lane*u_lane/scan_in[*]}]
 set_max_delay 909.0 -ignore_clock_latency -to $lane_scan_pins
 set_false_path -hold -to $lane_scan_pins
 
+# The lockup latch ahead of each lane's scan_in still opens on every low
+# phase in this mode, but its output reaches that scan_in alone, which the
+# same proof shows to have no effect. The paths into the latch take the
+# same bound and no hold check. The latches are added by the scan stitch,
+# so the synthesized netlist has none.
+set lane_lockup_pins [get_pins -quiet {scan_lockup_lane_*/D}]
+if {[llength $lane_lockup_pins] > 0} {
+  set_max_delay 909.0 -ignore_clock_latency -to $lane_lockup_pins
+  set_false_path -hold -to $lane_lockup_pins
+}
+
 # ----------------------------------------------------------------------------
 # Asynchronous resets
 # ----------------------------------------------------------------------------
