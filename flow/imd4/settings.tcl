@@ -189,8 +189,7 @@ set place_regions {
 # Per-lane registers: pattern with the lane number as its first group
 set lane_regions {
   config    {^u_regfile[./].*g_lane[^0-9]*([0-9]+)\]?[./]}                 above
-  stage2    {^u_bcast[./]g_copy[^0-9]*([0-9]+)\]?[./]stage2_}              below
-  reset     {^g_lane[^0-9]*([0-9]+)\]?[./]u_rst_stage[./]}                 below
+  stage2    {^(?:u_bcast[./]g_copy|g_lane)[^0-9]*([0-9]+)\]?[./](?:stage2_|u_rst_stage[./])} below
 }
 set west_edge_width     2.160
 set region_rows         8
