@@ -335,11 +335,16 @@ proc pad_net {net} {
     -buffer_name clk_pad -net_name clk_pad
 }
 
+# The ring registers share scan_clk with the core's in shift mode, where
+# their paths into the register file see the core tree's lateness as hold
+# (100 ps short without this). The ring tap is therefore padded to the
+# core aim. The clocks are asynchronous in functional mode.
 set pad_count 0
+set core_aim ""
 set_propagated_clock [all_clocks]
 dict for {clock nets} $tap_groups {
   set lane_nets [expr {$clock eq "core_clk" ? $lane_taps : {}}]
-  if {[llength $nets] + [llength $lane_nets] < 2} {
+  if {$clock ne "ring_clk" && [llength $nets] + [llength $lane_nets] < 2} {
     continue
   }
   for {set round 0} {$round < $pad_rounds} {incr round} {
@@ -350,6 +355,11 @@ dict for {clock nets} $tap_groups {
       set aim [tcl::mathfunc::max {*}$latencies]
       if {[llength $lane_latencies] > 0} {
         set aim [expr {max($aim, [tcl::mathfunc::max {*}$lane_latencies] + $lane_clock_latency)}]
+      }
+      if {$clock eq "core_clk"} {
+        set core_aim $aim
+      } elseif {$clock eq "ring_clk" && $core_aim ne ""} {
+        set aim $core_aim
       }
     }
     set padded 0
