@@ -71,6 +71,7 @@ include eco/handoff.mk
 include scripts/released_files.mk
 include flow/imd4_lane/lane.mk
 include flow/imd4/top.mk
+include flow/imd4/pictures.mk
 include tests/imd4/bench.mk
 include tests/imd4_compare/compare.mk
 include scripts/imd4_checks.mk
