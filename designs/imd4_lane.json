@@ -46,7 +46,6 @@
       "rtl/imd4_revision.sv",
       "rtl/imd4_lane_config.sv",
       "rtl/imd4_regfile.sv",
-      "rtl/imd4_reset_stage.sv",
       "rtl/imd4_top.sv",
       "build/imd4/src/tb/imd_tb.sv"
     ],

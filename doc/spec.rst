@@ -1242,6 +1242,21 @@ keeps them, every repair step leaves them alone, and the read
 multiplexer takes their outputs as signals, so that synthesis cannot
 fold the constants into the logic behind them.
 
+Each lane has a core reset synchronizer of its own, placed below the lane
+in the south channel, beside the one of the shared logic in the west
+band. The synchronized core reset cannot cross the die to the far lanes
+and the lane's own reset tree in one period (it missed the lane's 200 ps
+input budget by up to 102 ps at lane 3 in run 27), so the raw reset
+crosses instead, under the reset ports' bound. Each synchronizer asserts
+asynchronously, releases on its second edge and passes the reset port
+through in scan mode, as section 2.1 gives. Where two synchronizers
+resolve the release differently, a lane leaves reset one edge apart from
+the rest of the core. No sample or frame strobe can reach a lane that
+early: the first strobe after the reset reaches it on the third edge, and
+the first sample later. The minimum reset lengths of section 2.1 hold as
+they are, and the comparison with release 1.3 (section 13.3) passes with
+four core resets in every run.
+
 The rates of section 1.1 hold per lane. The sequencer's load is
 unchanged, and each lane's MAC SRAM port is busy 66 % of the time.
 

@@ -149,16 +149,17 @@ module imd4_top
   logic [NUM_LANES-1:0][1:0]               lane_scan_out;
 
   for (genvar l = 0; l < NUM_LANES; l++) begin : g_lane
-    // Each lane's reset is registered once more below the lane, because the
-    // synchronized reset cannot cross the die to the far lanes and the
-    // lane's own reset tree in one period. Assertion stays asynchronous,
-    // and the lanes leave reset one edge after the rest of the core, before
-    // any sample or frame strobe can reach them.
+    // Each lane has a core reset synchronizer of its own below it, because
+    // the synchronized reset cannot cross the die to the far lanes and the
+    // lane's own reset tree in one period. The raw reset crosses instead,
+    // under the reset ports' bound. A lane may leave reset one edge apart
+    // from the rest of the core, and no sample or frame strobe can reach it
+    // that early.
     logic lane_rst_n;
 
-    imd4_reset_stage u_rst_stage (
+    imd_reset_sync u_rst_sync (
       .clk       (core_clk),
-      .rst_n_in  (rst_n),
+      .rst_n_in  (core_rst_n),
       .scan_mode (scan_mode),
       .rst_n_out (lane_rst_n)
     );

@@ -61,9 +61,10 @@ reason = "scan lockup latches between clock trees"
 scheme = "reset"
 from   = ["core_rst_n"]
 to     = ["u_core_rst_sync.stage1", "u_core_rst_sync.stage2", "u_ring.u_core_flag.stage1", "u_ring.u_core_flag.stage2",
-          "g_lane[0].u_rst_stage.stage", "g_lane[1].u_rst_stage.stage", "g_lane[2].u_rst_stage.stage", "g_lane[3].u_rst_stage.stage"]
+          "g_lane[0].u_rst_sync.stage1", "g_lane[0].u_rst_sync.stage2", "g_lane[1].u_rst_sync.stage1", "g_lane[1].u_rst_sync.stage2",
+          "g_lane[2].u_rst_sync.stage1", "g_lane[2].u_rst_sync.stage2", "g_lane[3].u_rst_sync.stage1", "g_lane[3].u_rst_sync.stage2"]
 modes  = ["func"]
-reason = "core reset, asserted asynchronously and released by two core_clk stages, and for each lane by one more stage below it; the ring node's core-in-reset flag pair is set by it and released by two ring_clk stages"
+reason = "core reset, asserted asynchronously and released by two core_clk stages, for each lane by two stages of its own below it; the ring node's core-in-reset flag pair is set by it and released by two ring_clk stages"
 
 [[crossing]]
 scheme = "reset"

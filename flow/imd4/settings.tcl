@@ -161,7 +161,7 @@ set scan_tail_pattern   {g_scan[^0-9]*([0-9]+)\D*u_scan_out[./]u_and$}
 set scan_tail_pin       B
 set scan_first_clock    core_clk
 set scan_last_clock     bus_clk
-set scan_exclude        {{(^|[./])u_core_rst_sync[./]} {(^|[./])u_ring_rst_sync[./]} {(^|[./])u_core_flag[./]} {(^|[./])u_rst_stage[./]}}
+set scan_exclude        {{(^|[./])u_core_rst_sync[./]} {(^|[./])u_ring_rst_sync[./]} {(^|[./])u_core_flag[./]} {(^|[./])u_rst_sync[./]}}
 set scan_twins {
   DFFHQNx1_ASAP7_75t_  SDFHx1_ASAP7_75t_
   DFFHQNx2_ASAP7_75t_  SDFHx2_ASAP7_75t_
@@ -189,15 +189,15 @@ set place_regions {
 # Per-lane registers: pattern with the lane number as its first group
 set lane_regions {
   config    {^u_regfile[./].*g_lane[^0-9]*([0-9]+)\]?[./]}                 above
-  stage2    {^(?:u_bcast[./]g_copy|g_lane)[^0-9]*([0-9]+)\]?[./](?:stage2_|u_rst_stage[./])} below
+  stage2    {^(?:u_bcast[./]g_copy|g_lane)[^0-9]*([0-9]+)\]?[./](?:stage2_|u_rst_sync[./])} below
 }
 set west_edge_width     2.160
 set region_rows         8
 set north_middle_width  40.0
 set below_width         24.0
 # The core reset synchronizer stands in the west band's south corner,
-# beside the south channel, and each lane's reset stage stands below its
-# lane, so the one-period wires run to the stages and not into the lanes.
+# beside the south channel, and each lane's own synchronizer below its
+# lane, so no one-period reset wire runs into a lane from afar.
 set reset_width         6.0
 
 # ----------------------------------------------------------------------------
