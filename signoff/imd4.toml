@@ -94,6 +94,26 @@ scheme = "qualified"
 from   = ["u_regfile.rdata_hold", "u_regfile.err_hold"]
 reason = "the read data and error holds are stable while the acknowledge is high and are sampled only after the synchronized acknowledge rises"
 
+# Each lane's reset pin is driven by its own synchronizer below the lane,
+# which the reset entry above holds. The lane is a hardened block, so the
+# check ends at its pin and sees the raw reset's asynchronous assertion
+# through that synchronizer.
+[[crossing]]
+scheme = "other"
+from   = ["core_rst_n"]
+to     = ["g_lane[*].u_lane.rst_n"]
+modes  = ["func"]
+reason = "a lane's rst_n is the output of its own two-stage core reset synchronizer, released on core_clk; the raw reset reaches the pin only through that synchronizer's asynchronous assertion"
+
+# The stitch passes a chain from a bus stage flop into a lane through a
+# lockup latch on the core clock.
+[[crossing]]
+scheme = "other"
+from   = ["u_bus.stage1_data"]
+to     = ["scan_lockup_lane_0", "scan_lockup_lane_2", "scan_lockup_lane_3"]
+modes  = ["func"]
+reason = "scan path: the lockup latch ahead of a lane's scan_in carries data only in shift mode, where every clock port takes scan_clk; in functional mode its output reaches only the lane's scan_in, which the lane's equivalence check with scan_en held at 0 shows to have no effect"
+
 # ----------------------------------------------------------------------------
 # Coverage
 # ----------------------------------------------------------------------------
