@@ -108,7 +108,8 @@ GENERATED  := rtl/imd_nco_rom.sv rtl/imd_coef_rom.sv model/imd_tables.py
 
 .PHONY: check check-model check-lint check-tables check-bench check-early check-floorplan check-spares-placed
 CHECK_STEPS := check-released-files check-model check-lint check-tables check-bench check-bench-r13 gate-duty flow-ci equiv \
-               check-early check-floorplan check-spares-placed imd4-lint imd4-cases check-bench-imd4 check-compare-imd4
+               check-early check-floorplan check-spares-placed imd4-lint imd4-cases check-bench-imd4 check-compare-imd4 \
+               check-imd4-lane-equiv check-imd4-lane-early check-imd4-lane-floorplan check-imd4-top-early
 
 check: $(CHECK_STEPS)
 	@echo "check: $(words $(CHECK_STEPS)) passed, 0 failed"

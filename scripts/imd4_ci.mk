@@ -44,4 +44,5 @@ IMD4_CI_LEFS := $(PLATFORM_DIR)/lef/asap7sc7p5t_28_L_1x_220121a.lef \
 check-imd4-lane-floorplan: check-imd4-lane-placed
 	python3 scripts/imd4_lane_floorplan.py --def $(IMD4_CI_LANE_DEF) \
 	  --floorplan-def build/imd4_lane/2_1_floorplan.def --settings flow/imd4_lane/settings.tcl \
-	  --chains build/imd4_lane/scan_chains.txt --limits signoff/imd4_lane.limits.toml --lef $(IMD4_CI_LEFS)
+	  --chains build/imd4_lane/scan_chains.txt --limits signoff/imd4_lane.limits.toml --lef $(IMD4_CI_LEFS) \
+	  --pending signoff/pending

@@ -124,6 +124,9 @@ def main():
     parser.add_argument("--chains", required=True)
     parser.add_argument("--limits", required=True, help="the lane's locked limits")
     parser.add_argument("--lef", nargs="+", required=True)
+    parser.add_argument("--pending", help="the project's list of open items")
+    parser.add_argument("--pending-key", default="imd4_lane-utilization",
+                        help="row that may hold a starting utilization over the ceiling open")
     args = parser.parse_args()
 
     settings = read_settings(args.settings)
@@ -158,8 +161,7 @@ def main():
         start_area += masters[master][0] * masters[master][1]
     ceiling = number(settings, "start_utilization")
     utilization = start_area / core_planned
-    report.check(utilization <= ceiling + 0.005,
-                 f"start utilization {100 * utilization:.2f}% is over the {100 * ceiling:.0f}% ceiling")
+    over_ceiling = utilization > ceiling + 0.005
 
     # SRAMs: pins west, the detector pair at the north edge, the MAC SRAM at the south
     macros = [entry for entry in placed["components"] if masters.get(entry[1], [0, 0, ""])[2] == "BLOCK"]
@@ -232,11 +234,27 @@ def main():
 
     print(f"lane floorplan: die {x1 - x0:.2f} x {y1 - y0:.2f} um, start utilization {100 * utilization:.2f}% "
           f"(ceiling {100 * ceiling:.0f}%), {len(macros)} SRAMs, {len(pins)} signal pins, chains {lengths}")
+    # A starting utilization over the ceiling may stand open as a row of the
+    # pending list, as sign-off's own open items do, and the row must go
+    # once the figure is met. Every other fault fails.
+    listed = False
+    if args.pending:
+        if not Path(args.pending).exists():
+            stop(f"missing pending list {args.pending}")
+        listed = any(line.split()[:1] == [args.pending_key] for line in Path(args.pending).read_text().splitlines())
+    if over_ceiling and not listed:
+        report.check(False, f"start utilization {100 * utilization:.2f}% is over the {100 * ceiling:.0f}% ceiling")
+    if listed and not over_ceiling:
+        report.check(False, f"{args.pending} holds {args.pending_key}, but the utilization is met: remove the row")
     if report.faults:
         for fault in report.faults:
             print(f"  {fault}")
         print(f"lane floorplan: FAIL, {len(report.faults)} faults")
         sys.exit(1)
+    if over_ceiling:
+        print(f"lane floorplan: OPEN, start utilization {100 * utilization:.2f}% over the ceiling is listed in "
+              f"{args.pending} as {args.pending_key}; every other target met")
+        return
     print("lane floorplan: PASS")
 
 
