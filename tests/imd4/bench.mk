@@ -41,6 +41,7 @@ imd4-sources:
 # folders, so that the three-lane cases are seen unchanged as well.
 imd4-cases:
 	@rm -rf $(IMD4_WORK)/cases3 $(IMD4_WORK)/cases4
+	@mkdir -p $(IMD4_WORK)
 	python3 model/make_cases.py --lanes 3 --out $(IMD4_WORK)/cases3 > $(IMD4_WORK)/cases3.log
 	python3 model/make_cases.py --lanes 4 --out $(IMD4_WORK)/cases4 > $(IMD4_WORK)/cases4.log
 	@diff -r -q -x reset_xcheck_tb.sv tests/cases $(IMD4_WORK)/cases3 \
