@@ -155,6 +155,21 @@ signoff: synth
 	$(MAKE) --no-print-directory -k check-own || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-own-r13 || status=1; \
+	$(MAKE) --no-print-directory signoff-imd4 || status=1; \
+	exit $$status
+
+# The four-lane derivative: the lane block first, whole, then the top on
+# the lane's views, then the checks across both levels
+.PHONY: signoff-imd4
+signoff-imd4:
+	$(MAKE) --no-print-directory imd4-lane-views imd4-lane-clock-report
+	$(MAKE) --no-print-directory imd4-synth
+	$(MAKE) --no-print-directory imd4-final imd4-gds
+	@status=0; \
+	signoff run signoff/imd4_lane.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k check-own-imd4-lane || status=1; \
+	signoff run signoff/imd4.toml -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k check-own-imd4 check-flat-imd4 check-ir-sum-imd4 || status=1; \
 	exit $$status
 
 # ----------------------------------------------------------------------------
