@@ -1420,7 +1420,8 @@ follows from them.
 =======================================  ===============  ==================================================
 Quantity                                 Value            Derivation
 =======================================  ===============  ==================================================
-lane cells and flops                     20,827, 4,541    first synthesis of ``imd4_lane``
+lane cells and flops                     20,827, 4,541    probe synthesis of ``imd4_lane``, 300 ps on every
+                                                          port
 lane area before the scan swap           5,162.4 um2      of which 3 SRAMs of 702.24 um2
 scan swap                                331.0 um2        4,541 flops x 0.0729 um2 (DFFHQNx1 0.2916 to
                                                           SDFHx1 0.3645)
@@ -1438,7 +1439,8 @@ pitch (section 12.4) and the channels as whole rows, so it starts a
 little under 50 %. Outside the lanes the top's cells fill about 15 % of
 the area, because its channels hold mainly wiring. The outline is frozen
 at the derivative's RTL freeze, when the locked limits of ``imd4`` gain
-a goal on the die area (49,047 um2).
+a goal on the die area of the frozen outline. Section 12.7 gives the
+outline of the first full pass and why it is not yet frozen.
 
 12.2 Channels
 -------------
@@ -1579,6 +1581,45 @@ stacks where the bus repeaters and the sequencer stand, and judged on
 the workload at the first placed top. A script of the project adds the
 top's drop at each lane's pins to that lane's own drop and fails where
 the sum exceeds 2 %.
+
+12.7 Outline of the First Full Pass
+-----------------------------------
+
+The lane synthesized with its derived port budgets (run 25) is 7 % larger
+in area than the probe of section 12.1, 22,266 cells and 5,285.5 um2
+with its SRAMs, so the first outline starts at 59.36 %. A trial at the
+probe's budgets gave 22,729 cells at the same area, so the budgets are
+not the cause. On the first core the top's east band held one flop of
+the second bus stage a row and the west band was full, and the router
+reached the lanes' M7 pins at one lane only, because 75.60 um is no
+multiple of the M7 track pitch (0.064 um). The first full pass (run 28)
+therefore keeps the lane outline of section 12.3 and places it in a
+larger core, as the table gives.
+
+=======================  ==================  ===================================================
+Quantity                 First full pass     Note
+=======================  ==================  ===================================================
+die                      318.60 x 159.30     2:1, margins of 2.70 in x and 1.35 in y
+core                     313.20 x 156.60     5,800 sites x 580 rows
+west band                core x 0 to 10.80
+lanes                    core x about 10.80  each moved by a few sites onto the M5 and M7
+                         + 75.60 k           tracks, the M9 straps joined in the halo strips
+east band                5.40 um wide
+north channel            14.31 um            core y 142.29 to 156.60
+south channel            6.48 um             core y 0 to 6.48
+lane outline             70.20 x 135.81      59.36 % starting utilization
+whole block              50.88 % on the      own check of the first core; about 49 % on this one
+                         first core
+=======================  ==================  ===================================================
+
+A trial of a second lane outline (run 29), 70.20 x 138.51 um with every
+pin on M5 and the bus band at lane y 8 to 40 um, started at 58.20 % and
+gave 283 straight M6 tracks across the band. With the north channel back
+at the 11.61 um of section 12.2 the top's global route overflowed by
+6,674 tracks there, evenly along the channel, while 14.31 um had left 8.
+The wire count of section 12.2 is therefore short of the channel's real
+demand, and the outline is derived again from the measured demand before
+the lane is hardened a second time. The outline is not frozen.
 
 13 Four-Lane Test, Power and Sign-Off
 =====================================
