@@ -5,7 +5,10 @@ Fellhorn-IMD Run List
 Every run that reached a stage worth recording is listed below, with the
 stage it reached and its figures at the slow corner with the grade
 applied. Area counts the cells, taps and SRAMs. A record of each run that
-decided something follows in its own file.
+decided something follows in its own file. Runs 25 to 29 are the four-lane
+derivative's: run 25's area is the whole block's, run 26's the lane
+block's, and runs 27 and 28 count each lane as its outline. GR marks a
+figure at global routing and scan one in the shift mode.
 
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (ps)   Overflow    DRC         Area (um2)
@@ -34,6 +37,11 @@ Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (
 22     1.3 sign-off, PASS        b856c5f         +32.4        0           +10.9 (FF)  0           0           21,677
 23     1.3 release sign-off      4ce0a52         +32.4        0           +10.9 (FF)  0           0           21,677
 24     1.3 release run, PASS     840f6a6         +32.4        0           +10.9 (FF)  0           0           21,677
+25     4-lane synthesis          aa2c044         +8.3 (est.)  n/a         n/a         n/a         n/a         22,412
+26     lane block, PASS          eb037d4         +34.8        0           +6.3 (FF)   48 edges    0           6,442
+27     4-lane top, four passes   400f6a8         +22.9 flow   0           +4.5 (FF)   5,078       35,553      41,261
+28     first full pass, FAIL     d1e4403         +51.5        0           -24.9 scan  4,128       4,124       41,158
+29     second lane outline       trial copy      -42.5 GR     -92.4       +9.2 GR     8,769       n/a         n/a
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 
 Records, each under its own title:
@@ -62,3 +70,8 @@ Records, each under its own title:
 - Run 22: Whole Sign-Off of the Release 1.3 Candidate
 - Run 23: Release Sign-Off of Release 1.3's Configuration
 - Run 24: Release 1.3 Run
+- Run 25: First Synthesis of the Four-Lane Derivative
+- Run 26: Lane Block, First Full Pass
+- Run 27: Four-Lane Top, First Passes
+- Run 28: First Full Pass of the Four-Lane Derivative
+- Run 29: Second Lane Outline, Judged at Routing
