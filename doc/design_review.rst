@@ -645,8 +645,9 @@ before its design work, against the requirements, its first description
 as one flat level, the earlier findings, the datasheet, the interface,
 the run records of the first synthesis and of release 1.3, the RTL, the
 testbench and the release 1.3 patches. After D3 the derivative became
-two levels, and that form was reviewed again (D7 to D12). Where the
-covering test or run has not yet been made, the last column says so.
+two levels, and that form was reviewed again (D7 to D12). The last
+column gives the test or run of the first full pass that covers each
+finding, and what stays open.
 
 .. list-table::
    :header-rows: 1
@@ -673,9 +674,10 @@ covering test or run has not yet been made, the last column says so.
        with the lane count as an argument, into a folder of their own,
        and its duty bounds are its own. The three-lane files stay byte
        for byte, and ``make check`` still runs their testbenches.
-     - Planned: the derivative's testbench in CI beside the three-lane
-       testbenches, and the SHA-256 comparison of the three-lane files
-       at every commit (D12).
+     - The derivative's testbench runs in ``make check`` beside the
+       three-lane testbenches (12 runs, mutants 26 of 30, coverage
+       passed), and the three-lane files are compared by SHA-256 at
+       every commit (D12).
    * - D2
      - A whole readout at four lanes is 2,050 reads, 123 us back to
        back and 164 us at 80 ns a read. In frames of 130 us every
@@ -684,8 +686,9 @@ covering test or run has not yet been made, the last column says so.
      - serious
      - The derivative's minimum frame for a whole readout is 165 us,
        with a testbench case at that length.
-     - Interface section 9.4 gives the rule. Planned: the derivative
-       testbench's minimum-frame case.
+     - Interface section 9.4 gives the rule. The testbench's run
+       frame_readout completes 2,050 reads at 80 ns in a frame of 165 us,
+       and fails at 160 us.
    * - D3
      - Four lanes synthesize to 1.31 times three, so a flat derivative
        would place about 145,000 cells. A whole ASAP7 sign-off run near
@@ -697,8 +700,8 @@ covering test or run has not yet been made, the last column says so.
        times in the top level ``imd4``, each with its own configuration
        and locked limits, and each cell setting is twice that level's
        planned size.
-     - Planned: the whole sign-off runs of both levels in the first
-       full pass, with their peak memory recorded.
+     - The whole sign-off runs of run 28: the lane block at 4.42 GB,
+       the top at 6.53 GB.
    * - D4
      - The released interface lets a driver use ``STATUS[24]`` only
        from revision 1 on and takes 0 as release 1.2. The derivative
@@ -708,8 +711,9 @@ covering test or run has not yet been made, the last column says so.
      - The flag is present wherever a read of ``REVISION`` answers
        OKAY, and the revision counts metal changes within the base that
        ``ID`` identifies.
-     - Interface section 9.3 gives the rule. Planned: the derivative
-       testbench's ``REVISION`` and ``STATUS[24]`` cases.
+     - Interface section 9.3 gives the rule, and the testbench's
+       registers and access_error runs check ``REVISION`` and
+       ``STATUS[24]``.
    * - D5
      - The spare text still tied the spare gate's enable low and let a
        change tie it high. The sign-off timer takes a constant-low
@@ -720,8 +724,10 @@ covering test or run has not yet been made, the last column says so.
      - The spares are described as built (enable and test enable on
        ``scan_en``, a spare tap beside the register tap, spare pairs at
        the chain ends), and the derivative follows that description.
-     - Datasheet sections 9.3 and 13.2. Planned: the derivative's spare
-       check and shift-mode timing in its first sign-off runs.
+     - Datasheet sections 9.3 and 13.2. The spare checks of both levels
+       passed in run 28, and the lane's shift timing passed at sign-off.
+       The top's shift hold still misses by 24.9 ps on scan port paths
+       (open).
    * - D6
      - An added broadcast stage for the far lane, with the bin index and
        strobe delayed alike or not, moves the update and frame timing of
@@ -730,8 +736,9 @@ covering test or run has not yet been made, the last column says so.
      - moderate
      - The broadcast keeps its two stages and gains none. The stages are
        placed along the way to split the span.
-     - Planned: the comparison with release 1.3's RTL, with lane 3
-       enabled and disabled.
+     - The lockstep comparison with release 1.3's RTL passes 12 of 12
+       runs with lane 3 on, off and toggled, and fails on a planted
+       wrong connection.
    * - D7
      - The lane's view closes M1 to M7, so every signal between the
        lanes and the top runs in a channel. With a central register file
@@ -749,8 +756,11 @@ covering test or run has not yet been made, the last column says so.
        the lane outline follows from that at 58 % or less before
        hardening.
      - Datasheet section 12 derives the channels (288 wires in 11.61
-       um, 150 wires in 6.48 um) and the lane at 57.6 %. Planned: the
-       top's first global route.
+       um, 150 wires in 6.48 um) and the lane at 57.6 %. The top's first
+       global routes (runs 27 and 29) showed the derivation short: the
+       north channel overflowed at 11.61 um and carried its wiring at
+       14.31 um, and the lane started at 59.36 %. Open: the outline is
+       derived again (datasheet section 12.7).
    * - D8
      - The lanes draw their current through the top's straps directly
        above their supply pins, so the top's drop at a lane pin is
@@ -764,8 +774,10 @@ covering test or run has not yet been made, the last column says so.
        repeaters and the sequencer, and judged on the workload at the
        first placed top. A script of the project adds the top's drop at
        each lane's pins to that lane's own.
-     - Datasheet section 12.6. Planned: the IR checks of both levels
-       and the project's sum in the first full pass.
+     - Datasheet section 12.6. The lane's drop was 0.76 % in run 28.
+       Open: the top's IR check stopped on the SRAM power entry of its
+       locked limits, so the top's drop and the sum are not measured,
+       and the denser stacks are not built.
    * - D9
      - M8 runs east-west like the M2 rails and the SRAMs' supply bars,
        so a lane grid without M9 joins each M8 strap only to the rail
@@ -775,8 +787,8 @@ covering test or run has not yet been made, the last column says so.
      - The lane's grid follows the released recipe on M8 and M9 with its
        M9 straps as its supply pins, the top's M9 straps run over them
        at the same pitch, and the lane's limits name M9.
-     - The lane's locked limits name M9. Planned: the lane's grid and
-       IR checks in its first sign-off run.
+     - The lane's locked limits name M9, and its grid and IR checks
+       passed in run 28 (0.76 % on VDD, 0.43 % on VSS).
    * - D10
      - The top takes one timing view of the lane per corner for both
        modes. A view written with ``scan_en`` held at 0 has no check at
@@ -785,8 +797,9 @@ covering test or run has not yet been made, the last column says so.
      - moderate
      - The lane's timing views are written with ``scan_en`` free, so
        that they hold the arcs of both modes.
-     - Planned: the top's shift-mode timing and the flat timing of both
-       levels in shift.
+     - The top's shift timing and the flat timing in shift time the
+       paths into the lanes' ``scan_in`` pins (+4.36 ns of setup at SS,
+       run 28).
    * - D11
      - Run 01 gives 23,170 cells a lane, its registers, broadcast
        copies and readout slice in the shared logic included, and
@@ -796,9 +809,9 @@ covering test or run has not yet been made, the last column says so.
      - moderate
      - Each cell setting is twice the corrected size, 16,600 for the
        top and 45,000 for the lane block.
-     - The locked limits carry both settings, and the lane's first
-       synthesis counted 20,827 cells (datasheet section 12.1).
-       Planned: the size check of both levels at their first synthesis.
+     - The locked limits carry both settings. The first synthesis
+       counted 22,266 cells for the lane and 7,680 for the top (run 25),
+       and the size check passed at both levels in run 28.
    * - D12
      - A hierarchical flow edits the floorplan, grid, tree, scan and
        settings scripts and the synthesis script that release 1.2 is
@@ -810,5 +823,5 @@ covering test or run has not yet been made, the last column says so.
        its own, and ``make check`` compares the SHA-256 of every file
        that the three-lane builds read with a committed list taken at
        release 1.3's commit.
-     - Planned: that comparison in CI, seen failing once on a changed
-       file.
+     - ``make check-released-files`` in CI compares 174 files, and it
+       was seen failing on a changed stage script in a copy.
