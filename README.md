@@ -9,7 +9,10 @@ SRAM pairs, read over an APB register ring. A 256-bit transmit bus crosses
 the block in two register stages on its own clock. The block is the level
 `imd` (top module `imd_top`), implemented flat on ASAP7 at 1.1 GHz under a
 long-life grade, with nine 256x64 SRAMs. Release 1.3 changes its register
-file in the metal layers alone, on release 1.2's base layers.
+file in the metal layers alone, on release 1.2's base layers. A four-lane
+derivative, whose fourth lane tracks IM9, is built as a hardened lane
+placed four times in a top level and has had its first full pass; it is
+not signed off (section Four-lane derivative).
 
 ![Routed layout](doc/layout.png)
 
@@ -74,10 +77,12 @@ and the four seed draws of run 22 on the same final DEF. The patch's own paths
 have at worst +86.0 ps of setup at SS and +25.2 ps of hold at FF in the
 flow's timer (`make change-paths`). `make check` passed 11 of 11 in the
 same clone, and the CI script on a clean clone of de0885f with an empty
-home folder. Commits after 840f6a6 add the patch path target and
-documents, and leave the RTL, the patches, the constraints, the layout
-stages and their settings as they are. Nothing stands in
-[signoff/pending](signoff/pending).
+home folder. Commits after 840f6a6 add the patch path target, documents
+and the four-lane derivative's own files, and leave the three-lane RTL,
+patches, constraints, layout stages and settings as they are (`make
+check-released-files`). No row of
+[signoff/pending](signoff/pending) concerns release 1.3; its rows are the
+four-lane derivative's.
 
 ### Release 1.2
 
@@ -98,7 +103,7 @@ of run 20's layout. Commits after
 be3c35e leave release 1.2's RTL, constraints, layout scripts and settings
 as they are; `make check` passed in the release clone, and the CI script
 on a clean clone of 84bf351 with an empty home folder.
-Release 1.1 (dafbdbd) stays buildable from its commit. Nothing stands in [signoff/pending](signoff/pending).
+Release 1.1 (dafbdbd) stays buildable from its commit. No row of [signoff/pending](signoff/pending) concerns release 1.2.
 
 The release candidate before it, b850af4 (run 18), failed the electrical
 check on five scan enable pins and found two planted faults no catch;
@@ -166,6 +171,126 @@ Open and weak points, each with its record:
   difference that only an unknown power-up value would show.
 - DRC samples windows of the layout, as in release 1.0, and neither
   sign-off nor the views count two gate inputs switching together.
+
+## Four-lane derivative
+
+The four-lane derivative (release 2.0) is a second product from the same
+sources: a fourth order lane, lane 3, tracks IM9, and the block holds
+twelve SRAMs. Flat it would place about 145,000 cells, more than a whole
+sign-off run fits in the build machines' memory, so the lane is hardened
+once as the level `imd4_lane` (a wrapper of `imd_lane` with two scan
+chains) and placed four times in the top level `imd4` (top module
+`imd4_top`), which holds the sequencer, the broadcast, the register file
+with release 1.3's function at four lanes, the ring node, the bus stages
+and the revision cells of `REVISION`. The datasheet gives it in sections
+11 to 13, the interface in section 9 and the review record in section 7.
+The pictures show the routed top of run 28 with its four lanes, and the
+routed lane block.
+
+![Routed four-lane top](doc/layout_imd4.png)
+
+![Routed lane block](doc/layout_imd4_lane.png)
+
+### Status
+
+The derivative is **not signed off**. Its first full pass (run 28, at
+commit d1e4403) took both levels from the RTL to GDS. The lane block's
+whole run gave SIGNOFF PASS with 27 checks passed, in 43 minutes with a
+peak of 4.42 GB. The top's whole run gave SIGNOFF FAIL with 18 checks passed, in 36
+minutes with a peak of 6.53 GB; its failing items stand in
+[signoff/pending](signoff/pending) with their figures and causes: the
+router's violations in the bus band, the south channel and the east band
+(routing, lvs shorts and the bus nets' transition), the lanes' scan
+inputs, which the stitch drives from the top's chains while the RTL ties
+them low (equivalence and RTL match), hold in shift mode on a few scan
+paths, the power and drop checks, which stop because the top's locked
+limits give the SRAM a power as a macro of the layout while all twelve
+SRAMs stand inside the lanes, and the lane's level check, because the
+lane's whole run came before the top's last RTL change. The lane's starting utilization of 59.36 % is over
+its ceiling of about 58 % and stands open there too.
+
+The RTL freeze is **not declared**. The first full pass needed one RTL
+change, a core reset synchronizer below each lane, and showed that the
+outline must be derived again: the lane's second outline (run 29),
+70.20 x 138.51 um at 58.20 % with its pins on M5 and a taller bus band,
+leaves the top's north channel the 11.61 um of its wire count, where the
+global route then overflowed by 6,674 tracks. The first full pass used a
+die of 318.60 x 159.30 um, a core of 313.20 x 156.60 um, a north channel
+of 14.31 um, a south channel of 6.48 um, bands of 10.80 and 5.40 um and
+lanes of 70.20 x 135.81 um at a pitch of 75.60 um (datasheet section
+12.7), the whole block at 49.15 % and the lane at 59.36 % starting
+utilization.
+
+The three-lane releases stay as released: `make check` compares the
+SHA-256 of the 174 files that their builds and configurations read with
+`signoff/released_files.sha256`, taken at 840f6a6 (with `eco/eco.mk` and
+`flow/change_paths.tcl` as changed by c75fac0, which added `make
+change-paths`). Two clean clones of 0c7db5a, with empty build and home
+folders, built release 1.2's final DEF with its SHA-256
+fc780dec100687ff3c46b0e6635f90f4dd475c63d14d73b6cde33d5f82ba7648 and
+release 1.3's with
+7c8230eb497f82f0e47e2ab3efc04eb1d522c5151f28297a6e00d85cd6ad45ff, as
+released. The CI script passed on a clean clone of 0c7db5a with an empty
+home folder (make check, 20 steps).
+
+### Derivative targets
+
+The table gives the derivative's targets against its first full pass
+(runs 25 to 28).
+
+| Target | Limit | First full pass | Run |
+|---|---|---|---|
+| Cells, lane block / top, first synthesis | planned 22,500 / 8,300 (settings 45,000 / 16,600) | 22,266 / 7,680 | 25 |
+| Starting utilization, whole block | 50 % | 49.15 % | own check, 28 |
+| Starting utilization, lane | about 58 % or less | 59.36 % (open) | own check, 26 |
+| Lane block, whole sign-off run | SIGNOFF PASS | SIGNOFF PASS, 27 checks, 4.42 GB | 28 |
+| Top, whole sign-off run | SIGNOFF PASS | SIGNOFF FAIL, 18 checks passed, 11 failed (open), 6.53 GB | 28 |
+| Setup at SS, lane / top / flat | positive | +34.8 ps / +73.8 ps / -15.0 ps (open) | 28 |
+| Hold at FF, lane / top / flat | positive | +6.3 ps / +4.3 ps, shift -21.8 ps (open) / +5.2 ps, shift -0.2 ps (open) | 28 |
+| Placed setup at SS before the trees, lane / top | within about 5 % of the period | +43.0 ps / +17.5 ps | 26, 27 |
+| IR drop, lane / top / sum | 1.2 % / 0.8 % / 2.0 % | 0.76 % / not measured (open) / not measured (open) | 28 |
+| Logic power of the whole block on the workload | at most 58.6 mW | not measured (open); lane 0's copy 11.27 mW of logic | 28 |
+| Vt mix, whole block | SLVT at most 25 % | 2.42 % | own check, 28 |
+| Clock transition at every tree pin | 50 ps | lane 39.6 ps; top 6 pins over | own check, 28 |
+| Clock trunks on M6 and M7 | every trunk net | lane 103 nets, top 337 nets and 4 lane feeds | own check, 28 |
+| Scan shift, eight chains through the lanes | every chain | 8 of 8 | own check, 28 |
+| Spare reach | at most 25 um | lane 23.0 um, top 22.4 um | own check, 28 |
+| Bench, mutants, coverage | pass | 12 runs, `bench_band_msps` 3.84 over 16 lane and band pairs, 0 dropped; mutants 28 of 30, coverage 99.7 % of lines (lane run) | 28 |
+| Against release 1.3, lanes 0 to 2 and shared registers | only the specified differences | 12 of 12 lockstep runs, lane 3 on, off and toggled | own check |
+| Three-lane files and final DEFs | unchanged | 174 of 174 files; both DEF checksums | own check |
+
+Open and weak points of the derivative, each with its record:
+
+- The channel derivation of datasheet section 12.2 counted 288 wires
+  along the north channel. The measured demand is larger: at 11.61 um
+  the channel overflowed by 6,674 tracks, and at 14.31 um by 8 (runs 27
+  and 29). The lane outline that gives 58 % and the channels that the
+  top needs do not yet fit one 2:1 die at 50 %.
+- The lane's pins on M7 meet the top's M7 tracks at one lane only, so
+  the first full pass moves the lanes by a few sites and joins the M9
+  straps in the halo strips; the second outline's pins on M5 need one
+  common move of two sites (run 29).
+- The bus band of the first lane outline leaves 212 straight M6 tracks
+  for 257 bus wires and the bus clock trunk, and the top's route is left
+  with 35,268 violations, most of them there (runs 27, 28).
+- The scan chains enter each lane from the top's flops through lockup
+  latches, while the RTL ties the lanes' scan inputs low, so the
+  equivalence and RTL match checks fail at those 8 pins (run 28).
+- Each lane has a core reset synchronizer of its own, so a lane may
+  leave reset one edge apart from the shared logic; the comparison with
+  release 1.3 runs without metastability and cannot show that edge.
+- The lane's whole run of record predates the top's last RTL change,
+  which its bench reads.
+- The comparison with release 1.3 never sets the saturation flags of
+  lanes 0 to 2, and runs lane 3 with its reset configuration, since
+  accesses to lane 3's words are constrained away.
+- Surviving mutants of the derivative's bench: two below the outputs'
+  resolution (bit 0 of the MAC engine's Q accumulator, a partial
+  product bit of an NCO multiplier), two that only hold a clock gate
+  open, which the gate duty check covers, and one at a scan output gate
+  whose chain tail the RTL ties low.
+- Layout stages compare their command lines by content, so a call with
+  other cores pinned runs a stage again; it gave the same files here.
 
 ## Release 1.3 targets
 
@@ -300,6 +425,25 @@ release 1.3's views and mask change list after release 1.2's, and `make layout_c
 the block. The patches of `eco/` are applied by `make eco-sources` to
 copies of the RTL and testbench, which stay as released.
 
+The four-lane derivative builds in `build/imd4_lane` and `build/imd4`.
+`make imd4-lane-views` takes the lane block from synthesis to its
+hand-off views (LEF, GDS, netlists, Liberty and SPEF per corner, each
+corner written in a session of its own), `make imd4-synth` synthesizes
+the top on the lane's slow view, and `make imd4-gds` lays the top out
+with the four lanes and merges their GDS; `make imd4-pictures` draws both
+levels. `make signoff-imd4`, which `make signoff` runs last, signs off
+the lane block whole, then the top, and runs their own checks (`make
+check-own-imd4-lane`, `make check-own-imd4`), the flat timing of both
+levels at SS and FF in both modes (`make check-flat-imd4`) and the IR sum
+(`make check-ir-sum-imd4`). `make check` also runs the derivative's lint,
+the regeneration check of its cases, the sign-off command's bench, mutant
+and coverage checks on its bench (`make check-bench-imd4`), the lockstep
+comparison with release 1.3 (`make check-compare-imd4`), the lane block
+through placement with the equivalence proof of its placed netlist, the
+early sign-off of both levels and the lane's floorplan check, and first
+the SHA-256 comparison of the files that the three-lane builds read
+(`make check-released-files`).
+
 ## Required tools
 
 - `signoff`, the sign-off command installed on the machine, which is the
@@ -328,3 +472,7 @@ copies of the RTL and testbench, which stay as released.
 | `signoff/` | sign-off configuration, locked limits, open items |
 | `doc/` | datasheet, interface, integration notes, review record |
 | `runs/` | table of runs and a record of each run that decided something |
+| `designs/` | file lists of the four-lane derivative's two levels |
+| `tests/cases4/`, `tests/imd4/` | the derivative's generated cases, its bench patch, duty bounds and make rules |
+| `tests/imd4_compare/` | lockstep comparison of the derivative with release 1.3 |
+| `flow/imd4_lane/`, `flow/imd4/` | layout stages of the derivative's lane block and top |
