@@ -230,8 +230,9 @@ folders, built release 1.2's final DEF with its SHA-256
 fc780dec100687ff3c46b0e6635f90f4dd475c63d14d73b6cde33d5f82ba7648 and
 release 1.3's with
 7c8230eb497f82f0e47e2ab3efc04eb1d522c5151f28297a6e00d85cd6ad45ff, as
-released. The CI script passed on a clean clone of 0c7db5a with an empty
-home folder (make check, 20 steps).
+released. The CI script passed on clean clones of 0c7db5a and of ee1ef56,
+the last commit before the records and documents, with an empty home
+folder (make check, 20 of 20 steps).
 
 ### Derivative targets
 
