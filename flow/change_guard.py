@@ -4,6 +4,7 @@
 # ============================================================================
 import argparse
 import hashlib
+import os
 import sys
 from pathlib import Path
 
@@ -38,6 +39,8 @@ def main():
     parser.add_argument("--checksum", required=True, help="file with the start DEF's SHA-256")
     parser.add_argument("--connections", required=True)
     parser.add_argument("--out", required=True, help="list of the nets that the change routes again")
+    parser.add_argument("--release", default=os.environ.get("CHANGE_RELEASE", "release 1.2"),
+                        help="release whose final DEF the change starts from")
     args = parser.parse_args()
 
     # Base checksum
@@ -50,9 +53,9 @@ def main():
         fail(f"no SHA-256 in {args.checksum}")
     digest = hashlib.sha256(Path(args.base).read_bytes()).hexdigest()
     if digest != recorded:
-        fail(f"{args.base} has SHA-256 {digest}, not release 1.2's {recorded}; "
+        fail(f"{args.base} has SHA-256 {digest}, not {args.release}'s {recorded}; "
              "the change is made only on the base that the masks have")
-    print(f"change guard: {args.base} has release 1.2's SHA-256 {digest}")
+    print(f"change guard: {args.base} has {args.release}'s SHA-256 {digest}")
 
     # Rows against the base
     try:
@@ -73,6 +76,7 @@ def main():
     rows = read_rows(args.connections)
     moved = set()
     touched = {}
+    earlier = set()
     for number, inst, pin, net in rows:
         if inst not in known:
             fail(f"line {number}: no instance {inst} in the base")
@@ -83,9 +87,11 @@ def main():
         if net == "-":
             if old is None:
                 fail(f"line {number}: {inst}/{pin} is to be left open and is open already")
+        elif net.startswith("eco_") and net in base.entries:
+            # A net that an earlier change made, in a change on its layout
+            earlier.add(net)
+            touched.setdefault(net, "gains pins")
         elif net.startswith("eco_"):
-            if net in base.entries:
-                fail(f"line {number}: new net {net} already exists in the base")
             touched.setdefault(net, "new")
         elif net not in base.entries:
             fail(f"line {number}: no net {net} in the base, and new nets are named eco_*")
@@ -113,6 +119,8 @@ def main():
         counts[kind] = counts.get(kind, 0) + 1
     print(f"change guard: {len(rows)} pins moved, {len(touched)} nets to route again ("
           + ", ".join(f"{count} {kind}" for kind, count in sorted(counts.items())) + ")")
+    if earlier:
+        print(f"change guard: {len(earlier)} nets of an earlier change gain pins: {' '.join(sorted(earlier))}")
 
 
 if __name__ == "__main__":
