@@ -124,13 +124,17 @@ def release_set(commit):
 def write_list(out, commit, later, command):
     short = git("rev-parse", "--short", commit).strip()
     paths = release_set(commit)
+    # Each later commit is compared with the one before it, so that a file
+    # is taken at the last commit that changed it.
     taken = {}
+    before = commit
     for name in later:
-        if subprocess.run(["git", "merge-base", "--is-ancestor", commit, name]).returncode != 0:
-            raise ListError(f"{name} does not follow {commit}")
-        changed = git("diff", "--name-only", commit, name, "--", *paths).split()
+        if subprocess.run(["git", "merge-base", "--is-ancestor", before, name]).returncode != 0:
+            raise ListError(f"{name} does not follow {before}")
+        changed = git("diff", "--name-only", before, name, "--", *paths).split()
         for path in changed:
             taken[path] = git("rev-parse", "--short", name).strip()
+        before = name
 
     lines = [
         "# " + "=" * 76,
