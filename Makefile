@@ -65,6 +65,7 @@ include eco/compare.mk
 include eco/spares.mk
 include eco/bench.mk
 include eco/handoff.mk
+include eco/r14/release.mk
 
 # The four-lane derivative, levels imd4 and imd4_lane, and the guard that
 # holds the three-lane releases' files as released
