@@ -147,6 +147,14 @@ says    = "supply compare: FAIL"
 needs   = ["build/imd_r13/final/imd_final.def", "build/imd_r14/final/imd_final.def"]
 release = true
 
+# A wrong connection in the change's RTL, planted as one more patch that
+# make applies after the change's own
+[[fault]]
+name    = "register_compare_lane_on_late"
+build   = "cp tests/faults/r14_lane_on_late.patch eco/r14/rtl_zz_fault.patch"
+command = "make formal-compare-r14"
+says    = "NOT PROVED"
+
 # A used spare off the list, and a listed spare pin left open
 [[fault]]
 name    = "spare_used_rewired"

@@ -76,8 +76,8 @@ R14_CHECK_MAKE    = $(R14_MAKE) FINAL_MADE_ELSEWHERE=1 BUILD_DIR=$(R14_DIR) \
                     DESIGN_FILE=$(R14_DESIGN)
 R14_LAYOUT_CHECKS := check-clock-layers check-clock-slew check-vt check-layout-figures check-scan-shift \
                      check-xprop gate-duty
-R14_OWN_CHECKS    := check-change-base-r14 supply-compare-r14 $(R14_LAYOUT_CHECKS) check-spares-r14 \
-                     mask-changes-r14 change-r14-paths
+R14_OWN_CHECKS    := check-change-base-r14 supply-compare-r14 $(R14_LAYOUT_CHECKS) formal-compare-r14 \
+                     check-spares-r14 mask-changes-r14 change-r14-paths
 
 .PHONY: check-change-base-r14 supply-compare-r14 check-spares-r14 mask-changes-r14 check-own-r14
 
@@ -131,3 +131,56 @@ handoff-r14: change-r14-layout
 	$(R14_CHECK_MAKE) handoff_views
 	$(R14_CHECK_MAKE) handoff_readback
 	$(MAKE) --no-print-directory mask-changes-r14
+
+# ----------------------------------------------------------------------------
+# Register comparison with release 1.2
+# ----------------------------------------------------------------------------
+# Release 1.2's RTL against release 1.4's patched copy, register by
+# register. The proof keeps release 1.3's assumptions, which hide the read
+# of STATUS and every access to REVISION, and adds that no lane's next
+# enable is ever low, which hides the drop of release 1.4. Every other
+# register must prove. FORMAL_R14_FAULT=FILE applies FILE on top.
+FORMAL_R14_FAULT     ?=
+FORMAL_R14_DIR        = build/formal_r14/$(call compare_r13_folder,$(FORMAL_R14_FAULT))
+FORMAL_R14_LANES     := g_lane[0].u_lane.lane_on_next=0 g_lane[1].u_lane.lane_on_next=0 \
+                        g_lane[2].u_lane.lane_on_next=0
+FORMAL_R14_NEVER     := $(FORMAL_R13_NEVER) $(FORMAL_R14_LANES)
+
+.PHONY: formal-compare-r14
+formal-compare-r14:
+	@rm -rf $(FORMAL_R14_DIR)
+	@mkdir -p $(FORMAL_R14_DIR)/release $(FORMAL_R14_DIR)/candidate
+	@git archive -o $(FORMAL_R14_DIR)/release.tar $(COMPARE_R13_RELEASE) rtl design.json \
+	  || { echo "formal-compare-r14: FAIL, no release $(COMPARE_R13_RELEASE) in the repository"; exit 1; }
+	@tar -x -f $(FORMAL_R14_DIR)/release.tar -C $(FORMAL_R14_DIR)/release
+	@cp --parents $(RTL_FILES) design.json $(FORMAL_R14_DIR)/candidate
+	@for patch in $(abspath $(R14_RTL_PATCHES) $(FORMAL_R14_FAULT)); do \
+	  patch -p1 -d $(FORMAL_R14_DIR)/candidate --batch --forward --no-backup-if-mismatch -i $$patch \
+	    >> $(FORMAL_R14_DIR)/patch.log 2>&1 \
+	  || { cat $(FORMAL_R14_DIR)/patch.log; echo "formal-compare-r14: FAIL, $$patch does not apply"; exit 1; }; \
+	done
+	@echo "formal-compare-r14: release $(COMPARE_R13_RELEASE) against the working RTL with $(strip \
+	  $(R14_RTL_PATCHES) $(FORMAL_R14_FAULT))"
+	@for side in release candidate; do \
+	  ( $(call formal_r13_read,$(FORMAL_R14_DIR)/$$side,$$side) ) \
+	  || { cat $(FORMAL_R14_DIR)/$$side.log; echo "formal-compare-r14: FAIL, $$side not read"; exit 1; }; \
+	done
+	@python3 scripts/enable_view.py --top $(TOP) --tie $(FORMAL_HELD) \
+	  --gate-cell $(FORMAL_GATE) --and-cell $(FORMAL_AND) --macro $(FORMAL_MACRO) \
+	  $(addprefix --never ,$(FORMAL_R14_NEVER)) \
+	  --reference $(FORMAL_R14_DIR)/release.json --candidate $(FORMAL_R14_DIR)/candidate.json \
+	  --out-reference $(FORMAL_R14_DIR)/reference_view.json --out-candidate $(FORMAL_R14_DIR)/candidate_view.json \
+	  --report $(FORMAL_R14_DIR)/registers.txt || { echo "formal-compare-r14: FAIL, no enable views"; exit 1; }
+	@python3 scripts/formal_proof.py --dir $(FORMAL_R14_DIR) --script scripts/formal_proof.ys \
+	  --wall $(FORMAL_R13_WALL_S) --registers $(FORMAL_R14_DIR)/registers.txt \
+	  --added $(FORMAL_R13_ADDED) --label formal-compare-r14
+
+# ----------------------------------------------------------------------------
+# Picture of the change
+# ----------------------------------------------------------------------------
+# Release 1.4's nets over the block, whole in the build folder and over
+# the three lanes' detectors and the register file in doc/
+.PHONY: layout_change_r14_picture
+layout_change_r14_picture: change-r14
+	@$(R14_MAKE) layout_change_picture CHANGE_PICTURE=$(R14_DIR)/layout_change_r14.png \
+	  CHANGE_PICTURE_CROP=doc/layout_change_r14_detail.png CHANGE_CROP_UM=80,75,255,140
