@@ -78,6 +78,11 @@ include tests/imd4_compare/compare.mk
 include scripts/imd4_checks.mk
 include scripts/imd4_ci.mk
 
+# The derivative's lane reads release 1.4's copies of the lane and its
+# detector, so every step that reads the derivative's sources writes them
+# first.
+imd4-lint imd4-synth imd4-lane-synth $(LANE_NETLIST) imd4-sources: r14-sources
+
 .DEFAULT_GOAL := check
 
 # ----------------------------------------------------------------------------

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# compare_runs.py  Runs and judges the derivative's comparison with release 1.3
+# compare_runs.py  Runs and judges the derivative's comparison with release 1.4
 # ============================================================================
 import argparse
 import sys
