@@ -48,9 +48,12 @@ g_lane[2].u_lane.u_det.pending_valid$_SDFFE_PP0P_ D     eco_lane2_pending
 spare_r5_c05_tiehi_0                              H     eco_revision_c05_high
 spare_r5_c05_nand2_2                              B     eco_revision_c05_high
 
-# REVISION bit 1, with the inverter that fed it left open
-spare_r5_c03_nand2_1                              A     _078284_
-spare_r5_c03_nand2_1                              B     eco_revision_answer_n
-spare_r5_c03_nand2_1                              Y     eco_read_bit1
+# REVISION bit 1, with the inverter that fed it left open. The AOI22 of
+# the cluster that drives ~R serves as a NAND2 with its B pins on the
+# tie-low net, because the nearest free NAND2 stands 28 um from that
+# driver and its input slew reached 104 ps at SS.
+spare_r5_c05_aoi22_0                              A1    _078284_
+spare_r5_c05_aoi22_0                              A2    eco_revision_answer_n
+spare_r5_c05_aoi22_0                              Y     eco_read_bit1
 u_regfile.rdata_hold[1]$_DFFE_PP_                 D     eco_read_bit1
 _137567_                                          Y     -
