@@ -113,7 +113,7 @@ TABLES_DIR := $(CI_DIR)/tables
 GENERATED  := rtl/imd_nco_rom.sv rtl/imd_coef_rom.sv model/imd_tables.py
 
 .PHONY: check check-model check-lint check-tables check-bench check-early check-floorplan check-spares-placed
-CHECK_STEPS := check-released-files check-model check-lint check-tables check-bench check-bench-r13 gate-duty flow-ci equiv \
+CHECK_STEPS := check-released-files check-model check-lint check-tables check-bench check-bench-r14 gate-duty flow-ci equiv \
                check-early check-floorplan check-spares-placed imd4-lint imd4-cases check-bench-imd4 check-compare-imd4 \
                check-imd4-lane-equiv check-imd4-lane-early check-imd4-lane-floorplan check-imd4-top-early
 
@@ -151,16 +151,19 @@ check-spares-placed: flow-ci
 # Whole flow and sign-off
 # ----------------------------------------------------------------------------
 .PHONY: signoff
-# Release 1.2 and its metal-only change, release 1.3, are signed off one
-# after the other, each with its own checks.
+# Release 1.2 and its metal-only changes, releases 1.3 and 1.4, are signed
+# off one after the other, each with its own checks.
 signoff: synth
 	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
 	$(MAKE) --no-print-directory change-layout
+	$(MAKE) --no-print-directory change-r14-layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-own || status=1; \
 	signoff run $(ECO_SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-own-r13 || status=1; \
+	signoff run $(R14_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k check-own-r14 || status=1; \
 	$(MAKE) --no-print-directory signoff-imd4 || status=1; \
 	exit $$status
 
