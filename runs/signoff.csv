@@ -35,6 +35,24 @@ imd-r13,setup_slack_ns,0.03238
 imd-r13,synth_cells,75334
 imd-r13,timed_endpoints,66353
 imd-r13,wire_length_um,568427
+imd-r14,bench_band_msps,3.84
+imd-r14,bench_dropped_samples,0
+imd-r14,bench_window_end_ns,165854
+imd-r14,bench_window_start_ns,9603.74
+imd-r14,cell_area_um2,15356.3
+imd-r14,core_area_um2,36742.2
+imd-r14,die_area_um2,38220.6
+imd-r14,excepted_endpoints,214
+imd-r14,exceptions,14
+imd-r14,hold_slack_ns,0.010855
+imd-r14,logic_power_mw,43.3724
+imd-r14,max_delays_ns,0.909
+imd-r14,period_ns,0.909
+imd-r14,power_mw,98.1552
+imd-r14,setup_slack_ns,0.03238
+imd-r14,synth_cells,75188
+imd-r14,timed_endpoints,66353
+imd-r14,wire_length_um,568726
 imd4,bench_band_msps,3.84
 imd4,bench_dropped_samples,0
 imd4,bench_window_end_ns,166204
