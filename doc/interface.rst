@@ -19,12 +19,15 @@ mean clock arrival at the block's registers. Every input is driven by
 ``BUFx2_ASAP7_75t_L`` and every output drives 4 fF. The block has 745
 signal pins. The tables below are written for ``NUM_LANES`` = 3.
 
-This document covers releases 1.2 and 1.3. Release 1.3 is a metal-only
-change of release 1.2 and adds two things to the register file: the access
-error flag ``STATUS[24]`` and the ``REVISION`` register at 0x0020. Entries
-marked release 1.3 are absent from release 1.2. Section 4.4 gives what
-software sees in each release. Everything else in this document holds for
-both.
+This document covers releases 1.2, 1.3 and 1.4. Release 1.3 is a
+metal-only change of release 1.2 and adds two things to the register file:
+the access error flag ``STATUS[24]`` and the ``REVISION`` register at
+0x0020. Release 1.4 is a metal-only change of release 1.3: a lane disabled
+at a frame start drops the output still inside its detector (section 6,
+``LANE_EN`` change), and ``REVISION`` reads 2. Entries marked release 1.3
+hold for release 1.4 too and are absent from release 1.2. Section 4.4
+gives what software sees in each release. Everything else in this
+document holds for all three.
 
 2 Ports
 =======
@@ -254,7 +257,7 @@ Cause                           Effect of a write                 Wait states  `
 address maps to no register     none                              4            set
 ``ring_paddr[1:0]`` not zero    none                              4            set
 write to a read-only register   none                              4            set
-core in reset                   may or may not have taken effect  1            not set
+core in reset                   none after the reset              1            not set
 ==============================  ================================  ===========  ==============================
 
 The first three causes are decoded by the register file, and in release
@@ -277,8 +280,8 @@ reaches the node's logic at the second ``ring_clk`` edge after
 ends with ``ring_pslverr`` in the next cycle, because the flag has priority
 over the acknowledge. The flag is released at the fourth ``ring_clk`` edge
 after ``core_rst_n`` rises. An access whose access phase begins at one of
-those four edges ends with ``ring_pslverr``, and accesses from the fifth
-edge on are served (one edge later if the release meets a ``ring_clk``
+those four edges ends with ``ring_pslverr`` without reaching the register
+file, and accesses from the fifth edge on are served (one edge later if the release meets a ``ring_clk``
 edge).
 
 4 Register Map
@@ -345,7 +348,7 @@ it and by a core reset. A write of 1 to bit 24 together with other bits
 clears each of them, and a write of 0 leaves the flag as it is.
 
 ``REVISION`` gives the metal revision of the layout in bits 7 to 0, which
-is 1 in release 1.3. Bits 31 to 8 read as zero. A write to ``REVISION``
+is 1 in release 1.3 and 2 in release 1.4. Bits 31 to 8 read as zero. A write to ``REVISION``
 answers with ``ring_pslverr`` and sets ``STATUS[24]``, as any write to a
 read-only register does. 0x0021 to 0x0023 are unaligned and answer with
 an error.
@@ -385,8 +388,8 @@ A readout of a bank is checked with the frame counter:
 
 1. Read ``FRAME_COUNT``.
 2. Read ``ENTRY_LO`` and then ``ENTRY_HI`` of every entry wanted.
-3. Read ``FRAME_COUNT`` again. If it is unchanged, every entry came from
-   the same frame. Otherwise at least one frame start fell within the
+3. Read ``FRAME_COUNT`` again. If it is unchanged and no read ended with
+   ``ring_pslverr``, every entry came from the same frame. Otherwise at least one frame start fell within the
    readout, and the readout is repeated.
 
 The frame counter counts each frame start one core cycle before the lanes
@@ -397,26 +400,33 @@ counted when the second ``FRAME_COUNT`` read takes place.
 4.4 Releases Seen by Software
 -----------------------------
 
-Both releases carry the same ``ID``, so a driver tells them apart by a
-read of ``REVISION``. The table lists the accesses that differ between
-the releases, and 0x001C, which stays unmapped in both.
+The three releases carry the same ``ID``, so a driver tells them apart by
+a read of ``REVISION``. The table lists the accesses that differ between
+the releases, and 0x001C, which stays unmapped in all three.
 
-===================================  ==================================  ======================================
-Access                               Release 1.2                         Release 1.3
-===================================  ==================================  ======================================
-read of 0x0020                       ``ring_pslverr``, data zero         OKAY, 0x0000_0001
-write to 0x0020                      ``ring_pslverr``                    ``ring_pslverr``, sets ``STATUS[24]``
-access answered with an error        ``STATUS`` unchanged                sets ``STATUS[24]``
-read of ``STATUS``                   bit 24 zero                         bit 24 is the access error flag
-write of 1 to ``STATUS[24]``         no effect                           clears the flag
-access to 0x001C                     ``ring_pslverr``                    ``ring_pslverr``
-===================================  ==================================  ======================================
+===================================  ===========================  =====================================  =====================================
+Access                               Release 1.2                  Release 1.3                            Release 1.4
+===================================  ===========================  =====================================  =====================================
+read of 0x0020                       ``ring_pslverr``, data zero  OKAY, 0x0000_0001                      OKAY, 0x0000_0002
+write to 0x0020                      ``ring_pslverr``             ``ring_pslverr``, sets ``STATUS[24]``  ``ring_pslverr``, sets ``STATUS[24]``
+access answered with an error        ``STATUS`` unchanged         sets ``STATUS[24]``                    sets ``STATUS[24]``
+read of ``STATUS``                   bit 24 zero                  bit 24 is the access error flag        bit 24 is the access error flag
+write of 1 to ``STATUS[24]``         no effect                    clears the flag                        clears the flag
+access to 0x001C                     ``ring_pslverr``             ``ring_pslverr``                       ``ring_pslverr``
+entry of a lane in the first frame   can hold an update that      can hold an update that                zero
+after a disabling frame start        started from t+4 to t+8      started from t+4 to t+8
+``DISCARD_COUNT`` after a disabling  can count an output that     can count an output that               counts no such output
+write before the first frame start   was in the detector at the   was in the detector at the
+                                     write                        write
+===================================  ===========================  =====================================  =====================================
 
 A driver takes an error answer to the ``REVISION`` read as revision 0,
 which is release 1.2, and the low byte otherwise. It reads
 ``STATUS[24]`` only where the revision is 1 or more. The ``REVISION``
-read does not set ``STATUS[24]`` in either release, because release 1.2
-has no flag and release 1.3 answers the read with OKAY.
+read does not set ``STATUS[24]`` in any release, because release 1.2
+has no flag and releases 1.3 and 1.4 answer the read with OKAY. Where a
+lane is disabled at a frame start in release 1.2 or 1.3, software
+ignores that lane's first disabled frame.
 
 5 Timing of Effects
 ===================
@@ -425,18 +435,22 @@ The table gives the core cycle in which an input takes effect, for a value
 at the ports in core cycle t and for a ring access that the register file
 performs in core cycle w.
 
-==========================================  ===========================================================
-Input                                       Effect
-==========================================  ===========================================================
-``frm_strobe`` with ``frm_bin`` = 0         ``FRAME_COUNT`` incremented from t+3, ``LANE_EN`` sampled
-                                            by the lanes in t+3, banks swapped for every update that
-                                            starts from t+4
-``frm_strobe`` with another bin             new bin for every update that starts from t+4
-write of ``LANE_EN``, ``SHIFT``, ``FREQ``   register value from w+1
-write of 1 to a ``STATUS`` bit              bit clear from w+1 unless its event comes in w
-access with an error (release 1.3)          ``STATUS[24]`` set from w+1, with the error hold register
-                                            and the acknowledge
-==========================================  ===========================================================
+===================================================================  =============================================================
+Input                                                                Effect
+===================================================================  =============================================================
+``frm_strobe`` with ``frm_bin`` = 0                                  ``FRAME_COUNT`` incremented from t+3, ``LANE_EN`` sampled
+                                                                     by the lanes in t+3, banks swapped for every update that
+                                                                     starts from t+4
+``frm_strobe`` with another bin                                      new bin for every update that starts from t+4
+write of ``LANE_EN``, ``SHIFT``, ``FREQ``                            register value from w+1
+write of 1 to a ``STATUS`` bit                                       bit clear from w+1 unless its event comes in w
+access with an error (release 1.3 on)                                ``STATUS[24]`` set from w+1, with the error hold register
+                                                                     and the acknowledge
+band sample at a full FIFO                                           ``STATUS[b]`` set from t+2
+update that saturates or meets a count of 1023, starting in cycle s  ``STATUS[8+l]`` set from s+6
+CIC output that meets a full MAC queue                               ``STATUS[16+l]`` set from i+19, where i is the cycle in which
+                                                                     the sequencer issues the output's last sample
+===================================================================  =============================================================
 
 A detector update starts when it reads its entry from the SRAM, a variable
 time after its last input sample reached the ports (the MAC queue adds a
@@ -449,7 +463,9 @@ and the same for every band and lane. A band sample at the ports in cycle t
 that completes a compensation output (every 32nd sample of the band that
 the lane takes) gives an update that starts in cycle t+68. A bin strobe in
 cycle t+64 or earlier therefore moves that update to the new bin, and one
-in t+65 or later leaves it in the ending bin.
+in t+65 or later leaves it in the ending bin. In a busy lane the update
+starts later than t+68 by the cycles that its output waits in the MAC
+queue beyond an idle engine's start (section 8.2).
 
 6 Meeting Requests
 ==================
@@ -481,9 +497,18 @@ bin strobe and update in flight     The update keeps the bin latched at its read
 ``LANE_EN`` change                  Takes effect at the lane's next frame start (the value of t+3, section 5).
                                     Before the first frame start after a core reset it takes effect one
                                     core cycle after the write. An enabled lane clears its NCO, mixer, CIC
-                                    and MAC engine state for one cycle before it accepts samples. A
-                                    disabled lane takes no updates, but its detector still swaps and can be
-                                    read.
+                                    and MAC engine state for one cycle before it accepts samples. A lane
+                                    enabled at a frame start takes the samples that the sequencer issues
+                                    from cycle t+2, and a lane disabled there takes none issued from t+1.
+                                    Before the first frame start, a write performed in cycle w enables a
+                                    lane from the sample issued in w and disables it from the sample issued
+                                    in w-1. A disabled lane takes no updates, but its detector still swaps
+                                    and can be read. A lane disabled at a frame start drops every output
+                                    still inside its detector, so none of its updates starts from t+4 and
+                                    its first disabled frame reads zero. Before the first frame start, a
+                                    disabling write performed in cycle w drops every output whose update
+                                    would start from w+2, and ``DISCARD_COUNT`` counts none of them.
+                                    Releases 1.2 and 1.3 do not drop those outputs (section 4.4).
 ``STATUS`` write 1 and an event     The bit stays set. ``STATUS[24]`` never meets its clear (below).
 in the same cycle
 ``STATUS[24]`` error and clear      Never in one cycle. The register file performs one access at a time, and a
@@ -496,8 +521,8 @@ CIC output at a full MAC queue      The output is dropped and the lane's queue o
                                     cycle in which the engine takes the head of the queue (section 8).
 core reset and ring access          The access ends either with OKAY and correct data, or with
                                     ``ring_pslverr`` and zero data. A write that ends with ``ring_pslverr``
-                                    may have taken effect before the reset, which then cleared it, or just
-                                    after the reset, which leaves it in place. It is therefore repeated.
+                                    may have taken effect before the reset, which then cleared it, and is
+                                    repeated.
 ring reset and ring access          The transfer is abandoned. An access that the core has taken completes
                                     there (a write takes effect, an ``ENTRY_LO`` read updates the captured
                                     high word) and its answer is discarded. While the node is in reset
@@ -508,11 +533,10 @@ ring reset and an erroring access   In release 1.3 an erroring access that the c
                                     although the master never saw the error. An access that the core had not
                                     taken before the reset leaves the flag as it was.
 core reset and an erroring access   In release 1.3 the reset clears the flag if the register file performed
-(release 1.3)                       the access before it, so the flag then reads zero after the reset. A reset
-                                    that ends before the register file has seen the request leaves the access
-                                    to be performed after it, which sets the flag, as a write may take effect
-                                    just after the reset. The access ends with ``ring_pslverr`` in either
-                                    case, from the register file or from the ring node.
+(release 1.3)                       the access before it. An access that the register file had not taken
+                                    before the reset is never performed, so it leaves the flag clear. The
+                                    access ends with ``ring_pslverr`` in either case, from the register file
+                                    or from the ring node.
 ``ENTRY_HI`` without a preceding    Returns the word captured by the most recent completed ``ENTRY_LO`` read
 ``ENTRY_LO``                        of any lane and entry, or zero if there was none since the core reset.
                                     It ends with OKAY.
@@ -535,7 +559,7 @@ strobe spacing                          at least 4 core cycles between two ``frm
 bin length                              at most 1023 updates of a band, 266 us at 3.84 MS/s
 frame length                            at most 17 ms (64 bins of 266 us), at least 125 us for a whole
                                         readout (datasheet, section 3.7)
-readout of one bank of all lanes        1,536 reads of 60 ns, 92 us back to back, up to 108 us when every
+readout of one bank of all lanes        1,536 reads of 60 ns, 92 us back to back, up to 99.8 us when every
                                         ``ENTRY_LO`` has 5 wait states
 ``core_rst_n`` low                      at least 16 ``core_clk`` cycles
 ``ring_rst_n`` low                      at least 4 ``ring_clk`` cycles
@@ -548,7 +572,7 @@ APB transfer                            inputs steady from the setup phase to th
 ======================================  ===================================================================
 
 A readout at 125 us leaves 8 ring cycles a read, so a master may put up to
-two idle cycles between reads.
+two idle ring cycles after a read of 60 ns and one after a read of 70 ns.
 
 8 Inputs beyond the Burst Contract
 ==================================
@@ -724,18 +748,22 @@ A new base starts again at 0 and is told apart by ``ID``. A write to
 -----------------------------
 
 The two products and their releases answer the accesses below
-differently.
+differently. Release 2.0's lanes take release 1.4's detector, so a lane
+disabled at a frame start drops the output still inside its detector
+there too.
 
-===================================  ======================  ======================  ======================
-Access                               Release 1.2             Release 1.3             Release 2.0
-===================================  ======================  ======================  ======================
-read of ``ID``                       0x494D_4403             0x494D_4403             0x494D_4404
-read of 0x0020                       ``ring_pslverr``,       OKAY, 0x0000_0001       OKAY, 0x0000_0000
+===================================  ======================  ======================  ======================  ======================
+Access                               Release 1.2             Release 1.3             Release 1.4             Release 2.0
+===================================  ======================  ======================  ======================  ======================
+read of ``ID``                       0x494D_4403             0x494D_4403             0x494D_4403             0x494D_4404
+read of 0x0020                       ``ring_pslverr``,       OKAY, 0x0000_0001       OKAY, 0x0000_0002       OKAY, 0x0000_0000
                                      data zero
-``STATUS[24]``                       reads zero, no effect   access error flag       access error flag
-access to 0x001C                     ``ring_pslverr``        ``ring_pslverr``        ``DISCARD_COUNT[3]``
-lane 3's registers and window        ``ring_pslverr``        ``ring_pslverr``        mapped (section 9.1)
-===================================  ======================  ======================  ======================
+``STATUS[24]``                       reads zero, no effect   access error flag       access error flag       access error flag
+access to 0x001C                     ``ring_pslverr``        ``ring_pslverr``        ``ring_pslverr``        ``DISCARD_COUNT[3]``
+lane 3's registers and window        ``ring_pslverr``        ``ring_pslverr``        ``ring_pslverr``        mapped (section 9.1)
+first frame after a disabling        can hold an update      can hold an update      zero                    zero
+frame start
+===================================  ======================  ======================  ======================  ======================
 
 A driver takes ``STATUS[24]`` to be present wherever a read of
 ``REVISION`` answers OKAY, in both products, and takes the metal

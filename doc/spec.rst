@@ -35,7 +35,9 @@ cells. Release 1.1 adds 29 clock gates (section 8), and its netlist has
 75,190 cells with the same flops, and its layout places 108,879 cells
 without the SRAMs (runs 12 and 13). Release 1.2 adds spare cells to
 release 1.1's design (section 9), and release 1.3 changes release 1.2's
-register file in the metal layers alone (section 10).
+register file in the metal layers alone (section 10). Release 1.4 changes
+release 1.3's lanes and register file in the metal layers alone, so that
+a disabled lane drops the output still in its detector (section 14).
 
 1.1 Rates
 ---------
@@ -99,7 +101,10 @@ core-in-reset flag that is set asynchronously by ``core_rst_n``, released
 on ``ring_clk`` and then passed through two further ``ring_clk``
 synchronizer stages before the node uses it. The flag has priority over the
 acknowledge from the core. A write that ends with ``ring_pslverr`` because
-of a core reset may or may not have taken effect.
+of a core reset may have taken effect before the reset, which then cleared
+it, and is never performed after it. After ``core_rst_n`` rises, RX
+samples and frame strobes count from the core cycle that ends at the third
+``core_clk`` edge after the release, and earlier ones are ignored.
 
 The minimum reset lengths below cover the synchronizers, the clock gates'
 latches, the request and acknowledge handshake and the lane pipelines.
@@ -280,7 +285,7 @@ dropped.
 
 A full readout of one bank of all three lanes takes 1,536 ring reads (256
 entries of two words per lane). A read takes 6 ring cycles (60 ns) back
-to back, so a readout takes 92 us, or 108 us if every low-word read waits
+to back, so a readout takes 92 us, or 99.8 us if every low-word read waits
 behind a detector update. A frame must last at least 125 us for a
 complete readout.
 
@@ -299,7 +304,12 @@ the core reset and whose test enable is ``scan_en``. The detector, its
 bank select and SRAM pair run on the ungated core clock, and its valid
 bits on a gate that opens at every frame start, so the ring can always
 read a lane and every lane swaps at every frame start. A disabled lane's
-MAC output is masked, so its detector takes no update. Section 8 gives
+MAC output is masked, and its detector drops every output still in its
+pipeline while the lane's next enable is low, so it takes no update. That
+drop is release 1.4's change (section 14). In releases 1.2 and 1.3 an
+output that passes the mask in the five core cycles up to the one in which
+the lane samples a disabling ``LANE_EN`` still starts its update in the
+lane's new frame. Section 8 gives
 the gates of the units behind the lane gate and of the detector.
 
 3.9 Transmit Bus
@@ -1173,7 +1183,8 @@ the change are those of its run record.
 Release 2.0 is a second product built from the same sources. It adds a
 fourth order lane, lane 3, which serves IM9, so it holds twelve SRAMs,
 three to a lane, on an outline of its own. It is a new base, and every
-mask is new. It carries the function of release 1.3, spare cells as in
+mask is new. It carries the function of release 1.3 with release 1.4's
+lane drop (section 14), spare cells as in
 section 9, and a revision field that a change of the metal layers alone
 can set, so that its own later changes can be metal-only. The three-lane
 product stays as released (section 13.6).
@@ -1206,7 +1217,8 @@ Level           Top module      Contents                                    Conf
                                                                             ``signoff/imd4_lane.limits.toml``
 ==============  ==============  ==========================================  ==============================
 
-``imd4_lane`` wraps ``imd_lane``. It names the clock port ``core_clk``
+``imd4_lane`` wraps ``imd_lane``, taken with its detector from release
+1.4's patched copies (section 14). It names the clock port ``core_clk``
 and adds two scan chains (``scan_in[1:0]`` and ``scan_out[1:0]``), and its
 other ports keep the names of ``imd_lane``. The top instantiates it four
 times as ``g_lane[k].u_lane`` with no parameter override. Nothing in a
@@ -1733,3 +1745,114 @@ gets a file of its own. ``make check`` runs the three-lane testbenches
 and compares the SHA-256 of every file that the three-lane builds read
 with a committed list taken at release 1.3's commit, 840f6a6, and fails
 on any difference.
+
+14 Release 1.4 Metal-Only Change
+================================
+
+Release 1.4 is the second change made on release 1.2's base layers, and
+it starts from release 1.3's layout. A lane that is disabled at a frame
+start drops the output still inside its detector, and ``REVISION`` reads
+2, as Fellhorn-IMD Intermodulation Detector Bank: Interface, sections 4.4
+and 6 give. Every other register, port and timing stays as in release
+1.3. The layout keeps release 1.3's cells, places, pins, grid, clock tree
+and every layer from V5 up, as section 10.1 gives for release 1.3, and
+changes the wiring of its own nets on M1 to M5 and V1 to V4.
+
+14.1 Lane Drop
+--------------
+
+The lane masks the MAC output at the detector's input while it is
+disabled (section 3.8). The detector then carries an accepted output
+through its input, rounding, scaling and power registers to its pending
+flag, which starts the update once the update sequence is free, about
+five cycles later. In releases 1.2 and 1.3 nothing on that way looks at
+the lane's enable. An output that passes the mask in the cycles up to the
+one in which the lane samples a disabling ``LANE_EN`` therefore starts its
+update after the bank swap, in the new frame of a lane that is off from
+that frame on. Before the first frame start the same output is counted in
+``DISCARD_COUNT``.
+
+Release 1.4 clears the pending flag in every cycle in which the lane's
+next enable (``lane_on_next``, the value that the lane's ``lane_on``
+register loads) is low. That value is the new enable in the cycle in
+which the lane samples ``LANE_EN`` at a frame start, so no update starts
+from the next cycle on, and before the first frame start it follows
+``LANE_EN`` one cycle after the write. An update that starts in the swap
+cycle or before is kept, as section 6 of the interface gives. The pending
+flag's input takes one more AND term in each lane. The data registers
+behind it, the update sequence and the discard counter stay as they are,
+because each of them follows the flag.
+
+14.2 Mapping onto Spares
+------------------------
+
+The patched RTL is synthesized by the released script as the reference,
+and the difference is mapped by hand onto eight spares, written as
+``eco/r14/spare_connections.txt``. Each lane's pending flag takes its
+released next state and the lane's next enable at the data input of its
+``lane_on`` register through a NAND2 and an inverter of the cluster
+nearest the flag. The lanes' ``lane_on`` registers stand next to the
+frame timer stage, 12 um from lane 0's flag and about 70 um from those of
+lanes 1 and 2, so those two nets run 84 and 86 um with their own
+``AO33x2`` drivers. ``REVISION`` bit 0 goes back to release 1.2's read
+data through the tie-high of its cluster, and bit 1 takes release 1.3's
+read term of 0x0020 through an ``AOI22`` used as a NAND2, with the
+inverter that fed it left open, as release 1.3 did for bits 0 and 24.
+
+==================  =======================================================  =====
+Cluster             Function                                                 Cells
+==================  =======================================================  =====
+``spare_r4_c02``    lane 0's pending flag                                    2
+``spare_r4_c04``    lane 1's pending flag                                    2
+``spare_r3_c11``    lane 2's pending flag                                    2
+``spare_r5_c05``    ``REVISION`` bits 0 and 1                                2
+==================  =======================================================  =====
+
+The change moves 25 pins and routes 21 nets again, one of them release
+1.3's ``eco_revision_answer_n``. With release 1.3's 27 the two changes
+use 35 of the 1,491 spares.
+
+14.3 Measured Timing of the Change
+----------------------------------
+
+The change's layout was timed by the flow's timer with its extracted
+parasitics, at SS with the grade for setup and at FF for hold (``make
+change-r14-paths``, run 30). The table gives the patch's own endpoints
+beside the same pins on release 1.3's layout.
+
+=============================  ========================  =====================  ========================  =====================
+Endpoint                       Setup, SS (ps)            Hold, FF (ps)          Release 1.3, setup        Release 1.3, hold
+=============================  ========================  =====================  ========================  =====================
+pending flag, lanes 0 / 1 / 2  +254.2 / +282.1 / +275.2  +50.8 / +46.2 / +62.6  +406.4 / +410.0 / +323.1  +41.2 / +27.6 / +43.6
+``lane_on``, lanes 0 / 1 / 2   +300.5 / +307.5 / +413.5  +32.0 / +45.4 / +43.1  +315.0 / +349.9 / +451.2  +27.2 / +29.8 / +32.7
+``rdata_hold[0]``              +90.3                     +50.2                  +90.4                     +50.0
+``rdata_hold[1]``              +74.6                     +55.6                  +145.8                    +34.9
+=============================  ========================  =====================  ========================  =====================
+
+The worst setup paths into the pending flags start at the core reset
+synchronizer, whose term reaches the new gate through the lanes' next
+enable, and lose 48 to 152 ps of their margin to the new gate pair and
+its nets. ``rdata_hold[1]`` loses 71 ps to the new gate and its
+18 um net, and keeps +74.6 ps. The block's worst setup and hold are those
+of release 1.3, and the sign-off figures of the change are those of its
+run record.
+
+14.4 Sources and Checks
+-----------------------
+
+Release 1.4's RTL and testbench are release 1.3's patched copies with the
+patches of ``eco/r14/`` applied after them, in ``build/imd_r14/src``. Its
+sign-off configuration is ``signoff/imd_r14.toml``, with release 1.2's
+limits and a frozen table against release 1.3's final DEF. Its own checks
+are those of release 1.3, on release 1.4's layout and against release
+1.3's where they compare two layouts, and a register comparison with
+release 1.2 (``make formal-compare-r14``). That comparison keeps release
+1.3's assumptions and adds that no lane's next enable is ever low. No
+lockstep comparison is among release 1.4's checks. Run on release 1.4's
+RTL, release 1.3's lockstep comparison with release 1.2 failed in 3 of
+its 15 runs on ring read data after lanes were disabled, among them the
+count of 1 (0x0040_0000) in a disabled lane's first frame that release
+1.4 removes (run 30), and it has no mask for those reads.
+
+Release 2.0's lanes take release 1.4's copies of ``imd_lane`` and
+``imd_detector`` (section 11.1).
