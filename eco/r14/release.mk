@@ -184,3 +184,21 @@ formal-compare-r14:
 layout_change_r14_picture: change-r14
 	@$(R14_MAKE) layout_change_picture CHANGE_PICTURE=$(R14_DIR)/layout_change_r14.png \
 	  CHANGE_PICTURE_CROP=doc/layout_change_r14_detail.png CHANGE_CROP_UM=80,75,255,140
+
+# ----------------------------------------------------------------------------
+# Sign-off DRC on every window that the change's nets cross
+# ----------------------------------------------------------------------------
+# The whole run's draw and these seeds' draws, chosen because their windows
+# cover the rest of the change, must together hold every window with a
+# wire of the change.
+R14_DRC_SEEDS := 12 6 9 13 101
+R14_DRC_DRAWS  = run=build/signoff/imd-r14/drc $(foreach seed,$(R14_DRC_SEEDS),seed$(seed)=build/drc_r14_seed$(seed)/drc)
+
+.PHONY: drc-seeds-r14 drc-windows-r14
+drc-seeds-r14: change-r14-layout
+	@for seed in $(R14_DRC_SEEDS); do \
+	  signoff run $(R14_CONFIG) --only drc --seed $$seed --out build/drc_r14_seed$$seed -j $(SIGNOFF_CORES) || exit 1; \
+	done
+
+drc-windows-r14:
+	@$(R14_MAKE) drc-windows ECO_DRC_DRAWS="$(R14_DRC_DRAWS)"
