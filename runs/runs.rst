@@ -42,6 +42,8 @@ Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (
 27     4-lane top, four passes   400f6a8         +22.9 flow   0           +4.5 (FF)   5,078       35,553      41,261
 28     first full pass, FAIL     d1e4403         +51.5        0           -24.9 scan  4,128       4,124       41,158
 29     second lane outline       trial copy      -42.5 GR     -92.4       +9.2 GR     8,769       n/a         n/a
+30     1.4 change, checks        9fb6186         +32.4        0           +10.9 (FF)  0           n/a         21,677
+31     1.4 release run, PASS     9fb6186         +32.4        0           +10.9 (FF)  0           0           21,677
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 
 Records, each under its own title:
@@ -75,3 +77,5 @@ Records, each under its own title:
 - Run 27: Four-Lane Top, First Passes
 - Run 28: First Full Pass of the Four-Lane Derivative
 - Run 29: Second Lane Outline, Judged at Routing
+- Run 30: Release 1.4 Change and Its Checks
+- Run 31: Release 1.4 Run
