@@ -832,3 +832,88 @@ release run (run 24, commit 840f6a6) signed off both configurations with
 on its own, at the same commit. The two gave the same setup and hold
 slack, power, IR drop, clock transition and scan chains, and the hand-off
 views of both read back within 3.8 ps of flat timing.
+
+17 Release 1.4 Metal-Only Change
+================================
+
+17.1 What Software Sees
+-----------------------
+
+Release 1.4 changes release 1.3's lanes and register file in the metal
+layers alone. A lane that is disabled at a frame start drops the output
+still inside its detector, so its first disabled frame reads zero, and
+before the first frame start a disabling write leaves such an output out
+of ``DISCARD_COUNT``. ``REVISION`` reads 0x0000_0002. Every other
+register, port and timing is that of release 1.3 (Fellhorn-IMD
+Intermodulation Detector Bank: Interface, sections 4.4 and 6). A driver
+that must serve release 1.2 or 1.3 too ignores the first frame of a lane
+after the frame start that disables it.
+
+17.2 How Release 1.4 Is Made
+----------------------------
+
+Release 1.4 is built on release 1.3's final database, which make rebuilds
+from the release commit with its recorded SHA-256, by release 1.3's
+change stage with release 1.4's list ``eco/r14/spare_connections.txt``.
+The change moves 25 pins, routes 20 nets again on M2 to M5 with pin
+access on M1 and removes one that lost every pin. No cell is added,
+removed, moved or resized, and the frozen check holds the ports, the
+clock tree, the pins, their order, the outline and the layers V5 to Pad
+against release 1.3's final DEF. The netlist has the same registers as
+release 1.3's, and the chip takes a new netlist, parasitics, timing views
+and GDS together, as for release 1.3 (section 16.2).
+
+17.3 Used Spares
+----------------
+
+The change uses eight spares of four clusters: a NAND2 and an inverter
+next to each lane's detector, and an AOI22 and a tie-high cell next to
+the register file (Fellhorn-IMD Intermodulation Detector Bank: Datasheet,
+section 14.2). With release 1.3's 27, 35 spares are used. The free spares
+and their reach on release 1.4's final layout are these, measured as in
+section 15.1.
+
+=========  =====  ====  ==========
+Function   Free   Used  Reach (um)
+=========  =====  ====  ==========
+inv        277    7     22.6
+buf        140    2     26.6
+nand2      203    10    44.6
+nor2       207    6     26.8
+aoi22      68     3     43.0
+oai22      68     3     43.5
+xor2       71     0     22.7
+xnor2      70     1     26.7
+sdf        141    1     22.4
+icg        70     1     28.0
+tielo      71     0     22.7
+tiehi      70     1     32.9
+Total      1,456  35
+=========  =====  ====  ==========
+
+The scan chains are those of release 1.3, and no spare flop is added.
+Test patterns must be generated again for release 1.4, because each
+lane's pending flag and read data bits 0 and 1 capture new functions.
+
+17.4 Mask Change List
+---------------------
+
+The layers that differ between the GDS of release 1.3 and that of
+release 1.4 come from a flat comparison of the two files (``make
+handoff-r14`` in the release run, run 31). Only these layers changed, and
+M1 and every layer from V5 up are as in release 1.3. The hand-off views
+of release 1.4 read back within 3.8 ps of flat timing at the three
+corners, as release 1.3's did.
+
+=====  ===================  ========
+Layer  Changed area (um2)   Polygons
+=====  ===================  ========
+V1     0.032                99
+M2     1.538                66
+V2     0.029                91
+M3     0.891                64
+V3     0.017                40
+M4     3.455                44
+V4     0.028                48
+M5     1.235                24
+=====  ===================  ========

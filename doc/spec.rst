@@ -1726,14 +1726,15 @@ rebuilding to their checksums.
 ----------------------------
 
 The three-lane level ``imd`` stays as released, so that a metal change on
-release 1.2 or release 1.3 stays possible. At every later commit both
-rebuild to their recorded final DEF checksums (SHA-256).
+release 1.2, 1.3 or 1.4 stays possible. At every later commit each
+rebuilds to its recorded final DEF checksum (SHA-256).
 
 =============  ================================================================
 Release        Final DEF, SHA-256
 =============  ================================================================
 1.2            fc780dec100687ff3c46b0e6635f90f4dd475c63d14d73b6cde33d5f82ba7648
 1.3            7c8230eb497f82f0e47e2ab3efc04eb1d522c5151f28297a6e00d85cd6ad45ff
+1.4            d124efe261b030f78aaee9017d95c47a69b20f472b4dfd2259fcff8a864490b1
 =============  ================================================================
 
 The synthesized names of release 1.2's netlist change with almost any
@@ -1741,7 +1742,10 @@ edit of its sources, and a changed name changes its DEF and stops release
 1.3's checksum guard. The three-lane RTL, testbench, cases, duty bounds,
 constraints, synthesis script, layout scripts and settings therefore stay
 byte for byte as released, and a stage that the derivative needs changed
-gets a file of its own. ``make check`` runs the three-lane testbenches
+gets a file of its own. The one exception is release 1.3's change guard,
+which names the release of its start layout and lets a net of an earlier
+change gain pins for release 1.4; it leaves release 1.3's change as it
+was, and the list takes it at the commit that changed it. ``make check`` runs the three-lane testbenches
 and compares the SHA-256 of every file that the three-lane builds read
 with a committed list taken at release 1.3's commit, 840f6a6, and fails
 on any difference.
