@@ -9,7 +9,9 @@ SRAM pairs, read over an APB register ring. A 256-bit transmit bus crosses
 the block in two register stages on its own clock. The block is the level
 `imd` (top module `imd_top`), implemented flat on ASAP7 at 1.1 GHz under a
 long-life grade, with nine 256x64 SRAMs. Release 1.3 changes its register
-file in the metal layers alone, on release 1.2's base layers. A four-lane
+file in the metal layers alone, on release 1.2's base layers, and release
+1.4, on release 1.3's layout, makes a lane that is turned off drop the
+output still inside its detector, in the metal layers alone too. A four-lane
 derivative, whose fourth lane tracks IM9, is built as a hardened lane
 placed four times in a top level and has had its first full pass; it is
 not signed off (section Four-lane derivative).
@@ -29,6 +31,7 @@ whose figure rests on the abstract view.
 | 1.1 | dafbdbd (layout of b1e535f) | 12, 13 | SIGNOFF PASS (run 13) | +39.7 ps | +11.0 ps | 42.59 mW | 97.37 mW | 0.98 % |
 | 1.2 | be3c35e | 20 | SIGNOFF PASS | +32.4 ps | +10.9 ps | 43.37 mW | 98.15 mW | 0.90 % |
 | 1.3 | 840f6a6 | 21 to 24 | SIGNOFF PASS with `--release` (run 24), both configurations | +32.4 ps | +10.9 ps | 43.37 mW | 98.15 mW | 0.90 % |
+| 1.4 | 9fb6186 | 30, 31 | SIGNOFF PASS with `--release` (run 31) | +32.4 ps | +10.9 ps | 43.37 mW | 98.16 mW | 0.90 % |
 
 Release 1.1 recovers power by gating each unit's clock at the rate at
 which its registers load (datasheet section 8). Release 1.2 adds 71
@@ -50,9 +53,76 @@ register file; run 24 drew it again byte for byte.
 
 ![Release 1.3 change](doc/layout_change_detail.png)
 
+Release 1.4 makes a lane that is turned off at a frame start drop the
+output still inside its detector, which releases 1.2 and 1.3 let start
+its update in the disabled lane's first frame, and sets `REVISION` to 2
+(datasheet section 14, interface sections 4.4 and 6). It reconnects 8
+more spares on release 1.3's layout: a NAND2 and an inverter at each
+lane's pending flag, and an AOI22 and a tie-high cell at the register
+file. The fourth picture draws its changed nets over the lanes'
+detectors and the register file, from the layout of run 30, which run 31
+rebuilt byte for byte.
+
+![Release 1.4 change](doc/layout_change_r14_detail.png)
+
 ## Status
 
-Release 1.3 is **signed off** at commit 840f6a6 (run 24). Its change, the
+Release 1.4 is **signed off** at commit 9fb6186 (run 31). Two clean
+clones of it, with empty build and home folders, ran `make
+change-r14-gds` side by side, which builds release 1.2, makes release
+1.3's change and then release 1.4's on it, and gave the same final DEFs:
+release 1.2's
+fc780dec100687ff3c46b0e6635f90f4dd475c63d14d73b6cde33d5f82ba7648,
+release 1.3's
+7c8230eb497f82f0e47e2ab3efc04eb1d522c5151f28297a6e00d85cd6ad45ff and
+release 1.4's
+d124efe261b030f78aaee9017d95c47a69b20f472b4dfd2259fcff8a864490b1. In the
+first clone `make signoff-r14 SIGNOFF_FLAGS=--release` gave SIGNOFF PASS
+for `signoff/imd_r14.toml` with 30 checks passed, among them the frozen
+table against release 1.3 (16 of 16), the record (20 of 20) and the
+planted faults (5 of 5), and lock, antenna, rebuilt and levels not
+applicable (the clone has no locked copies beside it; the lock check
+passed in the working checkout, run 30). Its own checks passed
+13 of 13. In the second clone `make handoff-r14` read release 1.4's
+views back within 3.8 ps of flat timing, and its mask change list shows
+changes on M2 to M5 and V1 to V4 only. The bench's new lane checks fail
+42 times on release 1.3's RTL and pass on release 1.4's (run 30). The
+CI script passed on a clean clone of 276e690 with an empty home folder
+(make check, 20 of 20 steps). Releases 1.2 and 1.3 were not signed off
+again: their files are unchanged but for release 1.3's change guard
+(`make check-released-files`), and both rebuilt to their checksums.
+Commits after 9fb6186 add documents and records only.
+
+Open and weak points of release 1.4, each with its record:
+
+- Releases 1.2 and 1.3 keep the fault: a lane disabled at a frame start
+  can hold one update in its first disabled frame, and `DISCARD_COUNT`
+  can count an output that was in the detector at a disabling write.
+  Their datasheet and interface entries say so (interface section 4.4).
+- The register comparison with release 1.2 assumes that no lane's next
+  enable is ever low, so it proves nothing about the drop itself, which
+  rests on the bench's new checks and on sign-off's equivalence with the
+  patched RTL. No lockstep comparison runs for release 1.4: release
+  1.3's fails on the reads that the drop changes (run 30).
+- The bench's discard check accepts either count for updates that start
+  within the register file's answer window of 2.7 to 3.6 ns after the
+  write's request, so it cannot tell the drop's exact first cycle.
+- The access error run still accepts `STATUS[24]` set after a core reset
+  in the case where the interface now says the access is never
+  performed.
+- Sign-off's frozen check reports one cell added while the COMPONENTS
+  sections of the two DEFs are byte for byte equal; the tie-high cell
+  whose output was open in release 1.3 and now drives a net is the only
+  cell whose connections went from none to one (run 31).
+- The nets that carry each lane's next enable to the detectors of lanes
+  1 and 2 run 84 and 86 um, with their released drivers, and the free
+  NAND2 and AOI22 near the register file now lie up to 44.6 and 43.0 um
+  from a cell.
+
+### Release 1.3
+
+Release 1.3 is **signed off** at commit 840f6a6 (run 24), and release
+1.4 replaces it. Its change, the
 access error flag `STATUS[24]` and the `REVISION` register at 0x0020
 (datasheet section 10, interface section 4), is made by `make change` on
 release 1.2's final database, rebuilt by make with its recorded SHA-256,
@@ -178,8 +248,8 @@ The four-lane derivative (release 2.0) is a second product from the same
 sources: a fourth order lane, lane 3, tracks IM9, and the block holds
 twelve SRAMs. Flat it would place about 145,000 cells, more than a whole
 sign-off run fits in the build machines' memory, so the lane is hardened
-once as the level `imd4_lane` (a wrapper of `imd_lane` with two scan
-chains) and placed four times in the top level `imd4` (top module
+once as the level `imd4_lane` (a wrapper of release 1.4's `imd_lane`
+and detector, with two scan chains) and placed four times in the top level `imd4` (top module
 `imd4_top`), which holds the sequencer, the broadcast, the register file
 with release 1.3's function at four lanes, the ring node, the bus stages
 and the revision cells of `REVISION`. The datasheet gives it in sections
@@ -257,7 +327,7 @@ The table gives the derivative's targets against its first full pass
 | Scan shift, eight chains through the lanes | every chain | 8 of 8 | own check, 28 |
 | Spare reach | at most 25 um | lane 23.0 um, top 22.4 um | own check, 28 |
 | Bench, mutants, coverage | pass | 12 runs, `bench_band_msps` 3.84 over 16 lane and band pairs, 0 dropped; mutants 28 of 30, coverage 99.7 % of lines (lane run) | 28 |
-| Against release 1.3, lanes 0 to 2 and shared registers | only the specified differences | 12 of 12 lockstep runs, lane 3 on, off and toggled | own check |
+| Against release 1.4, lanes 0 to 2 and shared registers | only the specified differences | 12 of 12 lockstep runs, lane 3 on, off and toggled | own check, 30 |
 | Three-lane files and final DEFs | unchanged | 174 of 174 files; both DEF checksums | own check |
 
 Open and weak points of the derivative, each with its record:
@@ -279,10 +349,11 @@ Open and weak points of the derivative, each with its record:
   equivalence and RTL match checks fail at those 8 pins (run 28).
 - Each lane has a core reset synchronizer of its own, so a lane may
   leave reset one edge apart from the shared logic; the comparison with
-  release 1.3 runs without metastability and cannot show that edge.
+  release 1.4 runs without metastability and cannot show that edge.
 - The lane's whole run of record predates the top's last RTL change,
-  which its bench reads.
-- The comparison with release 1.3 never sets the saturation flags of
+  which its bench reads, and release 1.4's lane and detector, which the
+  lane now takes; neither level was laid out again after that (run 30).
+- The comparison with release 1.4 never sets the saturation flags of
   lanes 0 to 2, and runs lane 3 with its reset configuration, since
   accesses to lane 3's words are constrained away.
 - Surviving mutants of the derivative's bench: two below the outputs'
@@ -292,6 +363,32 @@ Open and weak points of the derivative, each with its record:
   whose chain tail the RTL ties low.
 - Layout stages compare their command lines by content, so a call with
   other cores pinned runs a stage again; it gave the same files here.
+
+## Release 1.4 targets
+
+The table gives release 1.4's own targets against its release run (run
+31) and the checks before it on the same final DEF (SHA-256
+d124efe2...a864490b1, run 30). Release 1.2's targets below hold for
+release 1.4 with the same figures, except where this table or release
+1.3's says otherwise.
+
+| Target | Limit | Release 1.4 | Run |
+|---|---|---|---|
+| A lane disabled at a frame start, first disabled frame | no update from t+4 | all 27 first-frame entries zero (9 update starts from t+2 to t+10, 3 lanes), no output in the next frame in the disable sweep | bench, 30, 31 |
+| `DISCARD_COUNT` at a disabling write before the first frame start | counts no output dropped by the write | 0 where the update starts after the register file's answer window | bench, 30, 31 |
+| Base layers, against release 1.3's final DEF | no cell added, removed, moved or resized | COMPONENTS byte for byte equal; the check counts 0 removed, moved or resized and 1 added (the tie-high whose output now drives a net) | 31 |
+| Layers V5 to Pad, ports, clock tree, pins, outline | unchanged | unchanged (frozen 16 of 16) | 31 |
+| Supply nets, shape by shape | unchanged | 3,478,282 shapes equal | own check, 31 |
+| Mask change list against release 1.3 | M1 to M5 and V1 to V4 only | M2 to M5, V1 to V4 | own check, 31 |
+| Start DEF | release 1.3's SHA-256 | 7c8230eb...c6ad45ff | own check, 31 |
+| Patch's own paths, setup at SS and hold at FF | positive | +74.6 ps and +32.0 ps at worst, 8 of 8 pins (flow's timer) | 30, 31 |
+| Equivalence with the patched RTL's netlist | equal | 6 of 6 items, RTL match 7 of 7 | 31 |
+| Against release 1.2, registers | only the specified differences | 16,809 points proved with lanes' next enables high | own check, 31 |
+| Spares used, as listed | every pin as listed | 35 of 1,491 with release 1.3's, 8 of them release 1.4's | own check, 31 |
+| Bench, mutants, coverage on the patched copy | pass, 26 of 30 and 14 of 20 | 12 runs, 29 of 30 and 19 of 20, 100 % of lines | 31 |
+| Hand-off views against flat timing | 5 ps | 4,332 of 4,332 within 3.8 ps | 31 |
+| Sign-off command, whole run with --release | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record 20 of 20, faults 5 of 5 | 31 |
+| Final DEF rebuilt from the commit | same checksum | two clean builds of 9fb6186 equal (d124efe2...a864490b1) | 31 |
 
 ## Release 1.3 targets
 
@@ -368,7 +465,7 @@ The test command is
 It runs the model's unit tests, the RTL lint, the regeneration check of
 the generated tables and of the SRAM corner factors, the sign-off
 command's lock, design, bench, mutant and coverage checks on release 1.2
-and on the patched RTL and bench of release 1.3, synthesis and
+and on the patched RTL and bench of release 1.4, synthesis and
 the layout through detailed placement, the equivalence proof of the placed
 netlist against the RTL, the early sign-off run on the placed layout, the
 floorplan check, the gate duty check and the spare check on the placed
@@ -412,8 +509,9 @@ release 1.2's final DEF, moves the pins that `eco/spare_connections.txt`
 lists, routes the touched nets on M2 to M5 with every other net's wires
 held, splices them into the released DEF and compares the supply nets.
 `make change-layout` adds the reference synthesis of the patched RTL, the
-GDS and the flow timer's reports. `make signoff` signs off release 1.2 and
-then release 1.3 (`signoff/imd_r13.toml`), each with its own checks;
+GDS and the flow timer's reports. `make signoff` signs off release 1.2,
+then release 1.3 (`signoff/imd_r13.toml`) and release 1.4
+(`signoff/imd_r14.toml`), each with its own checks;
 `make signoff-r13` and `make check-own-r13` run release 1.3's alone. The
 own checks of the change add the base checksum, the supply net
 comparison, `make formal-compare-r13` and `make lockstep-r13` against
@@ -425,6 +523,20 @@ fails unless each is timed with positive slack. `make handoff` writes
 release 1.3's views and mask change list after release 1.2's, and `make layout_change_picture` draws the changed nets over
 the block. The patches of `eco/` are applied by `make eco-sources` to
 copies of the RTL and testbench, which stay as released.
+
+Release 1.4 is a metal-only change on release 1.3's final layout, and its
+targets build in `build/imd_r14`. They run release 1.3's change rules in
+sub-makes with release 1.4's patches (`eco/r14/`, applied after release
+1.3's), spare list, checksum and start layout: `make r14-sources`, `make
+change-r14` (which brings release 1.3's change up to date first), `make
+change-r14-layout`, `make change-r14-paths`, `make signoff-r14` and `make
+check-own-r14`. The own checks of release 1.4 are those of release 1.3
+on its layout, the spare check over both changes' spares, the mask
+change list against release 1.3's GDS, the patch's paths and `make
+formal-compare-r14`, the register comparison with release 1.2 under
+release 1.3's assumptions and lanes whose next enable stays high. `make
+check-bench-r14` runs its bench, mutants and coverage, `make handoff-r14`
+writes its views, and `make layout_change_r14_picture` draws its nets.
 
 The four-lane derivative builds in `build/imd4_lane` and `build/imd4`.
 `make imd4-lane-views` takes the lane block from synthesis to its
@@ -465,6 +577,7 @@ the SHA-256 comparison of the files that the three-lane builds read
 | `tests/faults/` | faults planted into built files to show that the own checks fail |
 | `tests/lockstep/` | lockstep comparison of an earlier release's RTL and the working RTL |
 | `eco/` | release 1.3: RTL and bench patches, the list of used spares, its queries and make rules |
+| `eco/r14/` | release 1.4: RTL and bench patches, the list of used spares, its make rules |
 | `tests/duty/` | counters in the clock gates and the bounds of their duty on the workload |
 | `constraints/` | functional and scan-shift SDC and the long-life grade |
 | `flow/` | layout stages: floorplan, pins, grid, placement, scan, tree, routing, ECO, hand-off views |
