@@ -76,8 +76,21 @@ be that cell; the check's report names no cell.
 
 Sign-off's DRC checks a draw of 79 of the die's 392 windows. The release
 draw held 9 of the 29 windows that the change's nets cross (``make
-drc-windows`` with release 1.4's nets). Seed draws that cover the other
-20 are given below.
+drc-windows-r14``). The draws of 19 more seeds were read from their
+clipped windows alone, and five seeds (12, 6, 9, 13 and 101) were chosen
+because their windows cover the other 20. Their DRC runs on the release
+clone's GDS passed, 3 of 3 items each, and together with the release
+draw they hold every window of the change (``make drc-seeds-r14`` and
+``make drc-windows-r14``, added after the release commit):
+
+.. code-block:: text
+
+   PASS  drc          3 of 3 items passed, 1056 s      (seed 12)
+   PASS  drc          3 of 3 items passed, 1024 s      (seed 6)
+   PASS  drc          3 of 3 items passed, 2018 s      (seed 9)
+   PASS  drc          3 of 3 items passed, 2019 s      (seed 13)
+   PASS  drc          3 of 3 items passed, 1948 s      (seed 101)
+   drc windows: PASS, each of the 29 windows with wires of the change was in a draw
 
 Own checks
 ==========
@@ -113,9 +126,10 @@ Hand-off
 CI
 ==
 
-The CI script passed on a clean clone of 276e690, whose code is that of
-9fb6186, with an empty home folder: ``check: 20 passed, 0 failed`` in 14
-minutes 14 seconds.
+The CI script passed on clean clones of 276e690, whose code is that of
+9fb6186, and of 28f3ee9, which adds the DRC seed targets, with an empty
+home folder: ``check: 20 passed, 0 failed`` each (14 minutes 14 seconds
+for the first).
 
 Not run
 =======

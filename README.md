@@ -85,13 +85,17 @@ applicable (the clone has no locked copies beside it; the lock check
 passed in the working checkout, run 30). Its own checks passed
 13 of 13. In the second clone `make handoff-r14` read release 1.4's
 views back within 3.8 ps of flat timing, and its mask change list shows
-changes on M2 to M5 and V1 to V4 only. The bench's new lane checks fail
+changes on M2 to M5 and V1 to V4 only. Sign-off's DRC ran with no
+violation on every one of the 29 windows that the changed nets cross,
+over the release draw and five seed draws on the release clone's GDS
+(`make drc-seeds-r14`, `make drc-windows-r14`). The bench's new lane checks fail
 42 times on release 1.3's RTL and pass on release 1.4's (run 30). The
-CI script passed on a clean clone of 276e690 with an empty home folder
-(make check, 20 of 20 steps). Releases 1.2 and 1.3 were not signed off
+CI script passed on clean clones of 276e690 and 28f3ee9 with an empty
+home folder (make check, 20 of 20 steps). Releases 1.2 and 1.3 were not signed off
 again: their files are unchanged but for release 1.3's change guard
 (`make check-released-files`), and both rebuilt to their checksums.
-Commits after 9fb6186 add documents and records only.
+Commits after 9fb6186 add documents, records, the DRC seed targets and
+the tools table only.
 
 Open and weak points of release 1.4, each with its record:
 
@@ -387,6 +391,7 @@ release 1.4 with the same figures, except where this table or release
 | Spares used, as listed | every pin as listed | 35 of 1,491 with release 1.3's, 8 of them release 1.4's | own check, 31 |
 | Bench, mutants, coverage on the patched copy | pass, 26 of 30 and 14 of 20 | 12 runs, 29 of 30 and 19 of 20, 100 % of lines | 31 |
 | Hand-off views against flat timing | 5 ps | 4,332 of 4,332 within 3.8 ps | 31 |
+| DRC on every window that the change crosses | 0 | 0 in 29 of 29 (the release draw and five seed draws) | 31 |
 | Sign-off command, whole run with --release | SIGNOFF PASS | SIGNOFF PASS, 30 checks, record 20 of 20, faults 5 of 5 | 31 |
 | Final DEF rebuilt from the commit | same checksum | two clean builds of 9fb6186 equal (d124efe2...a864490b1) | 31 |
 
