@@ -207,8 +207,8 @@ side. The steps are these:
 3. The register file performs the access, loads its read-data and error
    hold registers and raises the acknowledge. A register access takes one
    cycle for this, and an ``ENTRY_LO`` read waits for the lane's detector
-   (section 4.3). In release 1.3 an access that ends with an error also
-   sets ``STATUS[24]`` at that edge (section 3.4).
+   (section 4.3). In releases 1.3 and 1.4 an access that ends with an
+   error also sets ``STATUS[24]`` at that edge (section 3.4).
 4. Two ``ring_clk`` edges after the acknowledge rises, the ring node loads
    ``ring_prdata`` and ``ring_pslverr`` from the hold registers, raises
    ``ring_pready`` for one cycle and drops the request.
@@ -307,7 +307,7 @@ Address                    Name                  Access  Reset           Fields
                                                                          [24] access error (release 1.3)
 0x0010 + 4l                ``DISCARD_COUNT[l]``  RO      0               [15:0] updates discarded before the first frame
                                                                          start, saturating at 65535
-0x0020                     ``REVISION``          RO      0x0000_0001     [7:0] metal revision (release 1.3)
+0x0020                     ``REVISION``          RO      0x0000_0001     [7:0] metal revision (release 1.3), 2 in 1.4
 0x0100 + 0x40l             ``SHIFT[l]``          RW      0               [3:0] right shift of the coherent sums
 0x0110 + 0x40l + 4b        ``FREQ[l][b]``        RW      0               [31:0] NCO frequency word of lane l, band b
 0x1000 (l+1) + 8e          ``ENTRY_LO[l][e]``    RO      0               [31:0] entry bits 31 to 0, captures bits 63 to 32
@@ -348,9 +348,9 @@ it and by a core reset. A write of 1 to bit 24 together with other bits
 clears each of them, and a write of 0 leaves the flag as it is.
 
 ``REVISION`` gives the metal revision of the layout in bits 7 to 0, which
-is 1 in release 1.3 and 2 in release 1.4. Bits 31 to 8 read as zero. A write to ``REVISION``
-answers with ``ring_pslverr`` and sets ``STATUS[24]``, as any write to a
-read-only register does. 0x0021 to 0x0023 are unaligned and answer with
+is 1 in release 1.3 and 2 in release 1.4. Bits 31 to 8 read as zero. A
+write to ``REVISION`` answers with ``ring_pslverr`` and sets
+``STATUS[24]``, as any write to a read-only register does. 0x0021 to 0x0023 are unaligned and answer with
 an error.
 
 4.3 Detector Entries
@@ -389,8 +389,9 @@ A readout of a bank is checked with the frame counter:
 1. Read ``FRAME_COUNT``.
 2. Read ``ENTRY_LO`` and then ``ENTRY_HI`` of every entry wanted.
 3. Read ``FRAME_COUNT`` again. If it is unchanged and no read ended with
-   ``ring_pslverr``, every entry came from the same frame. Otherwise at least one frame start fell within the
-   readout, and the readout is repeated.
+   ``ring_pslverr``, every entry came from the same frame. Otherwise a
+   frame start or a core reset fell within the readout, and the readout
+   is repeated.
 
 The frame counter counts each frame start one core cycle before the lanes
 swap their banks, and ring accesses follow one another at least 60 ns
@@ -506,8 +507,9 @@ bin strobe and update in flight     The update keeps the bin latched at its read
                                     and can be read. A lane disabled at a frame start drops every output
                                     still inside its detector, so none of its updates starts from t+4 and
                                     its first disabled frame reads zero. Before the first frame start, a
-                                    disabling write performed in cycle w drops every output whose update
-                                    would start from w+2, and ``DISCARD_COUNT`` counts none of them.
+                                    disabling write drops every output whose update would start in or
+                                    after the cycle in which the write takes effect, and ``DISCARD_COUNT``
+                                    counts none of them.
                                     Releases 1.2 and 1.3 do not drop those outputs (section 4.4).
 ``STATUS`` write 1 and an event     The bit stays set. ``STATUS[24]`` never meets its clear (below).
 in the same cycle
