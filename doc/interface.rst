@@ -257,7 +257,7 @@ Cause                           Effect of a write                 Wait states  `
 address maps to no register     none                              4            set
 ``ring_paddr[1:0]`` not zero    none                              4            set
 write to a read-only register   none                              4            set
-core in reset                   none after the reset              1            not set
+core in reset                   none, but see below               1            not set
 ==============================  ================================  ===========  ==============================
 
 The first three causes are decoded by the register file, and in release
@@ -280,9 +280,15 @@ reaches the node's logic at the second ``ring_clk`` edge after
 ends with ``ring_pslverr`` in the next cycle, because the flag has priority
 over the acknowledge. The flag is released at the fourth ``ring_clk`` edge
 after ``core_rst_n`` rises. An access whose access phase begins at one of
-those four edges ends with ``ring_pslverr`` without reaching the register
-file, and accesses from the fifth edge on are served (one edge later if the release meets a ``ring_clk``
-edge).
+those four edges ends with ``ring_pslverr``, and accesses from the fifth
+edge on are served (one edge later if the release meets a ``ring_clk``
+edge). Such an access reaches the register file in one case only. Where
+``core_rst_n`` was low for less than two ``ring_clk`` cycles, the access
+phase that begins at the second edge after the fall begins after the
+release, and the node raises the request before its flag acts. The
+register file, out of reset and having seen the request low, then takes
+the access and performs it after the reset, although the node answers it
+with ``ring_pslverr``.
 
 4 Register Map
 ==============
@@ -523,7 +529,10 @@ CIC output at a full MAC queue      The output is dropped and the lane's queue o
                                     cycle in which the engine takes the head of the queue (section 8).
 core reset and ring access          The access ends either with OKAY and correct data, or with
                                     ``ring_pslverr`` and zero data. A write that ends with ``ring_pslverr``
-                                    may have taken effect before the reset, which then cleared it, and is
+                                    may have taken effect before the reset, which then cleared it. After a
+                                    reset shorter than two ``ring_clk`` cycles it may instead take effect
+                                    just after the reset, where the node raised its request after the
+                                    release (section 3.4), which leaves it in place. It is therefore
                                     repeated.
 ring reset and ring access          The transfer is abandoned. An access that the core has taken completes
                                     there (a write takes effect, an ``ENTRY_LO`` read updates the captured
@@ -535,10 +544,12 @@ ring reset and an erroring access   In release 1.3 an erroring access that the c
                                     although the master never saw the error. An access that the core had not
                                     taken before the reset leaves the flag as it was.
 core reset and an erroring access   In release 1.3 the reset clears the flag if the register file performed
-(release 1.3)                       the access before it. An access that the register file had not taken
-                                    before the reset is never performed, so it leaves the flag clear. The
-                                    access ends with ``ring_pslverr`` in either case, from the register file
-                                    or from the ring node.
+(release 1.3)                       the access before it. An access whose request the node raised after a
+                                    reset shorter than two ``ring_clk`` cycles had ended is performed after
+                                    the reset and sets the flag (section 3.4). Any other access that the
+                                    register file had not taken before the reset is never performed, so it
+                                    leaves the flag clear. The access ends with ``ring_pslverr`` in every
+                                    case, from the register file or from the ring node.
 ``ENTRY_HI`` without a preceding    Returns the word captured by the most recent completed ``ENTRY_LO`` read
 ``ENTRY_LO``                        of any lane and entry, or zero if there was none since the core reset.
                                     It ends with OKAY.

@@ -102,7 +102,9 @@ on ``ring_clk`` and then passed through two further ``ring_clk``
 synchronizer stages before the node uses it. The flag has priority over the
 acknowledge from the core. A write that ends with ``ring_pslverr`` because
 of a core reset may have taken effect before the reset, which then cleared
-it, and is never performed after it. After ``core_rst_n`` rises, RX
+it. After a reset shorter than two ``ring_clk`` cycles it may instead take
+effect just after the reset (Fellhorn-IMD Intermodulation Detector Bank:
+Interface, section 3.4). After ``core_rst_n`` rises, RX
 samples and frame strobes count from the core cycle that ends at the third
 ``core_clk`` edge after the release, and earlier ones are ignored.
 
