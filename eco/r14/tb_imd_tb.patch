@@ -1,5 +1,7 @@
 Release 1.4 testbench: a lane turned off takes no update that starts after the
 frame start or, before the first frame start, after the LANE_EN write that turns it off.
+A core reset raced against an error access or a SHIFT[0] write leaves no effect after it,
+unless the reset, shorter than two ring cycles, ended before the request rose.
 
 --- a/tb/imd_tb.sv
 +++ b/tb/imd_tb.sv
@@ -220,3 +222,164 @@ frame start or, before the first frame start, after the LANE_EN write that turns
      end
    endtask
  
+@@ -1968,9 +2142,37 @@
+   localparam real CORE_ANSWER_NS             = 3.6;
+   localparam real RING_NS                    = 10.0;
+ 
+-  // Core reset offsets from the start of an error access, a little more
+-  // than the access lasts
+-  localparam int  CORE_SWEEP                 = 72;
++  // Core reset offsets from the start of an access, a little more than the
++  // access lasts, and the value of the raced SHIFT[0] write
++  localparam int          CORE_SWEEP  = 72;
++  localparam logic [31:0] SHIFT_RACED = 32'h0000_000A;
++
++  // Access raced against a core reset that starts offset core cycles after
++  // the ring edge ahead of the setup phase. The end of the reset is given
++  // from the rise of the request, so it is negative where the reset ended
++  // first.
++  task automatic reset_race(input logic write, input logic [15:0] addr, input logic [31:0] wdata, input int offset,
++                            output logic err, output logic done, output real reset_end_ns);
++    logic [31:0] data;
++    logic        access_err;
++    logic        access_done;
++    realtime     request_at;
++    realtime     reset_end;
++    fork
++      ring_access(write, addr, wdata, data, access_err, access_done, RING_BOUND);
++      begin
++        ring_edge();
++        request_at = $realtime - DRIVE_SKEW + 2.0 * RING_NS;
++        idle(offset);
++        core_reset(16);
++        reset_end = $realtime;
++      end
++    join
++    err = access_err;
++    done = access_done;
++    reset_end_ns = reset_end - request_at;
++    wait_ring_ready("core reset sweep");
++  endtask
+ 
+   task automatic run_access_error();
+     logic [31:0] data;
+@@ -1978,11 +2180,13 @@
+     logic        ok;
+     logic        err;
+     logic        done;
+-    logic        may_set;
+-    realtime     request_at;
+-    realtime     reset_end;
++    logic        may_apply;
++    int          ended_first [2];
++    int          ended_later [2];
++    string       late_error;
++    string       late_write;
++    real         reset_end_ns;
+     int          bad;
+-    string       late;
+ 
+     // Accesses that answer OKAY leave the flag clear
+     bad = errors;
+@@ -2101,47 +2305,76 @@
+       pass("access error: a core reset clears the flag, and the node's errors in the reset leave it clear");
+     end
+ 
+-    // Core reset swept across an error access. The access always ends with
+-    // pslverr and the reset clears the flag. A reset that ends before the
+-    // register file sees the request, two core edges after it rises, lets
+-    // the access take effect after the reset, and only then may the flag
+-    // read set.
++    // Core reset swept across an error access and a SHIFT[0] write. The
++    // reset clears what the register file performed before it, and an access
++    // that it had not taken is never performed, except after a reset shorter
++    // than two ring cycles, as this one is, that ended before the node raised
++    // the request. The node's reset flag acts too late to stop that request,
++    // so the register file can take it after the reset. Only there may the
++    // flag read set or SHIFT[0] keep the write, which must have ended with
++    // pslverr.
+     bad = errors;
+-    late = "";
++    late_error = "";
++    late_write = "";
++    ended_first = '{0, 0};
++    ended_later = '{0, 0};
+     for (int offset = 0; offset < CORE_SWEEP; offset++) begin
+       expect_error(1'b0, 16'h0023, "core reset sweep: flag set ahead");
+-      fork
+-        ring_access(offset % 2 == 0, (offset % 2 == 0) ? A_REVISION : 16'h001C, 32'hFFFF_FFFF, data, err, done,
+-                    RING_BOUND);
+-        begin
+-          ring_edge();
+-          request_at = $realtime - DRIVE_SKEW + 2.0 * RING_NS;
+-          idle(offset);
+-          core_reset(16);
+-          reset_end = $realtime;
+-        end
+-      join
++      reset_race(offset % 2 == 0, (offset % 2 == 0) ? A_REVISION : 16'h001C, 32'hFFFF_FFFF, offset, err, done,
++                 reset_end_ns);
++      may_apply = reset_end_ns < 0.0;
++      if (may_apply) begin
++        ended_first[0]++;
++      end else begin
++        ended_later[0]++;
++      end
+       checks++;
+       if (!done || !err) begin
+         fail($sformatf("core reset sweep, offset %0d: error access ended with done %b pslverr %b", offset, done, err));
+       end
+-      wait_ring_ready("core reset sweep");
+-      may_set = reset_end < request_at + 2.0 * period_ns;
+       reg_read(A_STATUS, data, ok, "core reset sweep: STATUS");
+       checks++;
+-      if (ok && (data & STATUS_MASK) !== 32'h0 && !(may_set && (data & STATUS_MASK) === STATUS_ERROR)) begin
++      if (ok && (data & STATUS_MASK) !== 32'h0 && !(may_apply && (data & STATUS_MASK) === STATUS_ERROR)) begin
+         fail($sformatf("core reset sweep, offset %0d: STATUS reads 0x%08h after a reset that ended %0.2f ns from the request",
+-                       offset, data, reset_end - request_at));
++                       offset, data, reset_end_ns));
+       end
+       if (ok && data[24]) begin
+-        late = {late, $sformatf(" %0d", offset)};
++        late_error = {late_error, $sformatf(" %0d", offset)};
+         error_flag = 1'b1;
+       end
+-      reg_write(A_STATUS, STATUS_ERROR, "core reset sweep: clear");
++
++      reset_race(1'b1, A_SHIFT, SHIFT_RACED, offset, err, done, reset_end_ns);
++      may_apply = reset_end_ns < 0.0;
++      if (may_apply) begin
++        ended_first[1]++;
++      end else begin
++        ended_later[1]++;
++      end
++      checks++;
++      if (!done) begin
++        fail($sformatf("core reset sweep, offset %0d: SHIFT[0] write got no pready", offset));
++      end
++      reg_read(A_SHIFT, data, ok, "core reset sweep: SHIFT[0]");
++      checks++;
++      if (ok && data !== 32'h0 && !(may_apply && err && data === SHIFT_RACED)) begin
++        fail($sformatf("core reset sweep, offset %0d: SHIFT[0] reads 0x%08h after a write that ended with pslverr %b and a reset that ended %0.2f ns from the request",
++                       offset, data, err, reset_end_ns));
++      end
++      if (ok && data === SHIFT_RACED) begin
++        late_write = {late_write, $sformatf(" %0d", offset)};
++      end
++    end
++
++    // Both sides of the exception reached
++    checks++;
++    if (ended_first[0] == 0 || ended_later[0] == 0 || ended_first[1] == 0 || ended_later[1] == 0) begin
++      fail($sformatf("core reset sweep: resets ending before and after the request, error access %0d and %0d, SHIFT[0] write %0d and %0d",
++                     ended_first[0], ended_later[0], ended_first[1], ended_later[1]));
+     end
+-    $display("core reset sweep: flag set by an access that took effect after the reset at offsets%s", late);
++    $display("core reset sweep: error access took effect after the reset at offsets%s", late_error);
++    $display("core reset sweep: SHIFT[0] write took effect after the reset at offsets%s", late_write);
+     if (errors == bad) begin
+-      pass("access error: a core reset anywhere in an error access ends it with pslverr and clears the flag");
++      pass("access error: a core reset anywhere in an error access or a SHIFT[0] write leaves no effect, unless it ended before the request rose");
+     end
+ 
+     // Ring reset during an error access. Once the core has taken the access

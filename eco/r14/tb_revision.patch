@@ -11,7 +11,7 @@ Release 1.4 change to the bench: REVISION reads 2.
  
    // ==========================================================================
    // Ports of the design
-@@ -2171,7 +2171,7 @@
+@@ -2201,7 +2201,7 @@
      entry_read(2, 255, word, ok, RING_BOUND);
      reg_expect(A_STATUS, STATUS_MASK, 32'h0, "access error: STATUS after accesses that answer OKAY");
      if (errors == bad) begin
