@@ -285,10 +285,11 @@ edge on are served (one edge later if the release meets a ``ring_clk``
 edge). Such an access reaches the register file in one case only. Where
 ``core_rst_n`` was low for less than two ``ring_clk`` cycles, the access
 phase that begins at the second edge after the fall begins after the
-release, and the node raises the request before its flag acts. The
-register file, out of reset and having seen the request low, then takes
+release, and the node raises the request before its flag acts. Where the
+register file is then out of reset and has seen the request low, it takes
 the access and performs it after the reset, although the node answers it
-with ``ring_pslverr``.
+with ``ring_pslverr``. A request raised within about one core cycle of the
+release is not taken.
 
 4 Register Map
 ==============
@@ -545,8 +546,8 @@ ring reset and an erroring access   In release 1.3 an erroring access that the c
                                     taken before the reset leaves the flag as it was.
 core reset and an erroring access   In release 1.3 the reset clears the flag if the register file performed
 (release 1.3)                       the access before it. An access whose request the node raised after a
-                                    reset shorter than two ``ring_clk`` cycles had ended is performed after
-                                    the reset and sets the flag (section 3.4). Any other access that the
+                                    reset shorter than two ``ring_clk`` cycles had ended can be performed
+                                    after the reset and then sets the flag (section 3.4). Any other access that the
                                     register file had not taken before the reset is never performed, so it
                                     leaves the flag clear. The access ends with ``ring_pslverr`` in every
                                     case, from the register file or from the ring node.
