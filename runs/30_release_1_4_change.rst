@@ -128,6 +128,41 @@ comparison with release 1.4 passed 12 of 12 runs, and its bench 12 of 12
 runs at four lanes. Its lane and top were not laid out again, and their
 whole runs of record (run 28) predate the change.
 
+Core reset against a ring access
+================================
+
+The interface was to say that an access the register file had not taken
+before a core reset is never performed after it, and that an access in
+the four ring edges after the release never reaches the register file.
+The bench's ``access_error`` run then allowed the flag to read set after
+a reset in one window, so it was tightened to forbid any effect after the
+reset, with a ``SHIFT[0]`` write raced like the error access. It failed
+on the RTL at offsets 0 to 4 of the sweep:
+
+.. code-block:: text
+
+   CHECK FAIL 9253.2 ns: core reset sweep, offset 0: STATUS reads 0x01000000 after a reset that
+     ended -4.83 ns from the request, expected 0
+   CHECK FAIL 9443.2 ns: core reset sweep, offset 0: SHIFT[0] reads 0x0000000a after a write that
+     ended with pslverr 1 and a reset that ended -4.85 ns from the request, expected 0
+
+With the minimum reset of 16 core cycles (14.5 ns), shorter than two ring
+cycles, the access phase that begins at the second ring edge after the
+fall begins after the release. The ring node raises the request there,
+because its core-in-reset flag acts only from the third edge, and the
+register file, out of reset and having seen the request low, takes the
+access and performs it. The node then answers ``ring_pslverr``. The
+interface (sections 3.4 and 6) and the datasheet (section 2.1) state that
+case, and the sweep now allows an effect after the reset only where the
+reset ended before the request rose. It crosses that condition in both
+races, and both took effect at offsets 0 to 4 and at no other offset. A
+request raised within about one core cycle of the release (offset 5,
+0.51 ns) was not taken. All twelve runs of release 1.4's bench and of the
+four-lane bench pass with the new sweep, and bench, mutants (29 of 30,
+19 of 20) and coverage (100 % of lines) pass on release 1.4's copies.
+This bench change came after the release commit, so run 31's whole run
+used the sweep before it.
+
 Not run here: DRC, gate-level simulation and the planted faults of
 sign-off, which the release run covers (run 31), and the hand-off views
 of release 1.4.

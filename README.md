@@ -94,8 +94,9 @@ CI script passed on clean clones of 276e690 and 28f3ee9 with an empty
 home folder (make check, 20 of 20 steps). Releases 1.2 and 1.3 were not signed off
 again: their files are unchanged but for release 1.3's change guard
 (`make check-released-files`), and both rebuilt to their checksums.
-Commits after 9fb6186 add documents, records, the DRC seed targets and
-the tools table only.
+Commits after 9fb6186 add documents, records, the DRC seed targets, the
+tools table and a core reset sweep in release 1.4's bench, whose bench,
+mutant and coverage checks passed again (run 30).
 
 Open and weak points of release 1.4, each with its record:
 
@@ -111,9 +112,12 @@ Open and weak points of release 1.4, each with its record:
 - The bench's discard check accepts either count for updates that start
   within the register file's answer window of 2.7 to 3.6 ns after the
   write's request, so it cannot tell the drop's exact first cycle.
-- The access error run still accepts `STATUS[24]` set after a core reset
-  in the case where the interface now says the access is never
-  performed.
+- A core reset shorter than two ring cycles lets the register file
+  perform, after the reset, an access whose request the ring node raised
+  after the release; the node answers it with `ring_pslverr`. The
+  interface states that case, and the bench's core reset sweep, which
+  allows an effect only there, was added after the release commit and
+  sweeps the minimum reset of 16 core cycles only (run 30).
 - Sign-off's frozen check reports one cell added while the COMPONENTS
   sections of the two DEFs are byte for byte equal; the tie-high cell
   whose output was open in release 1.3 and now drives a net is the only
