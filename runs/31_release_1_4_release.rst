@@ -127,9 +127,10 @@ CI
 ==
 
 The CI script passed on clean clones of 276e690, whose code is that of
-9fb6186, and of 28f3ee9, which adds the DRC seed targets, with an empty
-home folder: ``check: 20 passed, 0 failed`` each (14 minutes 14 seconds
-for the first).
+9fb6186, of 28f3ee9, which adds the DRC seed targets, and of 015e452,
+which adds the core reset sweep to release 1.4's bench (run 30), with an
+empty home folder: ``check: 20 passed, 0 failed`` each (14 minutes 14
+seconds for the first).
 
 Not run
 =======

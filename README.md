@@ -90,8 +90,9 @@ violation on every one of the 29 windows that the changed nets cross,
 over the release draw and five seed draws on the release clone's GDS
 (`make drc-seeds-r14`, `make drc-windows-r14`). The bench's new lane checks fail
 42 times on release 1.3's RTL and pass on release 1.4's (run 30). The
-CI script passed on clean clones of 276e690 and 28f3ee9 with an empty
-home folder (make check, 20 of 20 steps). Releases 1.2 and 1.3 were not signed off
+CI script passed on clean clones of 276e690, 28f3ee9 and 015e452, the
+last with the new core reset sweep, with an empty home folder (make
+check, 20 of 20 steps). Releases 1.2 and 1.3 were not signed off
 again: their files are unchanged but for release 1.3's change guard
 (`make check-released-files`), and both rebuilt to their checksums.
 Commits after 9fb6186 add documents, records, the DRC seed targets, the
