@@ -514,8 +514,8 @@ bin strobe and update in flight     The update keeps the bin latched at its read
                                     and can be read. A lane disabled at a frame start drops every output
                                     still inside its detector, so none of its updates starts from t+4 and
                                     its first disabled frame reads zero. Before the first frame start, a
-                                    disabling write drops every output whose update would start in or
-                                    after the cycle in which the write takes effect, and ``DISCARD_COUNT``
+                                    disabling write drops every output whose update would start after
+                                    the cycle in which the write takes effect, and ``DISCARD_COUNT``
                                     counts none of them.
                                     Releases 1.2 and 1.3 do not drop those outputs (section 4.4).
 ``STATUS`` write 1 and an event     The bit stays set. ``STATUS[24]`` never meets its clear (below).
@@ -828,7 +828,7 @@ Section    Three-lane text                        Release 2.0
 3.3        access times                           unchanged, because the register file, the ring node
                                                   and the lanes keep their logic
 4.1, 4.2   map and fields with l from 0 to 2      section 9.1
-4.4        releases 1.2 and 1.3                   section 9.3
+4.4        releases 1.2 to 1.4                    section 9.3
 5          timing of effects                      unchanged for every lane, lane 3 included, so an idle
                                                   lane's update starts in cycle t+68
 6          reads of two lanes                     reads of any two of the four lanes, serialized alike
