@@ -66,6 +66,7 @@ include eco/spares.mk
 include eco/bench.mk
 include eco/handoff.mk
 include eco/r14/release.mk
+include eco/r15/release.mk
 
 # The four-lane derivative, levels imd4 and imd4_lane, and the guard that
 # holds the three-lane releases' files as released
@@ -151,12 +152,13 @@ check-spares-placed: flow-ci
 # Whole flow and sign-off
 # ----------------------------------------------------------------------------
 .PHONY: signoff
-# Release 1.2 and its metal-only changes, releases 1.3 and 1.4, are signed
-# off one after the other, each with its own checks.
+# Release 1.2 and its metal-only changes, releases 1.3, 1.4 and 1.5, are
+# signed off one after the other, each with its own checks.
 signoff: synth
 	$(MAKE) --no-print-directory $(FLOW_FINAL_TARGET)
 	$(MAKE) --no-print-directory change-layout
 	$(MAKE) --no-print-directory change-r14-layout
+	$(MAKE) --no-print-directory change-r15-layout
 	@status=0; \
 	signoff run $(SIGNOFF_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-own || status=1; \
@@ -164,6 +166,8 @@ signoff: synth
 	$(MAKE) --no-print-directory -k check-own-r13 || status=1; \
 	signoff run $(R14_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
 	$(MAKE) --no-print-directory -k check-own-r14 || status=1; \
+	signoff run $(R15_CONFIG) -j $(SIGNOFF_CORES) $(SIGNOFF_FLAGS) || status=1; \
+	$(MAKE) --no-print-directory -k check-own-r15 || status=1; \
 	$(MAKE) --no-print-directory signoff-imd4 || status=1; \
 	exit $$status
 
