@@ -79,10 +79,10 @@ include tests/imd4_compare/compare.mk
 include scripts/imd4_checks.mk
 include scripts/imd4_ci.mk
 
-# The derivative's lane reads release 1.4's copies of the lane and its
+# The derivative's lane reads release 1.5's copies of the lane and its
 # detector, so every step that reads the derivative's sources writes them
 # first.
-imd4-lint imd4-synth imd4-lane-synth $(LANE_NETLIST) imd4-sources: r14-sources
+imd4-lint imd4-synth imd4-lane-synth $(LANE_NETLIST) imd4-sources: r15-sources
 
 .DEFAULT_GOAL := check
 
@@ -114,7 +114,7 @@ TABLES_DIR := $(CI_DIR)/tables
 GENERATED  := rtl/imd_nco_rom.sv rtl/imd_coef_rom.sv model/imd_tables.py
 
 .PHONY: check check-model check-lint check-tables check-bench check-early check-floorplan check-spares-placed
-CHECK_STEPS := check-released-files check-model check-lint check-tables check-bench check-bench-r14 gate-duty flow-ci equiv \
+CHECK_STEPS := check-released-files check-model check-lint check-tables check-bench check-bench-r15 gate-duty flow-ci equiv \
                check-early check-floorplan check-spares-placed imd4-lint imd4-cases check-bench-imd4 check-compare-imd4 \
                check-imd4-lane-equiv check-imd4-lane-early check-imd4-lane-floorplan check-imd4-top-early
 
