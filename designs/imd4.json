@@ -7,9 +7,9 @@
     "rtl/imd_clock_gate.sv",
     "rtl/imd_coef_rom.sv",
     "rtl/imd_det_log2.sv",
-    "build/imd_r14/src/rtl/imd_detector.sv",
+    "build/imd_r15/src/rtl/imd_detector.sv",
     "rtl/imd_fifo.sv",
-    "build/imd_r14/src/rtl/imd_lane.sv",
+    "build/imd_r15/src/rtl/imd_lane.sv",
     "rtl/imd_mac.sv",
     "rtl/imd_mac_datapath.sv",
     "rtl/imd_mac_sequencer.sv",

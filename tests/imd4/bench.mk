@@ -8,7 +8,7 @@ IMD4_DESIGN       := designs/imd4.json
 IMD4_CONFIG       := signoff/imd4.toml
 IMD4_SRC          := build/imd4/src
 IMD4_BENCH        := $(IMD4_SRC)/tb/imd_tb.sv
-IMD4_TB_PATCHES   := eco/tb_imd_tb.patch eco/r14/tb_imd_tb.patch tests/imd4/imd4_tb.patch
+IMD4_TB_PATCHES   := eco/tb_imd_tb.patch eco/r14/tb_imd_tb.patch eco/r15/tb_imd_tb.patch tests/imd4/imd4_tb.patch
 IMD4_WORK         := build/imd4/bench
 IMD4_CELLS        := $(IMD4_WORK)/kit_cells.v
 IMD4_KIT_CELLS    := ICGx2_ASAP7_75t_L AND2x2_ASAP7_75t_L TIEHIx1_ASAP7_75t_L TIELOx1_ASAP7_75t_L
@@ -21,8 +21,9 @@ IMD4_BENCH_CORES  ?= $(BENCH_CORES)
 # ----------------------------------------------------------------------------
 # Patched bench copy
 # ----------------------------------------------------------------------------
-# Release 1.3's bench patch goes first, then release 1.4's lane case, then the
-# derivative's. The copy is replaced only where its content changed.
+# Release 1.3's bench patch goes first, then the lane cases of releases 1.4
+# and 1.5, then the derivative's. The copy is replaced only where its content
+# changed.
 imd4-sources:
 	@mkdir -p $(IMD4_SRC)/tb
 	@fresh=$$(mktemp -d $(IMD4_SRC)/new.XXXXXX) && mkdir -p $$fresh/tb && cp tb/imd_tb.sv $$fresh/tb/ && \

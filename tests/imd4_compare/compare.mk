@@ -1,7 +1,7 @@
 # ============================================================================
-# compare.mk  Four-lane derivative compared with release 1.4
+# compare.mk  Four-lane derivative compared with release 1.5
 # ============================================================================
-# Needs r14-sources from eco/r14/release.mk, corner_libs and SRAM_MODEL from checks.mk.
+# Needs r15-sources from eco/r15/release.mk, corner_libs and SRAM_MODEL from checks.mk.
 # COMPARE_IMD4_FAULT=FILE applies FILE to a copy of the derivative's RTL,
 # in a folder named after FILE.
 
@@ -9,8 +9,8 @@
 # Settings
 # ----------------------------------------------------------------------------
 COMPARE_IMD4_DESIGN    ?= designs/imd4.json
-COMPARE_IMD4_RELEASE   := eco/r14/design.json
-COMPARE_IMD4_PREFIX    := rel14_
+COMPARE_IMD4_RELEASE   := eco/r15/design.json
+COMPARE_IMD4_PREFIX    := rel15_
 COMPARE_IMD4_FAULT     ?=
 COMPARE_IMD4_MODES     ?= on off toggle
 COMPARE_IMD4_SEEDS     ?= 1 2 3 4
@@ -20,7 +20,7 @@ COMPARE_IMD4_CORE_MIN  := 16
 COMPARE_IMD4_RING_MIN  := 4
 VERILATOR              ?= verilator
 
-# Release 1.4 answers 0x0024 with an error, as the derivative does
+# Release 1.5 answers 0x0024 with an error, as the derivative does
 COMPARE_IMD4_UNMAPPED  := 0x0024 0x4800 0x4FFC 0x5000
 
 COMPARE_IMD4_HOME       = build/imd4_compare
@@ -44,7 +44,7 @@ COMPARE_IMD4_FLAGS     := --x-initial 0 --x-assign 0 -Wno-fatal -Werror-MODDUP -
 # Comparison
 # ----------------------------------------------------------------------------
 check-compare-imd4:
-	@$(COMPARE_IMD4_MAKE) r14-sources
+	@$(COMPARE_IMD4_MAKE) r15-sources
 	@python3 tests/imd4_compare/copies.py --release-design $(COMPARE_IMD4_RELEASE) --design $(COMPARE_IMD4_DESIGN) \
 	  --prefix $(COMPARE_IMD4_PREFIX) $(if $(COMPARE_IMD4_FAULT),--patch $(COMPARE_IMD4_FAULT)) --out $(COMPARE_IMD4_DIR)
 	@$(COMPARE_IMD4_MAKE) compare-imd4-build
@@ -78,7 +78,7 @@ $(COMPARE_IMD4_DRIVER): tests/lockstep/lockstep_main.cpp tests/imd4_compare/driv
 $(COMPARE_IMD4_RANDOM): $(COMPARE_IMD4_DIR)/sources.sha $(COMPARE_IMD4_CELLS) $(SRAM_MODEL) $(COMPARE_IMD4_HARNESS) \
                         $(COMPARE_IMD4_DRIVER) tests/lockstep/objects.mk
 	@rm -rf $(dir $@)
-	@echo "compare-imd4: building the random driver over the derivative and release 1.4"
+	@echo "compare-imd4: building the random driver over the derivative and release 1.5"
 	@$(VERILATOR) $(COMPARE_IMD4_FLAGS) --timescale-override 1ns/1fs --cc --exe --build --build-jobs $(COMPARE_IMD4_JOBS) \
 	  --prefix Vlockstep_top -o Vlockstep_top --top-module imd4_compare_top --Mdir $(dir $@) \
 	  -MAKEFLAGS "-f $(CURDIR)/tests/lockstep/objects.mk" \

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# compare_runs.py  Runs and judges the derivative's comparison with release 1.4
+# compare_runs.py  Runs and judges the derivative's comparison with release 1.5
 # ============================================================================
 import argparse
 import sys

@@ -1,5 +1,5 @@
 // ============================================================================
-// compare_top.sv  Derivative and release 1.4 compared at the ports
+// compare_top.sv  Derivative and release 1.5 compared at the ports
 // ============================================================================
 module imd4_compare_top
   import imd_pkg::*;
@@ -108,7 +108,7 @@ module imd4_compare_top
   );
 
   // The release's outputs drive the ports, so the driver's own checks and
-  // every later access follow release 1.4's answers, never a masked one.
+  // every later access follow release 1.5's answers, never a masked one.
   assign txb_out_data  = release_txb_out_data;
   assign txb_out_valid = release_txb_out_valid;
   assign ring_prdata   = release_ring_prdata;

@@ -1,6 +1,6 @@
 #!/usr/bin/env python3
 # ============================================================================
-# copies.py  Release 1.4 and derivative copies for the comparison
+# copies.py  Release 1.5 and derivative copies for the comparison
 # ============================================================================
 import argparse
 import hashlib
@@ -62,7 +62,7 @@ def ordered(paths):
 
 def main():
     parser = argparse.ArgumentParser()
-    parser.add_argument("--release-design", required=True, help="design file of release 1.4's patched copy")
+    parser.add_argument("--release-design", required=True, help="design file of release 1.5's patched copy")
     parser.add_argument("--design", required=True, help="design file of the derivative")
     parser.add_argument("--prefix", required=True, help="prefix of every module and package of the release")
     parser.add_argument("--patch", nargs="*", default=[], help="patches for patch -p1 on the derivative's copy")
@@ -71,7 +71,7 @@ def main():
     out = Path(args.out)
     out.mkdir(parents=True, exist_ok=True)
 
-    # Release 1.4, every module and package renamed
+    # Release 1.5, every module and package renamed
     release_top, release = read_design(args.release_design)
     names = declared_names(release)
     if release_top not in names:
@@ -99,7 +99,7 @@ def main():
     for path in release_paths + current_paths:
         digest.update(str(path).encode() + b"\0" + path.read_bytes())
     write_if_changed(out / "sources.sha", digest.hexdigest() + "\n")
-    print(f"compare-imd4 prepare: release 1.4 as {args.prefix}{release_top} from {len(release_paths)} files, "
+    print(f"compare-imd4 prepare: release 1.5 as {args.prefix}{release_top} from {len(release_paths)} files, "
           f"derivative {top} from {len(current_paths)} files")
 
 
