@@ -190,7 +190,7 @@ layout_change_r15_picture: change-r15
 # The whole run's draw and these seeds' draws, chosen because their windows
 # cover the rest of the change, must together hold every window with a
 # wire of the change.
-R15_DRC_SEEDS :=
+R15_DRC_SEEDS := 10 15 19 21 23 28
 R15_DRC_DRAWS  = run=build/signoff/imd-r15/drc $(foreach seed,$(R15_DRC_SEEDS),seed$(seed)=build/drc_r15_seed$(seed)/drc)
 
 .PHONY: drc-seeds-r15 drc-windows-r15
