@@ -53,6 +53,22 @@ imd-r14,setup_slack_ns,0.03238
 imd-r14,synth_cells,75188
 imd-r14,timed_endpoints,66353
 imd-r14,wire_length_um,568726
+imd-r15,bench_band_msps,3.84
+imd-r15,bench_dropped_samples,0
+imd-r15,bench_window_end_ns,165854
+imd-r15,bench_window_start_ns,9603.74
+imd-r15,cell_area_um2,15356.3
+imd-r15,core_area_um2,36742.2
+imd-r15,die_area_um2,38220.6
+imd-r15,excepted_endpoints,214
+imd-r15,exceptions,14
+imd-r15,hold_slack_ns,0.010855
+imd-r15,logic_power_mw,43.3731
+imd-r15,max_delays_ns,0.909
+imd-r15,period_ns,0.909
+imd-r15,power_mw,98.1559
+imd-r15,setup_slack_ns,0.03238
+imd-r15,synth_cells,75485
 imd4,bench_band_msps,3.84
 imd4,bench_dropped_samples,0
 imd4,bench_window_end_ns,166204
