@@ -917,3 +917,90 @@ M4     3.455                44
 V4     0.028                48
 M5     1.235                24
 =====  ===================  ========
+
+18 Release 1.5 Metal-Only Change
+================================
+
+18.1 What Software Sees
+-----------------------
+
+Release 1.5 changes release 1.4's lanes and register file in the metal
+layers alone. A lane that is disabled at a frame start drops every output
+still inside its detector whatever a later frame start does, so a frame
+start 4 cycles later that enables the lane again starts a frame that holds
+only the samples that the lane takes from then on. ``REVISION`` reads
+0x0000_0003. Every other register, port and timing is that of release 1.4
+(Fellhorn-IMD Intermodulation Detector Bank: Interface, sections 4.4 and
+6). A driver that must serve releases 1.2 to 1.4 too ignores the frame of
+a lane that a frame start enables 4 cycles after the one that disabled it.
+
+18.2 How Release 1.5 Is Made
+----------------------------
+
+Release 1.5 is built on release 1.4's final database, which make rebuilds
+from the release commits with their recorded SHA-256, by release 1.3's
+change stage with release 1.5's list ``eco/r15/spare_connections.txt``.
+The change moves 62 pins, routes 34 nets again on M1 to M5 and removes 7
+that lost every pin. No cell is added, removed, moved or resized, and the
+frozen check holds the ports, the clock tree, the pins, their order, the
+outline and the layers V5 to Pad against release 1.4's final DEF. The
+netlist has the same registers as release 1.4's, and the chip takes a new
+netlist, parasitics, timing views and GDS together, as for release 1.3
+(section 16.2).
+
+18.3 Used Spares
+----------------
+
+The change uses 16 spares of five clusters next to the lanes' detectors:
+an inverter in each lane, NOR2s and inverters in lanes 0 and 1 and a
+buffer in lanes 1 and 2 (Fellhorn-IMD Intermodulation Detector Bank:
+Datasheet, section 15.2). It leaves release 1.4's tie-high open again,
+and the spare check lists it with the used spares. With the 35 of
+releases 1.3 and 1.4, 51 spares are listed. The free spares and their
+reach on release 1.5's final layout are these, measured as in section
+15.1.
+
+=========  =====  ====  ==========
+Function   Free   Used  Reach (um)
+=========  =====  ====  ==========
+inv        271    13    22.6
+buf        138    4     26.6
+nand2      203    10    44.6
+nor2       199    14    32.3
+aoi22      68     3     43.0
+oai22      68     3     43.5
+xor2       71     0     22.7
+xnor2      70     1     26.7
+sdf        141    1     22.4
+icg        70     1     28.0
+tielo      71     0     22.7
+tiehi      70     1     32.9
+Total      1,440  51
+=========  =====  ====  ==========
+
+The scan chains are those of release 1.4, and no spare flop is added.
+Test patterns must be generated again for release 1.5, because each
+lane's four valids and read data bit 0 capture new functions.
+
+18.4 Mask Change List
+---------------------
+
+The layers that differ between the GDS of release 1.4 and that of
+release 1.5 come from a flat comparison of the two files (``make
+handoff-r15`` in a clean clone of the release commit, run 33). Only these
+layers changed, and M1 and every layer from V5 up are as in release 1.4.
+The hand-off views of release 1.5 read back within 3.8 ps of flat timing
+at the three corners, as release 1.4's did.
+
+=====  ===================  ========
+Layer  Changed area (um2)   Polygons
+=====  ===================  ========
+V1     0.050                153
+M2     1.767                118
+V2     0.056                174
+M3     2.519                122
+V3     0.041                95
+M4     8.107                105
+V4     0.068                118
+M5     4.526                59
+=====  ===================  ========

@@ -19,15 +19,17 @@ mean clock arrival at the block's registers. Every input is driven by
 ``BUFx2_ASAP7_75t_L`` and every output drives 4 fF. The block has 745
 signal pins. The tables below are written for ``NUM_LANES`` = 3.
 
-This document covers releases 1.2, 1.3 and 1.4. Release 1.3 is a
-metal-only change of release 1.2 and adds two things to the register file:
-the access error flag ``STATUS[24]`` and the ``REVISION`` register at
-0x0020. Release 1.4 is a metal-only change of release 1.3: a lane disabled
-at a frame start drops the output still inside its detector (section 6,
-``LANE_EN`` change), and ``REVISION`` reads 2. Entries marked release 1.3
-hold for release 1.4 too and are absent from release 1.2. Section 4.4
+This document covers releases 1.2 to 1.5. Release 1.3 is a metal-only
+change of release 1.2 and adds two things to the register file: the
+access error flag ``STATUS[24]`` and the ``REVISION`` register at 0x0020.
+Release 1.4 is a metal-only change of release 1.3: a lane disabled at a
+frame start drops the output still inside its detector (section 6,
+``LANE_EN`` change), and ``REVISION`` reads 2. Release 1.5 is a
+metal-only change of release 1.4: that drop holds whatever a later frame
+start does, and ``REVISION`` reads 3. Entries marked release 1.3 hold for
+releases 1.4 and 1.5 too and are absent from release 1.2. Section 4.4
 gives what software sees in each release. Everything else in this
-document holds for all three.
+document holds for all four.
 
 2 Ports
 =======
@@ -207,7 +209,7 @@ side. The steps are these:
 3. The register file performs the access, loads its read-data and error
    hold registers and raises the acknowledge. A register access takes one
    cycle for this, and an ``ENTRY_LO`` read waits for the lane's detector
-   (section 4.3). In releases 1.3 and 1.4 an access that ends with an
+   (section 4.3). In releases 1.3 to 1.5 an access that ends with an
    error also sets ``STATUS[24]`` at that edge (section 3.4).
 4. Two ``ring_clk`` edges after the acknowledge rises, the ring node loads
    ``ring_prdata`` and ``ring_pslverr`` from the hold registers, raises
@@ -314,7 +316,7 @@ Address                    Name                  Access  Reset           Fields
                                                                          [24] access error (release 1.3)
 0x0010 + 4l                ``DISCARD_COUNT[l]``  RO      0               [15:0] updates discarded before the first frame
                                                                          start, saturating at 65535
-0x0020                     ``REVISION``          RO      0x0000_0001     [7:0] metal revision (release 1.3), 2 in 1.4
+0x0020                     ``REVISION``          RO      0x0000_0001     [7:0] metal revision (release 1.3), 2 in 1.4, 3 in 1.5
 0x0100 + 0x40l             ``SHIFT[l]``          RW      0               [3:0] right shift of the coherent sums
 0x0110 + 0x40l + 4b        ``FREQ[l][b]``        RW      0               [31:0] NCO frequency word of lane l, band b
 0x1000 (l+1) + 8e          ``ENTRY_LO[l][e]``    RO      0               [31:0] entry bits 31 to 0, captures bits 63 to 32
@@ -355,7 +357,8 @@ it and by a core reset. A write of 1 to bit 24 together with other bits
 clears each of them, and a write of 0 leaves the flag as it is.
 
 ``REVISION`` gives the metal revision of the layout in bits 7 to 0, which
-is 1 in release 1.3 and 2 in release 1.4. Bits 31 to 8 read as zero. A
+is 1 in release 1.3, 2 in release 1.4 and 3 in release 1.5. Bits 31 to
+8 read as zero. A
 write to ``REVISION`` answers with ``ring_pslverr`` and sets
 ``STATUS[24]``, as any write to a read-only register does. 0x0021 to 0x0023 are unaligned and answer with
 an error.
@@ -408,33 +411,39 @@ counted when the second ``FRAME_COUNT`` read takes place.
 4.4 Releases Seen by Software
 -----------------------------
 
-The three releases carry the same ``ID``, so a driver tells them apart by
+The four releases carry the same ``ID``, so a driver tells them apart by
 a read of ``REVISION``. The table lists the accesses that differ between
-the releases, and 0x001C, which stays unmapped in all three.
+the releases, and 0x001C, which stays unmapped in all four.
 
-===================================  ===========================  =====================================  =====================================
-Access                               Release 1.2                  Release 1.3                            Release 1.4
-===================================  ===========================  =====================================  =====================================
-read of 0x0020                       ``ring_pslverr``, data zero  OKAY, 0x0000_0001                      OKAY, 0x0000_0002
-write to 0x0020                      ``ring_pslverr``             ``ring_pslverr``, sets ``STATUS[24]``  ``ring_pslverr``, sets ``STATUS[24]``
-access answered with an error        ``STATUS`` unchanged         sets ``STATUS[24]``                    sets ``STATUS[24]``
-read of ``STATUS``                   bit 24 zero                  bit 24 is the access error flag        bit 24 is the access error flag
-write of 1 to ``STATUS[24]``         no effect                    clears the flag                        clears the flag
-access to 0x001C                     ``ring_pslverr``             ``ring_pslverr``                       ``ring_pslverr``
-entry of a lane in the first frame   can hold an update that      can hold an update that                zero
+===================================  ===========================  =====================================  =====================================  =====================================
+Access                               Release 1.2                  Release 1.3                            Release 1.4                            Release 1.5
+===================================  ===========================  =====================================  =====================================  =====================================
+read of 0x0020                       ``ring_pslverr``, data zero  OKAY, 0x0000_0001                      OKAY, 0x0000_0002                      OKAY, 0x0000_0003
+write to 0x0020                      ``ring_pslverr``             ``ring_pslverr``, sets ``STATUS[24]``  ``ring_pslverr``, sets ``STATUS[24]``  ``ring_pslverr``, sets ``STATUS[24]``
+access answered with an error        ``STATUS`` unchanged         sets ``STATUS[24]``                    sets ``STATUS[24]``                    sets ``STATUS[24]``
+read of ``STATUS``                   bit 24 zero                  bit 24 is the access error flag        bit 24 is the access error flag        bit 24 is the access error flag
+write of 1 to ``STATUS[24]``         no effect                    clears the flag                        clears the flag                        clears the flag
+access to 0x001C                     ``ring_pslverr``             ``ring_pslverr``                       ``ring_pslverr``                       ``ring_pslverr``
+entry of a lane in the first frame   can hold an update that      can hold an update that                zero                                   zero
 after a disabling frame start        started from t+4 to t+8      started from t+4 to t+8
-``DISCARD_COUNT`` after a disabling  can count an output that     can count an output that               counts no such output
+entry of a lane in the frame from    can hold an update of an     can hold an update of an output        can hold an update of an output        holds only samples issued from t+6
+a frame start in t+4 that enables    output that was in the       that was in the detector at t          that was in the detector at t
+it again after one in t that         detector at t
+disabled it
+``DISCARD_COUNT`` after a disabling  can count an output that     can count an output that               counts no such output                  counts no such output
 write before the first frame start   was in the detector at the   was in the detector at the
                                      write                        write
-===================================  ===========================  =====================================  =====================================
+===================================  ===========================  =====================================  =====================================  =====================================
 
 A driver takes an error answer to the ``REVISION`` read as revision 0,
 which is release 1.2, and the low byte otherwise. It reads
 ``STATUS[24]`` only where the revision is 1 or more. The ``REVISION``
 read does not set ``STATUS[24]`` in any release, because release 1.2
-has no flag and releases 1.3 and 1.4 answer the read with OKAY. Where a
+has no flag and releases 1.3 to 1.5 answer the read with OKAY. Where a
 lane is disabled at a frame start in release 1.2 or 1.3, software
-ignores that lane's first disabled frame.
+ignores that lane's first disabled frame. Where a frame start enables a
+lane 4 cycles after one that disabled it, in releases 1.2 to 1.4,
+software ignores that lane's frame from the second one.
 
 5 Timing of Effects
 ===================
@@ -517,7 +526,9 @@ bin strobe and update in flight     The update keeps the bin latched at its read
                                     disabling write drops every output whose update would start after
                                     the cycle in which the write takes effect, and ``DISCARD_COUNT``
                                     counts none of them.
-                                    Releases 1.2 and 1.3 do not drop those outputs (section 4.4).
+                                    The drop holds whatever a later frame start does. Releases 1.2
+                                    and 1.3 do not drop those outputs, and release 1.4 keeps one where
+                                    a frame start 4 cycles later enables the lane again (section 4.4).
 ``STATUS`` write 1 and an event     The bit stays set. ``STATUS[24]`` never meets its clear (below).
 in the same cycle
 ``STATUS[24]`` error and clear      Never in one cycle. The register file performs one access at a time, and a
@@ -762,22 +773,25 @@ A new base starts again at 0 and is told apart by ``ID``. A write to
 -----------------------------
 
 The two products and their releases answer the accesses below
-differently. Release 2.0's lanes take release 1.4's detector, so a lane
+differently. Release 2.0's lanes take release 1.5's detector, so a lane
 disabled at a frame start drops the output still inside its detector
-there too.
+there too, whatever a later frame start does.
 
-===================================  ======================  ======================  ======================  ======================
-Access                               Release 1.2             Release 1.3             Release 1.4             Release 2.0
-===================================  ======================  ======================  ======================  ======================
-read of ``ID``                       0x494D_4403             0x494D_4403             0x494D_4403             0x494D_4404
-read of 0x0020                       ``ring_pslverr``,       OKAY, 0x0000_0001       OKAY, 0x0000_0002       OKAY, 0x0000_0000
+===================================  ======================  ======================  ======================  ======================  ======================
+Access                               Release 1.2             Release 1.3             Release 1.4             Release 1.5             Release 2.0
+===================================  ======================  ======================  ======================  ======================  ======================
+read of ``ID``                       0x494D_4403             0x494D_4403             0x494D_4403             0x494D_4403             0x494D_4404
+read of 0x0020                       ``ring_pslverr``,       OKAY, 0x0000_0001       OKAY, 0x0000_0002       OKAY, 0x0000_0003       OKAY, 0x0000_0000
                                      data zero
-``STATUS[24]``                       reads zero, no effect   access error flag       access error flag       access error flag
-access to 0x001C                     ``ring_pslverr``        ``ring_pslverr``        ``ring_pslverr``        ``DISCARD_COUNT[3]``
-lane 3's registers and window        ``ring_pslverr``        ``ring_pslverr``        ``ring_pslverr``        mapped (section 9.1)
-first frame after a disabling        can hold an update      can hold an update      zero                    zero
+``STATUS[24]``                       reads zero, no effect   access error flag       access error flag       access error flag       access error flag
+access to 0x001C                     ``ring_pslverr``        ``ring_pslverr``        ``ring_pslverr``        ``ring_pslverr``        ``DISCARD_COUNT[3]``
+lane 3's registers and window        ``ring_pslverr``        ``ring_pslverr``        ``ring_pslverr``        ``ring_pslverr``        mapped (section 9.1)
+first frame after a disabling        can hold an update      can hold an update      zero                    zero                    zero
 frame start
-===================================  ======================  ======================  ======================  ======================
+frame from a frame start that        can hold an update      can hold an update      can hold an update      samples from t+6 only   samples from t+6 only
+enables a lane in t+4 after one
+in t that disabled it
+===================================  ======================  ======================  ======================  ======================  ======================
 
 A driver takes ``STATUS[24]`` to be present wherever a read of
 ``REVISION`` answers OKAY, in both products, and takes the metal
@@ -828,7 +842,7 @@ Section    Three-lane text                        Release 2.0
 3.3        access times                           unchanged, because the register file, the ring node
                                                   and the lanes keep their logic
 4.1, 4.2   map and fields with l from 0 to 2      section 9.1
-4.4        releases 1.2 to 1.4                    section 9.3
+4.4        releases 1.2 to 1.5                    section 9.3
 5          timing of effects                      unchanged for every lane, lane 3 included, so an idle
                                                   lane's update starts in cycle t+68
 6          reads of two lanes                     reads of any two of the four lanes, serialized alike

@@ -37,7 +37,9 @@ without the SRAMs (runs 12 and 13). Release 1.2 adds spare cells to
 release 1.1's design (section 9), and release 1.3 changes release 1.2's
 register file in the metal layers alone (section 10). Release 1.4 changes
 release 1.3's lanes and register file in the metal layers alone, so that
-a disabled lane drops the output still in its detector (section 14).
+a disabled lane drops the output still in its detector (section 14), and
+release 1.5 changes release 1.4's likewise, so that the drop holds
+whatever a later frame start does (section 15).
 
 1.1 Rates
 ---------
@@ -306,13 +308,13 @@ the core reset and whose test enable is ``scan_en``. The detector, its
 bank select and SRAM pair run on the ungated core clock, and its valid
 bits on a gate that opens at every frame start, so the ring can always
 read a lane and every lane swaps at every frame start. A disabled lane's
-MAC output is masked, and its detector drops every output still in its
-pipeline while the lane's next enable is low, so it takes no update. That
-drop is release 1.4's change (section 14). In releases 1.2 and 1.3 an
-output that passes the mask in the five core cycles up to the one in which
-the lane samples a disabling ``LANE_EN`` still starts its update in the
-lane's new frame. Section 8 gives
-the gates of the units behind the lane gate and of the detector.
+MAC output is masked, and its detector clears the valids of its input,
+rounding, scaling and power registers and its pending flag in every cycle
+in which the lane's next enable is low. An output still inside the
+detector when the lane turns off therefore never starts an update,
+whatever a later frame start does. Releases 1.4 (section 14) and 1.5
+(section 15) made that drop. Section 8 gives the gates of the units
+behind the lane gate and of the detector.
 
 3.9 Transmit Bus
 ----------------
@@ -1185,8 +1187,8 @@ the change are those of its run record.
 Release 2.0 is a second product built from the same sources. It adds a
 fourth order lane, lane 3, which serves IM9, so it holds twelve SRAMs,
 three to a lane, on an outline of its own. It is a new base, and every
-mask is new. It carries the function of release 1.3 with release 1.4's
-lane drop (section 14), spare cells as in
+mask is new. It carries the function of release 1.3 with the lane drop
+of releases 1.4 and 1.5 (sections 14 and 15), spare cells as in
 section 9, and a revision field that a change of the metal layers alone
 can set, so that its own later changes can be metal-only. The three-lane
 product stays as released (section 13.6).
@@ -1728,7 +1730,7 @@ rebuilding to their checksums.
 ----------------------------
 
 The three-lane level ``imd`` stays as released, so that a metal change on
-release 1.2, 1.3 or 1.4 stays possible. At every later commit each
+release 1.2, 1.3, 1.4 or 1.5 stays possible. At every later commit each
 rebuilds to its recorded final DEF checksum (SHA-256).
 
 =============  ================================================================
@@ -1737,6 +1739,7 @@ Release        Final DEF, SHA-256
 1.2            fc780dec100687ff3c46b0e6635f90f4dd475c63d14d73b6cde33d5f82ba7648
 1.3            7c8230eb497f82f0e47e2ab3efc04eb1d522c5151f28297a6e00d85cd6ad45ff
 1.4            d124efe261b030f78aaee9017d95c47a69b20f472b4dfd2259fcff8a864490b1
+1.5            1542bfe3495886458829f8ec3320c0955b6438f24b882eccc346e44dbcf1994b
 =============  ================================================================
 
 The synthesized names of release 1.2's netlist change with almost any
@@ -1788,6 +1791,14 @@ cycle or before is kept, as section 6 of the interface gives. The pending
 flag's input takes one more AND term in each lane. The data registers
 behind it, the update sequence and the discard counter stay as they are,
 because each of them follows the flag.
+
+The valids ahead of the flag keep their outputs in release 1.4. The
+lane's next enable is low from the sampling cycle t+3 until a later frame
+start samples the lane's bit as 1, in t+7 at the earliest, and an output
+that passes the mask in t+3 reaches the flag in t+7. Where the frame
+start in t+4 enables the lane again, that output therefore starts its
+update in t+8, in the new frame. Release 1.5 clears those valids as well
+(section 15).
 
 14.2 Mapping onto Spares
 ------------------------
@@ -1860,5 +1871,109 @@ its 15 runs on ring read data after lanes were disabled, among them the
 count of 1 (0x0040_0000) in a disabled lane's first frame that release
 1.4 removes (run 30), and it has no mask for those reads.
 
-Release 2.0's lanes take release 1.4's copies of ``imd_lane`` and
-``imd_detector`` (section 11.1).
+15 Release 1.5 Metal-Only Change
+================================
+
+Release 1.5 is the third change made on release 1.2's base layers, and it
+starts from release 1.4's layout. A lane that is disabled at a frame start
+drops every output still inside its detector whatever a later frame start
+does, and ``REVISION`` reads 3, as Fellhorn-IMD Intermodulation Detector
+Bank: Interface, sections 4.4 and 6 give. Every other register, port and
+timing stays as in release 1.4. The layout keeps release 1.4's cells,
+places, pins, grid, clock tree and every layer from V5 up, and changes the
+wiring of its own nets on M1 to M5 and V1 to V4.
+
+15.1 Lane Drop
+--------------
+
+Release 1.5 clears the valids of the detector's input, rounding, scaling
+and power registers in every cycle in which the lane's next enable is
+low, as release 1.4 clears its pending flag. The next enable is low from
+the cycle t+3 in which the lane samples a disabling ``LANE_EN`` until a
+later frame start samples the bit as 1, which takes at least four cycles,
+so every output that is inside the detector in t+3, or passes the mask
+in t+3, is cleared before it reaches the flag. An update that starts in
+t+3 or earlier is kept, and none starts from t+4. Before the first frame
+start the next enable follows ``LANE_EN`` one cycle after the write, as
+in release 1.4, so an output whose update would start in that cycle is
+still counted in ``DISCARD_COUNT`` and every later one is dropped. Each
+of the four valids' inputs takes one more AND term in each lane, and the
+data registers beside them stay as they are.
+
+15.2 Mapping onto Spares
+------------------------
+
+The patched RTL is synthesized by the released script as the reference,
+and the difference is mapped by hand onto 16 spares, written as
+``eco/r15/spare_connections.txt``. Each lane's inverter makes the
+complement of its next enable with the core reset, the net at the data
+input of its ``lane_on`` register. The rounding, scaling and power valids
+of lanes 0 and 1 take the reset through NOR2s whose reset nets run on M6,
+which the change must not touch, so a spare NOR2 of the previous valid's
+output and that complement replaces each of them, and the released NOR2
+is left open. Their input valids take an inverter and a NOR2 after the
+released next state. In lane 2 the reset complement reaches all four
+next states on one net that runs on M1 to M5 only, so those four pins
+move to the new complement. Lanes 1 and 2 stand about 70 um from their
+``lane_on`` registers, and a spare buffer beside their valids repeats the
+next enable there for the inverters and for release 1.4's pending-flag
+NAND2. ``REVISION`` bit 0 goes back to release 1.3's NAND2 of the
+``REVISION`` answer, and the tie-high that release 1.4 put on it is left
+open.
+
+==================  =======================================================  =====
+Cluster             Function                                                 Cells
+==================  =======================================================  =====
+``spare_r3_c03``    lane 0's complement, its rounding, scaling and power     4
+                    valids
+``spare_r2_c03``    lane 0's input valid                                     2
+``spare_r3_c08``    lane 1's next enable and complement, its rounding,       5
+                    scaling and power valids
+``spare_r2_c10``    lane 1's input valid and its own complement              3
+``spare_r3_c09``    lane 2's next enable and complement                      2
+==================  =======================================================  =====
+
+The change moves 62 pins and routes 41 nets again, of which 7 lost every
+pin and are removed. With the 35 of releases 1.3 and 1.4, less the freed
+tie-high, the three changes use 50 of the 1,491 spares.
+
+15.3 Measured Timing of the Change
+----------------------------------
+
+The change's layout was timed by the flow's timer with its extracted
+parasitics, at SS with the grade for setup and at FF for hold (``make
+change-r15-paths``, run 32). The table gives the patch's own endpoints
+beside the same pins on release 1.4's layout.
+
+===============================  ========================  =====================  ========================  =====================
+Endpoint                         Setup, SS (ps)            Hold, FF (ps)          Release 1.4, setup        Release 1.4, hold
+===============================  ========================  =====================  ========================  =====================
+input valid, lanes 0 / 1 / 2     +177.6 / +217.8 / +252.7  +42.3 / +43.0 / +21.3  +464.2 / +264.1 / +358.8  +19.7 / +24.2 / +21.2
+rounding valid, lanes 0 / 1 / 2  +186.0 / +193.4 / +306.8  +32.1 / +31.4 / +26.8  +439.3 / +434.9 / +419.9  +20.5 / +22.1 / +26.6
+scaling valid, lanes 0 / 1 / 2   +184.1 / +221.5 / +306.0  +41.1 / +30.7 / +27.4  +439.2 / +458.2 / +418.8  +27.8 / +22.8 / +27.2
+power valid, lanes 0 / 1 / 2     +182.6 / +214.5 / +302.6  +40.9 / +35.8 / +23.9  +436.1 / +460.1 / +414.7  +28.7 / +29.5 / +23.8
+``lane_on``, lanes 0 / 1 / 2     +276.4 / +313.3 / +429.0  +38.9 / +43.7 / +39.9  +300.5 / +307.5 / +413.5  +32.0 / +45.4 / +43.1
+``rdata_hold[0]``                +90.4                     +50.2                  +90.3                     +50.2
+===============================  ========================  =====================  ========================  =====================
+
+The worst setup paths into the valids start at the core reset
+synchronizer, whose term reaches the new gates through the lanes' next
+enable, and lose 46 to 287 ps of their margin to the inverters, NOR2s and
+buffers and their nets, and every one keeps at least +177 ps. The block's
+worst setup and hold are those of release 1.4, and the sign-off figures of
+the change are those of its run record.
+
+15.4 Sources and Checks
+-----------------------
+
+Release 1.5's RTL and testbench are release 1.4's patched copies with the
+patches of ``eco/r15/`` applied after them, in ``build/imd_r15/src``. Its
+sign-off configuration is ``signoff/imd_r15.toml``, with release 1.2's
+limits and a frozen table against release 1.4's final DEF. Its own checks
+are those of release 1.4, on release 1.5's layout and against release
+1.4's where they compare two layouts, and the register comparison with
+release 1.2 (``make formal-compare-r15``), with release 1.4's
+assumptions. Like release 1.4, release 1.5 has no lockstep comparison.
+
+Release 2.0's lanes take release 1.5's copies of ``imd_lane`` and
+``imd_detector``.
