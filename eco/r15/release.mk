@@ -182,7 +182,7 @@ formal-compare-r15:
 .PHONY: layout_change_r15_picture
 layout_change_r15_picture: change-r15
 	@$(R15_MAKE) layout_change_picture CHANGE_PICTURE=$(R15_DIR)/layout_change_r15.png \
-	  CHANGE_PICTURE_CROP=doc/layout_change_r15_detail.png CHANGE_CROP_UM=40,40,255,140
+	  CHANGE_PICTURE_CROP=doc/layout_change_r15_detail.png CHANGE_CROP_UM=50,50,255,140
 
 # ----------------------------------------------------------------------------
 # Sign-off DRC on every window that the change's nets cross

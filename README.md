@@ -9,9 +9,11 @@ SRAM pairs, read over an APB register ring. A 256-bit transmit bus crosses
 the block in two register stages on its own clock. The block is the level
 `imd` (top module `imd_top`), implemented flat on ASAP7 at 1.1 GHz under a
 long-life grade, with nine 256x64 SRAMs. Release 1.3 changes its register
-file in the metal layers alone, on release 1.2's base layers, and release
+file in the metal layers alone, on release 1.2's base layers, release
 1.4, on release 1.3's layout, makes a lane that is turned off drop the
-output still inside its detector, in the metal layers alone too. A four-lane
+output still inside its detector, and release 1.5, on release 1.4's
+layout, makes that drop hold whatever a later frame start does, each in
+the metal layers alone too. A four-lane
 derivative, whose fourth lane tracks IM9, is built as a hardened lane
 placed four times in a top level and has had its first full pass; it is
 not signed off (section Four-lane derivative).
@@ -32,6 +34,7 @@ whose figure rests on the abstract view.
 | 1.2 | be3c35e | 20 | SIGNOFF PASS | +32.4 ps | +10.9 ps | 43.37 mW | 98.15 mW | 0.90 % |
 | 1.3 | 840f6a6 | 21 to 24 | SIGNOFF PASS with `--release` (run 24), both configurations | +32.4 ps | +10.9 ps | 43.37 mW | 98.15 mW | 0.90 % |
 | 1.4 | 9fb6186 | 30, 31 | SIGNOFF PASS with `--release` (run 31) | +32.4 ps | +10.9 ps | 43.37 mW | 98.16 mW | 0.90 % |
+| 1.5 | cf4b02d | 32, 33 | not yet signed off: 18 checks passed in the release run, which had not ended (run 33) | +32.4 ps | +10.9 ps | 43.37 mW | 98.16 mW | 0.90 % |
 
 Release 1.1 recovers power by gating each unit's clock at the rate at
 which its registers load (datasheet section 8). Release 1.2 adds 71
@@ -65,7 +68,78 @@ rebuilt byte for byte.
 
 ![Release 1.4 change](doc/layout_change_r14_detail.png)
 
+Release 1.5 makes that drop hold whatever a later frame start does:
+release 1.4 cleared only the detector's pending flag, so an output that
+passed the mask in the sampling cycle t+3 reached the flag in t+7 and
+started its update in the new frame when a frame start in t+4 enabled
+the lane again. Release 1.5 clears the input, rounding, scaling and power
+valids as well, and sets `REVISION` to 3 (datasheet section 15,
+interface sections 4.4 and 6). It reconnects 16 more spares on release
+1.4's layout, next to the three lanes' detectors. The fifth picture draws
+its changed nets over the lanes' detectors, from the layout of run 32,
+which run 33 rebuilt byte for byte.
+
+![Release 1.5 change](doc/layout_change_r15_detail.png)
+
 ## Status
+
+Release 1.5 is **not yet signed off**. Its release commit is cf4b02d.
+Two clean clones of it, with empty build and home folders, ran `make
+change-r15-layout` and `make change-r15-gds` side by side, which build
+release 1.2 and make the changes of releases 1.3, 1.4 and 1.5 in turn,
+and gave the same final DEFs: release 1.2's to 1.4's with their recorded
+checksums and release 1.5's
+1542bfe3495886458829f8ec3320c0955b6438f24b882eccc346e44dbcf1994b, equal
+to the working build's (run 33). In the first clone `make signoff-r15
+SIGNOFF_FLAGS=--release` had passed 18 checks (size, structure, design,
+bench, coverage, frozen 16 of 16, placement, grid, crossings, lvs,
+macros, parasitics, electrical, slack, corners and equiv among them) and
+had not ended when this was written, so mutants, gate-level simulation,
+DRC of the whole run's draw, power, IR drop, the record, the planted
+faults and the own checks of release 1.5 are not yet judged there. On
+the working build the same layout passed 23 checks without the bench
+and DRC, the bench, mutants and coverage passed, and sign-off's DRC
+passed on six seed draws that hold every window the change crosses
+(run 32). In the second clone `make handoff-r15` read release 1.5's
+views back within 3.8 ps, and its mask change list shows changes on M2
+to M5 and V1 to V4 only. The CI script's run on a clean clone of cf4b02d
+had not ended either. The bench's new case fails 12 times on release
+1.4's RTL and passes on release 1.5's (run 32). Release 1.4 stays signed
+off (run 31) until release 1.5's run ends.
+
+Open and weak points of release 1.5, each with its record:
+
+- Releases 1.2 to 1.4 keep their faults: a frame start 4 cycles after
+  one that disabled a lane and enabling it again lets the lane's next
+  frame hold one update of an output that was in the detector at the
+  first (releases 1.2 to 1.4), and releases 1.2 and 1.3 also let the
+  first disabled frame hold one. The interface states both (section 4.4).
+- The drop rests on the strobe spacing of at least 4 cycles: the valids
+  are cleared while the lane's next enable is low, which it stays for at
+  least four cycles from a disabling frame start only because no frame
+  start comes sooner (interface section 7).
+- The register comparison with release 1.2 assumes that no lane's next
+  enable is ever low, so it proves nothing about the drop, which rests on
+  the bench and on sign-off's equivalence with the patched RTL. No
+  lockstep comparison runs for releases 1.4 and 1.5.
+- The bench places the enabling write by the register file's answer
+  window of 2.7 to 3.6 ns after the ring request, with a check of the
+  edge it chose, and cannot see the write's cycle itself; in the cases
+  that release 1.4 fails only the count differs, so the new case tests
+  counts (run 32). Its discard check still cannot tell the drop's first
+  cycle before the first frame start.
+- The six released NOR2s whose loads release 1.5 took over stay in the
+  layout with open outputs, as release 1.3's two inverters do, and
+  release 1.4's tie-high is open again (run 32).
+- DRC seeds were chosen from the clipped windows of 28 draws and run on
+  the working build's GDS, whose final DEF equals the release clones'
+  (run 32, run 33).
+- The core reset sweep tries the minimum core reset of 16 cycles only,
+  and the cycle figures of interface sections 5 and 6 for first and last
+  samples, flag set cycles and inputs after a core reset are not
+  measured by a test.
+
+### Release 1.4
 
 Release 1.4 is **signed off** at commit 9fb6186 (run 31). Two clean
 clones of it, with empty build and home folders, ran `make
@@ -257,7 +331,7 @@ The four-lane derivative (release 2.0) is a second product from the same
 sources: a fourth order lane, lane 3, tracks IM9, and the block holds
 twelve SRAMs. Flat it would place about 145,000 cells, more than a whole
 sign-off run fits in the build machines' memory, so the lane is hardened
-once as the level `imd4_lane` (a wrapper of release 1.4's `imd_lane`
+once as the level `imd4_lane` (a wrapper of release 1.5's `imd_lane`
 and detector, with two scan chains) and placed four times in the top level `imd4` (top module
 `imd4_top`), which holds the sequencer, the broadcast, the register file
 with release 1.3's function at four lanes, the ring node, the bus stages
@@ -336,7 +410,7 @@ The table gives the derivative's targets against its first full pass
 | Scan shift, eight chains through the lanes | every chain | 8 of 8 | own check, 28 |
 | Spare reach | at most 25 um | lane 23.0 um, top 22.4 um | own check, 28 |
 | Bench, mutants, coverage | pass | 12 runs, `bench_band_msps` 3.84 over 16 lane and band pairs, 0 dropped; mutants 28 of 30, coverage 99.7 % of lines (lane run) | 28 |
-| Against release 1.4, lanes 0 to 2 and shared registers | only the specified differences | 12 of 12 lockstep runs, lane 3 on, off and toggled | own check, 30 |
+| Against release 1.5, lanes 0 to 2 and shared registers | only the specified differences | 12 of 12 lockstep runs, lane 3 on, off and toggled | own check, 32 |
 | Three-lane files and final DEFs | unchanged | 174 of 174 files; both DEF checksums | own check |
 
 Open and weak points of the derivative, each with its record:
@@ -358,11 +432,14 @@ Open and weak points of the derivative, each with its record:
   equivalence and RTL match checks fail at those 8 pins (run 28).
 - Each lane has a core reset synchronizer of its own, so a lane may
   leave reset one edge apart from the shared logic; the comparison with
-  release 1.4 runs without metastability and cannot show that edge.
+  release 1.5 runs without metastability and cannot show that edge.
 - The lane's whole run of record predates the top's last RTL change,
-  which its bench reads, and release 1.4's lane and detector, which the
-  lane now takes; neither level was laid out again after that (run 30).
-- The comparison with release 1.4 never sets the saturation flags of
+  which its bench reads, and the lane and detector of releases 1.4 and
+  1.5, which the lane now takes; neither level was laid out again after
+  that (runs 30, 32).
+- The derivative's bench catches 26 of 30 mutants of its first draw, the
+  bar itself, with release 1.5's lane (run 32).
+- The comparison with release 1.5 never sets the saturation flags of
   lanes 0 to 2, and runs lane 3 with its reset configuration, since
   accesses to lane 3's words are constrained away.
 - Surviving mutants of the derivative's bench: two below the outputs'
@@ -372,6 +449,34 @@ Open and weak points of the derivative, each with its record:
   whose chain tail the RTL ties low.
 - Layout stages compare their command lines by content, so a call with
   other cores pinned runs a stage again; it gave the same files here.
+
+## Release 1.5 targets
+
+The table gives release 1.5's own targets against its release run (run
+33) and the checks before it on the same final DEF (SHA-256
+1542bfe3...4dbcf1994b, run 32). Release 1.2's targets below hold for
+release 1.5 with the same figures, except where this table or those of
+releases 1.3 and 1.4 say otherwise.
+
+| Target | Limit | Release 1.5 | Run |
+|---|---|---|---|
+| A lane disabled at a frame start in t and enabled again at one in t+4 | no update of an output inside it at t | every entry of the frames from t and t+4 zero (24 trials of updates due in t+4 to t+12 and the enabling write in t+3 to t+6, 3 lanes); release 1.4's RTL fails 12 | bench, 32, 33 |
+| Release 1.4's lane cases | as release 1.4 | pass | bench, 32, 33 |
+| Base layers, against release 1.4's final DEF | no cell added, removed, moved or resized | frozen 16 of 16; no cell added, removed, moved or resized by the change stage | 33 |
+| Layers V5 to Pad, ports, clock tree, pins, outline | unchanged | unchanged (frozen 16 of 16) | 32, 33 |
+| Supply nets, shape by shape | unchanged | 3,478,282 shapes equal | own check, 32, 33 |
+| Mask change list against release 1.4 | M1 to M5 and V1 to V4 only | M2 to M5, V1 to V4 | own check, 33 |
+| Start DEF | release 1.4's SHA-256 | d124efe2...a864490b1 | own check, 33 |
+| Patch's own paths, setup at SS and hold at FF | positive | +90.4 ps and +21.3 ps at worst, 16 of 16 pins (flow's timer) | 32, 33 |
+| Transition at SS | 90 ps | electrical 13 of 13 after the enable buffers of lanes 1 and 2 (123 ps before) | 32, 33 |
+| Equivalence with the patched RTL's netlist | equal | 6 of 6 items, RTL match 7 of 7 | 32, 33 |
+| Against release 1.2, registers | only the specified differences | not run yet (in the release run's own checks) | own check, 33 |
+| Spares used, as listed | every pin as listed | 51 of 1,491 listed over three changes, 16 of them release 1.5's | own check, 32, 33 |
+| Bench, mutants, coverage on the patched copy | pass, 26 of 30 and 14 of 20 | 12 runs, 29 of 30 and 19 of 20, 100 % of lines | 32, 33 |
+| Hand-off views against flat timing | 5 ps | 4,332 of 4,332 within 3.8 ps | 33 |
+| DRC on every window that the change crosses | 0 | 0 in 38 of 38 over six seed draws; the whole run's draw not yet run | 32, 33 |
+| Sign-off command, whole run with --release | SIGNOFF PASS | 18 checks passed, the rest not yet run (open) | 33 |
+| Final DEF rebuilt from the commit | same checksum | two clean builds of cf4b02d equal (1542bfe3...4dbcf1994b) | 33 |
 
 ## Release 1.4 targets
 
@@ -475,7 +580,7 @@ The test command is
 It runs the model's unit tests, the RTL lint, the regeneration check of
 the generated tables and of the SRAM corner factors, the sign-off
 command's lock, design, bench, mutant and coverage checks on release 1.2
-and on the patched RTL and bench of release 1.4, synthesis and
+and on the patched RTL and bench of release 1.5, synthesis and
 the layout through detailed placement, the equivalence proof of the placed
 netlist against the RTL, the early sign-off run on the placed layout, the
 floorplan check, the gate duty check and the spare check on the placed
@@ -520,8 +625,9 @@ lists, routes the touched nets on M2 to M5 with every other net's wires
 held, splices them into the released DEF and compares the supply nets.
 `make change-layout` adds the reference synthesis of the patched RTL, the
 GDS and the flow timer's reports. `make signoff` signs off release 1.2,
-then release 1.3 (`signoff/imd_r13.toml`) and release 1.4
-(`signoff/imd_r14.toml`), each with its own checks;
+then release 1.3 (`signoff/imd_r13.toml`), release 1.4
+(`signoff/imd_r14.toml`) and release 1.5 (`signoff/imd_r15.toml`), each
+with its own checks;
 `make signoff-r13` and `make check-own-r13` run release 1.3's alone. The
 own checks of the change add the base checksum, the supply net
 comparison, `make formal-compare-r13` and `make lockstep-r13` against
@@ -547,6 +653,17 @@ formal-compare-r14`, the register comparison with release 1.2 under
 release 1.3's assumptions and lanes whose next enable stays high. `make
 check-bench-r14` runs its bench, mutants and coverage, `make handoff-r14`
 writes its views, and `make layout_change_r14_picture` draws its nets.
+
+Release 1.5 is a metal-only change on release 1.4's final layout in
+`build/imd_r15`, with the same targets named `r15` (`make r15-sources`,
+`make change-r15`, which brings release 1.4's change up to date first,
+`make change-r15-layout`, `make change-r15-paths`, `make signoff-r15`,
+`make check-own-r15`, `make check-bench-r15`, `make handoff-r15`, `make
+formal-compare-r15` and `make layout_change_r15_picture`). Its patches
+in `eco/r15/` are applied after release 1.4's, and its spare check reads
+the spares of all three changes. `make drc-seeds-r15` runs sign-off's DRC
+on the six seed draws that, with the whole run's draw, hold every window
+that the change crosses, and `make drc-windows-r15` shows that they do.
 
 The four-lane derivative builds in `build/imd4_lane` and `build/imd4`.
 `make imd4-lane-views` takes the lane block from synthesis to its
@@ -588,6 +705,7 @@ the SHA-256 comparison of the files that the three-lane builds read
 | `tests/lockstep/` | lockstep comparison of an earlier release's RTL and the working RTL |
 | `eco/` | release 1.3: RTL and bench patches, the list of used spares, its queries and make rules |
 | `eco/r14/` | release 1.4: RTL and bench patches, the list of used spares, its make rules |
+| `eco/r15/` | release 1.5: RTL and bench patches, the list of used spares, its make rules |
 | `tests/duty/` | counters in the clock gates and the bounds of their duty on the workload |
 | `constraints/` | functional and scan-shift SDC and the long-life grade |
 | `flow/` | layout stages: floorplan, pins, grid, placement, scan, tree, routing, ECO, hand-off views |
