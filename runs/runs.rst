@@ -44,6 +44,8 @@ Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (
 29     second lane outline       trial copy      -42.5 GR     -92.4       +9.2 GR     8,769       n/a         n/a
 30     1.4 change, checks        9fb6186         +32.4        0           +10.9 (FF)  0           n/a         21,677
 31     1.4 release run, PASS     9fb6186         +32.4        0           +10.9 (FF)  0           0           21,677
+32     1.5 change, checks        235ca94         +32.4        0           +10.9 (FF)  0           0 (seeds)   21,677
+33     1.5 release run, open     cf4b02d         +32.4        0           +10.9 (FF)  0           n/a         21,677
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 
 Records, each under its own title:
@@ -79,3 +81,5 @@ Records, each under its own title:
 - Run 29: Second Lane Outline, Judged at Routing
 - Run 30: Release 1.4 Change and Its Checks
 - Run 31: Release 1.4 Run
+- Run 32: Release 1.5 Change and Its Checks
+- Run 33: Release 1.5 Run
