@@ -50,5 +50,5 @@ Not judged at the release commit: mutants, gate-level simulation, the
 whole run's DRC draw, power, IR drop, the record, the planted faults and
 the own checks (register comparison with release 1.2, spare check, mask
 list, layout checks). The run's verdict is therefore open, and release
-1.5 is not signed off. The CI script's run on a clean clone of cf4b02d
-had not ended either.
+1.5 is not signed off. The CI script passed on a clean clone of cf4b02d
+with an empty home folder (make check, 20 of 20 steps).

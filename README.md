@@ -102,8 +102,8 @@ and DRC, the bench, mutants and coverage passed, and sign-off's DRC
 passed on six seed draws that hold every window the change crosses
 (run 32). In the second clone `make handoff-r15` read release 1.5's
 views back within 3.8 ps, and its mask change list shows changes on M2
-to M5 and V1 to V4 only. The CI script's run on a clean clone of cf4b02d
-had not ended either. The bench's new case fails 12 times on release
+to M5 and V1 to V4 only. The CI script passed on a clean clone of cf4b02d
+with an empty home folder (make check, 20 of 20 steps). The bench's new case fails 12 times on release
 1.4's RTL and passes on release 1.5's (run 32). Release 1.4 stays signed
 off (run 31) until release 1.5's run ends.
 
