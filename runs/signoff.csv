@@ -69,6 +69,8 @@ imd-r15,period_ns,0.909
 imd-r15,power_mw,98.1559
 imd-r15,setup_slack_ns,0.03238
 imd-r15,synth_cells,75485
+imd-r15,timed_endpoints,66353
+imd-r15,wire_length_um,569025
 imd4,bench_band_msps,3.84
 imd4,bench_dropped_samples,0
 imd4,bench_window_end_ns,166204
