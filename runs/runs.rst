@@ -45,7 +45,7 @@ Run    Stage reached             Commit          WNS (ps)     TNS (ps)    Hold (
 30     1.4 change, checks        9fb6186         +32.4        0           +10.9 (FF)  0           n/a         21,677
 31     1.4 release run, PASS     9fb6186         +32.4        0           +10.9 (FF)  0           0           21,677
 32     1.5 change, checks        235ca94         +32.4        0           +10.9 (FF)  0           0 (seeds)   21,677
-33     1.5 release run, open     cf4b02d         +32.4        0           +10.9 (FF)  0           n/a         21,677
+33     1.5 release run, PASS     aa8afdf         +32.4        0           +10.9 (FF)  0           0           21,677
 =====  ========================  ==============  ===========  ==========  ==========  ==========  ==========  ===========
 
 Records, each under its own title:
