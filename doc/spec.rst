@@ -1942,7 +1942,8 @@ tie-high, the three changes use 50 of the 1,491 spares.
 
 The change's layout was timed by the flow's timer with its extracted
 parasitics, at SS with the grade for setup and at FF for hold (``make
-change-r15-paths``, run 32). The table gives the patch's own endpoints
+change-r15-paths``, run 32; the release run's own checks gave the same
+worst figures, run 33). The table gives the patch's own endpoints
 beside the same pins on release 1.4's layout.
 
 ===============================  ========================  =====================  ========================  =====================

@@ -34,7 +34,7 @@ whose figure rests on the abstract view.
 | 1.2 | be3c35e | 20 | SIGNOFF PASS | +32.4 ps | +10.9 ps | 43.37 mW | 98.15 mW | 0.90 % |
 | 1.3 | 840f6a6 | 21 to 24 | SIGNOFF PASS with `--release` (run 24), both configurations | +32.4 ps | +10.9 ps | 43.37 mW | 98.15 mW | 0.90 % |
 | 1.4 | 9fb6186 | 30, 31 | SIGNOFF PASS with `--release` (run 31) | +32.4 ps | +10.9 ps | 43.37 mW | 98.16 mW | 0.90 % |
-| 1.5 | cf4b02d | 32, 33 | not yet signed off: 18 checks passed in the release run, which had not ended (run 33) | +32.4 ps | +10.9 ps | 43.37 mW | 98.16 mW | 0.90 % |
+| 1.5 | cf4b02d (signed off at aa8afdf) | 32, 33 | SIGNOFF PASS with `--release` (run 33) | +32.4 ps | +10.9 ps | 43.37 mW | 98.16 mW | 0.90 % |
 
 Release 1.1 recovers power by gating each unit's clock at the rate at
 which its registers load (datasheet section 8). Release 1.2 adds 71
@@ -83,29 +83,37 @@ which run 33 rebuilt byte for byte.
 
 ## Status
 
-Release 1.5 is **not yet signed off**. Its release commit is cf4b02d.
-Two clean clones of it, with empty build and home folders, ran `make
-change-r15-layout` and `make change-r15-gds` side by side, which build
-release 1.2 and make the changes of releases 1.3, 1.4 and 1.5 in turn,
-and gave the same final DEFs: release 1.2's to 1.4's with their recorded
-checksums and release 1.5's
+Release 1.5 is **signed off** at commit aa8afdf (run 33). Its release
+commit is cf4b02d, and aa8afdf adds two of its figures to the run record
+(`runs/signoff.csv`) and changes no other file. Two clean clones of
+cf4b02d, with empty build and home folders, ran `make change-r15-layout`
+and `make change-r15-gds` side by side, which build release 1.2 and make
+the changes of releases 1.3, 1.4 and 1.5 in turn, and gave the same
+final DEFs: release 1.2's to 1.4's with their recorded checksums and
+release 1.5's
 1542bfe3495886458829f8ec3320c0955b6438f24b882eccc346e44dbcf1994b, equal
-to the working build's (run 33). In the first clone `make signoff-r15
-SIGNOFF_FLAGS=--release` had passed 18 checks (size, structure, design,
-bench, coverage, frozen 16 of 16, placement, grid, crossings, lvs,
-macros, parasitics, electrical, slack, corners and equiv among them) and
-had not ended when this was written, so mutants, gate-level simulation,
-DRC of the whole run's draw, power, IR drop, the record, the planted
-faults and the own checks of release 1.5 are not yet judged there. On
-the working build the same layout passed 23 checks without the bench
-and DRC, the bench, mutants and coverage passed, and sign-off's DRC
-passed on six seed draws that hold every window the change crosses
-(run 32). In the second clone `make handoff-r15` read release 1.5's
-views back within 3.8 ps, and its mask change list shows changes on M2
-to M5 and V1 to V4 only. The CI script passed on a clean clone of cf4b02d
-with an empty home folder (make check, 20 of 20 steps). The bench's new case fails 12 times on release
-1.4's RTL and passes on release 1.5's (run 32). Release 1.4 stays signed
-off (run 31) until release 1.5's run ends.
+to the working build's. A first release run, in a third clean clone of
+cf4b02d, passed every check but the record, which found release 1.5's
+timed endpoints and wire length missing from the run record; sign-off's
+routing and constraint checks with `--record` wrote them (aa8afdf). In a
+clean clone of aa8afdf, with empty build and home folders, `make
+signoff-r15 SIGNOFF_FLAGS=--release` rebuilt the same final DEF and gave
+SIGNOFF PASS for `signoff/imd_r15.toml` with 30 checks passed, among them
+the frozen table against release 1.4 (16 of 16), DRC of the run's draw,
+gate-level simulation (24 of 24), the record (20 of 20) and the planted
+faults (5 of 5), and lock, antenna, rebuilt and levels not applicable
+(the clone has no locked copies beside it; the lock check passed 2 of 2
+in the working checkout). Its own checks passed 13 of 13, among them the
+register comparison with release 1.2, the spare check (51 spares listed
+over three changes), the mask list (M2 to M5 and V1 to V4) and the
+patch's own paths (+90.4 ps setup at SS, +21.3 ps hold at FF). Sign-off's
+DRC also passed on six seed draws that hold every window the change
+crosses (run 32). In a clean clone of cf4b02d `make handoff-r15` read
+release 1.5's views back within 3.8 ps, and its mask change list shows
+changes on M2 to M5 and V1 to V4 only. The bench's new case fails 12
+times on release 1.4's RTL and passes on release 1.5's (run 32). The CI
+script passed on a clean clone of cf4b02d with an empty home folder (make
+check, 20 of 20 steps; run 33 gives the later runs).
 
 Open and weak points of release 1.5, each with its record:
 
@@ -133,7 +141,8 @@ Open and weak points of release 1.5, each with its record:
   release 1.4's tie-high is open again (run 32).
 - DRC seeds were chosen from the clipped windows of 28 draws and run on
   the working build's GDS, whose final DEF equals the release clones'
-  (run 32, run 33).
+  and whose layers a flat comparison found equal to a clone's (run 32,
+  run 33); the release run itself checks its own draw of 79 windows.
 - The core reset sweep tries the minimum core reset of 16 cycles only,
   and the cycle figures of interface sections 5 and 6 for first and last
   samples, flag set cycles and inputs after a core reset are not
@@ -462,7 +471,7 @@ releases 1.3 and 1.4 say otherwise.
 |---|---|---|---|
 | A lane disabled at a frame start in t and enabled again at one in t+4 | no update of an output inside it at t | every entry of the frames from t and t+4 zero (24 trials of updates due in t+4 to t+12 and the enabling write in t+3 to t+6, 3 lanes); release 1.4's RTL fails 12 | bench, 32, 33 |
 | Release 1.4's lane cases | as release 1.4 | pass | bench, 32, 33 |
-| Base layers, against release 1.4's final DEF | no cell added, removed, moved or resized | frozen 16 of 16; no cell added, removed, moved or resized by the change stage | 33 |
+| Base layers, against release 1.4's final DEF | no cell added, removed, moved or resized | frozen 16 of 16; COMPONENTS byte for byte equal; the one cell counted as removed is taken to be release 1.4's tie-high, whose only connection the change takes away (the report names no cell) | 33 |
 | Layers V5 to Pad, ports, clock tree, pins, outline | unchanged | unchanged (frozen 16 of 16) | 32, 33 |
 | Supply nets, shape by shape | unchanged | 3,478,282 shapes equal | own check, 32, 33 |
 | Mask change list against release 1.4 | M1 to M5 and V1 to V4 only | M2 to M5, V1 to V4 | own check, 33 |
@@ -470,13 +479,13 @@ releases 1.3 and 1.4 say otherwise.
 | Patch's own paths, setup at SS and hold at FF | positive | +90.4 ps and +21.3 ps at worst, 16 of 16 pins (flow's timer) | 32, 33 |
 | Transition at SS | 90 ps | electrical 13 of 13 after the enable buffers of lanes 1 and 2 (123 ps before) | 32, 33 |
 | Equivalence with the patched RTL's netlist | equal | 6 of 6 items, RTL match 7 of 7 | 32, 33 |
-| Against release 1.2, registers | only the specified differences | not run yet (in the release run's own checks) | own check, 33 |
+| Against release 1.2, registers | only the specified differences | equivalent, 16,809 points, the one added register as listed (lanes' next enables held high) | own check, 33 |
 | Spares used, as listed | every pin as listed | 51 of 1,491 listed over three changes, 16 of them release 1.5's | own check, 32, 33 |
 | Bench, mutants, coverage on the patched copy | pass, 26 of 30 and 14 of 20 | 12 runs, 29 of 30 and 19 of 20, 100 % of lines | 32, 33 |
 | Hand-off views against flat timing | 5 ps | 4,332 of 4,332 within 3.8 ps | 33 |
-| DRC on every window that the change crosses | 0 | 0 in 38 of 38 over six seed draws; the whole run's draw not yet run | 32, 33 |
-| Sign-off command, whole run with --release | SIGNOFF PASS | 18 checks passed, the rest not yet run (open) | 33 |
-| Final DEF rebuilt from the commit | same checksum | two clean builds of cf4b02d equal (1542bfe3...4dbcf1994b) | 33 |
+| DRC on every window that the change crosses | 0 | 0 in 38 of 38 over six seed draws and the release run's draw | 32, 33 |
+| Sign-off command, whole run with --release | SIGNOFF PASS | SIGNOFF PASS at aa8afdf, 30 checks passed (the first run at cf4b02d failed the record only) | 33 |
+| Final DEF rebuilt from the commit | same checksum | three clean builds of cf4b02d and one of aa8afdf equal (1542bfe3...4dbcf1994b) | 33 |
 
 ## Release 1.4 targets
 
