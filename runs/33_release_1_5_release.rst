@@ -156,6 +156,20 @@ itself. The drop is tested by the bench's case of frame starts in t and
 t+4, and sign-off's RTL match compares the layout's netlist with the
 patched RTL.
 
+CI
+==
+
+The CI script passed on clean clones of cf4b02d and of 1b9cdd7, which
+adds this run's figures to the README, with an empty home folder:
+``check: 20 passed, 0 failed`` each (737 s for the second).
+
+Not run
+=======
+
+Releases 1.2 to 1.4 were not signed off again; they rebuilt to their
+checksums. The four-lane derivative's lane and top were not laid out
+again with release 1.5's detector, and no whole run of either level ran.
+
 Figures in the README
 =====================
 

@@ -112,8 +112,9 @@ crosses (run 32). In a clean clone of cf4b02d `make handoff-r15` read
 release 1.5's views back within 3.8 ps, and its mask change list shows
 changes on M2 to M5 and V1 to V4 only. The bench's new case fails 12
 times on release 1.4's RTL and passes on release 1.5's (run 32). The CI
-script passed on a clean clone of cf4b02d with an empty home folder (make
-check, 20 of 20 steps; run 33 gives the later runs).
+script passed on clean clones of cf4b02d and of 1b9cdd7, which holds
+these figures, with an empty home folder (make check, 20 of 20 steps
+each; run 33).
 
 Open and weak points of release 1.5, each with its record:
 
